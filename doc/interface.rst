@@ -1,0 +1,189 @@
+Dulcimer-MDET interface
+=======================
+
+The slice has three west ports on clk_core (channel load, vectors, priors), one east port on clk_core (LLRs), and an APB3
+register port on its own clock pclk at the north edge. Every clk_core input is sampled and every clk_core output is
+driven by a register on the rising edge of clk_core. A transfer on a valid/ready port happens in a cycle in which both
+valid and ready are high. Ready never depends on valid or data in the same cycle.
+
+Ports
+-----
+
+========== === ===== ======== ===============================================================
+port       dir width clock    function
+========== === ===== ======== ===============================================================
+clk_core   in  1              core clock, 1.0 GHz
+rst_core_n in  1              core reset, active low, asynchronous at the pin
+pclk       in  1              APB clock, 100 MHz, asynchronous to clk_core
+presetn    in  1              APB reset, active low, asynchronous at the pin
+ch_valid   in  1     clk_core channel beat offered
+ch_ready   out 1     clk_core channel beat accepted
+ch_data    in  64    clk_core channel beat
+vec_valid  in  1     clk_core vector word offered
+vec_ready  out 1     clk_core vector word accepted
+vec_data   in  128   clk_core vector word
+pri_valid  in  1     clk_core priors word offered
+pri_ready  out 1     clk_core priors word accepted
+pri_data   in  144   clk_core priors word
+llr_valid  out 1     clk_core LLR word valid, for one cycle for each vector
+llr_data   out 144   clk_core LLR word
+llr_tag    out 9     clk_core tone, slot and pass of the LLR word
+psel       in  1     pclk     APB select
+penable    in  1     pclk     APB enable
+pwrite     in  1     pclk     APB write
+paddr      in  12    pclk     APB byte address
+pwdata     in  32    pclk     APB write data
+prdata     out 32    pclk     APB read data
+pready     out 1     pclk     APB ready, always high
+pslverr    out 1     pclk     APB error, for an address outside the register map
+scan_en    in  1              scan shift enable, low in functional mode
+scan_in    in  16             scan chain heads (chain 15 on pclk, chains 0 to 14 on clk_core)
+scan_out   out 16             scan chain tails
+========== === ===== ======== ===============================================================
+
+The LLR port has no ready. The receiver must take every word.
+
+Channel load
+------------
+
+A coefficient entry is 224 bits and belongs to one tone (0 to 63) in one of two banks. It is sent as four beats.
+
+=========== ===================================================
+bits        content
+=========== ===================================================
+[55:0]      entry bits [56i+55:56i] of beat i
+[57:56]     beat index i
+[63:58]     beat 0: tone. Beat 1: bank in bit 58, zeros above it.
+            Beats 2 and 3: zeros
+=========== ===================================================
+
+=========== ========================================================
+entry bits  content
+=========== ========================================================
+[12i+11:12i] coefficient c[i], i = 0 to 15, 12 bits signed
+[203:192]   noise scale ns, 12 bits unsigned
+[215:204]   reciprocal noise scale rcp, 12 bits unsigned
+[223:216]   stream order: bits [2s+1:2s] are the original stream of
+            sorted stream s
+=========== ========================================================
+
+The entry is assembled from beats 0, 1, 2 and 3 in that order and then written to the coefficient SRAM of its bank
+at its tone, whole. A beat with index 0 always starts a new entry and discards a partial one. Any other beat whose index
+is not the next one expected is dropped, the partial entry is discarded, and every later beat is dropped until the next
+beat 0. A dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the
+assembly expects beat 0.
+
+ch_ready is low while an assembled entry waits for its SRAM write, and while CTRL.CH_EN is zero.
+
+Timing against detections. A vector word reads the coefficient entry of its tone and bank in the cycle after it is
+accepted, and the detection uses the entry as it stood then, however long the vector waits for its priors. An entry
+whose beat 3 is accepted at least two cycles before a vector word is used by that vector. An entry for the same tone and
+bank may be sent from the cycle after the vector word is accepted, because its beat 3 then comes at least three cycles
+after the read. Two banks let the channel processor load the next packet while the current one is detected.
+
+Vectors
+-------
+
+========= ==========================================================
+bits      content
+========= ==========================================================
+[95:0]    y: layer k (1 to 8) in bits [12k-1:12k-12], 12 bits signed
+[101:96]  tone
+[103:102] symbol slot
+[104]     pass: 0 first, 1 second
+[105]     coefficient bank
+[107:106] modulation (0 QPSK, 1 16-QAM, 2 64-QAM, 3 taken as 64-QAM
+          and sets the modulation error flag)
+[127:108] ignored
+========= ==========================================================
+
+A first-pass vector writes its y into the vector buffer at address {slot, tone} and is detected without priors. A
+second-pass vector ignores its y field, reads y from the vector buffer at {slot, tone}, and is detected with the next
+priors word. The buffer holds four symbol slots of 64 tones.
+
+Priors
+------
+
+The priors word holds 24 six-bit two's complement fields: field 6p+j in bits [36p+6j+5:36p+6j] is bit j of original
+stream p. With K bits per axis, fields 0 to K-1 are the in-phase bits and fields K to 2K-1 the quadrature bits. Other
+fields are ignored.
+
+Priors words pair with second-pass vector words in order. A priors word may arrive before its vector, after it, or in
+the same cycle. First-pass vectors do not consume priors words, so a priors word can be accepted during first-pass
+traffic and is held until the next second-pass vector.
+
+Starting a detection
+--------------------
+
+Each of the vector and priors ports has a one-word holding register, and both readies come from registered state. The
+completing word of a detection is the first-pass vector word, or for a second pass the later of the vector word and its
+priors word (either, if both are accepted in one cycle). A detection starts a fixed number of cycles after its completing
+word is accepted and is never stalled, so the latency from the completing word to the LLR word is the same for every
+vector, modulation and pass.
+
+vec_ready and pri_ready are high only when the holding register is empty, the slice is out of reset, CTRL.VEC_EN is one,
+and a detection could start on its fixed lead if the word completed it. Starts are at least one vector period apart.
+A held second-pass vector blocks later vectors until its priors arrive.
+
+LLRs
+----
+
+llr_valid is high for one cycle for each detected vector, in the order in which the detections started. llr_data holds
+24 six-bit fields in the layout of the priors word. Fields 2K to 5 of every stream are zero. llr_tag holds the tone in
+bits [5:0], the slot in [7:6] and the pass in [8].
+
+Registers
+---------
+
+The registers are on pclk. Every access completes in its first access cycle (pready is always high). paddr[1:0] is
+ignored. An address outside the map completes with pslverr high, reads zero and writes nothing.
+
+======= ========= ====== ===========================================================================
+address name      access content
+======= ========= ====== ===========================================================================
+0x000   ID        RO     0x4D444554
+0x004   CTRL      RW     [0] VEC_EN, [1] CH_EN. Both reset to 1. Other bits read zero.
+0x008   STATUS    RO     [0] CORE_RESET: the core is in reset. [1] BUSY: a detection is in flight.
+                         [2] CTRL_PENDING: the core has not yet taken the last control word.
+                         [3] VEC_HELD, [4] PRI_HELD: a word waits in the holding register.
+0x00C   ERROR     RW1C   [0] FRAMING, [1] MODULATION. Sticky, cleared by writing a one.
+0x010   VEC_COUNT RO     [15:0] detections started since the core reset, wrapping
+0x014   LLR_COUNT RO     [15:0] LLR words sent since the core reset, wrapping
+======= ========= ====== ===========================================================================
+
+CTRL is a register of the APB side. Its value is sent to the core as a control word through a toggle handshake with
+two-stage synchronizers. The core uses the value from the cycle in which the word arrives, which is at most 12 pclk
+cycles after the write. STATUS bits 1, 3 and 4, ERROR and the counters are read from a snapshot that the core sends back
+continuously through a second handshake, so a read shows the core's state from at most 12 pclk cycles earlier.
+
+A write of a one to an ERROR bit is sent to the core with the next control word and clears the core's flag there. A
+flag set again by a new event after the clear stays set. The read value follows within 24 pclk cycles of the write.
+
+STATUS.CORE_RESET comes from rst_core_n, synchronized to pclk, and does not wait for the core. A read during a core reset
+completes at once and returns the last snapshot with CORE_RESET set.
+
+Resets
+------
+
+rst_core_n and presetn are synchronized to their own clocks with two flip-flops and then act as synchronous resets.
+Each can be asserted alone.
+
+A core reset empties the pipeline and both holding registers, discards every detection in flight (no LLR word is sent
+for them), drops llr_valid, ch_ready, vec_ready and pri_ready, clears the entry assembly, the core's error flags and the
+counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents are kept. The APB
+registers keep their values. No west port accepts a word while the core is in reset or in the first cycle after the
+synchronized reset ends, because the readies are registered.
+
+An APB reset clears CTRL to its reset value and the APB side of both handshakes, and leaves the core and its detections
+running. prdata and pslverr are zero while presetn is low.
+
+After either reset ends the control word is sent to the core again. The core sets a flag on its reset that only a
+newly received control word clears. The flag is synchronized to pclk, and the APB side sends the control word while the
+flag is set and no word is in flight, so a core reset too short for pclk to see still gets the programmed value back.
+
+Scan
+----
+
+In scan mode (scan_en high) the flip-flops form sixteen chains from scan_in to scan_out, shifting on the rising edge.
+Chain 15 holds the pclk flip-flops and chains 0 to 14 the clk_core flip-flops. The chains invert (the scan flip-flops
+have only an inverted output), and each chain's length and inversion count are given in the build's scan report.
