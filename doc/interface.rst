@@ -68,7 +68,8 @@ entry bits  content
 =========== ========================================================
 
 The entry is assembled from beats 0, 1, 2 and 3 in that order and then written to the coefficient SRAM of its bank
-at its tone, whole. A beat with index 0 always starts a new entry and discards a partial one. Any other beat whose index
+at its tone, whole, in the cycle after beat 3 is accepted, or one cycle later if a detection reads that SRAM then. A
+core reset in those two cycles discards the entry. Header bits shown as zeros are ignored. A beat with index 0 always starts a new entry and discards a partial one. Any other beat whose index
 is not the next one expected is dropped, the partial entry is discarded, and every later beat is dropped until the next
 beat 0. A dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the
 assembly expects beat 0.
@@ -97,7 +98,8 @@ bits      content
 [127:108] ignored
 ========= ==========================================================
 
-A first-pass vector writes its y into the vector buffer at address {slot, tone} and is detected without priors. A
+A first-pass vector writes its y into the vector buffer at address {slot, tone} in the cycle after it is accepted,
+and is detected without priors. The modulation of a second pass is taken from its own vector word. A
 second-pass vector ignores its y field, reads y from the vector buffer at {slot, tone}, and is detected with the next
 priors word. The buffer holds four symbol slots of 64 tones.
 
