@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+WORK    := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/mdet/base
+LOGS    := $(WORK)/logs/asap7/mdet/base
+STAMPS  := $(WORK)/stamps
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after
+# synthesis. The platform sets this list itself, so it can only be replaced here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(sort $(wildcard rtl/mdet*.v))
+
+SYNTH_INPUTS     := $(RTL)
+FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl \
+                    flow/grid_check.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_checks.tcl
+
+.PHONY: all synth floorplan place ci ci-flow early check-floorplan bench signoff clean FORCE
+
+all: place
+
+# A stage is redone when the content of its inputs changes. Each stamp is rewritten only
+# then, so make sees a new time on it only then. A stage reads the lines of flow/config.mk
+# above the first section and the sections named for it.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE flow/config.mk,$^); \
+   awk -v sections='$(SECTIONS)' '/^# [a-z][a-z ]*$$/ { section = substr($$0, 3) } \
+     section == "" || index(" " sections " ", " " section " ")' flow/config.mk; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: SECTIONS = synthesis
+$(STAMPS)/synth: $(SYNTH_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan: SECTIONS = corners floorplan
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/place: SECTIONS = corners placement
+$(STAMPS)/place: $(PLACE_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
+# synthesis
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# floorplan, scan flops, taps and grid
+# Synthesis does not read the SDC, so a new one is taken into the synthesized database here.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# global placement, scan stitching, repair and detailed placement
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-place
+
+place: $(RESULTS)/3_place.odb
+
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/mdet.toml --early $(RESULTS)/3_place.odb
+
+bench:
+	signoff run signoff/mdet.toml --only lock,design,bench
+
+ci-flow:
+	$(MAKE) place NUM_CORES=$(NUM_CORES)
+
+ci: bench ci-flow early check-floorplan
+
+signoff:
+	$(ORFS) finish
+	signoff run signoff/mdet.toml
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,156 @@
+Verification
+============
+
+The top-level testbench ``mdet_tb`` (``tb/mdet_tb.sv``) checks the slice at its ports alone, against the interface
+description (Dulcimer-MDET interface) and the specification. It reads one case file from ``tests/cases``, which the
+reference model's generator writes together with the LLR words it expects, drives the three west ports and the APB
+port, and compares every LLR word in order. The bench is built by Verilator (``--binary --timing``). A run prints
+``BENCH PASS`` as its last line, or stops at the first ``BENCH FAIL`` with the reason, the cycle and the time.
+
+Testbench
+---------
+
+clk_core takes its period from ``+period_ns`` (1.0 ns by default). pclk runs at 10.006 ns, with a start phase that
+follows the seed, so that its edges sweep across the clk_core phase during a run. Both resets are low from time zero.
+No output is judged before the sixth clk_core edge, because a gate-level run starts from random or all-ones states.
+
+Every input is driven, and every output sampled, at the falling edge of its clock. A transfer seen at a falling edge
+(valid and ready both high) happens at the next rising edge, and is stamped with the cycle count of that edge. This
+avoids a race in Verilator, which resumes a process waiting on a rising edge after the nonblocking updates of that
+edge.
+
+Case files
+~~~~~~~~~~
+
+A case file holds channel beats (``C``), vector words (``V``), priors words (``P``) and expected LLR words (``E``),
+separated by barriers: ``W n`` (wait for every earlier word, then n cycles), ``R n`` (the same, then a core reset of n
+cycles) and ``X n`` (a core reset n cycles after the last earlier input word, with detections in flight). A comment
+``expect ERROR.FRAMING``, ``expect ERROR.MODULATION`` or ``expect ERROR clear`` is also a barrier, at which ERROR is
+read. The format is described beside the cases.
+
+Each west port sends its own words in file order, the next as soon as the last was taken, and a word after a barrier
+waits for it. A channel beat also waits until every vector word before it in the file has been accepted. This keeps an
+entry rewrite behind the vector that must still read the old entry, as the interface allows from the cycle after the
+vector word.
+
+Second passes
+~~~~~~~~~~~~~
+
+The bench pairs priors words with second-pass vectors in file order, and a core reset drops an unpaired word on either
+side. With ``+order=1`` (the default in the pass2 and gaps runs) the pairs of one segment take four orders in turn:
+
+=============== ==================================================================================================
+order           stimulus
+=============== ==================================================================================================
+free            both words are offered as soon as their ports are free, so the priors usually come first
+same cycle      both are offered in the first cycle in which vec_ready and pri_ready are both high
+vector first    the priors word is offered 1 to 12 cycles after the vector word has been accepted
+priors first    the vector word is offered 1 to 12 cycles after the priors word has been accepted
+=============== ==================================================================================================
+
+Gaps and stalls
+~~~~~~~~~~~~~~~
+
+With ``+gaps=N`` each port drops valid in a cycle with a probability of N percent, for 1 to 6 cycles, including while
+a word waits for ready. The data bits are random while valid is low. ``+seed=S`` seeds these choices. With
+``+stall=1`` (the default in the gaps runs) a background process writes CTRL every 200 to 600 cycles to clear VEC_EN, CH_EN or both for 50 to 300
+cycles, and then writes 3 again.
+
+Core resets
+~~~~~~~~~~~
+
+rst_core_n is changed at a falling edge of clk_core. The two synchronizer stages and the registered readies give the
+following window, counted in rising edges after the pin changes. No ready may be high, and no port may accept a
+word, between the two marked edges.
+
+==================================================== =======================
+event                                                rising edge
+==================================================== =======================
+readies and llr_valid low from                       third after the fall
+synchronized reset ends                              second after the rise
+first cycle after the reset (no transfer at its end) third after the rise
+earliest transfer                                    fourth after the rise
+==================================================== =======================
+
+The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
+pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
+vector word has been accepted.
+
+APB accesses
+~~~~~~~~~~~~
+
+An access has a setup and an access phase, with one idle cycle before the next access. pready must be high in the
+first access cycle. Because the control word reaches the core within 12 pclk cycles and the status snapshot is at
+most 12 pclk cycles old, the bench waits 30 pclk cycles before a read that depends on either, and 15 pclk cycles after
+a CTRL write before it requires the readies to stay low. An APB reset is four pclk cycles long, and the first access
+after it starts its setup phase in the first cycle after the synchronized reset ends.
+
+Checks
+------
+
+======================= ==========================================================================================
+check                   fails when
+======================= ==========================================================================================
+LLR words               llr_tag or llr_data differs from the next expected word, a word arrives when none is
+                        expected, or an expected word is missing when the watchdog fires
+latency                 any latency differs from the first latency of the run
+core reset              a ready or llr_valid is high in the window above, or an LLR word appears after the reset
+                        and before the next accepted vector
+enables                 vec_ready or pri_ready is high with VEC_EN at 0, or ch_ready with CH_EN at 0
+unknown values          a ready, llr_valid, pready or pslverr is unknown after reset, or prdata in a read
+error flags             ERROR differs from an ``expect`` comment, or a write of zeros or of one flag's bit clears
+                        the wrong flags
+end of run              ID, CTRL (3), STATUS (only the held-word bits that the bench expects), ERROR (0), VEC_COUNT
+                        and LLR_COUNT (starts and LLR words since the last core reset) differ
+watchdog                no word is taken or received for 6,000 cycles, or the run passes 200,000 cycles
+stimulus                a run did not produce the event it exists for (listed with the runs)
+======================= ==========================================================================================
+
+The latency of a detection is counted from the rising edge that takes its completing word (the vector word of a first
+pass, the later of the vector and priors words of a second pass) to the rising edge at which its LLR word is sampled.
+Every run prints ``FIGURE latency_cycles`` with its largest latency. The workload run also prints
+``FIGURE vector_period_cycles``, the mean interval between consecutive completing words when the later one was
+already offered in the cycle after the earlier one and had to wait for ready.
+
+Runs
+----
+
+============================================ ===================================================================== ==========
+run                                          what it checks                                                        review
+============================================ ===================================================================== ==========
+``+test=workload``                           24 first-pass 64-QAM vectors back to back, then their 24 second       R2, R8
+                                             passes, at the full rate; vector period
+``+test=qpsk``                               QPSK first and second passes                                          R8, S2
+``+test=qam16``                              16-QAM first and second passes                                        R8, S2
+``+test=pass2``                              vector before priors, priors before vector, both in one cycle,       R1, R3
+                                             priors held over first passes, back-to-back second passes with
+                                             other tones, priors and stream orders
+``+test=bankswitch``                         bank 1 loaded during bank 0 detections, entry rewritten under a      S1
+                                             held second-pass vector with late priors
+``+test=framing``                            beats out of order, a lost beat, core resets after beat 1 and beat    R5, S3
+                                             3, reserved modulation code, ERROR flags and their clearing
+``+test=reset``                              core resets in mid-traffic with a first pass, a held priors word,     R1, R4
+                                             a held second-pass vector and a second pass in flight, accesses
+                                             in the first cycle after each reset
+``+test=apb +case=qam16``                    register map, unmapped addresses, enables, the control word after    R6, S6
+                                             each reset alone at both write parities, a 5 ns core reset between
+                                             pclk edges, STATUS and CTRL writes during a core reset, words held
+                                             over core resets, an APB reset during traffic and during a write
+``+test=gaps +case=pass2 +gaps=30 +seed=1``  pass2 with random gaps and CTRL stalls on every port                 R1
+``+test=gaps +case=bankswitch +gaps=20        bankswitch with random gaps and CTRL stalls                          S1
+``+test=gaps +case=framing +gaps=25``        framing with random gaps and CTRL stalls                             R5
+============================================ ===================================================================== ==========
+
+A run fails on its stimulus check if the pass2 run has no pair of one of the four orders, no priors word held over a
+first pass or no back-to-back second passes; if the reset run has no access right after a reset on the vector and
+priors ports or no reset with a word held; if the framing run has no channel beat right after a reset; if the apb run
+has not probed every port; or if a stall run made no stall.
+
+Not tested
+----------
+
+The bench does not check scan shift, four-state behaviour, equivalence or timing, which have their own checks. It does
+not check the LLR arithmetic beyond the values that the generated channels reach at their fixed signal-to-noise ratios.
+CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. A flag set again by an
+event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
+at one ratio to clk_core.

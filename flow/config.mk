@@ -1,0 +1,67 @@
+export DESIGN_NAME = mdet
+export PLATFORM    = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RTL_DIR     ?= $(PROJECT_DIR)/rtl
+
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/mdet*.v))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export MDET_SDC      = $(PROJECT_DIR)/constraints/func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+# Placement and repair see both corners. The SRAMs have only a typical view, which
+# serves in both lists.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# Synthesis maps at the slow corner. The first flavour gives the flops and the clock
+# buffers. SLVT is capped at 32% of the cells, and the speed script with these three
+# flavours gave 23%. Every module is kept, so that the cloned constant registers of the
+# lane groups and chain positions are not merged across modules and every register keeps
+# its module path.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# The outline holds the first synthesis (31,496 um2 of cells and SRAMs) at 54%, twice as
+# wide as tall, with 630 rows of 6,340 sites inside a 1.08 um margin.
+export DIE_AREA          = 0 0 344.52 172.26
+export CORE_AREA         = 1.08 1.08 343.44 171.18
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL           = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL      = $(PROJECT_DIR)/flow/grid_check.tcl
+
+# placement
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl
+export MDET_TIME_SHIFT        = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# route
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,439 @@
+set placed_odb $::env(CHECK_ODB)
+set synth_odb $::env(CHECK_SYNTH_ODB)
+set config_file $::env(CHECK_CONFIG)
+
+set start_utilization 54.0
+set start_tolerance 2.0
+set placed_ceiling 70.0
+set slvt_ceiling 32.0
+set chain_balance 1.0
+set top_layer M7
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# flow settings
+set settings {}
+set config [open $config_file]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {![dict exists $settings $name]} {
+    error "$config_file sets no $name"
+  }
+}
+
+# synthesized area
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $synth_odb
+set synth_block [[$synth_db getChip] getBlock]
+set synth_area 0.0
+foreach inst [$synth_block getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [$master getWidth] * double([$master getHeight])}]
+}
+set synth_dbu [$synth_block getDbUnitsPerMicron]
+set synth_area [expr {$synth_area / $synth_dbu / $synth_dbu}]
+odb::dbDatabase_destroy $synth_db
+
+read_db $placed_odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# outline and utilization
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set ratio [expr {$die_w / $die_h}]
+if {abs($ratio - 2.0) > 0.01} {
+  fail "outline [format %.2f $die_w] x [format %.2f $die_h] um is not twice as wide as tall"
+} else {
+  pass "outline [format %.2f $die_w] x [format %.2f $die_h] um, ratio [format %.3f $ratio]"
+}
+set start [expr {100.0 * $synth_area / $core_area}]
+if {abs($start - $start_utilization) > $start_tolerance} {
+  fail "starting utilization [format %.1f $start]% is not within $start_tolerance points of $start_utilization%"
+} else {
+  pass "starting utilization [format %.1f $start]%"
+}
+set placed_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set placed [expr {100.0 * $placed_area / $core_area}]
+if {$placed > $placed_ceiling} {
+  fail "placed utilization [format %.1f $placed]% is over $placed_ceiling%"
+} else {
+  pass "placed utilization [format %.1f $placed]%"
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+if {$slvt_share > $slvt_ceiling} {
+  fail "SLVT is [format %.1f $slvt_share]% of $cells cells, over $slvt_ceiling%"
+} else {
+  pass "SLVT is [format %.1f $slvt_share]% of $cells cells"
+}
+
+# macros
+# Every macro keeps its LEF pin edge vertical. The coefficient SRAMs face east from the
+# west corners, and the vector SRAMs face west from the north and south edges.
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+# Flush means closer to the core edge than one row, so that no row is left between.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set faces {fakeram7_64x256 {MY R180} fakeram_256x64 {R0 MX}}
+set counts {}
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  dict incr counts $master
+  if {$orient ni {R0 R180 MX MY}} {
+    fail "$name ($master) is turned to $orient"
+    continue
+  }
+  if {![dict exists $faces $master] || $orient ni [dict get $faces $master]} {
+    fail "$name ($master) in $orient has its pins on the wrong side"
+    continue
+  }
+  set north [expr {abs([$box yMax] - [$core yMax]) < $row_height}]
+  set south [expr {abs([$box yMin] - [$core yMin]) < $row_height}]
+  set west [expr {abs([$box xMin] - [$core xMin]) < $row_height}]
+  if {$master eq "fakeram7_64x256" && !($west && ($north || $south))} {
+    fail "$name is not in a west corner of the core"
+  } elseif {$master eq "fakeram_256x64" && !($north || $south)} {
+    fail "$name is not on the north or south edge of the core"
+  } else {
+    pass "$name ($master) in $orient"
+  }
+  set intruders 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > [$box xMin] - $halo_x && [$other_box xMin] < [$box xMax] + $halo_x \
+        && [$other_box yMax] > [$box yMin] - $halo_y && [$other_box yMin] < [$box yMax] + $halo_y} {
+      incr intruders
+    }
+  }
+  if {$intruders > 0} {
+    fail "$intruders cells inside the halo of $name"
+  }
+}
+if {[dict get $counts fakeram7_64x256] != 2 || [dict get $counts fakeram_256x64] != 2} {
+  fail "expected two SRAMs of each kind, found $counts"
+}
+
+# hold buffer channels
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+if {$soft < 4} {
+  fail "$soft soft blockages, one for each SRAM pin side expected"
+} else {
+  pass "$soft hold buffer channels"
+}
+
+# pins
+proc pin_of {bterm} {
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} {
+    return {}
+  }
+  set box [lindex [$bpin getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc side_of {box} {
+  global die
+  lassign $box layer x0 y0 x1 y1
+  if {$x0 == [$die xMin]} { return west }
+  if {$x1 == [$die xMax]} { return east }
+  if {$y1 == [$die yMax]} { return north }
+  if {$y0 == [$die yMin]} { return south }
+  return inside
+}
+set groups {
+  ch  {west {M4 M6} {ch_*}}
+  pri {west {M4 M6} {pri_*}}
+  vec {west {M4 M6} {vec_*}}
+  llr {east {M4 M6} {llr_*}}
+  top {north {M5 M7} {clk_core rst_core_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}}
+}
+set spans {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set group ""
+  dict for {key rule} $groups {
+    foreach pattern [lindex $rule 2] {
+      if {[string match $pattern $name]} {
+        set group $key
+      }
+    }
+    if {$group ne ""} break
+  }
+  set box [pin_of $bterm]
+  if {$group eq "" || $box eq {}} {
+    fail "port $name is unplaced or belongs to no side"
+    continue
+  }
+  lassign [dict get $groups $group] side layers
+  if {[side_of $box] ne $side || [lindex $box 0] ni $layers} {
+    fail "port $name is on the [side_of $box] edge on [lindex $box 0], expected $side on $layers"
+    continue
+  }
+  set y [lindex $box 2]
+  if {[dict exists $spans $group]} {
+    lassign [dict get $spans $group] low high
+    dict set spans $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+  } else {
+    dict set spans $group [list $y $y]
+  }
+}
+if {[lindex [dict get $spans ch] 0] > [lindex [dict get $spans pri] 1] \
+    && [lindex [dict get $spans pri] 0] > [lindex [dict get $spans vec] 1]} {
+  pass "west ports in order: channel load, priors, vectors"
+} else {
+  fail "west ports are not in the order channel load, priors, vectors from the north"
+}
+
+# routing layers and supply
+if {[dict get $settings MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not $top_layer"
+} else {
+  pass "signal routing [dict get $settings MIN_ROUTING_LAYER] to $top_layer"
+}
+set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "supply net [$net getName] has a wire on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set layers {}
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+    }
+  }
+  if {[dict keys $layers] ne $top_layer} {
+    fail "$name pins are on [dict keys $layers], expected $top_layer only"
+  } else {
+    pass "$name pins on $top_layer"
+  }
+}
+
+# scan chains
+# The port behind a net, through buffers, inverters and clock gates.
+proc port_behind {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      return ""
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# The scan input pin that a net reaches, directly or through buffers.
+proc next_scan_inputs {net} {
+  set found {}
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend found $load
+    } elseif {[regexp {^BUF} $master]} {
+      lappend found {*}[next_scan_inputs [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set off_enable 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set clocks {}
+  set length 0
+  set tail ""
+  while {$net ne "NULL"} {
+    if {[reaches_port $net "scan_out\[$chain\]"]} {
+      break
+    }
+    set inputs [next_scan_inputs $net]
+    if {[llength $inputs] != 1} {
+      fail "chain $chain breaks after $length flops: [llength $inputs] scan inputs follow"
+      break
+    }
+    set flop [[lindex $inputs 0] getInst]
+    set name [$flop getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      fail "chain $chain passes $name twice or through a flop that is not a scan flop"
+      break
+    }
+    dict set scan_flops $name 1
+    if {[port_behind [[$flop findITerm SE] getNet]] ne "scan_en"} {
+      incr off_enable
+    }
+    dict set clocks [port_behind [[$flop findITerm CLK] getNet]] 1
+    incr length
+    set tail $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set expected [expr {$chain == 15 ? "pclk" : "clk_core"}]
+  if {[dict keys $clocks] ne $expected} {
+    fail "chain $chain has flops on [dict keys $clocks], expected $expected only"
+  }
+  if {$tail ne ""} {
+    set qn [[$tail findITerm QN] getNet]
+    set others {}
+    foreach load [loads_of $qn] {
+      if {[[$load getMTerm] getName] ne "SI"} {
+        lappend others $load
+      }
+    }
+    if {[llength $others] == 1 && [[[lindex $others 0] getMTerm] getName] eq "D"} {
+      fail "chain $chain ends on [$tail getName], which feeds only the next stage of a synchronizer"
+    }
+  }
+  lappend lengths $length
+}
+set unchained 0
+dict for {name seen} $scan_flops {
+  if {!$seen} {
+    incr unchained
+  }
+}
+if {$unchained > 0} {
+  fail "$unchained scan flops are on no chain"
+}
+set core_lengths [lrange $lengths 0 14]
+set mean [expr {[tcl::mathop::+ {*}$core_lengths] / 15.0}]
+set spread [expr {100.0 * ([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) / $mean}]
+if {$spread > $chain_balance} {
+  fail "chains 0 to 14 differ by [format %.2f $spread]% of their mean length [format %.1f $mean]"
+} else {
+  pass "chains 0 to 14 of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops, chain 15 of [lindex $lengths 15]"
+}
+if {$off_enable > 0} {
+  fail "$off_enable scan flops have their scan enable off scan_en"
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [port_behind [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    fail "clock gate [$inst getName] has its test enable off scan_en"
+  }
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: passed"

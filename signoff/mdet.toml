@@ -1,0 +1,75 @@
+include = "signoff/mdet.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/mdet/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mdet/base/6_final.odb"
+gds = "build/flow/results/asap7/mdet/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement; scan_en low is functional mode"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized by two flops in clk_core and in pclk for the status bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous at the pin, synchronized by two flops in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["scan"]
+reason = "in shift the synchronizer flops are links of their chains and the tester holds both resets inactive"
+
+# control word, pclk to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers/ctrl_req$*"]
+reason = "four-phase request of the control word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers/ctrl_word*"]
+reason = "control word, held from the request until the acknowledge returns; taken only in the cycle the synchronized request arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers/ctrl_ack$*", "registers/ctrl_wanted$*"]
+reason = "acknowledge of the control word, and the core's request for a new one after its reset"
+
+# status snapshot, clk_core to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers/snap_toggle$*", "registers/snap_seen$*"]
+reason = "toggle handshake of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers/snap_word*"]
+reason = "status snapshot, held from its toggle until the pclk side has taken it"
