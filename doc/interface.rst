@@ -153,8 +153,9 @@ address name      access content
 0x014   LLR_COUNT RO     [15:0] LLR words sent since the core reset, wrapping
 ======= ========= ====== ===========================================================================
 
-CTRL is a register of the APB side. Its value is sent to the core as a control word through a toggle handshake with
-two-stage synchronizers. The core uses the value from the cycle in which the word arrives, which is at most 12 pclk
+CTRL is a register of the APB side. Its value is sent to the core as a control word through a four-phase request and
+acknowledge, each through a two-stage synchronizer. Unlike a toggle, this handshake never delivers a word twice when one
+side is reset, so an ERROR clear is never applied again after a later event. The core uses the value from the cycle in which the word arrives, which is at most 12 pclk
 cycles after the write. STATUS bits 1, 3 and 4, ERROR and the counters are read from a snapshot that the core sends back
 continuously through a second handshake, so a read shows the core's state from at most 12 pclk cycles earlier.
 
@@ -168,7 +169,9 @@ Resets
 ------
 
 rst_core_n and presetn are synchronized to their own clocks with two flip-flops and then act as synchronous resets.
-Each can be asserted alone.
+Each can be asserted alone. Counted in rising edges of clk_core from the first edge that samples a new level of
+rst_core_n, the readies and llr_valid are low from the third edge after it falls, and a ready can be high again from
+the fourth edge after it rises. An APB transfer may start at the first pclk edge at which presetn is seen high.
 
 A core reset empties the pipeline and both holding registers, discards every detection in flight (no LLR word is sent
 for them), drops llr_valid, ch_ready, vec_ready and pri_ready, clears the entry assembly, the core's error flags and the

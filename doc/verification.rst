@@ -53,24 +53,26 @@ Gaps and stalls
 
 With ``+gaps=N`` each port drops valid in a cycle with a probability of N percent, for 1 to 6 cycles, including while
 a word waits for ready. The data bits are random while valid is low. ``+seed=S`` seeds these choices. With
-``+stall=1`` (the default in the gaps runs) a background process writes CTRL every 200 to 600 cycles to clear VEC_EN, CH_EN or both for 50 to 300
-cycles, and then writes 3 again.
+``+stall=1`` (the default in the gaps runs) a background process writes CTRL every 200 to 600 cycles to clear VEC_EN,
+CH_EN or both for 50 to 300 cycles, and then writes 3 again.
 
 Core resets
 ~~~~~~~~~~~
 
 rst_core_n is changed at a falling edge of clk_core. The two synchronizer stages and the registered readies give the
-following window, counted in rising edges after the pin changes. No ready may be high, and no port may accept a
-word, between the two marked edges.
+following edges, counted in rising edges of clk_core after the pin changes.
 
-==================================================== =======================
-event                                                rising edge
-==================================================== =======================
-readies and llr_valid low from                       third after the fall
-synchronized reset ends                              second after the rise
-first cycle after the reset (no transfer at its end) third after the rise
-earliest transfer                                    fourth after the rise
-==================================================== =======================
+=============================================================== =======================
+event                                                           rising edge
+=============================================================== =======================
+readies and llr_valid are low                                   third after the fall
+synchronized reset ends                                         second after the rise
+no transfer yet (end of the first cycle after the reset)        third after the rise
+earliest transfer                                               fourth after the rise
+=============================================================== =======================
+
+No ready or llr_valid may be high, and no port may accept a word, from the third edge after the fall up to and
+including the third edge after the rise.
 
 The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
 pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
@@ -82,8 +84,8 @@ APB accesses
 An access has a setup and an access phase, with one idle cycle before the next access. pready must be high in the
 first access cycle. Because the control word reaches the core within 12 pclk cycles and the status snapshot is at
 most 12 pclk cycles old, the bench waits 30 pclk cycles before a read that depends on either, and 15 pclk cycles after
-a CTRL write before it requires the readies to stay low. An APB reset is four pclk cycles long, and the first access
-after it starts its setup phase in the first cycle after the synchronized reset ends.
+a CTRL write before it requires the readies to stay low. An APB reset lasts at least four pclk cycles, and the first
+access after it starts its setup phase in the first cycle after the synchronized reset ends.
 
 Checks
 ------
@@ -115,36 +117,70 @@ already offered in the cycle after the earlier one and had to wait for ready.
 Runs
 ----
 
-============================================ ===================================================================== ==========
-run                                          what it checks                                                        review
-============================================ ===================================================================== ==========
-``+test=workload``                           24 first-pass 64-QAM vectors back to back, then their 24 second       R2, R8
-                                             passes, at the full rate; vector period
-``+test=qpsk``                               QPSK first and second passes                                          R8, S2
-``+test=qam16``                              16-QAM first and second passes                                        R8, S2
-``+test=pass2``                              vector before priors, priors before vector, both in one cycle,       R1, R3
-                                             priors held over first passes, back-to-back second passes with
-                                             other tones, priors and stream orders
-``+test=bankswitch``                         bank 1 loaded during bank 0 detections, entry rewritten under a      S1
-                                             held second-pass vector with late priors
-``+test=framing``                            beats out of order, a lost beat, core resets after beat 1 and beat    R5, S3
-                                             3, reserved modulation code, ERROR flags and their clearing
-``+test=reset``                              core resets in mid-traffic with a first pass, a held priors word,     R1, R4
-                                             a held second-pass vector and a second pass in flight, accesses
-                                             in the first cycle after each reset
-``+test=apb +case=qam16``                    register map, unmapped addresses, enables, the control word after    R6, S6
-                                             each reset alone at both write parities, a 5 ns core reset between
-                                             pclk edges, STATUS and CTRL writes during a core reset, words held
-                                             over core resets, an APB reset during traffic and during a write
-``+test=gaps +case=pass2 +gaps=30 +seed=1``  pass2 with random gaps and CTRL stalls on every port                 R1
-``+test=gaps +case=bankswitch +gaps=20        bankswitch with random gaps and CTRL stalls                          S1
-``+test=gaps +case=framing +gaps=25``        framing with random gaps and CTRL stalls                             R5
-============================================ ===================================================================== ==========
+The runs are listed in the bench entry of ``design.json`` and named by their plusargs.
 
-A run fails on its stimulus check if the pass2 run has no pair of one of the four orders, no priors word held over a
-first pass or no back-to-back second passes; if the reset run has no access right after a reset on the vector and
-priors ports or no reset with a word held; if the framing run has no channel beat right after a reset; if the apb run
-has not probed every port; or if a stall run made no stall.
+================================================ ================================================================== ======
+run                                              what it checks                                                     review
+================================================ ================================================================== ======
+``+test=workload``                               24 first-pass 64-QAM vectors back to back, then their 24 second    R2, R8
+                                                 passes, at the full rate, and the vector period
+``+test=qpsk``                                   QPSK first and second passes                                       R8, S2
+``+test=qam16``                                  16-QAM first and second passes                                     R8, S2
+``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3
+                                                 priors held over first passes, back-to-back second passes with
+                                                 other tones, priors and stream orders
+``+test=bankswitch``                             bank 1 loaded during bank 0 detections, and an entry rewritten     S1
+                                                 under a held second-pass vector whose priors come late
+``+test=framing``                                beats out of order, a lost beat, core resets after beat 1 and beat R5, S3
+                                                 3, the reserved modulation code, ERROR flags and their clearing
+``+test=reset``                                  core resets in mid-traffic with a first pass in flight, a priors   R1, R4
+                                                 word held, a second-pass vector held and a second pass in flight,
+                                                 and accesses in the first cycle after each reset
+``+test=apb +case=qam16``                        register map, unmapped addresses, enables, the control word after  R6, S6
+                                                 each reset alone at both write parities, a 5 ns core reset between
+                                                 pclk edges, STATUS and CTRL writes during a core reset, words held
+                                                 over core resets, an APB reset during a write and during traffic
+``+test=gaps +case=pass2 +gaps=30 +seed=1``      the pass2 case with random gaps and CTRL stalls on every port      R1
+``+test=gaps +case=bankswitch +gaps=20 +seed=2`` the bankswitch case with random gaps and CTRL stalls               S1
+``+test=gaps +case=framing +gaps=25 +seed=3``    the framing case with random gaps and CTRL stalls                  R5
+================================================ ================================================================== ======
+
+A run also fails when its stimulus missed its purpose: the pass2 run must have pairs of all four orders, a priors word
+held over a first pass and back-to-back second passes. The reset run must make an access right after a reset on the
+vector and priors ports and reset the core with a word held. The framing run must offer a channel beat right after a
+reset, the apb run must probe all three ports that way, and a run with stalls must make at least one.
+
+Results
+-------
+
+The RTL gives the following results, with clk_core at 1.0 ns. The eleven runs take 1.4 s of simulation together.
+
+================================ =========== ========= =========== ============ ==========
+run                              detections  LLR words core resets latency      result
+================================ =========== ========= =========== ============ ==========
+workload                         48          48        0           153          pass
+qpsk                             16          16        0           153          pass
+qam16                            16          16        0           153          pass
+pass2                            15          15        0           153          pass
+bankswitch                       11          11        0           153          pass
+framing                          8           8         2           153          pass
+reset                            11          9         3           153          pass
+apb                              16          16        7           153          pass
+gaps, pass2                      15          15        0           153          pass
+gaps, bankswitch                 11          11        0           153          pass
+gaps, framing                    8           8         2           153          pass
+================================ =========== ========= =========== ============ ==========
+
+The latency is 153 cycles in every run, against 210.5 cycles allowed, and the vector period is 112 cycles, against
+112.5. The two detections of the reset run without an LLR word are those discarded by its resets.
+
+A planted fault that delays the LLR word of QPSK detections by one cycle was run once. The qpsk run then reports 154
+cycles against 153 in the others, so the locked spread goal fails, and the pass2 and reset runs, which mix
+modulations, fail on their own.
+
+The runs were repeated with the registers starting at all ones and at three sets of random values (Verilator
+``--x-initial unique``). They pass, except that with one random start the sequencer's assertion on start_allow fires
+at the first clock edge, before the reset has acted.
 
 Not tested
 ----------
@@ -154,3 +190,8 @@ not check the LLR arithmetic beyond the values that the generated channels reach
 CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. A flag set again by an
 event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
 at one ratio to clk_core.
+
+The mutant check of the sign-off has not judged the bench yet. With no mutant applied, every run fails on the design
+as Yosys writes it (llr_data is all zero), because the indexed part-select write of the entry assembly in the input
+stage is written as a select with a negative base (``x[$signed(-56*i) +: 224]``), which Verilator reads as zero and
+Icarus reads correctly.

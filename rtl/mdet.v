@@ -1,5 +1,5 @@
 module mdet #(
-  parameter LANES = 16
+  parameter LANES = 8
 ) (
   input          clk_core,
   input          rst_core_n,

@@ -202,10 +202,13 @@ module mdet_context (
   always @(posedge clk)
     mod <= (modulation == 2'd3) ? 2'd2 : modulation;
 
-  // odd multiples, four coefficients a step
-  wire [1:0]   group        = 2'd0 - step[1:0];
-  wire [47:0]  coefficients = entry[48*group +: 48];
+  // odd multiples, four coefficients a step, picked a step ahead
+  wire [1:0]   next_group = 2'd3 - step[1:0];
+  reg  [47:0]  coefficients;
   wire [239:0] products;
+
+  always @(posedge shared_clk)
+    coefficients <= entry[48*next_group +: 48];
 
   genvar i;
   genvar k;
@@ -251,6 +254,8 @@ module mdet_context (
   reg  [5:0]  stage2_hard;
   reg  [77:0] stage3_scaled;
   reg  [5:0]  stage3_hard;
+  reg  [47:0] stage3_differ;
+  wire [47:0] differ;
 
   generate
     for (k = 0; k < 6; k = k + 1) begin : scale
@@ -274,6 +279,7 @@ module mdet_context (
                       stage1_priors[17], stage1_priors[11], stage1_priors[5]};
     stage3_scaled <= scaled;
     stage3_hard   <= stage2_hard;
+    stage3_differ <= differ;
   end
 
   // prior terms, signed priors and neighbour tables of the stream
@@ -288,12 +294,14 @@ module mdet_context (
       wire [12:0] s1   = stage3_scaled[13*(3*l+1) +: 13];
       wire [12:0] s2   = stage3_scaled[13*(3*l+2) +: 13];
       for (m = 0; m < 8; m = m + 1) begin : symbol
-        wire differ0 = label_bit(m, 2'd0, mod) ^ hard[0];
-        wire differ1 = label_bit(m, 2'd1, mod) ^ hard[1];
-        wire differ2 = label_bit(m, 2'd2, mod) ^ hard[2];
-        assign stream_terms[(8*l+m)*15 +: 15] = (differ0 ? {2'd0, s0} : 15'd0)
-                                              + (differ1 ? {2'd0, s1} : 15'd0)
-                                              + (differ2 ? {2'd0, s2} : 15'd0);
+        wire [2:0] early_hard = stage2_hard[3*l +: 3];
+        wire [2:0] mismatch   = stage3_differ[3*(8*l+m) +: 3];
+        assign differ[3*(8*l+m)+0] = label_bit(m, 2'd0, mod) ^ early_hard[0];
+        assign differ[3*(8*l+m)+1] = label_bit(m, 2'd1, mod) ^ early_hard[1];
+        assign differ[3*(8*l+m)+2] = label_bit(m, 2'd2, mod) ^ early_hard[2];
+        assign stream_terms[(8*l+m)*15 +: 15] = (mismatch[0] ? {2'd0, s0} : 15'd0)
+                                              + (mismatch[1] ? {2'd0, s1} : 15'd0)
+                                              + (mismatch[2] ? {2'd0, s2} : 15'd0);
         wire [2:0] centre = m;
         assign stream_nbr[(8*l+m)*3 +: 3] = NEIGHBOURS[3*{mod, hard, centre} +: 3];
       end
@@ -375,10 +383,13 @@ module mdet_context (
   always @(posedge metric_clk)
     top_metric <= {top_metric[63:0], batch_metric};
 
-  // top metrics, layer 8 in step 7 and layer 7 in step 9
+  // top metrics, layer 8 in step 7 and layer 7 in step 9, with the prior terms taken a step ahead
   wire [959:0] prior_select = par ? ctx_prior1 : ctx_prior0;
-  wire [119:0] top_terms    = step[3] ? prior_select[839:720] : prior_select[479:360];
+  reg  [119:0] top_terms;
   wire [127:0] top_sum;
+
+  always @(posedge shared_clk)
+    top_terms <= step[3] ? prior_select[599:480] : prior_select[239:120];
 
   generate
     for (m = 0; m < 8; m = m + 1) begin : top_add

@@ -56,6 +56,7 @@ module mdet_engine #(
   wire         full_par;
   wire [2:0]   full_stage;
   wire [5:0]   full_cycle;
+  wire         top_par;
 
   mdet_seq #(
     .LANES (LANES)
@@ -95,7 +96,8 @@ module mdet_engine #(
     .finish_par     (finish_par),
     .chain_active   (chain_active),
     .llr_active     (llr_active),
-    .busy           (busy)
+    .busy           (busy),
+    .top_par        (top_par)
   );
 
   wire [GROUPS-1:0]    source_valid;
@@ -151,6 +153,7 @@ module mdet_engine #(
     .full_stage       (full_stage),
     .full_cycle       (full_cycle),
     .s2_valid         (s2_valid),
+    .top_par          (top_par),
     .ctx_prod0        (ctx_prod0),
     .ctx_prod1        (ctx_prod1),
     .ctx_y0           (ctx_y0),

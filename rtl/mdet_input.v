@@ -105,15 +105,15 @@ module mdet_input (
   end
 
   // channel beats
-  wire [1:0] beat_index = ch_data[57:56];
-  reg  [1:0] beat_expected;
-  reg  [5:0] entry_tone;
-  reg        entry_bank;
+  wire [1:0]   beat_index = ch_data[57:56];
+  reg  [1:0]   beat_expected;
+  reg  [5:0]   entry_tone;
+  reg          entry_bank;
   reg  [223:0] entry_data;
-  reg        write_waiting;
-  reg        read_cycle;
+  reg          write_waiting;
+  reg          read_cycle;
 
-  wire beat_taken  = ch_fire & (beat_index != 2'd0) & (beat_expected != 2'd0) & (beat_index == beat_expected);
+  wire beat_taken  = ch_fire & (beat_index != 2'd0) & (beat_index == beat_expected);
   wire beat_last   = beat_taken & (beat_index == 2'd3);
   wire beat_drop   = ch_fire & (beat_index != 2'd0) & ~beat_taken;
   wire beat_rejoin = ch_fire & (beat_index == 2'd0) & (beat_expected != 2'd0);
@@ -145,7 +145,11 @@ module mdet_input (
     if (beat_taken) begin
       if (beat_index == 2'd1)
         entry_bank <= ch_data[58];
-      entry_data[56*beat_index +: 56] <= ch_data[55:0];
+      case (beat_index)
+        2'd1:    entry_data[111:56]  <= ch_data[55:0];
+        2'd2:    entry_data[167:112] <= ch_data[55:0];
+        default: entry_data[223:168] <= ch_data[55:0];
+      endcase
     end
   end
 

@@ -61,59 +61,59 @@ module mdet_llr (
     least = (b < a) ? b : a;
   endfunction
 
-  // label minima of one layer {u2v1, u2v0, u1v1, u1v0, u0v1, u0v0}
-  function automatic [95:0] label_minima;
+  // pair minima of one layer {56, 47, 12, 03, 67, 45, 23, 01}
+  function automatic [127:0] pair_minima;
     input [127:0] node_min;
-    reg   [15:0]  pair01;
-    reg   [15:0]  pair23;
-    reg   [15:0]  pair45;
-    reg   [15:0]  pair67;
-    reg   [15:0]  pair03;
-    reg   [15:0]  pair12;
-    reg   [15:0]  pair47;
-    reg   [15:0]  pair56;
-    begin
-      pair01 = least(node_min[0 +: 16], node_min[16 +: 16]);
-      pair23 = least(node_min[32 +: 16], node_min[48 +: 16]);
-      pair45 = least(node_min[64 +: 16], node_min[80 +: 16]);
-      pair67 = least(node_min[96 +: 16], node_min[112 +: 16]);
-      pair03 = least(node_min[0 +: 16], node_min[48 +: 16]);
-      pair12 = least(node_min[16 +: 16], node_min[32 +: 16]);
-      pair47 = least(node_min[64 +: 16], node_min[112 +: 16]);
-      pair56 = least(node_min[80 +: 16], node_min[96 +: 16]);
-      label_minima = {least(pair12, pair56), least(pair03, pair47), least(pair23, pair45),
-                      least(pair01, pair67), least(pair45, pair67), least(pair01, pair23)};
-    end
+    pair_minima = {least(node_min[80 +: 16], node_min[96 +: 16]), least(node_min[64 +: 16], node_min[112 +: 16]),
+                   least(node_min[16 +: 16], node_min[32 +: 16]), least(node_min[0 +: 16], node_min[48 +: 16]),
+                   least(node_min[96 +: 16], node_min[112 +: 16]), least(node_min[64 +: 16], node_min[80 +: 16]),
+                   least(node_min[32 +: 16], node_min[48 +: 16]), least(node_min[0 +: 16], node_min[16 +: 16])};
   endfunction
 
-  // kept on the free-running clock so that llr_valid drops in reset while the unit is gated
-  reg [4:0] pending;
+  // label minima of one layer {u2v1, u2v0, u1v1, u1v0, u0v1, u0v0} from its pairs
+  function automatic [95:0] label_minima;
+    input [127:0] pair;
+    label_minima = {least(pair[80 +: 16], pair[112 +: 16]), least(pair[64 +: 16], pair[96 +: 16]),
+                    least(pair[16 +: 16], pair[32 +: 16]), least(pair[0 +: 16], pair[48 +: 16]),
+                    least(pair[32 +: 16], pair[48 +: 16]), least(pair[0 +: 16], pair[16 +: 16])};
+  endfunction
+
+  // finish sequence, on the free-running clock so that llr_valid drops in reset while the unit is gated
+  reg [3:0] step;
 
   always @(posedge clk) begin
     if (rst) begin
-      pending <= 5'd0;
+      step <= 4'd0;
       llr_valid <= 1'b0;
     end else begin
-      pending <= {pending[3:0], finish};
-      llr_valid <= pending[4];
+      if (finish) begin
+        step <= 4'd1;
+      end else if (step == 4'd14) begin
+        step <= 4'd0;
+      end else if (step != 4'd0) begin
+        step <= step + 4'd1;
+      end
+      llr_valid <= step == 4'd14;
     end
   end
 
   reg capture0_valid;
   reg capture1_valid;
   reg capture_s2_valid;
+  reg s2_first;
+  reg s2_second;
 
   wire gated_clk;
 
   mdet_clock_gate gate (
     .clk         (clk),
     .enable      (active | rst | in0_valid | in1_valid | capture0_valid | capture1_valid | s2_valid | capture_s2_valid
-                  | finish | (|pending)),
+                  | s2_first | s2_second | finish | (|step)),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
-  // input capture
+  // path capture
 
   reg         capture0_par;
   reg [3:0]   capture0_layer;
@@ -123,15 +123,10 @@ module mdet_llr (
   reg [3:0]   capture1_layer;
   reg [2:0]   capture1_label;
   reg [15:0]  capture1_metric;
-  reg         capture_s2_par;
-  reg [255:0] capture_s2_min;
-
-  integer node;
 
   always @(posedge gated_clk) begin
     capture0_valid <= in0_valid & ~rst;
     capture1_valid <= in1_valid & ~rst;
-    capture_s2_valid <= s2_valid & ~rst;
     capture0_par <= in0_par;
     capture0_layer <= in0_layer;
     capture0_label <= gray_label(in0_node);
@@ -140,17 +135,35 @@ module mdet_llr (
     capture1_layer <= in1_layer;
     capture1_label <= gray_label(in1_node);
     capture1_metric <= in1_metric;
+  end
+
+  // list heads of layers 1 and 2, held on their own gate for the two cycles that share the minimum tree
+  wire s2_clk;
+
+  mdet_clock_gate s2_gate (
+    .clk         (clk),
+    .enable      (s2_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  reg         capture_s2_par;
+  reg [255:0] capture_s2_min;
+  integer     node;
+
+  always @(posedge s2_clk) begin
     capture_s2_par <= s2_par;
     for (node = 0; node < 16; node = node + 1) begin
-      capture_s2_min[node*16 +: 16] <= s2_node_valid[node] ? s2_metric[node*16 +: 16] : 16'hFFFF;
+      capture_s2_min[node*16 +: 16] <= s2_metric[node*16 +: 16] | {16{~s2_node_valid[node]}};
     end
   end
 
   // label minima of layers 3 to 8, entry (par*6 + layer-3)*6 + u*2 + v; each entry has its own
   // clock gate in place of a hold mux, since a cycle writes at most six of the 72
   reg  [1151:0] bit_min;
-  reg           clear;
-  reg           clear_par;
+  reg           par;
+
+  wire clear = step == 4'd12;
 
   reg  [11:0] select0;
   reg  [11:0] select1;
@@ -193,7 +206,7 @@ module mdet_llr (
     for (entry = 0; entry < 72; entry = entry + 1) begin
       take0[entry] = select0[entry / 6] && capture0_label[(entry / 2) % 3] == entry % 2 && better0[(entry / 2) % 3];
       take1[entry] = select1[entry / 6] && capture1_label[(entry / 2) % 3] == entry % 2 && better1[(entry / 2) % 3];
-      entry_enable[entry] = take0[entry] || take1[entry] || rst || (clear && clear_par == entry / 36);
+      entry_enable[entry] = take0[entry] || take1[entry] || rst || (clear && par == entry / 36);
     end
   end
 
@@ -203,14 +216,14 @@ module mdet_llr (
       wire entry_clk;
 
       mdet_clock_gate gate (
-        .clk         (gated_clk),
+        .clk         (clk),
         .enable      (entry_enable[gate_entry]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        if (rst || (clear && clear_par == gate_entry / 36)) begin
+        if (rst || (clear && par == gate_entry / 36)) begin
           bit_min[gate_entry*16 +: 16] <= 16'hFFFF;
         end else if (take0[gate_entry]) begin
           bit_min[gate_entry*16 +: 16] <= value0[(gate_entry / 2) % 3];
@@ -221,27 +234,35 @@ module mdet_llr (
     end
   endgenerate
 
-  // label minima of layers 1 and 2, entry (par*2 + layer-1)*6 + u*2 + v
+  // label minima of layers 1 and 2, entry (par*2 + layer-1)*6 + u*2 + v, one layer a cycle
+  reg [127:0] s2_pair;
   reg [383:0] head_min;
 
+  wire [95:0] s2_label = label_minima(s2_pair);
+
   always @(posedge gated_clk) begin
-    if (capture_s2_valid && !capture_s2_par) begin
-      head_min[191:0] <= {label_minima(capture_s2_min[255:128]), label_minima(capture_s2_min[127:0])};
+    capture_s2_valid <= s2_valid & ~rst;
+    s2_first <= capture_s2_valid & ~rst;
+    s2_second <= s2_first & ~rst;
+    s2_pair <= pair_minima(capture_s2_valid ? capture_s2_min[127:0] : capture_s2_min[255:128]);
+    if (s2_first) begin
+      head_min[capture_s2_par*192 +: 96] <= s2_label;
     end
-    if (capture_s2_valid && capture_s2_par) begin
-      head_min[383:192] <= {label_minima(capture_s2_min[255:128]), label_minima(capture_s2_min[127:0])};
+    if (s2_second) begin
+      head_min[capture_s2_par*192 + 96 +: 96] <= s2_label;
     end
   end
 
   // detection values at finish
-  reg        par;
   reg [2:0]  bits;
   reg [15:0] source;
   reg [8:0]  tag;
-  reg [95:0] rcp;
+  reg [11:0] rcp;
+  reg [13:0] rcp3;
 
-  wire [2:0] finish_bits = bits_of(finish_par ? ctx_mod1 : ctx_mod0);
-  wire [7:0] finish_order = finish_par ? ctx_order1 : ctx_order0;
+  wire [2:0]  finish_bits = bits_of(finish_par ? ctx_mod1 : ctx_mod0);
+  wire [7:0]  finish_order = finish_par ? ctx_order1 : ctx_order0;
+  wire [11:0] finish_rcp = finish_par ? ctx_rcp1 : ctx_rcp0;
 
   integer stream;
   integer sorted;
@@ -266,134 +287,147 @@ module mdet_llr (
       bits <= finish_bits;
       source <= finish_source;
       tag <= finish_par ? ctx_tag1 : ctx_tag0;
-      rcp <= {8{finish_par ? ctx_rcp1 : ctx_rcp0}};
+      rcp <= finish_rcp;
+      rcp3 <= {2'd0, finish_rcp} + {1'b0, finish_rcp, 1'b0};
     end
   end
 
-  // group j takes bit j of every layer from label bit u = j + 3 - K; its selections are
-  // registered one cycle ahead
+  // slot i of 12, set up in cycle F+i: bit j = i % 3 of layer (i/3 ^ 2) + 1 on the low side and of the layer four
+  // above on the high side, read from label bit u = j + 3 - K; layers 1 and 2 come last to give the list heads time
   wire       setup_par = finish ? finish_par : par;
   wire [2:0] setup_bits = finish ? finish_bits : bits;
-  wire [2:0] setup_group = {pending[1], pending[0], finish};
-  wire [2:0] setup_label = setup_bits[2] ? setup_group
-                         : setup_bits[1] ? {setup_group[1:0], 1'b0}
-                         : {setup_group[0], 2'b00};
+  wire [3:0] setup_slot = finish ? 4'd0 : step;
+  wire [1:0] setup_layer = setup_slot / 3 ^ 2;
+  wire [1:0] setup_bit = setup_slot % 3;
+  wire [2:0] setup_label = setup_bit + (setup_bits[2] ? 3'd0 : setup_bits[1] ? 3'd1 : 3'd2);
+  wire       setup_on = (finish || (step != 4'd0 && step < 4'd12)) && setup_label < 3'd3;
   wire [359:0] setup_gval = setup_par ? ctx_gval1 : ctx_gval0;
 
-  reg [5:0]   read_select;
-  reg [119:0] group_gval;
-  integer     layer;
+  reg [23:0] read_select;
+  reg [14:0] low_gval;
+  reg [14:0] high_gval;
 
   always @(posedge gated_clk) begin
-    if (|setup_group) begin
-      read_select <= {setup_label & {3{setup_par}}, setup_label & {3{~setup_par}}};
-      for (layer = 0; layer < 8; layer = layer + 1) begin
-        group_gval[layer*15 +: 15] <= setup_gval[(layer*3)*15 +: 15] & {15{setup_group[0]}}
-                                    | setup_gval[(layer*3+1)*15 +: 15] & {15{setup_group[1]}}
-                                    | setup_gval[(layer*3+2)*15 +: 15] & {15{setup_group[2]}};
-      end
-    end
+    read_select <= {23'd0, setup_on} << (setup_par * 12 + setup_layer * 3 + setup_label);
+    low_gval <= setup_gval[(setup_layer * 3 + setup_bit) * 15 +: 15];
+    high_gval <= setup_gval[((setup_layer + 4) * 3 + setup_bit) * 15 +: 15];
   end
 
-  // the extrinsic value is clamped to 14 bits, which is exact because rcp is at least 256 and a
-  // larger magnitude saturates the LLR anyway
-  reg [111:0] extrinsic;
-
-  reg [15:0]  one;
-  reg [15:0]  zero;
-  reg [17:0]  difference;
-  reg [111:0] extrinsic_next;
-  integer     choice;
-
-  always @* begin
-    for (layer = 0; layer < 8; layer = layer + 1) begin
-      one = 16'd0;
-      zero = 16'd0;
-      for (choice = 0; choice < 6; choice = choice + 1) begin
-        if (layer < 2) begin
-          one = one | head_min[(((choice / 3) * 2 + layer) * 6 + (choice % 3) * 2 + 1)*16 +: 16] & {16{read_select[choice]}};
-          zero = zero | head_min[(((choice / 3) * 2 + layer) * 6 + (choice % 3) * 2)*16 +: 16] & {16{read_select[choice]}};
-        end else begin
-          one = one | bit_min[(((choice / 3) * 6 + layer - 2) * 6 + (choice % 3) * 2 + 1)*16 +: 16] & {16{read_select[choice]}};
-          zero = zero | bit_min[(((choice / 3) * 6 + layer - 2) * 6 + (choice % 3) * 2)*16 +: 16] & {16{read_select[choice]}};
-        end
-      end
-      difference = {2'd0, one} - {2'd0, zero} - {{3{group_gval[layer*15 + 14]}}, group_gval[layer*15 +: 15]};
+  // read and subtract; E is clamped to 14 bits, which is exact because rcp is at least 256 and a larger
+  // magnitude saturates the LLR anyway
+  function automatic [13:0] clamp_difference;
+    input [15:0] one;
+    input [15:0] zero;
+    input [14:0] gval;
+    reg   [17:0] difference;
+    begin
+      difference = {2'd0, one} - {2'd0, zero} - {{3{gval[14]}}, gval};
       if (!difference[17] && difference[16:13] != 4'd0) begin
-        extrinsic_next[layer*14 +: 14] = 14'h1FFF;
+        clamp_difference = 14'h1FFF;
       end else if (difference[17] && difference[16:13] != 4'hF) begin
-        extrinsic_next[layer*14 +: 14] = 14'h2000;
+        clamp_difference = 14'h2000;
       end else begin
-        extrinsic_next[layer*14 +: 14] = difference[13:0];
+        clamp_difference = difference[13:0];
+      end
+    end
+  endfunction
+
+  reg [31:0] low_read;
+  reg [31:0] high_read;
+  integer    choice;
+  integer    side;
+
+  always @* begin
+    low_read = 32'd0;
+    high_read = 32'd0;
+    for (choice = 0; choice < 24; choice = choice + 1) begin
+      for (side = 0; side < 2; side = side + 1) begin
+        if (choice % 12 < 6) begin
+          low_read[side*16 +: 16] = low_read[side*16 +: 16]
+            | head_min[(((choice / 12) * 2 + (choice % 12) / 3) * 6 + (choice % 3) * 2 + 1 - side)*16 +: 16] & {16{read_select[choice]}};
+        end else begin
+          low_read[side*16 +: 16] = low_read[side*16 +: 16]
+            | bit_min[(((choice / 12) * 6 + (choice % 12) / 3 - 2) * 6 + (choice % 3) * 2 + 1 - side)*16 +: 16] & {16{read_select[choice]}};
+        end
+        high_read[side*16 +: 16] = high_read[side*16 +: 16]
+          | bit_min[(((choice / 12) * 6 + (choice % 12) / 3 + 2) * 6 + (choice % 3) * 2 + 1 - side)*16 +: 16] & {16{read_select[choice]}};
       end
     end
   end
 
+  reg [13:0] low_extrinsic;
+  reg [13:0] high_extrinsic;
+
   always @(posedge gated_clk) begin
-    extrinsic <= extrinsic_next;
+    low_extrinsic <= clamp_difference(low_read[15:0], low_read[31:16], low_gval);
+    high_extrinsic <= clamp_difference(high_read[15:0], high_read[31:16], high_gval);
   end
 
-  // rescale, round and saturate
-  reg [47:0] result;
-
-  reg [26:0] scaled;
-  reg [47:0] result_next;
-  integer    position;
-
-  always @* begin
-    for (layer = 0; layer < 8; layer = layer + 1) begin
-      scaled = 27'd32768;
-      for (position = 0; position < 12; position = position + 1) begin
-        scaled = scaled + ((rcp[layer*12 + position] ? {{13{extrinsic[layer*14 + 13]}}, extrinsic[layer*14 +: 14]} : 27'd0) << position);
+  // rescale in radix 4 on rcp and 3 rcp, round half up and saturate; the sign bit of E weighs -2^13
+  function automatic [5:0] rescale;
+    input [13:0] extrinsic;
+    input [11:0] rcp;
+    input [13:0] rcp3;
+    reg   [26:0] scaled;
+    reg   [13:0] row;
+    integer      digit;
+    begin
+      scaled = 27'd32768 + ({27{extrinsic[12]}} & {15'd0, rcp}) * 27'd4096 - ({27{extrinsic[13]}} & {15'd0, rcp}) * 27'd8192;
+      for (digit = 0; digit < 6; digit = digit + 1) begin
+        case (extrinsic[digit*2 +: 2])
+          2'd0:    row = 14'd0;
+          2'd1:    row = {2'd0, rcp};
+          2'd2:    row = {1'b0, rcp, 1'b0};
+          default: row = rcp3;
+        endcase
+        scaled = scaled + ({13'd0, row} << (digit * 2));
       end
       if (!scaled[26] && scaled[25:21] != 5'd0) begin
-        result_next[layer*6 +: 6] = 6'd31;
+        rescale = 6'd31;
       end else if (scaled[26] && scaled[25:21] != 5'h1F) begin
-        result_next[layer*6 +: 6] = 6'h20;
+        rescale = 6'h20;
       end else begin
-        result_next[layer*6 +: 6] = scaled[21:16];
+        rescale = scaled[21:16];
       end
     end
-  end
+  endfunction
+
+  reg [5:0] low_result;
+  reg [5:0] high_result;
 
   always @(posedge gated_clk) begin
-    result <= result_next;
+    low_result <= rescale(low_extrinsic, rcp, rcp3);
+    high_result <= rescale(high_extrinsic, rcp, rcp3);
   end
 
-  // output fields, group 0 also clears the fields nobody writes
-  wire [2:0] write_group = pending[4:2];
+  // output fields of slot i in cycle F+i+3; the first slot also clears the fields that no slot writes
+  wire       write_first = step == 4'd3;
+  wire       write_on = step >= 4'd3;
+  wire [3:0] write_slot = step - 4'd3;
+  wire [1:0] write_row = write_slot / 3;
+  wire [1:0] write_bit = write_slot % 3;
+  wire [1:0] write_count = bits[2] ? 2'd3 : bits[1] ? 2'd2 : 2'd1;
+  wire [2:0] write_field = write_bit + (write_row[0] ? write_count : 2'd0);
+  wire       write_used = write_on && write_bit < write_count;
+  wire [1:0] low_stream = {1'b0, ~write_row[1]};
+  wire [1:0] high_stream = {1'b1, ~write_row[1]};
   integer    field;
-  reg        in_phase;
-  reg        produced;
-  reg [1:0]  bit_index;
-  reg [5:0]  value;
 
   always @(posedge gated_clk) begin
     for (stream = 0; stream < 4; stream = stream + 1) begin
       for (field = 0; field < 6; field = field + 1) begin
-        in_phase = bits[2] ? field < 3 : bits[1] ? field < 2 : field < 1;
-        produced = bits[2] || (bits[1] && field < 4) || (bits[0] && field < 2);
-        bit_index = bits[2] ? field % 3 : bits[1] ? field % 2 : 2'd0;
-        value = 6'd0;
-        for (sorted = 0; sorted < 4; sorted = sorted + 1) begin
-          value = value | result[(2 * sorted + (in_phase ? 0 : 1))*6 +: 6] & {6{source[stream*4 + sorted]}};
-        end
-        if (write_group[bit_index] && produced) begin
-          llr_data[(stream*6 + field)*6 +: 6] <= value;
-        end else if (write_group[0]) begin
+        if (write_used && write_field == field && source[stream*4 + low_stream]) begin
+          llr_data[(stream*6 + field)*6 +: 6] <= low_result;
+        end else if (write_used && write_field == field && source[stream*4 + high_stream]) begin
+          llr_data[(stream*6 + field)*6 +: 6] <= high_result;
+        end else if (write_first) begin
           llr_data[(stream*6 + field)*6 +: 6] <= 6'd0;
         end
       end
     end
-    if (write_group[0]) begin
+    if (write_first) begin
       llr_tag <= tag;
     end
-  end
-
-  // clear after the last group has read
-  always @(posedge gated_clk) begin
-    clear <= pending[1] & ~rst;
-    clear_par <= par;
   end
 
 endmodule

@@ -26,6 +26,7 @@ module mdet_select #(
   input      [2:0]           full_stage,
   input      [5:0]           full_cycle,
   input                      s2_valid,
+  input                      top_par,
   input      [959:0]         ctx_prod0,
   input      [959:0]         ctx_prod1,
   input      [71:0]          ctx_y0,
@@ -79,7 +80,7 @@ module mdet_select #(
     symbol_in_range = (modulation == 2'd0) ? symbol < 3'd2 : (modulation == 2'd1) ? symbol < 3'd4 : 1'b1;
   endfunction
 
-  // the product term of a slot as {zero, subtract or add, value}, and its use
+  // product term {zero, add, value}
   function [16:0] term;
     input [61:0] slot;
     input flip;
@@ -95,7 +96,7 @@ module mdet_select #(
     end
   endfunction
 
-  // one adder: a subtraction adds the inverted value and a carry
+  // one adder for either sign
   function [17:0] apply;
     input [17:0] residual;
     input [16:0] product;
@@ -126,7 +127,7 @@ module mdet_select #(
     end
   endfunction
 
-  // lane-aligned control and the batch control four cycles later
+  // lane-aligned and batch control
   reg       stage0_issue;
   reg [2:0] stage0_stage;
   reg [5:0] stage0_cycle;
@@ -268,7 +269,7 @@ module mdet_select #(
     end
   endgenerate
 
-  // sort each group's four candidates and each lane position's candidates
+  // sorted candidates
   wire [LANES-1:0]            stage4_out_valid;
   wire [LANES*16-1:0]         stage4_out_metric;
   wire [LANES*2-1:0]          stage4_out_index;
@@ -346,7 +347,7 @@ module mdet_select #(
     end
   endgenerate
 
-  // best-four lists: outgoing of the stage's nodes, incoming of the next layer's nodes
+  // best-four lists
   wire [31:0]  out_valid;
   wire [511:0] out_metric;
   wire [159:0] out_tag;
@@ -465,6 +466,7 @@ module mdet_select #(
   endgenerate
 
   // context copies for the top layers
+  (* keep *) reg [1:0]   top_modulation;
   (* keep *) reg [1:0]   drain_modulation;
   (* keep *) reg [1:0]   narrow_modulation;
   (* keep *) reg [1:0]   full_modulation;
@@ -476,14 +478,28 @@ module mdet_select #(
     drain_modulation <= drain_par ? ctx_mod1 : ctx_mod0;
     narrow_modulation <= narrow_par ? ctx_mod1 : ctx_mod0;
     full_modulation <= full_par ? ctx_mod1 : ctx_mod0;
-    top_metric <= drain_par ? ctx_umet1 : ctx_umet0;
-    top_list <= drain_par ? ctx_top1 : ctx_top0;
-    top_y <= drain_par ? ctx_y1 : ctx_y0;
+    top_modulation <= top_par ? ctx_mod1 : ctx_mod0;
+    top_metric <= top_par ? ctx_umet1 : ctx_umet0;
+    top_list <= top_par ? ctx_top1 : ctx_top0;
+    top_y <= top_par ? ctx_y1 : ctx_y0;
   end
 
-  // products of the stage's column by residual slot: slot j holds r(n-1-j, n)
-  // for the column n = 7 - stage; it follows the drain, and switches to the
-  // next stage in the last cycle before the drain window
+  // metrics and amplitudes of the top-layer ranks, one cycle after the copies
+  reg [63:0] rank_metric7;
+  reg [63:0] rank_metric8;
+  reg [11:0] rank_amplitude8;
+  integer r;
+
+  always @(posedge select_clk) begin
+    for (r = 0; r < 4; r = r + 1) begin
+      rank_metric7[r*16 +: 16] <= top_metric[top_list[r*4 +: 3]*16 +: 16];
+      rank_metric8[r*16 +: 16] <= top_metric[(8+top_list[(4+r)*4 +: 3])*16 +: 16];
+      rank_amplitude8[r*3 +: 3] <= amplitude(top_list[(4+r)*4 +: 3], top_modulation);
+    end
+  end
+
+  // column table: slot j holds r(n-1-j, n) for n = 7 - stage; it follows the
+  // drain and switches one cycle before the drain window of the next stage
   wire [2:0] drain_table_stage = (drain_cycle == PERIOD - 1) ? drain_stage + 3'd1 : drain_stage;
 
   function [61:0] column_slot;
@@ -535,7 +551,7 @@ module mdet_select #(
   endfunction
 
   reg [2:0] drain_table_loaded;
-  (* keep *) reg [371:0] drain_table;
+  reg [371:0] drain_table;
 
   integer slot_index;
 
@@ -551,7 +567,7 @@ module mdet_select #(
   // drain table holds the full pickup's stage
   wire [2:0] full_table_stage = (full_cycle == PERIOD - 1) ? full_stage + 3'd1 : full_stage;
   wire full_table_clk;
-  (* keep *) reg [371:0] full_table;
+  reg [371:0] full_table;
 
   mdet_clock_gate full_table_gate (
     .clk         (clk),
@@ -587,14 +603,21 @@ module mdet_select #(
     end
   endfunction
 
-  // narrow pickup: four units, one per incoming list of a block, rank by rank;
-  // the first cycle reads the list and writes its fields, the second reads the
-  // source and writes the next residual
+  // narrow pickup, one rank of four incoming lists a cycle
   wire        narrow_active = narrow_run && narrow_stage != 3'd7 && narrow_cycle < 6'd8;
   wire        narrow_top = narrow_stage == 3'd0;
   wire [1:0]  narrow_rank = narrow_cycle[1:0];
   wire [3:0]  narrow_t8 = top_list[(4+narrow_rank)*4 +: 4];
-  wire [17:0] narrow_top_residual = top_extend(top_y, drain_table, 3'd0, amplitude(narrow_t8[2:0], narrow_modulation));
+  wire [1:0]  narrow_next_rank = (narrow_cycle == PERIOD - 1) ? 2'd0 : narrow_rank + 2'd1;
+  reg  [2:0]  narrow_rank_amplitude;
+  reg  [15:0] narrow_rank_metric;
+
+  always @(posedge select_clk) begin
+    narrow_rank_amplitude <= rank_amplitude8[narrow_next_rank*3 +: 3];
+    narrow_rank_metric <= rank_metric8[narrow_next_rank*16 +: 16];
+  end
+
+  wire [17:0] narrow_top_residual = top_extend(top_y, drain_table, 3'd0, narrow_rank_amplitude);
 
   reg         narrow_stage_a_active;
   reg         narrow_stage_a_top;
@@ -638,7 +661,7 @@ module mdet_select #(
       end
 
       wire        top_valid = narrow_t8[3] & symbol_in_range(node, narrow_modulation);
-      wire [15:0] top_sum = saturated_sum(top_metric[node*16 +: 16], top_metric[(8+narrow_t8[2:0])*16 +: 16]);
+      wire [15:0] top_sum = saturated_sum(top_metric[node*16 +: 16], narrow_rank_metric);
       wire [31:0] hot = one_hot(list_tag);
 
       assign narrow_write_valid[u] = narrow_top ? top_valid : list_valid;
@@ -663,22 +686,20 @@ module mdet_select #(
     end
   endgenerate
 
-  // full pickup: the remaining residuals, two entries a cycle at 16 lanes, in
-  // three cycles: tag read, source read, extension and write
+  // full pickup: tag read, source read, extension
   wire       full_active = full_run && full_stage != 3'd7 && full_cycle < ISSUE;
   wire       full_top = full_stage == 3'd0;
   wire [1:0] full_rank = full_cycle[2:1];
-  wire [3:0] full_t8 = top_list[(4+full_rank)*4 +: 4];
-  wire [89:0] full_top_residual;
+  reg                  full_stage_a_top;
+  reg  [2:0]           full_stage_a_amplitude;
+  wire [89:0]          full_top_residual;
 
   generate
     for (s = 0; s < 5; s = s + 1) begin : full_top_slots
-      assign full_top_residual[s*18 +: 18] = top_extend(top_y, full_table, s + 1, amplitude(full_t8[2:0], full_modulation));
+      assign full_top_residual[s*18 +: 18] = top_extend(top_y, full_table, s + 1, full_stage_a_amplitude);
     end
   endgenerate
 
-  reg                  full_stage_a_top;
-  reg  [89:0]          full_stage_a_top_residual;
   reg                  full_stage_b_bank_b;
   wire [CHAINS-1:0]    full_stage_b_active;
   wire [CHAINS*5-1:0]  full_stage_b_entry;
@@ -686,7 +707,7 @@ module mdet_select #(
 
   always @(posedge select_clk) begin
     full_stage_a_top <= full_top;
-    full_stage_a_top_residual <= full_top_residual;
+    full_stage_a_amplitude <= rank_amplitude8[full_rank*3 +: 3];
   end
 
   generate
@@ -736,7 +757,7 @@ module mdet_select #(
           stage_b_active <= stage_a_active;
         end
         stage_b_entry <= stage_a_entry;
-        stage_b_residual <= full_stage_a_top ? full_stage_a_top_residual : {18'd0, stored[89:18]};
+        stage_b_residual <= full_stage_a_top ? full_top_residual : {18'd0, stored[89:18]};
         for (i = 0; i < 5; i = i + 1) begin
           stage_b_product[i*17 +: 17] <= term(full_table[(i+1)*62 +: 62], 1'b0, amplitude(stage_a_entry[4:2], full_modulation));
         end
@@ -758,7 +779,7 @@ module mdet_select #(
     full_stage_b_bank_b <= full_stage_a_bank_b;
   end
 
-  // store writes, each entry group behind its own clock gate
+  // store entries, each field group behind its own clock gate
   generate
     for (m = 0; m < 32; m = m + 1) begin : store
       localparam [4:0] ENTRY = m;
@@ -858,31 +879,30 @@ module mdet_select #(
     end
   endgenerate
 
-  // drain: outgoing paths to the chains, one a cycle for each chain: list read,
-  // source read, then the extension; residuals stay by slot until the chain record
+  // drain: list read, source read, extension into the chain record
   wire       drain_active = drain_run && drain_stage != 3'd7 && drain_cycle < ISSUE;
   wire       drain_top = drain_stage == 3'd0;
   wire [2:0] drain_top_node = (CHAINS == 2) ? drain_cycle[3:1] : drain_cycle[4:2];
+  reg          drain_stage_a_top;
+  reg  [2:0]   drain_stage_a_amplitude;
   wire [107:0] drain_top_residual;
 
   generate
     for (s = 0; s < 6; s = s + 1) begin : drain_top_slots
-      assign drain_top_residual[s*18 +: 18] = top_extend(top_y, drain_table, s, amplitude(drain_top_node, drain_modulation));
+      assign drain_top_residual[s*18 +: 18] = top_extend(top_y, drain_table, s, drain_stage_a_amplitude);
     end
   endgenerate
 
-  reg          drain_stage_a_top;
   reg  [2:0]   drain_stage_a_stage;
   reg          drain_stage_a_par;
-  reg  [107:0] drain_stage_a_top_residual;
   reg  [2:0]   drain_stage_b_stage;
   reg          drain_stage_b_par;
 
   always @(posedge select_clk) begin
     drain_stage_a_top <= drain_top;
+    drain_stage_a_amplitude <= amplitude(drain_top_node, drain_modulation);
     drain_stage_a_stage <= drain_stage;
     drain_stage_a_par <= drain_par;
-    drain_stage_a_top_residual <= drain_top_residual;
     drain_stage_b_stage <= drain_stage_a_stage;
     drain_stage_b_par <= drain_stage_a_par;
   end
@@ -918,7 +938,7 @@ module mdet_select #(
       end
 
       wire        top_valid = t7[3] & symbol_in_range(drain_top_node, drain_modulation);
-      wire [15:0] top_sum = saturated_sum(top_metric[(8+drain_top_node)*16 +: 16], top_metric[t7[2:0]*16 +: 16]);
+      wire [15:0] top_sum = saturated_sum(top_metric[(8+drain_top_node)*16 +: 16], rank_metric7[top_rank*16 +: 16]);
 
       reg         stage_a_active;
       reg         stage_a_valid;
@@ -962,7 +982,7 @@ module mdet_select #(
         stage_b_valid <= stage_a_valid;
         stage_b_metric <= stage_a_metric;
         stage_b_node <= stage_a_node;
-        stage_b_residual <= drain_stage_a_top ? drain_stage_a_top_residual : {18'd0, stored};
+        stage_b_residual <= drain_stage_a_top ? drain_top_residual : {18'd0, stored};
         for (i = 0; i < 6; i = i + 1) begin
           stage_b_product[i*17 +: 17] <= term(drain_table[i*62 +: 62], 1'b0, amplitude(stage_a_target, drain_modulation));
         end
@@ -1037,11 +1057,23 @@ module mdet_select #(
 `endif
 
   // chain records: residual slot j is layer n-1-j of the column n = 7 - stage
+  wire [3:0] drain_column = 4'd7 - drain_stage_b_stage;
+  reg  [CHAINS*108-1:0] drain_record;
+  reg  [17:0] extended;
   integer j;
   integer k;
-  reg [3:0] drain_column;
-  reg [107:0] drain_slots;
-  reg [17:0] placed;
+
+  always @(*) begin
+    drain_record = {CHAINS*108{1'b0}};
+    for (c = 0; c < CHAINS; c = c + 1) begin
+      for (j = 0; j < 6; j = j + 1) begin
+        extended = apply(drain_stage_b_residual[c*108+j*18 +: 18], drain_stage_b_product[c*102+j*17 +: 17]);
+        for (k = 1; k <= 6; k = k + 1) begin
+          drain_record[c*108+(k-1)*18 +: 18] = drain_record[c*108+(k-1)*18 +: 18] | ({18{drain_column == k + 1 + j}} & extended);
+        end
+      end
+    end
+  end
 
   always @(posedge select_clk) begin
     if (rst) begin
@@ -1050,23 +1082,13 @@ module mdet_select #(
       chain_valid <= {CHAINS == 2 && drain_stage_b_active[CHAINS-1] && drain_stage_b_valid[CHAINS-1],
                       drain_stage_b_active[0] && drain_stage_b_valid[0]};
     end
-    drain_column = 4'd7 - drain_stage_b_stage;
     for (c = 0; c < 2; c = c + 1) begin
       if (c < CHAINS) begin
-        for (j = 0; j < 6; j = j + 1) begin
-          drain_slots[j*18 +: 18] = apply(drain_stage_b_residual[c*108+j*18 +: 18], drain_stage_b_product[c*102+j*17 +: 17]);
-        end
         chain_par[c] <= drain_stage_b_par;
         chain_layer[c*4 +: 4] <= 4'd8 - drain_stage_b_stage;
         chain_node[c*3 +: 3] <= drain_stage_b_node[c*3 +: 3];
         chain_metric[c*16 +: 16] <= drain_stage_b_metric[c*16 +: 16];
-        for (k = 1; k <= 6; k = k + 1) begin
-          placed = 18'd0;
-          for (j = 0; j < 6; j = j + 1) begin
-            placed = placed | ({18{drain_column == k + 1 + j}} & drain_slots[j*18 +: 18]);
-          end
-          chain_res[c*108+(k-1)*18 +: 18] <= placed;
-        end
+        chain_res[c*108 +: 108] <= drain_record[c*108 +: 108];
       end else begin
         chain_par[c] <= 1'b0;
         chain_layer[c*4 +: 4] <= 4'd0;

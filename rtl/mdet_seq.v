@@ -36,20 +36,21 @@ module mdet_seq #(
   output reg         finish_par,
   output reg         chain_active,
   output reg         llr_active,
-  output             busy
+  output             busy,
+  output             top_par
 );
 
   localparam ISSUE = 256 / LANES;
   localparam PERIOD = ISSUE + 2;
   localparam SPACING = 1800 / LANES;
   localparam CONTEXT_AGE = 12;
-  localparam DRAIN_AGE = 13;
+  localparam DRAIN_AGE = 14;
   localparam NARROW_AGE = ISSUE + 1;
   localparam FULL_AGE = ISSUE + 2;
   localparam LANE_AGE = ISSUE + 3;
   localparam LANE_LAST = LANE_AGE + 5 * PERIOD + ISSUE - 1;
   localparam S2_AGE = LANE_AGE + 5 * PERIOD + ISSUE + 4;
-  localparam CHAIN_AGE = LANE_AGE + 4 * PERIOD + ISSUE + 38;
+  localparam CHAIN_AGE = DRAIN_AGE + 5 * PERIOD + ISSUE + 26;
   localparam FINISH_AGE = (CHAIN_AGE > S2_AGE) ? CHAIN_AGE + 1 : S2_AGE + 1;
   localparam END_AGE = FINISH_AGE + 8;
 
@@ -274,6 +275,8 @@ module mdet_seq #(
   reg [7:0] since;
   reg [1:0] allowed;
   reg last_par;
+
+  assign top_par = last_par;
   wire [7:0] since_start = start ? 8'd0 : since;
 
   always @(posedge clk) begin
