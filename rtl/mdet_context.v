@@ -124,10 +124,9 @@ module mdet_context (
 
   // clock gates
   wire shifting = (step >= 4'd5) && (step <= 4'd8);
-  wire summing  = (step == 4'd7) || (step == 4'd9);
+  wire summing  = (step >= 4'd6) && (step <= 4'd9);
   wire listing  = (step == 4'd9) || (step == 4'd11);
   wire shared_clk;
-  wire metric_clk;
   wire stream_clk0;
   wire stream_clk1;
   wire sum_clk0;
@@ -140,13 +139,6 @@ module mdet_context (
     .enable      (((step >= 4'd1) && (step <= 4'd10)) || rst),
     .test_enable (scan_en),
     .gated_clk   (shared_clk)
-  );
-
-  mdet_clock_gate metric_gate (
-    .clk         (clk),
-    .enable      (shifting || rst),
-    .test_enable (scan_en),
-    .gated_clk   (metric_clk)
   );
 
   mdet_clock_gate stream_gate0 (
@@ -311,98 +303,111 @@ module mdet_context (
     end
   endgenerate
 
-  // top-layer residuals, four symbols a step
+  // odd multiples of the top diagonal, step 2
+  wire [14:0] diagonal_wide = {{3{diagonal[11]}}, diagonal};
+  reg  [59:0] diagonal_multiple;
+
+  always @(posedge shared_clk)
+    diagonal_multiple <= {(diagonal_wide << 3) - diagonal_wide,
+                          (diagonal_wide << 2) + diagonal_wide,
+                          (diagonal_wide << 1) + diagonal_wide,
+                          diagonal_wide};
+
+  // top-layer residuals, four symbols a step from step 3
   // the symbol decode runs a step ahead, but y is read in its own step, because a second-pass y is captured in step 1
-  wire [1:0]  batch      = step[1:0] - 2'd2;
-  wire [1:0]  next_batch = step[1:0] - 2'd1;
+  wire [1:0]  batch      = step[1:0] + 2'd1;
+  wire [1:0]  next_batch = step[1:0] - 2'd2;
   wire [11:0] top_y      = batch[1] ? y[83:72] : y[95:84];
   wire [2:0]  half       = 3'd1 << mod;
-  wire [15:0] r_top      = {{4{diagonal[11]}}, diagonal};
-  wire [3:0]  subtract_big;
-  wire [3:0]  subtract_small;
-  wire [7:0]  shift;
-  reg  [3:0]  residual_subtract_big;
-  reg  [3:0]  residual_subtract_small;
-  reg  [7:0]  residual_shift;
+  wire [7:0]  level_next;
+  wire [3:0]  negative_next;
+  reg  [7:0]  symbol_level;
+  reg  [3:0]  symbol_negative;
   wire [63:0] top_residual;
-  wire [47:0] residual_magnitude;
   wire [3:0]  residual_large;
-  wire [71:0] product_low;
-  wire [71:0] product_high;
-  wire [63:0] batch_metric;
   reg  [63:0] square_residual;
-  reg  [47:0] square_magnitude;
-  reg  [3:0]  square_saturate;
-  reg  [71:0] square_low;
+  wire [75:0] product_low;
+  wire [71:0] product_high;
+  reg  [75:0] square_low;
   reg  [71:0] square_high;
   reg  [3:0]  square_overflow;
+  wire [63:0] batch_metric;
+  reg  [63:0] layer_metric;
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : top_symbol
-      wire [1:0]  column         = i;
-      wire [2:0]  symbol         = {~next_batch[0], column};
-      wire        negative       = symbol < half;
-      wire [2:0]  level          = negative ? half - 3'd1 - symbol : symbol - half;
-      wire [1:0]  magnitude      = residual_shift[2*i +: 2];
-      wire [15:0] big            = (magnitude == 2'd0) ? 16'd0 : r_top << magnitude;
-      wire [15:0] value          = square_residual[16*i +: 16];
-      wire [15:0] absolute       = value[15] ? -value : value;
-      wire [11:0] operand        = square_magnitude[12*i +: 12];
-      wire [23:0] square         = {6'd0, square_low[18*i +: 18]} + {square_high[18*i +: 18], 6'd0};
+      wire [1:0]  column   = i;
+      wire [2:0]  symbol   = {~next_batch[0], column};
+      wire        negative = symbol < half;
+      wire [2:0]  level    = negative ? half - 3'd1 - symbol : symbol - half;
 
-      assign shift[2*i +: 2]   = level[1:0];
-      assign subtract_big[i]   = ~negative;
-      assign subtract_small[i] = ~negative ^ (level[1:0] == 2'd3);
-      assign top_residual[16*i +: 16] = {{4{top_y[11]}}, top_y}
-                                      + (residual_subtract_big[i] ? ~big : big)
-                                      + (residual_subtract_small[i] ? ~r_top : r_top)
-                                      + {15'd0, residual_subtract_big[i]}
-                                      + {15'd0, residual_subtract_small[i]};
-      assign residual_magnitude[12*i +: 12] = absolute[11:0];
-      assign residual_large[i]              = |absolute[15:12];
-      assign product_low[18*i +: 18]        = operand * operand[5:0];
-      assign product_high[18*i +: 18]       = operand * operand[11:6];
-      assign batch_metric[16*i +: 16]       = square_overflow[i] ? 16'hFFFF : square[23:8];
+      assign level_next[2*i +: 2] = level[1:0];
+      assign negative_next[i]     = negative;
+
+      // e = y - r a(m), kept as its ones' complement, so the square takes the sign as a correction
+      wire [14:0] multiple   = diagonal_multiple[15*symbol_level[2*i +: 2] +: 15];
+      wire [15:0] term       = symbol_negative[i] ? {multiple[14], multiple} : ~{multiple[14], multiple};
+
+      assign top_residual[16*i +: 16] = {{4{top_y[11]}}, top_y} + term + {15'd0, ~symbol_negative[i]};
+
+      // (x + 1)^2 = x^2 + 2x + 1 for a negative residual with ones' complement x
+      wire [15:0] residual   = square_residual[16*i +: 16];
+      wire [15:0] complement = residual ^ {16{residual[15]}};
+      wire [11:0] operand    = complement[11:0];
+      wire [12:0] correction = residual[15] ? {operand, 1'b1} : 13'd0;
+
+      assign residual_large[i] = (|complement[15:12]) | (residual[15] & (&complement[11:0]));
+
+      assign product_low[19*i +: 19]  = operand * operand[5:0] + correction;
+      assign product_high[18*i +: 18] = operand * operand[11:6];
+
+      wire [23:0] square = {5'd0, square_low[19*i +: 19]} + {square_high[18*i +: 18], 6'd0};
+
+      assign batch_metric[16*i +: 16] = square_overflow[i] ? 16'hFFFF : square[23:8];
     end
   endgenerate
 
   always @(posedge shared_clk) begin
-    residual_subtract_big   <= subtract_big;
-    residual_subtract_small <= subtract_small;
-    residual_shift          <= shift;
-    square_residual         <= top_residual;
-    square_magnitude        <= residual_magnitude;
-    square_saturate         <= residual_large;
-    square_low              <= product_low;
-    square_high             <= product_high;
-    square_overflow         <= square_saturate;
+    symbol_level     <= level_next;
+    symbol_negative  <= negative_next;
+    square_residual  <= top_residual;
+    square_low       <= product_low;
+    square_high      <= product_high;
+    square_overflow  <= residual_large;
+    layer_metric     <= batch_metric;
   end
 
-  reg [127:0] top_metric;
-
-  always @(posedge metric_clk)
-    top_metric <= {top_metric[63:0], batch_metric};
-
-  // top metrics, layer 8 in step 7 and layer 7 in step 9, with the prior terms taken a step ahead
+  // prior terms of the batch, stream 3 taken from the build in step 5 and from the context after it
   wire [959:0] prior_select = par ? ctx_prior1 : ctx_prior0;
-  reg  [119:0] top_terms;
-  wire [127:0] top_sum;
+  reg  [59:0]  top_terms;
 
-  always @(posedge shared_clk)
-    top_terms <= step[3] ? prior_select[599:480] : prior_select[239:120];
+  always @(posedge shared_clk) begin
+    case (step[1:0])
+      2'd1:    top_terms <= stream_terms[239:180];
+      2'd2:    top_terms <= prior_select[179:120];
+      2'd3:    top_terms <= prior_select[359:300];
+      default: top_terms <= prior_select[539:480];
+    endcase
+  end
+
+  // u(8, m) in steps 6 and 7, u(7, m) in steps 8 and 9, upper symbols first
+  wire [1:0]  sum_batch = step[1:0] - 2'd2;
+  wire [63:0] top_sum;
 
   generate
-    for (m = 0; m < 8; m = m + 1) begin : top_add
-      wire [16:0] sum = {1'd0, top_metric[16*m +: 16]} + {2'd0, top_terms[15*m +: 15]};
-      assign top_sum[16*m +: 16] = (m >= levels || sum[16]) ? 16'hFFFF : sum[15:0];
+    for (i = 0; i < 4; i = i + 1) begin : top_add
+      wire [1:0]  column = i;
+      wire [2:0]  symbol = {~sum_batch[0], column};
+      wire [16:0] sum    = {1'd0, layer_metric[16*i +: 16]} + {2'd0, top_terms[15*i +: 15]};
+      assign top_sum[16*i +: 16] = ((symbol >= levels) || sum[16]) ? 16'hFFFF : sum[15:0];
     end
   endgenerate
 
   always @(posedge sum_clk0)
-    ctx_umet0 <= {ctx_umet0[127:0], top_sum};
+    ctx_umet0 <= {ctx_umet0[191:0], top_sum};
 
   always @(posedge sum_clk1)
-    ctx_umet1 <= {ctx_umet1[127:0], top_sum};
+    ctx_umet1 <= {ctx_umet1[191:0], top_sum};
 
   // best four of layer 8 and then of layer 7 by (metric, index)
   wire [127:0] top_select = par ? ctx_umet1[127:0] : ctx_umet0[127:0];

@@ -42,6 +42,7 @@ module mdet_engine #(
   wire         lane_issue;
   wire [2:0]   lane_stage;
   wire [5:0]   lane_cycle;
+  wire [5:0]   lane_read_cycle;
   wire [127:0] lane_constants;
   wire         select_window;
   wire         drain_run;
@@ -76,6 +77,7 @@ module mdet_engine #(
     .lane_issue     (lane_issue),
     .lane_stage     (lane_stage),
     .lane_cycle     (lane_cycle),
+    .lane_read_cycle (lane_read_cycle),
     .lane_constants (lane_constants),
     .select_window  (select_window),
     .drain_run      (drain_run),
@@ -135,6 +137,7 @@ module mdet_engine #(
     .lane_issue       (lane_issue),
     .lane_stage       (lane_stage),
     .lane_cycle       (lane_cycle),
+    .lane_read_cycle  (lane_read_cycle),
     .source_valid     (source_valid),
     .source_metric    (source_metric),
     .source_residual  (source_residual),

@@ -8,6 +8,7 @@ module mdet_select #(
   input                      lane_issue,
   input      [2:0]           lane_stage,
   input      [5:0]           lane_cycle,
+  input      [5:0]           lane_read_cycle,
   output     [LANES/4-1:0]   source_valid,
   output     [LANES*4-1:0]   source_metric,
   output     [LANES*9/2-1:0] source_residual,
@@ -50,7 +51,7 @@ module mdet_select #(
   localparam GROUPS = LANES / 4;
   localparam CHAINS = LANES / 8;
   localparam ISSUE = 256 / LANES;
-  localparam PERIOD = ISSUE + 2;
+  localparam PERIOD = ISSUE + 4;
   localparam GROUP_BITS = (GROUPS == 4) ? 2 : 1;
 
   wire select_clk;
@@ -230,7 +231,7 @@ module mdet_select #(
     end
   endfunction
 
-  // source read for the lane groups
+  // source read for the lane groups, registered in the cycle before issue
   genvar g;
   genvar h;
   genvar e;
@@ -241,26 +242,35 @@ module mdet_select #(
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : sources
       localparam [1:0] GROUP = g;
-      wire [2:0]  node = (GROUPS == 4) ? {lane_cycle[3], GROUP} : {lane_cycle[4:3], GROUP[0]};
+      wire [2:0]  node = (GROUPS == 4) ? {lane_read_cycle[3], GROUP} : {lane_read_cycle[4:3], GROUP[0]};
       reg  [31:0] hot;
       reg         valid;
       reg [15:0]  metric;
       reg [17:0]  residual;
+      reg         read_valid;
+      reg [15:0]  read_metric;
+      reg [17:0]  read_residual;
       integer i;
 
       always @(posedge select_clk) begin
-        hot <= one_hot({node, lane_cycle[1:0]});
+        hot <= one_hot({node, lane_read_cycle[1:0]});
       end
 
       always @(*) begin
-        valid = 1'b0;
-        metric = 16'd0;
-        residual = 18'd0;
+        read_valid = 1'b0;
+        read_metric = 16'd0;
+        read_residual = 18'd0;
         for (i = 0; i < 32; i = i + 1) begin
-          valid = valid | (hot[i] & bank_valid[i]);
-          metric = metric | ({16{hot[i]}} & bank_metric[i*16 +: 16]);
-          residual = residual | ({18{hot[i]}} & bank_next[i*18 +: 18]);
+          read_valid = read_valid | (hot[i] & bank_valid[i]);
+          read_metric = read_metric | ({16{hot[i]}} & bank_metric[i*16 +: 16]);
+          read_residual = read_residual | ({18{hot[i]}} & bank_next[i*18 +: 18]);
         end
+      end
+
+      always @(posedge select_clk) begin
+        valid <= read_valid;
+        metric <= read_metric;
+        residual <= read_residual;
       end
 
       assign source_valid[g] = valid;
@@ -619,20 +629,29 @@ module mdet_select #(
 
   wire [17:0] narrow_top_residual = top_extend(top_y, drain_table, 3'd0, narrow_rank_amplitude);
 
+  // the list read, the store read and the add take a cycle each, so the
+  // next residual lands one cycle ahead of the next stage's source read
   reg         narrow_stage_a_active;
   reg         narrow_stage_a_top;
+  reg         narrow_stage_a_bank_a;
   reg [2:0]   narrow_stage_a_cycle;
   reg [17:0]  narrow_stage_a_top_residual;
+  reg         narrow_stage_b_active;
+  reg [2:0]   narrow_stage_b_cycle;
 
   always @(posedge select_clk) begin
     if (rst) begin
       narrow_stage_a_active <= 1'b0;
+      narrow_stage_b_active <= 1'b0;
     end else begin
       narrow_stage_a_active <= narrow_active;
+      narrow_stage_b_active <= narrow_stage_a_active;
     end
     narrow_stage_a_top <= narrow_top;
+    narrow_stage_a_bank_a <= narrow_stage[0];
     narrow_stage_a_cycle <= narrow_cycle[2:0];
     narrow_stage_a_top_residual <= narrow_top_residual;
+    narrow_stage_b_cycle <= narrow_stage_a_cycle;
   end
 
   wire [3:0]  narrow_write_valid;
@@ -662,27 +681,42 @@ module mdet_select #(
 
       wire        top_valid = narrow_t8[3] & symbol_in_range(node, narrow_modulation);
       wire [15:0] top_sum = saturated_sum(top_metric[node*16 +: 16], narrow_rank_metric);
-      wire [31:0] hot = one_hot(list_tag);
 
-      assign narrow_write_valid[u] = narrow_top ? top_valid : list_valid;
-      assign narrow_write_metric[u*16 +: 16] = narrow_top ? top_sum : list_metric;
-      assign narrow_write_tag[u*5 +: 5] = narrow_top ? {narrow_t8[2:0], narrow_rank} : list_tag;
-
-      reg [31:0] source_hot_a;
-      reg [31:0] source_hot_b;
-      reg [16:0] product;
+      reg        stage_a_valid;
+      reg [15:0] stage_a_metric;
+      reg [4:0]  stage_a_tag;
 
       always @(posedge select_clk) begin
-        source_hot_a <= hot & {32{narrow_stage[0]}};
-        source_hot_b <= hot & {32{~narrow_stage[0]}};
-        product <= term(drain_table[61:0], 1'b0, amplitude(node, narrow_modulation));
+        stage_a_valid <= narrow_top ? top_valid : list_valid;
+        stage_a_metric <= narrow_top ? top_sum : list_metric;
+        stage_a_tag <= narrow_top ? {narrow_t8[2:0], narrow_rank} : list_tag;
       end
 
-      wire [89:0] stored = rest(source_hot_a, source_hot_b, rest_a0, rest_a1, rest_a2, rest_a3, rest_a4,
-                                rest_b0, rest_b1, rest_b2, rest_b3);
-      wire [17:0] source = narrow_stage_a_top ? narrow_stage_a_top_residual : stored[17:0];
+      assign narrow_write_valid[u] = stage_a_valid;
+      assign narrow_write_metric[u*16 +: 16] = stage_a_metric;
+      assign narrow_write_tag[u*5 +: 5] = stage_a_tag;
 
-      assign narrow_write_next[u*18 +: 18] = apply(source, product);
+      // slot 0 of the source, from the bank of this stage
+      wire [31:0] hot = one_hot(stage_a_tag);
+      reg  [17:0] stored;
+
+      always @(*) begin
+        stored = 18'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+          stored = stored | ({18{hot[i] & narrow_stage_a_bank_a}} & rest_a0[i*18 +: 18])
+                          | ({18{hot[i] & ~narrow_stage_a_bank_a}} & rest_b0[i*18 +: 18]);
+        end
+      end
+
+      reg [17:0] stage_b_source;
+      reg [16:0] stage_b_product;
+
+      always @(posedge select_clk) begin
+        stage_b_source <= narrow_stage_a_top ? narrow_stage_a_top_residual : stored;
+        stage_b_product <= term(drain_table[61:0], 1'b0, amplitude({narrow_stage_a_cycle[2], UNIT}, narrow_modulation));
+      end
+
+      assign narrow_write_next[u*18 +: 18] = apply(stage_b_source, stage_b_product);
     end
   endgenerate
 
@@ -785,8 +819,8 @@ module mdet_select #(
       localparam [4:0] ENTRY = m;
       localparam UNIT = ENTRY[3:2];
       localparam FULL_UNIT = (CHAINS == 2) ? ENTRY[2] : 0;
-      wire tag_write = narrow_active && narrow_cycle[2:0] == {ENTRY[4], ENTRY[1:0]};
-      wire next_write = narrow_stage_a_active && narrow_stage_a_cycle == {ENTRY[4], ENTRY[1:0]};
+      wire tag_write = narrow_stage_a_active && narrow_stage_a_cycle == {ENTRY[4], ENTRY[1:0]};
+      wire next_write = narrow_stage_b_active && narrow_stage_b_cycle == {ENTRY[4], ENTRY[1:0]};
       wire rest_write = full_stage_b_active[FULL_UNIT] && full_stage_b_entry[FULL_UNIT*5 +: 5] == ENTRY;
       wire rest_a_write = rest_write && !full_stage_b_bank_b;
       wire rest_b_write = rest_write && full_stage_b_bank_b;
@@ -1004,10 +1038,14 @@ module mdet_select #(
   // by the drain, the narrow pickup or the stage-2 heads before its next first merge
   reg [7:0] out_pending;
   reg [7:0] in_pending;
+  reg reset_seen = 1'b0;
   integer l;
 
   always @(posedge clk) begin
     if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst || !reset_seen) begin
       out_pending <= 8'd0;
       in_pending <= 8'd0;
     end else begin

@@ -16,6 +16,7 @@ module mdet_seq #(
   output reg         lane_issue,
   output reg [2:0]   lane_stage,
   output reg [5:0]   lane_cycle,
+  output     [5:0]   lane_read_cycle,
   output     [127:0] lane_constants,
   output reg         select_window,
   output             drain_run,
@@ -41,13 +42,13 @@ module mdet_seq #(
 );
 
   localparam ISSUE = 256 / LANES;
-  localparam PERIOD = ISSUE + 2;
-  localparam SPACING = 1800 / LANES;
+  localparam PERIOD = ISSUE + 4;
+  localparam SPACING = (6 * PERIOD + 1 > 1800 / LANES - 1) ? 6 * PERIOD + 1 : 1800 / LANES - 1;
   localparam CONTEXT_AGE = 12;
   localparam DRAIN_AGE = 14;
   localparam NARROW_AGE = ISSUE + 1;
-  localparam FULL_AGE = ISSUE + 2;
-  localparam LANE_AGE = ISSUE + 3;
+  localparam FULL_AGE = ISSUE + 3;
+  localparam LANE_AGE = ISSUE + 5;
   localparam LANE_LAST = LANE_AGE + 5 * PERIOD + ISSUE - 1;
   localparam S2_AGE = LANE_AGE + 5 * PERIOD + ISSUE + 4;
   localparam CHAIN_AGE = DRAIN_AGE + 5 * PERIOD + ISSUE + 26;
@@ -56,20 +57,20 @@ module mdet_seq #(
 
   // detection timelines by parity, age 1 in the cycle after start
   reg [1:0] active;
-  reg [15:0] ages;
+  reg [17:0] ages;
   integer p;
 
   always @(posedge clk) begin
     for (p = 0; p < 2; p = p + 1) begin
       if (rst) begin
         active[p] <= 1'b0;
-        ages[p*8 +: 8] <= 8'd0;
+        ages[p*9 +: 9] <= 9'd0;
       end else if (start && start_par == p) begin
         active[p] <= 1'b1;
-        ages[p*8 +: 8] <= 8'd1;
+        ages[p*9 +: 9] <= 9'd1;
       end else if (active[p]) begin
-        ages[p*8 +: 8] <= ages[p*8 +: 8] + 8'd1;
-        if (ages[p*8 +: 8] == END_AGE) begin
+        ages[p*9 +: 9] <= ages[p*9 +: 9] + 9'd1;
+        if (ages[p*9 +: 9] == END_AGE) begin
           active[p] <= 1'b0;
         end
       end
@@ -79,13 +80,13 @@ module mdet_seq #(
   assign busy = |active;
 
   function at;
-    input [7:0] value;
+    input [8:0] value;
     input integer when;
     at = value == when;
   endfunction
 
   function in_window;
-    input [7:0] value;
+    input [8:0] value;
     input integer low;
     input integer high;
     in_window = value >= low && value <= high;
@@ -105,16 +106,16 @@ module mdet_seq #(
   genvar q;
   generate
     for (q = 0; q < 2; q = q + 1) begin : events
-      assign drain_kick[q] = active[q] & at(ages[q*8 +: 8], DRAIN_AGE - 2);
-      assign narrow_kick[q] = active[q] & at(ages[q*8 +: 8], NARROW_AGE - 2);
-      assign full_kick[q] = active[q] & at(ages[q*8 +: 8], FULL_AGE - 2);
-      assign lane_kick[q] = active[q] & at(ages[q*8 +: 8], LANE_AGE - 4);
-      assign s2_due[q] = active[q] & at(ages[q*8 +: 8], S2_AGE - 1);
-      assign finish_due[q] = active[q] & at(ages[q*8 +: 8], FINISH_AGE - 1);
-      assign chain_due[q] = active[q] & in_window(ages[q*8 +: 8], CONTEXT_AGE - 1, FINISH_AGE - 1);
-      assign llr_due[q] = active[q] & in_window(ages[q*8 +: 8], CONTEXT_AGE - 1, END_AGE - 1);
-      assign select_due[q] = active[q] & in_window(ages[q*8 +: 8], CONTEXT_AGE - 1, S2_AGE + 1);
-      assign lane_due[q] = active[q] & in_window(ages[q*8 +: 8], LANE_AGE - 2, LANE_LAST + 2);
+      assign drain_kick[q] = active[q] & at(ages[q*9 +: 9], DRAIN_AGE - 2);
+      assign narrow_kick[q] = active[q] & at(ages[q*9 +: 9], NARROW_AGE - 2);
+      assign full_kick[q] = active[q] & at(ages[q*9 +: 9], FULL_AGE - 2);
+      assign lane_kick[q] = active[q] & at(ages[q*9 +: 9], LANE_AGE - 4);
+      assign s2_due[q] = active[q] & at(ages[q*9 +: 9], S2_AGE - 1);
+      assign finish_due[q] = active[q] & at(ages[q*9 +: 9], FINISH_AGE - 1);
+      assign chain_due[q] = active[q] & in_window(ages[q*9 +: 9], CONTEXT_AGE - 1, FINISH_AGE - 1);
+      assign llr_due[q] = active[q] & in_window(ages[q*9 +: 9], CONTEXT_AGE - 1, END_AGE - 1);
+      assign select_due[q] = active[q] & in_window(ages[q*9 +: 9], CONTEXT_AGE - 1, S2_AGE + 1);
+      assign lane_due[q] = active[q] & in_window(ages[q*9 +: 9], LANE_AGE - 2, LANE_LAST + 2);
     end
   endgenerate
 
@@ -269,11 +270,11 @@ module mdet_seq #(
   end
 
   assign lane_constants = next_constants;
+  assign lane_read_cycle = lane_timer_cycle;
 
-  // start_allow is high for one cycle at most out of three, because a
-  // completing handshake allowed by it only shows up as start two cycles later
+  // start_allow stays high while a start in the next cycle keeps the spacing and finds its parity idle
   reg [7:0] since;
-  reg [1:0] allowed;
+  reg allowed;
   reg last_par;
 
   assign top_par = last_par;
@@ -282,7 +283,7 @@ module mdet_seq #(
   always @(posedge clk) begin
     if (rst) begin
       since <= 8'hff;
-      allowed <= 2'b00;
+      allowed <= 1'b0;
       last_par <= 1'b1;
       start_allow <= 1'b0;
     end else begin
@@ -292,16 +293,24 @@ module mdet_seq #(
       end else if (since != 8'hff) begin
         since <= since + 8'd1;
       end
-      allowed <= {allowed[0], start_allow};
-      start_allow <= (since_start >= SPACING - 3) & ~start_allow & ~allowed[0] & ~active[~(start ? start_par : last_par)];
+      allowed <= start_allow;
+      start_allow <= (since_start >= SPACING - 2) & ~active[~(start ? start_par : last_par)];
     end
   end
 
 `ifndef SYNTHESIS
+  // registers may start random, so nothing is checked before the first reset
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && start) begin
-      assert (allowed[1])
-        else $error("%m: start without start_allow two cycles before");
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst && start) begin
+      assert (allowed)
+        else $error("%m: start without start_allow in the cycle before");
+      assert (since >= SPACING)
+        else $error("%m: start closer than %0d cycles to the previous one", SPACING);
       assert (!active[start_par])
         else $error("%m: start of a parity still in flight");
     end

@@ -38,8 +38,13 @@ module mdet_timer #(
   end
 
 `ifndef SYNTHESIS
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && kick) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst && kick) begin
       assert (!run || (stage == STAGES - 1 && cycle == PERIOD - 1))
         else $error("%m: detections overlap in one unit");
     end
