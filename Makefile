@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tc
                     flow/grid_check.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_checks.tcl
 
-.PHONY: all synth floorplan place ci ci-flow early check-floorplan bench signoff clean FORCE
+.PHONY: all synth floorplan place ci ci-function model early check-floorplan faults bench signoff clean FORCE
 
 all: place
 
@@ -73,15 +73,23 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/mdet.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/mdet.toml --early $(RESULTS)/3_place.odb --out build/ci-early
 
 bench:
-	signoff run signoff/mdet.toml --only lock,design,bench
+	signoff run signoff/mdet.toml --only lock,design,bench --out build/bench
 
-ci-flow:
-	$(MAKE) place NUM_CORES=$(NUM_CORES)
+# continuous integration: the function checks and mutants, the model's own tests, and the
+# flow through placement with its checks, the early sign-off and the planted faults
+ci: ci-function model place early check-floorplan faults
 
-ci: bench ci-flow early check-floorplan
+ci-function:
+	signoff run signoff/mdet.toml --only lock,design,bench,mutants --out build/ci-function
+
+model:
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+faults: $(RESULTS)/3_place.odb
+	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
 signoff:
 	$(ORFS) finish

@@ -76,8 +76,9 @@ set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # clock domain crossings
-# The control word and the status snapshot cross by toggle handshakes with two-stage
-# synchronizers. The bound keeps each bundle and its toggle within one core cycle.
+# The control word crosses by a four-phase handshake and the status snapshot by a toggle
+# handshake, both with two-stage synchronizers. The bound keeps each bundle and its request
+# within one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # The same bound holds the snapshot and both acknowledges on their way back to pclk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -2,74 +2,166 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, and a second review of the plan followed.
-Each finding is a failing case worked through the plan. The table gives the fix now in the specification and the test or
-run that covers it. Bench runs are named by their plusargs (``+test=NAME``) and are described in the verification plan.
+Each finding is a failing case worked through the plan. The tables give the fix now in the specification, the bench or
+flow run that covers it, and its result. Bench runs are named by their plusargs (``+test=NAME``) and are described in
+the verification plan, and flow runs by their records in ``runs/``. The results come from the bench runs and the
+model's unit tests on the eight-lane RTL and from those records. A run that has not been made yet is marked so.
 
 First review
 ------------
 
-==== ======== ============================================================ ============================================================ ==========================================
-id   severity failing case                                                 fix                                                          covered by
-==== ======== ============================================================ ============================================================ ==========================================
-R1   high     A second-pass vector accepted while pri_valid is low starts  One-word holding register on the vector and priors ports,     pass2, reset (word held at a core reset)
-              without priors, and every later second pass takes the       readies from registered state. A second pass starts a fixed
-              previous vector's priors. A same-cycle join would need       lead after the later of its two words, which may come in
-              vec_ready to follow pri_valid within 20 ps.                  either order.
-R2   high     With an 11-cycle lead the 32 layer-8 paths collide in the    Lead of at least 20 cycles to stage 7. The layer-8 paths     workload at full rate, RTL assertion in
-              chains with stage 7's outgoing paths, and lists are          enter the chains in the 16 cycles before stage 7's first     the selection that no chain entry is
-              overwritten while draining.                                  outgoing paths. Two vector contexts by parity.               dropped or overwritten
-R3   medium   Back-to-back second passes: vector B's context is built      The LLR unit keeps node minima and its per-detection values  pass2 (back-to-back second passes with
-              while A's LLR word is formed, so A leaves with B's priors,   for two detections by parity.                                different tones, priors, stream orders)
-              noise scale, order and tag.
-R4   high     Behind a closed clock gate a synchronous reset never acts,   Every gate enable includes the synchronized core reset.      reset, gate-level runs from random
-              so llr_valid can start high and stale paths join the first   Readies, llr_valid, beat assembly, holding registers and     starts, four-state simulation after reset
-              minima.                                                      SRAM clock pins on the ungated clock.
-R5   high     A core reset after beat 1 makes the next beat 2 count as     Beat index in every header, entry written only after beats   framing (resets after beat 1 and beat 3,
-              beat 0, and every later entry is two beats off.              0 to 3 in order, framing error flag.                         detection of that tone, ERROR.FRAMING)
-R6   medium   An APB reset after an even number of CTRL writes leaves the  Control word sent again after either reset. The core's copy  apb (each reset alone at both toggle
-              toggles equal, so the core keeps the old value. A core       resets to the CTRL reset value. Status reads never wait.     parities, access in the first cycle after
-              reset mid-handshake can hang a status read.                                                                               each reset)
-R7   medium   40% of the shift period on the scan ports fails by 3.4 ns    Scan port budgets per mode: in func 40% of the chain's own   signoff --early in both modes, port timing
-              in func, where chain heads and tails are clk_core paths.     clock, in scan 40% of 10 ns. Heads and tails on ungated      at sign-off
-                                                                           registers near the north ports.
-R8   medium   A run that prints only its largest latency hides a           A run fails if any latency differs from its first. Each      every run, and a planted fault that
-              modulation whose latency differs by one cycle.               modulation and pass has a run of its own.                    delays QPSK by one cycle
-R9   high     7,000 um2 of cells cannot hold the plan's 20,000 flops.      Register budget per unit, outline from the first synthesis.  first synthesis record in runs/
-R10  high     Keeping every candidate's residuals costs 16,640 flops.      Only the 32 source paths are stored, in two banks. A         first synthesis flop count of the
-                                                                           winner's residuals are formed at pickup.                     selection
-R11  high     Turned by 90 degrees, the coefficient SRAMs' M4 pins (0.048  Coefficient SRAMs are never turned. They sit at the          floorplan check in CI, first placement's
-              um apart) leave no room for a via landing.                   north-west and south-west corners, mirrored to face east.    pin access and global route
-==== ======== ============================================================ ============================================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 30 30 18 11
 
-Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the first synthesis, not
-the ceiling. At 8 lanes the locked period and latency goals cannot be met, and they follow 1,800/LANES.
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R1
+     - high
+     - A second-pass vector accepted while pri_valid is low starts without priors, and every later second pass takes
+       the previous vector's priors. A same-cycle join would need vec_ready to follow pri_valid within 20 ps.
+     - One-word holding register on the vector and priors ports, readies from registered state. A second pass starts a
+       fixed lead after the later of its two words, which may come in either order.
+     - pass2, gaps with pass2, reset (word held at a core reset)
+     - pass
+   * - R2
+     - high
+     - With an 11-cycle lead the 32 layer-8 paths collide in the chains with stage 7's outgoing paths, and lists are
+       overwritten while draining.
+     - A fixed lead long enough for the layer-8 paths to enter the chain before stage 7's first outgoing paths. Two
+       vector contexts by parity.
+     - workload at the full rate, with the RTL assertions in the selection that no list is rewritten before it is
+       drained or picked up
+     - pass
+   * - R3
+     - medium
+     - Back-to-back second passes. Vector B's context is built while A's LLR word is formed, so A leaves with B's
+       priors, noise scale, order and tag.
+     - The LLR unit keeps node minima and its per-detection values for two detections by parity.
+     - pass2 (back-to-back second passes with different tones, priors and stream orders)
+     - pass
+   * - R4
+     - high
+     - Behind a closed clock gate a synchronous reset never acts, so llr_valid can start high and stale paths join the
+       first minima.
+     - Every gate enable includes the synchronized core reset. Readies, llr_valid, beat assembly, holding registers and
+       SRAM clock pins on the ungated clock.
+     - reset, the sign-off's gate-level runs from random starts, the four-state simulation after reset
+     - reset pass, the other two not yet run
+   * - R5
+     - high
+     - A core reset after beat 1 makes the next beat 2 count as beat 0, and every later entry is two beats off.
+     - Beat index in every header, entry written only after beats 0 to 3 in order, framing error flag.
+     - framing, gaps with framing (resets after beat 1 and beat 3, detection of that tone, ERROR.FRAMING)
+     - pass
+   * - R6
+     - medium
+     - An APB reset after an even number of CTRL writes leaves the toggles equal, so the core keeps the old value. A
+       core reset mid-handshake can hang a status read.
+     - Control word sent again after either reset, the core's copy reset to the CTRL reset value, status reads that
+       never wait.
+     - apb (each reset alone at both write parities, an access in the first cycle after each reset)
+     - pass
+   * - R7
+     - medium
+     - 40% of the shift period on the scan ports fails by 3.4 ns in func, where chain heads and tails are clk_core
+       paths.
+     - Scan port budgets per mode, in func 40% of the chain's own clock and in scan 40% of 10 ns. Heads and tails on
+       ungated registers near the north ports.
+     - ``signoff run --early`` in both modes, port timing at sign-off
+     - not yet run
+   * - R8
+     - medium
+     - A run that prints only its largest latency hides a modulation whose latency differs by one cycle.
+     - A run fails if any latency differs from its first. Each modulation and pass has a run of its own.
+     - every run, and the planted fault that delays the LLR words of QPSK detections by one cycle
+     - runs pass, planted fault not yet run at eight lanes
+   * - R9
+     - high
+     - 7,000 um2 of cells cannot hold the plan's 20,000 flops.
+     - Register budget per unit, outline derived from synthesis.
+     - synthesis runs synth-1 and synth-2, floorplan check of the starting utilization
+     - synth-1 29,659 and synth-2 26,004 flops against about 21,700 planned, outline from synth-2, floorplan check not
+       yet run
+   * - R10
+     - high
+     - Keeping every candidate's residuals costs 16,640 flops.
+     - Only the 32 source paths are stored, in two banks. A winner's residuals are formed at pickup.
+     - flop count of the stage engine in synth-1 and synth-2
+     - pass (12,951 and 11,445 flops for the whole engine)
+   * - R11
+     - high
+     - Turned by 90 degrees, the coefficient SRAMs' M4 pins (0.048 um apart) leave no room for a via landing.
+     - Coefficient SRAMs are never turned. They sit at the north-west and south-west corners, mirrored to face east.
+     - floorplan check in CI, pin access and global route of the first placement
+     - not yet run
+
+Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the synthesis, not the
+ceiling. At eight lanes the locked period and latency goals, written for 16 lanes, cannot be met. The goals follow
+1,800/LANES (225 and 323 cycles at eight lanes), and the two locked goal items stay pending.
 
 Second review
 -------------
 
-==== ======== ============================================================ ============================================================ ==========================================
-id   severity failing case                                                 fix                                                          covered by
-==== ======== ============================================================ ============================================================ ==========================================
-S1   high     A second-pass vector waits for late priors while the         The coefficient entry is read in the cycle after the vector  bankswitch (entry rewritten after the
-              channel processor, seeing the packet's words accepted,       word is accepted and held beside it. The interface states    vector word, late priors)
-              rewrites the tone's entry in the same bank. Reading the      from which cycle an entry may be rewritten.
-              entry only at the completing word gives the new packet's
-              coefficients.
-S2   high     A merge that compares metrics alone cannot keep the tie      Lists are ordered by a total key: valid, metric, symbol      qpsk, qam16, workload, unit runs of the
-              rule both for (path 0, symbol 3) against (path 1, symbol 0)  index, path index, with both indices defined for each list   selection with equal metrics
-              and for the reverse, and a 65,535 code for an empty entry    type. Validity is a flag, not a metric code.
-              ties with a saturated valid path.
-S3   high     After a lost beat (A0 A1 B0 B1 B2 B3) an entry mixed from    Beat 0 always starts a new entry. Any out-of-order beat      framing
-              A0, A1, B2 and B3 is written, possibly at a third tone.      discards the partial entry, and later beats are dropped
-                                                                           until the next beat 0.
-S4   medium   Residual width, squarer shift and the units of the noise     Number formats and arithmetic of the specification: 18-bit   model unit tests, every bench run against
-              scale were undefined, so lanes, chains and model could       residuals that cannot overflow, one square-to-metric rule,   the model
-              each pick their own.                                         prior scaling and rescale with stated units.
-S5   high     Turning the vector SRAMs by 90 degrees cannot be             Only R0, R180, MX and MY for all four macros. The vector     floorplan check in CI
-              manufactured in a FinFET process, although abstracts pass    SRAMs face west toward the input stage.
-              every check.
-S6   medium   A 5 ns core reset between two pclk edges after an even       The core sets a flag on reset that only a newly received     apb (short core reset after two CTRL
-              number of CTRL writes leaves both toggles at 0, so the core  control word clears. It is synchronized to pclk, and the     writes)
-              stays on default control while APB reads the programmed      APB side resends the control word while it is set.
-              value.
-==== ======== ============================================================ ============================================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 30 30 18 11
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - S1
+     - high
+     - A second-pass vector waits for late priors while the channel processor, which has seen the packet's words
+       accepted, rewrites that tone's entry in the same bank. If the entry were read only when the detection is
+       complete, the detection would use the new packet's coefficients.
+     - The entry is read in the cycle after the vector word is accepted and kept with the held vector. A read goes
+       before a waiting write of the same bank, and the interface states from which cycle an entry may be rewritten.
+     - bankswitch, gaps with bankswitch (entry rewritten after the vector word, late priors)
+     - pass
+   * - S2
+     - high
+     - A merge that compares metrics alone cannot follow the tie rule both for (path 0, symbol 3) against (path 1,
+       symbol 0) and for the reverse. An empty entry coded as 65,535 ties with a saturated valid path.
+     - Every list is ordered by a total key of validity flag, metric and then the two indices that the list type
+       defines (symbol then rank for an outgoing list, source node then rank for an incoming one). Validity is a flag,
+       not a metric code.
+     - qpsk, qam16, workload, each bit-exact against the model
+     - pass
+   * - S3
+     - high
+     - After a lost beat (A0 A1 B0 B1 B2 B3) an entry mixed from A0, A1, B2 and B3 is written, possibly at a third tone.
+     - Beat 0 always starts a new entry. Any out-of-order beat discards the partial entry, and later beats are dropped
+       until the next beat 0.
+     - framing, gaps with framing
+     - pass
+   * - S4
+     - medium
+     - Residual width, squarer shift and the units of the noise scale were undefined, so lanes, chains and model could
+       each pick their own.
+     - Number formats and arithmetic of the specification: 18-bit residuals that cannot overflow, one
+       square-to-metric rule, prior scaling and rescale with stated units.
+     - the model's unit tests, every bench run against the model
+     - pass
+   * - S5
+     - high
+     - The plan turned the vector SRAMs by 90 degrees. A turned macro passes every check on its abstract but cannot be
+       built in a FinFET process.
+     - All four macros take only R0, R180, MX or MY. The vector SRAMs face west toward the input stage.
+     - floorplan check in CI (macro orientation)
+     - not yet run
+   * - S6
+     - medium
+     - A 5 ns core reset between two pclk edges, after an even number of CTRL writes, leaves both toggles at 0, so the
+       core stays on the default control while the APB side reads the programmed value.
+     - The core sets a flag on reset that only a newly received control word clears. The flag is synchronized to pclk,
+       and the APB side sends the control word again while it is set.
+     - apb (short core reset after two CTRL writes)
+     - pass

@@ -1,8 +1,8 @@
 Dulcimer-MDET interface
 =======================
 
-The slice has three west ports on clk_core (channel load, vectors, priors), one east port on clk_core (LLRs), and an APB3
-register port on its own clock pclk at the north edge. Every clk_core input is sampled and every clk_core output is
+The slice has three west ports on clk_core (channel load, vectors, priors), one east port on clk_core (LLRs), and an
+APB3 register port on its own clock pclk at the north edge. Every clk_core input is sampled and every clk_core output is
 driven by a register on the rising edge of clk_core. A transfer on a valid/ready port happens in a cycle in which both
 valid and ready are high. Ready never depends on valid or data in the same cycle.
 
@@ -57,30 +57,37 @@ bits        content
             Beats 2 and 3: zeros
 =========== ===================================================
 
-=========== ========================================================
-entry bits  content
-=========== ========================================================
+============ ========================================================
+entry bits   content
+============ ========================================================
 [12i+11:12i] coefficient c[i], i = 0 to 15, 12 bits signed
-[203:192]   noise scale ns, 12 bits unsigned
-[215:204]   reciprocal noise scale rcp, 12 bits unsigned
-[223:216]   stream order: bits [2s+1:2s] are the original stream of
-            sorted stream s
-=========== ========================================================
+[203:192]    noise scale ns, 12 bits unsigned
+[215:204]    reciprocal noise scale rcp, 12 bits unsigned
+[223:216]    stream order: bits [2s+1:2s] are the original stream of
+             sorted stream s
+============ ========================================================
 
 The entry is assembled from beats 0, 1, 2 and 3 in that order and then written to the coefficient SRAM of its bank
-at its tone, whole, in the cycle after beat 3 is accepted, or one cycle later if a detection reads that SRAM then. A
-core reset in those two cycles discards the entry. Header bits shown as zeros are ignored. A beat with index 0 always starts a new entry and discards a partial one. Any other beat whose index
-is not the next one expected is dropped, the partial entry is discarded, and every later beat is dropped until the next
-beat 0. A dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the
-assembly expects beat 0.
+at its tone, whole, in the cycle after beat 3 is accepted, or one cycle later if a vector read of the same bank takes
+that cycle. Header bits shown as zeros are ignored.
+
+A beat with index 0 always starts a new entry and discards a partial one. Any other beat whose index is not the next
+one expected is dropped, the partial entry is discarded, and every later beat is dropped until the next beat 0. A
+dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the assembly
+expects beat 0.
+
+A core reset discards a partial entry. An entry whose beat 3 has been accepted is written even if a core reset follows.
+The one exception is a beat 3 accepted at the last edge before the readies fall (the third clk_core edge after
+rst_core_n falls, see Resets) together with a vector word of the same bank. The read goes first, and the reset then
+discards the waiting entry.
 
 ch_ready is low while an assembled entry waits for its SRAM write, and while CTRL.CH_EN is zero.
 
-Timing against detections. A vector word reads the coefficient entry of its tone and bank in the cycle after it is
-accepted, and the detection uses the entry as it stood then, however long the vector waits for its priors. An entry
-whose beat 3 is accepted at least two cycles before a vector word is used by that vector. An entry for the same tone and
-bank may be sent from the cycle after the vector word is accepted, because its beat 3 then comes at least three cycles
-after the read. Two banks let the channel processor load the next packet while the current one is detected.
+A vector word reads the coefficient entry of its tone and bank in the cycle after it is accepted, and the detection
+uses the entry as it stood then, however long the vector waits for its priors. Because the read goes before a waiting
+write, a vector word sees an entry whose beat 3 was accepted in an earlier cycle, and not one whose beat 3 is accepted
+in the same cycle or later. A new entry for the same tone and bank may therefore be sent as soon as the vector word has
+been accepted. Two banks let the channel processor load the next packet while the current one is detected.
 
 Vectors
 -------
@@ -119,13 +126,20 @@ Starting a detection
 
 Each of the vector and priors ports has a one-word holding register, and both readies come from registered state. The
 completing word of a detection is the first-pass vector word, or for a second pass the later of the vector word and its
-priors word (either, if both are accepted in one cycle). A detection starts a fixed number of cycles after its completing
-word is accepted and is never stalled, so the latency from the completing word to the LLR word is the same for every
-vector, modulation and pass.
+priors word (either, if both are accepted in one cycle). A detection starts a fixed number of cycles after its
+completing word is accepted and is never stalled, so the latency from the completing word to the LLR word is the same
+for every vector, modulation and pass.
 
-vec_ready and pri_ready are high only when the holding register is empty, the slice is out of reset, CTRL.VEC_EN is one,
-and a detection could start on its fixed lead if the word completed it. Starts are at least one vector period apart.
-A held second-pass vector blocks later vectors until its priors arrive.
+Both readies need the slice out of reset and CTRL.VEC_EN at one. vec_ready is then high in every cycle in which no
+second-pass vector waits for its priors and a detection could start on its fixed lead if the word completed it.
+pri_ready is high in every cycle in which the priors holding register is free and, while a second-pass vector is held, a
+detection could start. Each ready stays high while its conditions hold (an idle slice keeps both high), and each falls
+for at least the cycle after a transfer on its port. Completing words are at least one vector period apart (see Schedule
+in the specification), and a held second-pass vector blocks later vectors until its priors arrive.
+
+The priors holding register stays full while the context is built. After a second-pass detection starts, pri_ready can
+be high again in the sixth cycle after the completing word. The next priors word can thus be accepted at the seventh
+clk_core edge after it at the earliest.
 
 LLRs
 ----
@@ -138,7 +152,8 @@ Registers
 ---------
 
 The registers are on pclk. Every access completes in its first access cycle (pready is always high). paddr[1:0] is
-ignored. An address outside the map completes with pslverr high, reads zero and writes nothing.
+ignored. An address outside the map completes with pslverr high, reads zero and writes nothing. A write to a read-only
+register is ignored and completes without an error.
 
 ======= ========= ====== ===========================================================================
 address name      access content
@@ -155,15 +170,16 @@ address name      access content
 
 CTRL is a register of the APB side. Its value is sent to the core as a control word through a four-phase request and
 acknowledge, each through a two-stage synchronizer. Unlike a toggle, this handshake never delivers a word twice when one
-side is reset, so an ERROR clear is never applied again after a later event. The core uses the value from the cycle in which the word arrives, which is at most 12 pclk
-cycles after the write. STATUS bits 1, 3 and 4, ERROR and the counters are read from a snapshot that the core sends back
-continuously through a second handshake, so a read shows the core's state from at most 12 pclk cycles earlier.
+side is reset, so an ERROR clear is never applied again after a later event. The core uses the value from the cycle in
+which the word arrives, which is at most 12 pclk cycles after the write. STATUS bits 1, 3 and 4, ERROR and the counters
+are read from a snapshot that the core sends back continuously through a second handshake, so a read shows the core's
+state from at most 12 pclk cycles earlier.
 
 A write of a one to an ERROR bit is sent to the core with the next control word and clears the core's flag there. A
 flag set again by a new event after the clear stays set. The read value follows within 24 pclk cycles of the write.
 
-STATUS.CORE_RESET comes from rst_core_n, synchronized to pclk, and does not wait for the core. A read during a core reset
-completes at once and returns the last snapshot with CORE_RESET set.
+STATUS.CORE_RESET comes from rst_core_n, synchronized to pclk, and does not wait for the core. A read during a core
+reset completes at once and returns the last snapshot with CORE_RESET set.
 
 Resets
 ------
@@ -174,13 +190,15 @@ rst_core_n, the readies and llr_valid are low from the third edge after it falls
 the fourth edge after it rises. An APB transfer may start at the first pclk edge at which presetn is seen high.
 
 A core reset empties the pipeline and both holding registers, discards every detection in flight (no LLR word is sent
-for them), drops llr_valid, ch_ready, vec_ready and pri_ready, clears the entry assembly, the core's error flags and the
-counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents are kept. The APB
-registers keep their values. No west port accepts a word while the core is in reset or in the first cycle after the
-synchronized reset ends, because the readies are registered.
+for them), drops llr_valid, ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, clears the core's
+error flags and the counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents
+are kept. A first-pass vector word accepted at the third edge after rst_core_n falls is discarded with the detections in
+flight, but it still writes its y to the vector buffer. The APB registers keep their values. No west port accepts a word
+while the core is in reset or in the first cycle after the synchronized reset ends, because the readies are registered.
 
 An APB reset clears CTRL to its reset value and the APB side of both handshakes, and leaves the core and its detections
-running. prdata and pslverr are zero while presetn is low.
+running. prdata and pslverr are zero while the synchronized APB reset is active, from the second pclk edge after
+presetn falls to the second edge after it rises (counted as for rst_core_n).
 
 After either reset ends the control word is sent to the core again. The core sets a flag on its reset that only a
 newly received control word clears. The flag is synchronized to pclk, and the APB side sends the control word while the

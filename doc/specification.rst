@@ -3,10 +3,10 @@ Dulcimer-MDET detector slice
 
 The slice is a soft-output MIMO detector for four spatial streams, taken as eight real-valued layers. It receives the
 sorted and regularized triangular channel factor R from the channel processor, one received vector per detection, and
-for the second detection pass one word of prior LLRs from the decoder. For every vector it emits one word of 24 extrinsic
-LLRs in stream order. The detection follows Section IV of "ORVD-Trellis based MIMO Detection" (Auras, Leupers, Ascheid)
-with four paths per node, the squared Euclidean metric of its eq. (5), and optimized hybrid enumeration in the path
-completion. QPSK, 16-QAM and 64-QAM are supported.
+for the second detection pass one word of prior LLRs from the decoder. For every vector it emits one word of 24
+extrinsic LLRs in stream order. The detection follows Section IV of "ORVD-Trellis based MIMO Detection" (Auras, Leupers,
+Ascheid) with four paths per node, the squared Euclidean metric of its eq. (5), and optimized hybrid enumeration in the
+path completion. QPSK, 16-QAM and 64-QAM are supported.
 
 The top module is ``mdet``. It is implemented flat, as one level of the same name, on ASAP7 at 1.0 GHz with four SRAM
 macros. The ports, word layouts and registers are given in the interface description (Dulcimer-MDET interface).
@@ -42,16 +42,16 @@ Channel factor
 A coefficient entry holds 16 signed 12-bit coefficients c[0] to c[15]. With 0-based sorted streams s < s' and the pair
 number q counted in the order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3), the entries of R are:
 
-=========================== ======================
-entry                       value
-=========================== ======================
+============================ ======================
+entry                        value
+============================ ======================
 r(2s+1, 2s+1), r(2s+2, 2s+2) c[s]
-r(2s+1, 2s+2)               0
-r(2s+1, 2s'+1)              c[4+2q]
-r(2s+1, 2s'+2)              c[5+2q]
-r(2s+2, 2s'+1)              -c[5+2q]
-r(2s+2, 2s'+2)              c[4+2q]
-=========================== ======================
+r(2s+1, 2s+2)                0
+r(2s+1, 2s'+1)               c[4+2q]
+r(2s+1, 2s'+2)               c[5+2q]
+r(2s+2, 2s'+1)               -c[5+2q]
+r(2s+2, 2s'+2)               c[4+2q]
+============================ ======================
 
 All entries below the diagonal are zero. The diagonal is expected to be positive. The products of every coefficient
 with the odd magnitudes 1, 3, 5 and 7 are exact 15-bit signed values, and every product r(k,n) a(m) is one of them, or
@@ -61,7 +61,7 @@ Residuals and metrics
 ~~~~~~~~~~~~~~~~~~~~~
 
 A path has fixed the symbols of layers n to 8 and carries the residuals e(k) = y(k) - sum over j >= n of r(k,j) x(j) for
-each unfixed layer k < n. A residual is 18 bits signed and never overflows, because |y(k)| <= 2048 and at most seven
+each unfixed layer k < n. A residual is 18 bits signed and never overflows, because \|y(k)\| <= 2048 and at most seven
 products of at most 14,336 are subtracted (102,400 < 131,072).
 
 Fixing layer n with symbol index m adds the layer metric
@@ -70,7 +70,7 @@ Fixing layer n with symbol index m adds the layer metric
 
 and the prior term p(n,m). A path metric is 16 bits unsigned and saturating: the new metric is
 min(65535, metric + d + p(n,m)). Every addend is non-negative, so saturating at each step gives the same value. Only
-|e'| < 4096 can give d < 65535, so the squarer needs 12 bits of magnitude.
+\|e'\| < 4096 can give d < 65535, so the squarer needs 12 bits of magnitude.
 
 Priors
 ~~~~~~
@@ -79,10 +79,10 @@ A prior L is a 6-bit two's complement LLR, log P(b=0)/P(b=1), so a negative prio
 the priors word in stream order and moved to layer order by the tone's stream order. For layer n and bit b the hard
 decision is h(n,b) = 1 where L < 0, else 0, and the scaled magnitude is
 
-    s(n,b) = floor(|L| * ns / 16)
+    s(n,b) = floor(\|L\| * ns / 16)
 
-with the tone's 12-bit unsigned noise scale ns (|L| <= 32, so s <= 8190). The prior term of symbol index m on layer n is
-the sum of s(n,b) over the bits b whose label bit differs from h(n,b). It is at most 24,570. It differs from the
+with the tone's 12-bit unsigned noise scale ns (\|L\| <= 32, so s <= 8190). The prior term of symbol index m on layer n
+is the sum of s(n,b) over the bits b whose label bit differs from h(n,b). It is at most 24,570. It differs from the
 paper's c^T lambda by a constant per layer, which cancels in every comparison and in every LLR. In a first pass every
 prior is zero.
 
@@ -146,43 +146,84 @@ Layer 2s+1 gives the stream's fields 0 to K-1 and layer 2s+2 its fields K to 2K-
 order[s]. Original stream p takes the lowest sorted stream s with order[s] = p, and its fields stay zero if there is
 none. Fields 2K to 5 of every stream are zero.
 
-Schedule
---------
-
-LANES is 16. A stage has 256 candidates and takes 16 cycles. The sequencer starts a detection one cycle after its
-completing word is accepted (cycle S), and starts are at least 112 cycles apart. The context of the detection is built
-from cycle S and is stable from cycle S+12 until the next start of the same parity. Stage 7 starts a fixed lead after
-the completing word, stages 6 to 2 follow it without gaps, and the 32 layer-8 paths enter the two chains in the 16 cycles
-before stage 7's first outgoing paths. A chain takes one path per cycle and returns it exactly 24 cycles later. The LLR
-word leaves a fixed number of cycles after the last path of the detection leaves the chains. The exact cycle numbers
-and the latency measured by the testbench are given below.
-
 Units
 -----
 
-============== ================ ==================================================================================
-unit           module           function
-============== ================ ==================================================================================
-input stage    mdet_input       west handshakes and holding registers, entry assembly, the four SRAMs, two vector
-                                contexts indexed by parity
-stage engine   mdet_engine      the sequencer (mdet_seq), LANES metric lanes (mdet_lane) and the best-four
-                                selection with its source store (mdet_select)
-chains         mdet_chain       two completion chains of six positions each, and their shared constants
-                                (mdet_chain_const)
-LLR unit       mdet_llr         node minima, per-bit combination, prior subtraction, rescale, stream order
-registers      mdet_regs        APB3 slave on pclk, control and snapshot handshakes
-wrappers       mdet_sram_coef,  SRAM macros, library clock gate, two-stage synchronizer
-               mdet_sram_vec,
-               mdet_clock_gate,
-               mdet_sync
-============== ================ ==================================================================================
+=============== ================= ==================================================================================
+unit            module            function
+=============== ================= ==================================================================================
+input stage     mdet_input,       west handshakes and holding registers, entry assembly, the four SRAMs, two vector
+                mdet_context      contexts indexed by parity
+stage engine    mdet_engine       the sequencer (mdet_seq, mdet_timer), LANES metric lanes (mdet_lane) in LANES/4
+                                  lane groups (mdet_group), and the best-four selection with its lists and source
+                                  store (mdet_select, mdet_sort, mdet_list)
+chain           mdet_chain,       LANES/8 completion chains of six positions, and one shared copy of their constants
+                mdet_chain_const
+LLR unit        mdet_llr          node minima, per-bit combination, prior subtraction, rescale, stream order
+registers       mdet_regs         APB3 slave on pclk, control and snapshot handshakes
+wrappers        mdet_sram_coef,   SRAM macros, library clock gate, two-stage synchronizer
+                mdet_sram_vec,
+                mdet_clock_gate,
+                mdet_sync
+=============== ================= ==================================================================================
+
+LANES is a parameter of ``mdet`` and is set to 8 (see Size). The stage engine then has two lane groups of four lanes,
+and there is one completion chain.
+
+Stage engine
+~~~~~~~~~~~~
+
+A stage (t = 7 down to 2) forms the 256 candidates of its 32 source paths in 256/LANES = 32 issue cycles, followed by
+four idle cycles, 36 cycles in all. The issue cycles fall into four quarters of eight cycles. In quarter q, lane group g
+serves source node 2q+g. In each of the first four cycles of the quarter it extends one of the node's paths (ranks 0 to
+3 in turn) by symbols 0 to 3, one symbol a lane, and in the last four cycles by symbols 4 to 7. Symbols above M-1 and
+invalid source paths issue as invalid candidates, and every modulation runs the same schedule.
+
+A lane returns its candidate's metric three cycles after issue. The four candidates of a group are sorted by validity
+and metric, keeping lane order for equal keys, and merged into the outgoing list of their source node. An outgoing list
+thus merges four new candidates a cycle. The incoming list of symbol m' merges two, one from each group. Every merge is
+a one-cycle loop on the keys given in Path reduction, and a list is complete five cycles after the last issue that feeds
+it. The incoming lists of symbols 0 to 3 take their last candidates in issue cycle 27 and those of symbols 4 to 7 in
+cycle 31. The four idle cycles let the lane and merge pipeline finish them before the next stage's pickup reads them.
+
+The narrow pickup reads one rank of four incoming lists a cycle. It writes each winner's valid bit, metric and tag to
+the source store, and a cycle later the residual of the layer that the next stage extends. The full pickup then forms
+the winner's other residuals as its source path's residuals minus the broadcast products, and writes them to the store
+bank of its stage (bank A for stages 7, 5 and 3, bank B for stages 6 and 4). No candidate's residuals are stored. For
+stage 7 both pickups take the layer-7 source paths from the top-layer lists. The lanes' source read is registered in the
+cycle before issue.
+
+The drain reads the outgoing lists of stages 7 to 3, one path a cycle and 32 paths a stage. It completes each path's
+residuals of layers 1 to 6 from its source path and the broadcast products and hands the record to the chain three
+cycles after the read. Its first stage sends the 32 layer-8 paths from the top-layer lists. Stage 2 sends nothing to
+the chain. The heads of its lists are the node minima of layers 2 and 1, and they go to the LLR unit once the lists
+are complete.
+
+The sequencer keeps one timeline for each parity, counted from the start of the detection, and takes every event of
+the schedule from it. It forms the per-symbol constants of the current layer (the products r(n,n) a(m) and the prior
+terms) two cycles ahead of issue. Each lane group keeps its own registered copy of these constants and of the issue
+enable, marked to be kept through synthesis, so that the broadcast leaves from a register next to each group.
+
+Chain and LLR unit
+~~~~~~~~~~~~~~~~~~
+
+The chain has six positions, for layers 6 down to 1, of four register stages each: the nearest symbol and its
+prior-sign neighbour, the two symbol errors, the two layer metrics, and the choice with the update of the metric and
+residuals. Every path passes all six positions and leaves exactly 24 cycles after it enters. Each position reads the
+constants of the path's parity from one shared register copy (``mdet_chain_const``).
+
+The LLR unit keeps, for each parity, the lowest metric of each label bit value of layers 3 to 8 as paths leave the
+chain, and takes the node minima of layers 1 and 2 from the stage-2 list heads. From the finish cycle it works through
+twelve slots, each one bit of a layer n and of layer n+4. It subtracts the signed prior, rescales by the reciprocal
+noise scale, rounds, saturates and writes the fields in stream order. llr_valid rises 15 cycles after the finish cycle.
 
 Vector context
 ~~~~~~~~~~~~~~
 
 The input stage keeps two contexts, one for each parity of the detection count. Every field is a register and is read
-by the other units through their own cloned registers. A context is overwritten only from the next start of its parity,
-which is at least 224 cycles after the last, while a detection lives for less than 200 cycles.
+by the other units through their own cloned registers. The context build takes cycles 0 to 11 of the schedule. A
+context is overwritten only from the next start of its parity, which is at least two vector periods (450 cycles) later,
+while a detection reads its context until its LLR word is formed in cycle 269.
 
 ================ ====== ==========================================================================================
 field            bits   content (index order, lowest first)
@@ -203,7 +244,222 @@ tag              9      {pass, slot, tone}
 Path record
 ~~~~~~~~~~~
 
-Paths travel between the stage engine, the chains and the LLR unit as records of a valid bit, the parity, the layer t of
-the path's node (3 to 8 into the chains, 4 bits), the node's symbol index (3 bits), the 16-bit metric and the residuals
-of layers 1 to 6 (18 bits each, layer k at [(k-1)*18 +: 18]). A path entering a chain with node layer t has fixed layers
-t-1 and up, so the chain positions of layers t-1 to 6 pass it unchanged.
+Paths travel between the stage engine, the chain and the LLR unit as records of a valid bit, the parity, the layer t of
+the path's node (3 to 8 into the chain, 4 bits), the node's symbol index (3 bits), the 16-bit metric and the residuals
+of layers 1 to 6 (18 bits each, layer k at [(k-1)*18 +: 18]). A path entering the chain with node layer t has fixed
+layers t-1 and up, so the chain positions of layers t-1 to 6 pass it unchanged.
+
+Schedule
+--------
+
+Every detection follows one fixed timeline, whatever its modulation and pass, and a started detection is never
+stalled. Cycles are counted in clk_core edges from the edge that accepts the completing word (edge 0), and an event in
+cycle k lies between edges k and k+1. The start register is high in cycle 0. A vector reads its coefficient entry in the
+cycle after its own word is accepted, which is cycle 0 when the vector word completes the detection. In the same cycle
+a first-pass vector writes its y to the vector buffer, and a second-pass vector reads its y from it.
+
+============================================================================= ========= ===============
+step                                                                          cycles    in cycles
+============================================================================= ========= ===============
+context build                                                                 12        0 to 11
+lead to the first issue of stage 7                                            37        0 to 36
+stages 7 to 2, each of 32 issue and 4 idle cycles                             6 x 36    37 to 252
+stage-2 lists complete (last issue 248, lane and merge pipeline)                        253
+layer-8 paths into the chain                                                  32        17 to 48
+outgoing paths of stages 7 to 3 into the chain (16 cycles behind the lanes)   5 x 32    53 to 228
+chain, every path                                                             24        41 to 252
+finish                                                                        1         254
+LLR unit to llr_valid                                                         15        255 to 269
+latency, to the edge that samples the LLR word                                270       edge 270
+============================================================================= ========= ===============
+
+Stage 2 sets the latency. The lead of 37 cycles and six stages of 36 bring its lists to completion in cycle 253, the
+finish follows in cycle 254, and the LLR unit raises llr_valid 15 cycles later, in cycle 269, which the testbench
+samples at edge 270. The chain runs beside the stages. Its last path enters in cycle 228 and leaves in cycle 252, one
+cycle before the stage-2 lists are complete, and the finish comes one cycle after the later of the two. The sequencer
+derives these cycles from ISSUE = 256/LANES and PERIOD = ISSUE + 4 in its constants ``CONTEXT_AGE``, ``DRAIN_AGE``,
+``LANE_AGE``, ``S2_AGE``, ``CHAIN_AGE`` and ``FINISH_AGE``, and a parity's timeline ends at ``END_AGE`` (262).
+
+A vector keeps the lanes busy for 6 x 36 = 216 cycles. The sequencer allows the next start when the larger of
+6 x 36 + 1 and 1,800/LANES - 1 cycles (``SPACING``, 224) have passed, and the registered start permission and ready
+add one cycle, so completing words are at least 225 cycles apart. The 64-QAM rate of the requirements is one vector
+every 1,800/LANES cycles, 225 at eight lanes, which the sustained workload run of the testbench meets at 225. The
+latency bound is the vector period plus 98 cycles, 323 at eight lanes, and the measured 270 leaves 53 cycles. Every
+modulation and pass has the same latency.
+
+The period and latency goals follow 1,800/LANES. The locked goals of the sign-off configuration still carry the
+figures for 16 lanes (112.5 and 210.5 cycles), so at eight lanes those two goal items fail against 225 and 270 and
+stay listed as pending with their figures.
+
+Size
+----
+
+The requirements give the slice about 50,000 placed standard cells and let the number of lanes set the size, with 16
+planned and 8 to 24 accepted. LANES is set to the value whose synthesis comes nearest 50,000 cells. Only 8 and 16 are
+available, because 24 lanes would put six nodes in flight, which the eight-node stage does not divide.
+
+======= ========= ======== ===================== ========
+LANES   cells     flops    area with SRAMs (um2) run
+======= ========= ======== ===================== ========
+16      209,203   29,659   31,496                synth-1
+8       148,753   26,004   24,280                synth-2
+======= ========= ======== ===================== ========
+
+Both counts lie far above 50,000. Eight lanes come nearest, and LANES is 8. Halving the lanes removes 29% of the
+cells but only 12% of the flops, because the lists, the source store, the contexts and the constants do not depend on
+the lane count.
+
+The registers were budgeted by unit for 16 lanes before the RTL was written. Synthesis counts them by module, so the
+budgeted lanes and lists fall into the stage engine, together with the sequencer.
+
+====================================================== ============== ============== ==============
+unit                                                   budget,        synth-1,       synth-2,
+                                                       16 lanes       16 lanes       8 lanes
+====================================================== ============== ============== ==============
+stage engine: lanes, lists, source store, sequencer    11,100         12,951         11,445
+chains and their constants                             5,500          7,470          5,210
+input stage, two contexts                              2,000          6,821          6,911
+LLR unit, two vectors                                  2,300          2,258          2,279
+registers, synchronizers and top level                 800            159            159
+total                                                  about 21,700   29,659         26,004
+====================================================== ============== ============== ==============
+
+The budget counted the sequencer with the registers (800 together), and synthesis counts it in the stage engine. The
+chain row holds the shared constants (2,950 flops at either lane count) and one chain of 2,260 flops at eight lanes, two
+at sixteen. The input stage holds most of the excess over the budget, since the two contexts' prior terms and products
+alone take 3,520 flops.
+
+Clocks, resets and modes
+------------------------
+
+clk_core runs at 1.0 GHz and clocks every unit except the APB registers. Its timing is checked at SS, 0.63 V and 100 C
+with 5% OCV and with 30 ps setup and 10 ps hold uncertainty, and hold is also checked at FF. pclk runs at 100 MHz and is
+asynchronous to clk_core.
+
+The slice is hardened as one flat level. With no hierarchy, timing across a hierarchy boundary does not arise, and the
+IR-drop limit is not shared out between levels.
+
+Crossings
+~~~~~~~~~
+
+Every crossing uses the two-flop synchronizer ``mdet_sync``. The control word goes to the core by a four-phase request
+and acknowledge, and the status snapshot comes back by a toggle handshake. Each data word (``ctrl_word``,
+``snap_word``) is held from its request or toggle until the other side has taken it. The constraints bound every path
+between the two clocks to 1 ns, one clk_core period, so that a word has settled before its synchronized request
+arrives. Hold is cut between the two clocks, because they are asynchronous and the bound above holds the paths.
+
+=============== ========== ========== ====================================================
+synchronized    from       to         use
+=============== ========== ========== ====================================================
+rst_core_n      pin        clk_core   core reset
+rst_core_n      pin        pclk       STATUS.CORE_RESET
+presetn         pin        pclk       APB reset
+ctrl_req        pclk       clk_core   request of the control word
+ctrl_ack        clk_core   pclk       acknowledge of the control word
+ctrl_wanted     clk_core   pclk       the core asks for the control word after its reset
+snap_toggle     clk_core   pclk       a new status snapshot
+snap_seen       pclk       clk_core   acknowledge of the snapshot
+=============== ========== ========== ====================================================
+
+Resets
+~~~~~~
+
+Each reset input is synchronized in its own domain and then acts as a synchronous reset. What a reset of each domain
+alone does at the ports and registers is given in the interface description (Resets). Inside the core the synchronizer
+output is registered once more before it reaches the units. The ready outputs and the LLR unit act on the synchronizer
+output directly, a cycle earlier, so that the readies and llr_valid fall together and no west port takes a word while
+the logic behind it is in reset. Every clock gate's enable includes the core reset, so the reset also acts behind a
+closed gate.
+
+Clock gates
+~~~~~~~~~~~
+
+Library clock gates (ICGx1_ASAP7_75t_R behind ``mdet_clock_gate``) gate each lane group, the selection with each of its
+lists and source store fields, the chain and its constants, the context build, and the LLR unit with its minimum
+registers. The west handshakes, readies, holding registers, beat assembly and SRAM clock pins, the start logic and
+sequencer, the LLR unit's finish sequence with llr_valid, the APB registers and the synchronizers are on the ungated
+clocks.
+
+Modes and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+====== ==================== ======================================= ===========
+mode   SDC                  clocks                                  scan_en
+====== ==================== ======================================= ===========
+func   constraints/func.sdc clk_core 1.0 ns, pclk 10 ns             0
+scan   constraints/scan.sdc clk_core and pclk 10 ns (shift)         1
+====== ==================== ======================================= ===========
+
+During the flow scan_en is left free in func, so that the shift paths get their hold repair. Every sign-off session
+holds it at 0.
+
+In func mode the ports have the following budgets. In scan mode every port has 4 ns, 40% of the 10 ns shift period.
+Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+
+=================================================== ========== =============================
+ports                                               clock      input and output delay (func)
+=================================================== ========== =============================
+ch_*, vec_*, rst_core_n                             clk_core   400 ps
+pri_*                                               clk_core   550 ps
+llr_*                                               clk_core   450 ps (outputs)
+scan_en, scan_in[14:0], scan_out[14:0]              clk_core   400 ps
+presetn, APB ports, scan_in[15], scan_out[15]       pclk       4 ns
+=================================================== ========== =============================
+
+Scan
+~~~~
+
+Full scan uses sixteen chains on scan_en, scan_in[15:0] and scan_out[15:0]. Synthesis maps every flop to a DFFHQN cell
+(DFFHQx4 has no scan twin), and after the floorplan a script of the flow (``flow/scan_replace.tcl``) rebuilds each one
+on its SDFH twin of the same drive and flavour, with SE on scan_en. The same script puts scan_en on the test enable of
+every clock gate, which opens them all during shift.
+
+The chains are stitched after global placement (``flow/scan_stitch.tcl``). Chain 15 holds the pclk flops. Chains 0 to 14
+split the clk_core flops into fifteen slices of equal count from west to east, balanced within 1%. A chain runs south
+along the western half of its slice and back north along the eastern half, so its head and tail pins both lie on the
+north edge. A chain ends only between runs of up to four flops that feed each other alone, and thus never on a
+synchronizer's first stage. The chains invert, because the scan flops have only an inverted output, and the flow writes
+each chain's length and inversion count to its scan report.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide, west to east, as it is tall, sized for 54% starting utilization of the
+eight-lane synthesis. Its cells and SRAMs take 24,280 um2, which at 54% needs a core of 44,963 um2. With a 2:1 die and
+a 1.08 um margin the die height h solves (2h - 2.16)(h - 2.16) = 44,963, so h = 151.6 um. Rounded to whole rows and
+sites, the core is 553 rows of 0.27 um by 5,570 sites of 0.054 um (1.08 to 301.86 um by 1.08 to 150.39 um), the die is
+302.94 x 151.47 um, and the starting utilization is 54.1%. Placement runs at a target density of 0.62.
+
+=================== ================ ============= ============================ =========== ===========
+instance            macro            size (um)     lower-left corner asked (um) orientation pins face
+=================== ================ ============= ============================ =========== ===========
+coefficient bank 0  fakeram7_64x256  33.25 x 46.8  1.08, 103.566 (north-west)   MY          east
+coefficient bank 1  fakeram7_64x256  33.25 x 46.8  1.08, 1.08 (south-west)      R180        east
+vector buffer high  fakeram_256x64   16.72 x 42.0  50.53, 108.366 (north)       R0          west
+vector buffer low   fakeram_256x64   16.72 x 42.0  50.53, 1.08 (south)          MX          west
+=================== ================ ============= ============================ =========== ===========
+
+Every macro has its pins on one edge, which faces west in R0. Only R0, R180, MX and MY are used, because a turned
+macro cannot be built in this FinFET process, and because the coefficient SRAMs' M4 pins, 0.048 um apart, would leave
+no room for a via landing on a turned edge. The coefficient SRAMs face east and the vector SRAMs west, so all four pin
+edges face the 16.2 um channel between the two columns. The channel is held at that width because rows shorter than
+14 um between two macros get no tap cell. The northern macros are asked for half an M4 track (0.024 um) below the core
+edge, because place_macro moves their pins onto the nearest track and would otherwise push them out of the core.
+
+Each macro has a halo of 1.08 um east and west and 0.54 um north and south, for both the rows and the power grid. On
+its pin side a soft blockage keeps the global placer out of a channel for hold buffers, sized for five BUFx2 buffers
+(0.0729 um2 each) per macro input over half the macro's height. That gives 4.13 um east of each coefficient SRAM (265
+inputs) and 1.30 um west of each vector SRAM (75 inputs).
+
+The west ports lie between the coefficient SRAMs (y = 48.42 to 103.05 um), in shares by pin count from the top: channel
+load, priors, vectors. The LLR ports take the middle 60% of the east edge. On the north edge clk_core enters at the
+middle on M7, where the clock tree has its root, with rst_core_n 1.2 um east of it and scan_en 1.2 um west on M5. The
+heads and tails of chains 0 to 14 sit in order in fifteen equal slices of the north edge from the vector SRAMs
+(x = 68.33 um) to the east end, kept at least 3.6 um from the clock pin. The APB ports and chain 15 take the western
+30% of that span. Pins on the west and east edges use M4 and M6, and those on the north edge M5 and M7.
+
+The block's grid has M1 and M2 rails (0.018 um wide, 0.54 um pitch) along the rows, and straps on M5 (0.12 um wide,
+5.4 um pitch), M6 (0.288 um, 5.4 um) and M7 (0.544 um, 10.8 um). The M7 straps are the block's power pins. The V6 cuts
+are set 0.08 um apart because the default arrays place them closer than the cut spacing rule. The SRAMs' M4 supply bars
+connect to the M5 straps that cross them. Signals route on M2 to M7, and M8 and M9 are left to the chip grid. The limit
+is 3% static IR drop on each rail, with each SRAM counted at 3 mW.

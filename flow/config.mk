@@ -36,10 +36,10 @@ export SYNTH_HIERARCHICAL     = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The outline holds the first synthesis (31,496 um2 of cells and SRAMs) at 54%, twice as
-# wide as tall, with 630 rows of 6,340 sites inside a 1.08 um margin.
-export DIE_AREA          = 0 0 344.52 172.26
-export CORE_AREA         = 1.08 1.08 343.44 171.18
+# The outline holds the synthesis at eight lanes (24,280 um2 of cells and SRAMs) at 54%,
+# twice as wide as tall, with 553 rows of 5,570 sites inside a 1.08 um margin.
+export DIE_AREA          = 0 0 302.94 151.47
+export CORE_AREA         = 1.08 1.08 301.86 150.39
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -250,7 +250,7 @@ class Case:
 def case_workload():
     case = Case("workload", 101, "sustained 64-QAM, first passes back to back, then their second passes")
     tones = case.tones(12)
-    links = [case.link(tone, 2, 26, 2) for tone in tones]
+    links = [case.link(tone, 2, 26, 4) for tone in tones]
 
     case.comment("one coefficient packet, bank 0")
     for link in links:
@@ -258,12 +258,12 @@ def case_workload():
     case.wait()
 
     case.comment("first pass")
-    for slot in range(2):
+    for slot in range(4):
         for link in links:
             case.first(link, slot, 0, slot)
 
     case.comment("second pass")
-    for slot in range(2):
+    for slot in range(4):
         for link in links:
             case.priors(case.priors_for(link, slot))
             case.second(link, slot, 0, slot)
@@ -364,10 +364,9 @@ def case_bankswitch():
     for link in following:
         case.first(link, 1, 1)
 
-    case.comment("second pass of packet N, its entry rewritten before the priors arrive")
+    case.comment("second pass of packet N held for late priors, its entry rewritten from the next cycle")
     held = packet[1]
     case.second(held, 0, 0)
-    case.wait(0)
     case.load(rewrite, 0)
     case.wait()
     case.priors(case.priors_for(held))
@@ -377,6 +376,30 @@ def case_bankswitch():
     case.first(rewrite, 2, 0)
     case.priors(case.priors_for(following[2]))
     case.second(following[2], 1, 1)
+
+    # the read of the vector goes first and the write of the entry waits a cycle
+    case.comment("beat 3 of a new entry taken together with a vector word of its tone and bank")
+    newest = case.link(tones[1], 2, 26, 1)
+    beats = newest.beats(0)
+    for word in beats[:3]:
+        case.beat(word)
+    case.first(rewrite, 3, 0)
+    case.comment("same cycle: the next beat with the vector word above, which still reads the old entry")
+    case.beat(beats[3])
+    case.wait()
+    case.first(newest, 0, 0)
+
+    case.comment("the same with a vector word of another tone in that bank")
+    other = case.link(tones[2], 2, 26, 1)
+    beats = other.beats(0)
+    for word in beats[:3]:
+        case.beat(word)
+    case.first(packet[3], 3, 0)
+    case.comment("same cycle: the next beat with the vector word above")
+    case.beat(beats[3])
+    case.wait()
+    case.first(other, 1, 0)
+    case.first(packet[3], 2, 0)
     return case
 
 

@@ -245,12 +245,16 @@ module mdet_llr (
     s2_first <= capture_s2_valid & ~rst;
     s2_second <= s2_first & ~rst;
     s2_pair <= pair_minima(capture_s2_valid ? capture_s2_min[127:0] : capture_s2_min[255:128]);
-    if (s2_first) begin
-      head_min[capture_s2_par*192 +: 96] <= s2_label;
-    end
-    if (s2_second) begin
-      head_min[capture_s2_par*192 + 96 +: 96] <= s2_label;
-    end
+    case ({s2_first, capture_s2_par})
+      2'b10: head_min[95:0] <= s2_label;
+      2'b11: head_min[287:192] <= s2_label;
+      default: ;
+    endcase
+    case ({s2_second, capture_s2_par})
+      2'b10: head_min[191:96] <= s2_label;
+      2'b11: head_min[383:288] <= s2_label;
+      default: ;
+    endcase
   end
 
   // detection values at finish

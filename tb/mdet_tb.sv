@@ -120,10 +120,12 @@ module mdet_tb;
   logic [63:0] channel_word[$];
   int channel_segment[$];
   int channel_vectors_before[$];
+  int channel_with_vector[$];
   logic [127:0] vector_word[$];
   int vector_segment[$];
   int vector_partner[$];
   int vector_join[$];
+  int vector_with_beat[$];
   logic [143:0] priors_word[$];
   int priors_segment[$];
   int priors_partner[$];
@@ -148,6 +150,7 @@ module mdet_tb;
   int released = 0;
   int channel_sent = 0;
   int vectors_sent = 0;
+  int vectors_accepted = 0;
   int priors_sent = 0;
   int expected_seen = 0;
   int last_progress = 0;
@@ -156,6 +159,8 @@ module mdet_tb;
   bit llr_quiet = 0;
   int join_go = -1;
   int priors_join_wait = -1;
+  int beat_join_go = -1;
+  int beat_join_wait = -1;
   int gap_left[3] = '{0, 0, 0};
   bit hold_vector = 0;
   bit hold_channel = 0;
@@ -167,8 +172,10 @@ module mdet_tb;
   // detections
   int inflight_cycle[$];
   bit inflight_second[$];
+  int vector_accept_cycle[$];
   int held_vector_cycle[$];
   int held_vector_offer[$];
+  logic [6:0] held_vector_entry;
   int held_priors_cycle[$];
   int held_priors_offer[$];
   int busy_since = -1;
@@ -194,6 +201,15 @@ module mdet_tb;
   int resets_with_word_held = 0;
   int busy_reads = 0;
   int stalls = 0;
+  int rewrites_under_held = 0;
+  int beats_with_vector = 0;
+  int joined_beat_cycle[int];
+  int accesses_in_flight = 0;
+
+  // entry assembly as the bench sees it
+  logic [5:0] beat_tone = '0;
+  logic beat_bank = 1'b0;
+  int beat_start = -1;
 
   function automatic void fail(input string reason);
     if (!failed)
@@ -250,6 +266,7 @@ module mdet_tb;
     logic [8:0] tag;
     int unpaired_vectors[$];
     int unpaired_priors[$];
+    bit same_cycle;
 
     path = {"tests/cases/", case_name, ".txt"};
     file = $fopen(path, "r");
@@ -258,6 +275,7 @@ module mdet_tb;
       return;
     end
     pairs = 0;
+    same_cycle = 0;
     while ($fgets(line, file) > 0) begin
       kind = "";
       void'($sscanf(line, "%s", kind));
@@ -266,11 +284,16 @@ module mdet_tb;
         channel_word.push_back(word[63:0]);
         channel_segment.push_back(barrier_kind.size());
         channel_vectors_before.push_back(vector_word.size());
+        channel_with_vector.push_back(same_cycle ? vector_word.size() - 1 : -1);
+        if (same_cycle)
+          vector_with_beat[vector_word.size() - 1] = channel_word.size() - 1;
+        same_cycle = 0;
       end else if (kind == "V") begin
         void'($sscanf(line, "%s %h", kind, word));
         vector_word.push_back(word[127:0]);
         vector_segment.push_back(barrier_kind.size());
         vector_partner.push_back(-1);
+        vector_with_beat.push_back(-1);
         vector_join.push_back(JOIN_FREE);
         if (word[104]) begin
           if (unpaired_priors.size() > 0)
@@ -302,6 +325,8 @@ module mdet_tb;
           unpaired_priors.delete();
         end
       end else if (kind == "#") begin
+        if (contains(line, "same cycle:") && vector_word.size() > 0)
+          same_cycle = 1;
         if (contains(line, "expect ERROR"))
           add_barrier("M", 0, {contains(line, "ERROR.MODULATION"), contains(line, "ERROR.FRAMING")});
       end else if (kind != "") begin
@@ -359,7 +384,27 @@ module mdet_tb;
     end else begin
       held_vector_cycle.push_back(cycle);
       held_vector_offer.push_back(offered);
+      held_vector_entry = {word[105], word[101:96]};
     end
+  endfunction
+
+  // joined beats, and rewrites of a held vector's entry from the cycle after it
+  function automatic void beat_taken(input logic [63:0] word, input int index);
+    if (index >= 0 && channel_with_vector[index] >= 0)
+      joined_beat_cycle[index] = cycle;
+    case (word[57:56])
+      2'd0: begin
+        beat_tone = word[63:58];
+        beat_start = cycle;
+      end
+      2'd1: beat_bank = word[58];
+      2'd3: begin
+        if (held_vector_cycle.size() > 0 && held_vector_entry == {beat_bank, beat_tone} &&
+            beat_start == held_vector_cycle[0] + 1)
+          rewrites_under_held++;
+      end
+      default: ;
+    endcase
   endfunction
 
   function automatic void priors_taken(input int offered);
@@ -491,7 +536,8 @@ module mdet_tb;
 
   // called at a clk_core negedge, where valid and ready are stable until the next posedge, so a
   // transfer decided here happens at that edge and is stamped with the current cycle
-  task automatic send_word(input int port, input logic [143:0] word, input bit steady, output int offered);
+  task automatic send_word(input int port, input logic [143:0] word, input bit steady, input int index,
+                           output int offered);
     bit taken;
     bit window;
     offered = -1;
@@ -511,9 +557,16 @@ module mdet_tb;
           fail($sformatf("port %0d accepted a word during a core reset or in the cycle after it", port));
       end
       if (taken) begin
-        if (port == PORT_VECTOR)
+        if (port == PORT_CHANNEL)
+          beat_taken(word[63:0], index);
+        if (port == PORT_VECTOR) begin
+          if (index >= 0) begin
+            vectors_accepted++;
+            vector_accept_cycle.push_back(cycle);
+          end
           vector_taken(word[127:0], offered);
-        else if (port == PORT_PRIORS)
+        end
+        if (port == PORT_PRIORS)
           priors_taken(offered);
         last_progress = cycle;
       end
@@ -524,13 +577,25 @@ module mdet_tb;
 
   initial begin : channel_driver
     int offered;
+    int vectors_ahead;
+    bit together;
     wait (traffic_on);
     @(negedge clk_core);
     for (int i = 0; i < channel_word.size(); i++) begin
-      // an entry rewrite must not overtake a vector that comes before it in the case
-      while (released < channel_segment[i] || vectors_sent < channel_vectors_before[i])
+      together = channel_with_vector[i] >= 0;
+      vectors_ahead = together ? channel_with_vector[i] : channel_vectors_before[i];
+
+      // a beat after a vector in the case is offered from the cycle after that vector is accepted, the
+      // earliest that the interface allows for a rewrite of the entry which the vector reads
+      while (released < channel_segment[i] || vectors_accepted < vectors_ahead ||
+             (vectors_ahead > 0 && cycle <= vector_accept_cycle[vectors_ahead - 1]))
         @(negedge clk_core);
-      send_word(PORT_CHANNEL, {80'b0, channel_word[i]}, 0, offered);
+      if (together) begin
+        beat_join_wait = i;
+        wait (beat_join_go == i);
+        beat_join_wait = -1;
+      end
+      send_word(PORT_CHANNEL, {80'b0, channel_word[i]}, together, i, offered);
       channel_sent++;
     end
   end
@@ -557,7 +622,15 @@ module mdet_tb;
         join_go = partner;
         together = 1;
       end
-      send_word(PORT_VECTOR, {16'b0, vector_word[i]}, together, offered);
+
+      // a beat marked for the same cycle is offered with this vector, when both ports are ready
+      if (vector_with_beat[i] >= 0) begin
+        while (!(beat_join_wait == vector_with_beat[i] && vec_ready && ch_ready))
+          @(negedge clk_core);
+        beat_join_go = vector_with_beat[i];
+        together = 1;
+      end
+      send_word(PORT_VECTOR, {16'b0, vector_word[i]}, together, i, offered);
       vectors_sent++;
     end
   end
@@ -584,7 +657,7 @@ module mdet_tb;
         priors_join_wait = -1;
         together = 1;
       end
-      send_word(PORT_PRIORS, priors_word[i], together, offered);
+      send_word(PORT_PRIORS, priors_word[i], together, i, offered);
       priors_sent++;
     end
   end
@@ -735,6 +808,60 @@ module mdet_tb;
       fail($sformatf("%s: ready of port %0d low for %0d idle cycles", what, port, cycles));
   endtask
 
+  // readies must follow the enables of a control word
+  task automatic expect_enables(input logic [1:0] value, input int cycles, input string what);
+    fork
+      hold_readies(!value[0], !value[1], cycles);
+      if (value[0])
+        expect_ready(PORT_VECTOR, cycles, what);
+      if (value[1])
+        expect_ready(PORT_CHANNEL, cycles, what);
+    join
+  endtask
+
+  // a core reset lands at a random point of the control handshake, so that each run meets it in other phases
+  task automatic reset_during_access(input bit core, input bit write, input int parity);
+    logic [1:0] earlier;
+    logic [1:0] written;
+    logic [1:0] after;
+    logic [31:0] value;
+    earlier = parity != 0 ? 2'b01 : 2'b10;
+    written = ~earlier;
+    write_ctrl_parity({30'b0, earlier}, parity);
+    wait_pclk(SETTLE_PCLK);
+    expect_enables(earlier, 100, "before a reset with an access in flight");
+
+    value = 32'b0;
+    fork
+      if (write)
+        apb_write(ADDR_CTRL, {30'b0, written});
+      else
+        apb_read(ADDR_CTRL, value);
+      begin
+        wait_pclk(2);
+        if (core) begin
+          repeat ($urandom_range(24)) @(negedge clk_core);
+          @(negedge clk_core);
+          core_reset($urandom_range(30, 3), -1);
+        end else begin
+          apb_reset(4, 0, 32'h0);
+        end
+      end
+    join
+    if (!core)
+      ctrl_writes = 0;
+    accesses_in_flight++;
+    if (!write && value !== {30'b0, earlier} && !(value === 32'b0 && !core))
+      fail($sformatf("CTRL read %08x across a reset, expected %08x", value, earlier));
+
+    // a core reset keeps CTRL, an apb reset restores its reset value
+    after = core ? (write ? written : earlier) : 2'b11;
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_CTRL, 32'hFFFF_FFFF, {30'b0, after}, "CTRL after a reset with an access in flight");
+    expect_register(ADDR_STATUS, 32'h7, 32'h0, "STATUS after a reset with an access in flight");
+    expect_enables(after, 200, "after a reset with an access in flight");
+  endtask
+
   task automatic write_ctrl_parity(input logic [31:0] value, input int parity);
     apb_write(ADDR_CTRL, value);
     if (ctrl_writes % 2 != parity)
@@ -834,15 +961,17 @@ module mdet_tb;
     end
 
     // 5 ns core reset between two pclk edges, which the APB side never samples
-    write_ctrl_parity(32'h2, 0);
-    wait_pclk(SETTLE_PCLK);
-    hold_readies(1, 0, 100);
-    @(posedge pclk);
-    @(negedge clk_core);
-    core_reset(int'(5.0 / core_period) > 2 ? int'(5.0 / core_period) : 2, -1);
-    wait_pclk(SETTLE_PCLK);
-    expect_register(ADDR_STATUS, 32'h7, 32'h0, "STATUS after a short core reset");
-    hold_readies(1, 0, 300);
+    for (int parity = 0; parity < 2; parity++) begin
+      write_ctrl_parity(32'h2, parity);
+      wait_pclk(SETTLE_PCLK);
+      expect_enables(2'b10, 100, "CTRL = 2 before a short core reset");
+      @(posedge pclk);
+      @(negedge clk_core);
+      core_reset(int'(5.0 / core_period) > 2 ? int'(5.0 / core_period) : 2, -1);
+      wait_pclk(SETTLE_PCLK);
+      expect_register(ADDR_STATUS, 32'h7, 32'h0, "STATUS after a short core reset");
+      expect_enables(2'b10, 300, "CTRL = 2 after a short core reset");
+    end
 
     // status and control writes while the core is held in reset
     @(negedge clk_core);
@@ -876,6 +1005,11 @@ module mdet_tb;
       expect_ready(PORT_VECTOR, 200, "after an APB reset");
     end
 
+    // each reset alone with a write and with a read in flight, at both parities
+    for (int parity = 0; parity < 2; parity++)
+      for (int kind = 0; kind < 4; kind++)
+        reset_during_access(kind[1], kind[0], parity);
+
     // APB reset during a CTRL write, then a write as the first access
     apb_write(ADDR_CTRL, 32'h2);
     wait_pclk(SETTLE_PCLK);
@@ -906,8 +1040,8 @@ module mdet_tb;
         while (cycle < closed_from)
           @(negedge clk_core);
         fork
-          send_word(PORT_CHANNEL, {80'b0, 6'd63, 2'd0, 56'b0}, 1, offered_channel);
-          send_word(PORT_VECTOR, {16'b0, 20'b0, 2'd2, 1'b0, 1'b1, 2'd3, 6'd63, 96'b0}, 1, offered_vector);
+          send_word(PORT_CHANNEL, {80'b0, 6'd63, 2'd0, 56'b0}, 1, -1, offered_channel);
+          send_word(PORT_VECTOR, {16'b0, 20'b0, 2'd2, 1'b0, 1'b1, 2'd3, 6'd63, 96'b0}, 1, -1, offered_vector);
         join
       end
     join
@@ -921,7 +1055,7 @@ module mdet_tb;
       begin
         while (cycle < closed_from)
           @(negedge clk_core);
-        send_word(PORT_PRIORS, noise(), 1, offered_priors);
+        send_word(PORT_PRIORS, noise(), 1, -1, offered_priors);
       end
     join
     wait_pclk(SETTLE_PCLK);
@@ -1125,9 +1259,19 @@ module mdet_tb;
     end
     if (test_name == "framing")
       require(probed[PORT_CHANNEL] > 0, "no channel beat right after a core reset");
-    if (test_name == "apb")
+    if (test_name == "apb") begin
       require(probed[PORT_CHANNEL] > 0 && probed[PORT_VECTOR] > 0 && probed[PORT_PRIORS] > 0,
               "a port not probed right after a core reset");
+      require(accesses_in_flight == 8, "a reset with an access in flight missing");
+    end
+    foreach (joined_beat_cycle[index])
+      if (vector_accept_cycle.size() > channel_with_vector[index] &&
+          vector_accept_cycle[channel_with_vector[index]] == joined_beat_cycle[index])
+        beats_with_vector++;
+    if (test_name == "bankswitch") begin
+      require(rewrites_under_held > 0, "no entry rewritten from the cycle after its held vector");
+      require(beats_with_vector > 0, "no beat 3 accepted together with a vector word");
+    end
     if (stall != 0)
       require(stalls > 0, "no CTRL stall during the traffic");
     if (test_name == "workload")
