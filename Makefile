@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
-WORK    := $(CURDIR)/build/flow
+WORK    ?= $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/mdet/base
 LOGS    := $(WORK)/logs/asap7/mdet/base
 STAMPS  := $(WORK)/stamps
@@ -19,7 +19,7 @@ RTL := $(sort $(wildcard rtl/mdet*.v))
 SYNTH_INPUTS     := $(RTL)
 FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl \
                     flow/grid_check.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_checks.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 
 .PHONY: all synth floorplan place ci ci-function model early check-floorplan faults bench signoff clean FORCE
 

@@ -210,12 +210,25 @@ Chain and LLR unit
 The chain has six positions, for layers 6 down to 1, of four register stages each: the nearest symbol and its
 prior-sign neighbour, the two symbol errors, the two layer metrics, and the choice with the update of the metric and
 residuals. Every path passes all six positions and leaves exactly 24 cycles after it enters. Each position reads the
-constants of the path's parity from one shared register copy (``mdet_chain_const``).
+constants of the path's parity from one shared register copy (``mdet_chain_const``). A parity selection is made one
+stage before its use and registered beside the path, so that no stage starts from a parity multiplexer:
+
+=======  ==========================================================================================
+stage    registered beside the path for the next stage
+=======  ==========================================================================================
+1        the four diagonal products and the modulation of the path's parity
+2        the prior terms of the low and the high candidate
+4        the next position's search bounds, neighbour table and modulation, and the winner as its
+         sign and one-hot product index (parity and magnitude) for the next position's cancellation
+=======  ==========================================================================================
 
 The LLR unit keeps, for each parity, the lowest metric of each label bit value of layers 3 to 8 as paths leave the
 chain, and takes the node minima of layers 1 and 2 from the stage-2 list heads. From the finish cycle it works through
 twelve slots, each one bit of a layer n and of layer n+4. It subtracts the signed prior, rescales by the reciprocal
 noise scale, rounds, saturates and writes the fields in stream order. llr_valid rises 15 cycles after the finish cycle.
+The capture register holds each path's entry group (parity and layer) already decoded, the first slot's read select
+and prior are decoded from the finish inputs apart from the later slots, and the read cycle forms the difference
+with one carry-save row and one subtraction.
 
 Vector context
 ~~~~~~~~~~~~~~

@@ -53,6 +53,7 @@ export IO_PLACER_V            = M5 M7
 export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl
 export MDET_TIME_SHIFT        = 1
 

@@ -52,28 +52,18 @@ module mdet_chain (
     diagonal_of = par ? bus[169:85] : bus[84:0];
   endfunction
 
-  function automatic [59:0] products_of;
-    input         par;
-    input [119:0] bus;
-    products_of = par ? bus[119:60] : bus[59:0];
-  endfunction
-
   function automatic [119:0] priors_of;
     input         par;
     input [239:0] bus;
     priors_of = par ? bus[239:120] : bus[119:0];
   endfunction
 
-  function automatic [2:0] neighbour_of;
+  function automatic [23:0] neighbours_of;
     input        par;
     input [47:0] bus;
-    input [2:0]  nearest;
-    reg   [23:0] entries;
-    begin
-      entries = par ? bus[47:24] : bus[23:0];
-      neighbour_of = entries[nearest*3 +: 3];
-    end
+    neighbours_of = par ? bus[47:24] : bus[23:0];
   endfunction
+
 
   function automatic [1:0] modulation_of;
     input       par;
@@ -111,7 +101,7 @@ module mdet_chain (
   // e > 2jR is ceil(f/2) > jR for e > 0, and e > -2jR is ceil(f/2) + 1 > jR for e <= 0
   function automatic [2:0] nearest_symbol;
     input [17:0] residual;
-    input [84:0] diagonal;
+    input [24:0] bounds;
     input [1:0]  modulation;
     reg          below;
     reg   [17:0] folded;
@@ -120,9 +110,9 @@ module mdet_chain (
     begin
       below = residual[17] || residual == 18'd0;
       folded = residual ^ {18{residual[17]}};
-      over[0] = !below_bound({1'b0, folded[17:1]}, {6'd0, diagonal[71:60]}, folded[0], below);
-      over[1] = !below_bound({1'b0, folded[17:1]}, {5'd0, diagonal[71:60], 1'b0}, folded[0], below);
-      over[2] = !below_bound({1'b0, folded[17:1]}, {5'd0, diagonal[84:72]}, folded[0], below);
+      over[0] = !below_bound({1'b0, folded[17:1]}, {6'd0, bounds[11:0]}, folded[0], below);
+      over[1] = !below_bound({1'b0, folded[17:1]}, {5'd0, bounds[11:0], 1'b0}, folded[0], below);
+      over[2] = !below_bound({1'b0, folded[17:1]}, {5'd0, bounds[24:12]}, folded[0], below);
       count = {over[1], (over[0] ^ over[1]) | over[2]};
       case (modulation)
         2'd0:    nearest_symbol = {2'd0, ~below};
@@ -135,7 +125,7 @@ module mdet_chain (
   // e - r a(m) as {saturated, negative, magnitude}; the magnitude is one short when negative
   function automatic [13:0] symbol_error;
     input [17:0] residual;
-    input [84:0] diagonal;
+    input [59:0] terms;
     input [2:0]  symbol;
     input [1:0]  modulation;
     reg   [2:0]  amp;
@@ -143,7 +133,7 @@ module mdet_chain (
     reg   [18:0] error;
     begin
       amp = amplitude(symbol, modulation);
-      operand = diagonal[amp[1:0]*15 +: 15];
+      operand = terms[amp[1:0]*15 +: 15];
       if (!amp[2]) begin
         operand = ~operand;
       end
@@ -173,28 +163,41 @@ module mdet_chain (
     end
   endfunction
 
-  // residual minus r(k,n) a(w), with r(k,n) = -c where flip is set
-  function automatic [17:0] cancel;
-    input [17:0] residual;
-    input [59:0] products;
-    input        flip;
-    input [2:0]  symbol;
-    input [1:0]  modulation;
-    input        enable;
-    reg   [2:0]  amp;
-    reg          add;
-    reg   [14:0] operand;
+  // winner of a position as {enable, negative, one-hot product of par*4 + magnitude index}
+  function automatic [9:0] winner_pick;
+    input       par;
+    input [2:0] symbol;
+    input [1:0] modulation;
+    input       enable;
+    reg   [2:0] amp;
     begin
       amp = amplitude(symbol, modulation);
-      add = amp[2] ^ flip;
-      operand = products[amp[1:0]*15 +: 15];
+      winner_pick = {enable, amp[2], 8'd1 << {par, amp[1:0]}};
+    end
+  endfunction
+
+  // residual minus r(k,n) a(w), with r(k,n) = -c where flip is set; the bus holds both parities of the products
+  function automatic [17:0] cancel;
+    input [17:0]  residual;
+    input [119:0] bus;
+    input         flip;
+    input [9:0]   winner;
+    reg           add;
+    reg   [14:0]  operand;
+    integer       i;
+    begin
+      operand = 15'd0;
+      for (i = 0; i < 8; i = i + 1) begin
+        operand = operand | (bus[i*15 +: 15] & {15{winner[i]}});
+      end
+      add = winner[8] ^ flip;
       if (!add) begin
         operand = ~operand;
       end
-      if (!enable) begin
+      if (!winner[9]) begin
         operand = 15'd0;
       end
-      cancel = residual + {{3{operand[14]}}, operand} + {17'd0, enable & ~add};
+      cancel = residual + {{3{operand[14]}}, operand} + {17'd0, winner[9] & ~add};
     end
   endfunction
 
@@ -224,15 +227,22 @@ module mdet_chain (
   reg [107:0] pos6_stage1_res;
   reg [2:0]   pos6_stage1_nearest;
   reg [2:0]   pos6_stage1_neighbour;
+  reg [59:0]  pos6_stage1_terms;
+  reg [1:0]   pos6_stage1_modulation;
 
-  wire [2:0] pos6_nearest = nearest_symbol(in_res[90 +: 18], diagonal_of(in_par, diagonal2), modulation_of(in_par, modulation6));
+  wire [1:0]  pos6_modulation1 = modulation_of(in_par, modulation6);
+  wire [84:0] pos6_diagonal1 = diagonal_of(in_par, diagonal2);
+  wire [23:0] pos6_neighbours = neighbours_of(in_par, neighbour6);
+  wire [2:0]  pos6_nearest = nearest_symbol(in_res[90 +: 18], pos6_diagonal1[84:60], pos6_modulation1);
 
   always @(posedge gated_clk) begin
     pos6_stage1_valid <= in_valid & ~rst;
     pos6_stage1_path <= {in_par, in_layer, in_node, in_metric};
     pos6_stage1_res <= in_res;
     pos6_stage1_nearest <= pos6_nearest;
-    pos6_stage1_neighbour <= neighbour_of(in_par, neighbour6, pos6_nearest);
+    pos6_stage1_neighbour <= pos6_neighbours[pos6_nearest*3 +: 3];
+    pos6_stage1_terms <= pos6_diagonal1[59:0];
+    pos6_stage1_modulation <= pos6_modulation1;
   end
 
   reg         pos6_stage2_valid;
@@ -242,11 +252,15 @@ module mdet_chain (
   reg [2:0]   pos6_stage2_high;
   reg [13:0]  pos6_stage2_error_low;
   reg [13:0]  pos6_stage2_error_high;
+  reg [14:0]  pos6_stage2_prior_low;
+  reg [14:0]  pos6_stage2_prior_high;
 
   wire       pos6_par2 = pos6_stage1_path[PAR];
   wire       pos6_swap = pos6_stage1_neighbour < pos6_stage1_nearest;
   wire [2:0] pos6_low = pos6_swap ? pos6_stage1_neighbour : pos6_stage1_nearest;
   wire [2:0] pos6_high = pos6_swap ? pos6_stage1_nearest : pos6_stage1_neighbour;
+
+  wire [119:0] pos6_priors = priors_of(pos6_par2, prior6);
 
   always @(posedge gated_clk) begin
     pos6_stage2_valid <= pos6_stage1_valid & ~rst;
@@ -254,8 +268,10 @@ module mdet_chain (
     pos6_stage2_res <= pos6_stage1_res[89:0];
     pos6_stage2_low <= pos6_low;
     pos6_stage2_high <= pos6_high;
-    pos6_stage2_error_low <= symbol_error(pos6_stage1_res[90 +: 18], diagonal_of(pos6_par2, diagonal2), pos6_low, modulation_of(pos6_par2, modulation6));
-    pos6_stage2_error_high <= symbol_error(pos6_stage1_res[90 +: 18], diagonal_of(pos6_par2, diagonal2), pos6_high, modulation_of(pos6_par2, modulation6));
+    pos6_stage2_error_low <= symbol_error(pos6_stage1_res[90 +: 18], pos6_stage1_terms, pos6_low, pos6_stage1_modulation);
+    pos6_stage2_error_high <= symbol_error(pos6_stage1_res[90 +: 18], pos6_stage1_terms, pos6_high, pos6_stage1_modulation);
+    pos6_stage2_prior_low <= pos6_priors[pos6_low*15 +: 15];
+    pos6_stage2_prior_high <= pos6_priors[pos6_high*15 +: 15];
   end
 
   reg         pos6_stage3_valid;
@@ -266,23 +282,25 @@ module mdet_chain (
   reg [15:0]  pos6_stage3_metric_low;
   reg [15:0]  pos6_stage3_metric_high;
 
-  wire [119:0] pos6_priors = priors_of(pos6_stage2_path[PAR], prior6);
-
   always @(posedge gated_clk) begin
     pos6_stage3_valid <= pos6_stage2_valid & ~rst;
     pos6_stage3_path <= pos6_stage2_path;
     pos6_stage3_res <= pos6_stage2_res;
     pos6_stage3_low <= pos6_stage2_low;
     pos6_stage3_high <= pos6_stage2_high;
-    pos6_stage3_metric_low <= layer_metric(pos6_stage2_error_low, pos6_priors[pos6_stage2_low*15 +: 15]);
-    pos6_stage3_metric_high <= layer_metric(pos6_stage2_error_high, pos6_priors[pos6_stage2_high*15 +: 15]);
+    pos6_stage3_metric_low <= layer_metric(pos6_stage2_error_low, pos6_stage2_prior_low);
+    pos6_stage3_metric_high <= layer_metric(pos6_stage2_error_high, pos6_stage2_prior_high);
   end
 
   reg         pos6_stage4_valid;
   reg [23:0]  pos6_stage4_path;
   reg [89:0]  pos6_stage4_res;
-  reg [3:0]   pos6_stage4_winner;
+  reg [24:0]  pos6_stage4_bounds;
+  reg [23:0]  pos6_stage4_neighbours;
+  reg [1:0]   pos6_stage4_modulation;
+  reg [9:0]   pos6_stage4_winner;
 
+  wire [84:0] pos6_next_diagonal = diagonal_of(pos6_stage3_path[PAR], diagonal2);
   wire        pos6_compute = pos6_stage3_path[22:19] >= 4'd8;
   wire        pos6_high_wins = pos6_stage3_metric_high < pos6_stage3_metric_low;
   wire [15:0] pos6_value = pos6_high_wins ? pos6_stage3_metric_high : pos6_stage3_metric_low;
@@ -292,7 +310,10 @@ module mdet_chain (
     pos6_stage4_path[23:16] <= pos6_stage3_path[23:16];
     pos6_stage4_path[15:0] <= pos6_compute ? saturate_add(pos6_stage3_path[15:0], pos6_value) : pos6_stage3_path[15:0];
     pos6_stage4_res <= pos6_stage3_res;
-    pos6_stage4_winner <= {pos6_compute, pos6_high_wins ? pos6_stage3_high : pos6_stage3_low};
+    pos6_stage4_winner <= winner_pick(pos6_stage3_path[PAR], pos6_high_wins ? pos6_stage3_high : pos6_stage3_low, modulation_of(pos6_stage3_path[PAR], modulation5), pos6_compute);
+    pos6_stage4_bounds <= pos6_next_diagonal[84:60];
+    pos6_stage4_neighbours <= neighbours_of(pos6_stage3_path[PAR], neighbour5);
+    pos6_stage4_modulation <= modulation_of(pos6_stage3_path[PAR], modulation5);
   end
 
   // position 5
@@ -302,21 +323,26 @@ module mdet_chain (
   reg [89:0]  pos5_stage1_res;
   reg [2:0]   pos5_stage1_nearest;
   reg [2:0]   pos5_stage1_neighbour;
+  reg [59:0]  pos5_stage1_terms;
+  reg [1:0]   pos5_stage1_modulation;
 
   wire       pos5_par1 = pos6_stage4_path[PAR];
-  wire [1:0] pos5_modulation1 = modulation_of(pos5_par1, modulation5);
-  wire [2:0] pos5_nearest = nearest_symbol(pos6_stage4_res[72 +: 18], diagonal_of(pos5_par1, diagonal2), pos5_modulation1);
+  wire [1:0] pos5_modulation1 = pos6_stage4_modulation;
+  wire [84:0] pos5_diagonal1 = diagonal_of(pos5_par1, diagonal2);
+  wire [2:0] pos5_nearest = nearest_symbol(pos6_stage4_res[72 +: 18], pos6_stage4_bounds, pos5_modulation1);
 
   always @(posedge gated_clk) begin
     pos5_stage1_valid <= pos6_stage4_valid & ~rst;
     pos5_stage1_path <= pos6_stage4_path;
     pos5_stage1_res[72 +: 18] <= pos6_stage4_res[72 +: 18];
-    pos5_stage1_res[54 +: 18] <= cancel(pos6_stage4_res[54 +: 18], products_of(pos5_par1, column2[359:240]), 1'b0, pos6_stage4_winner[2:0], pos5_modulation1, pos6_stage4_winner[3]);
-    pos5_stage1_res[36 +: 18] <= cancel(pos6_stage4_res[36 +: 18], products_of(pos5_par1, column2[479:360]), 1'b0, pos6_stage4_winner[2:0], pos5_modulation1, pos6_stage4_winner[3]);
-    pos5_stage1_res[18 +: 18] <= cancel(pos6_stage4_res[18 +: 18], products_of(pos5_par1, column2[119:0]), 1'b0, pos6_stage4_winner[2:0], pos5_modulation1, pos6_stage4_winner[3]);
-    pos5_stage1_res[0 +: 18] <= cancel(pos6_stage4_res[0 +: 18], products_of(pos5_par1, column2[239:120]), 1'b0, pos6_stage4_winner[2:0], pos5_modulation1, pos6_stage4_winner[3]);
+    pos5_stage1_res[54 +: 18] <= cancel(pos6_stage4_res[54 +: 18], column2[359:240], 1'b0, pos6_stage4_winner);
+    pos5_stage1_res[36 +: 18] <= cancel(pos6_stage4_res[36 +: 18], column2[479:360], 1'b0, pos6_stage4_winner);
+    pos5_stage1_res[18 +: 18] <= cancel(pos6_stage4_res[18 +: 18], column2[119:0], 1'b0, pos6_stage4_winner);
+    pos5_stage1_res[0 +: 18] <= cancel(pos6_stage4_res[0 +: 18], column2[239:120], 1'b0, pos6_stage4_winner);
     pos5_stage1_nearest <= pos5_nearest;
-    pos5_stage1_neighbour <= neighbour_of(pos5_par1, neighbour5, pos5_nearest);
+    pos5_stage1_neighbour <= pos6_stage4_neighbours[pos5_nearest*3 +: 3];
+    pos5_stage1_terms <= pos5_diagonal1[59:0];
+    pos5_stage1_modulation <= pos5_modulation1;
   end
 
   reg         pos5_stage2_valid;
@@ -326,11 +352,15 @@ module mdet_chain (
   reg [2:0]   pos5_stage2_high;
   reg [13:0]  pos5_stage2_error_low;
   reg [13:0]  pos5_stage2_error_high;
+  reg [14:0]  pos5_stage2_prior_low;
+  reg [14:0]  pos5_stage2_prior_high;
 
   wire       pos5_par2 = pos5_stage1_path[PAR];
   wire       pos5_swap = pos5_stage1_neighbour < pos5_stage1_nearest;
   wire [2:0] pos5_low = pos5_swap ? pos5_stage1_neighbour : pos5_stage1_nearest;
   wire [2:0] pos5_high = pos5_swap ? pos5_stage1_nearest : pos5_stage1_neighbour;
+
+  wire [119:0] pos5_priors = priors_of(pos5_par2, prior5);
 
   always @(posedge gated_clk) begin
     pos5_stage2_valid <= pos5_stage1_valid & ~rst;
@@ -338,8 +368,10 @@ module mdet_chain (
     pos5_stage2_res <= pos5_stage1_res[71:0];
     pos5_stage2_low <= pos5_low;
     pos5_stage2_high <= pos5_high;
-    pos5_stage2_error_low <= symbol_error(pos5_stage1_res[72 +: 18], diagonal_of(pos5_par2, diagonal2), pos5_low, modulation_of(pos5_par2, modulation5));
-    pos5_stage2_error_high <= symbol_error(pos5_stage1_res[72 +: 18], diagonal_of(pos5_par2, diagonal2), pos5_high, modulation_of(pos5_par2, modulation5));
+    pos5_stage2_error_low <= symbol_error(pos5_stage1_res[72 +: 18], pos5_stage1_terms, pos5_low, pos5_stage1_modulation);
+    pos5_stage2_error_high <= symbol_error(pos5_stage1_res[72 +: 18], pos5_stage1_terms, pos5_high, pos5_stage1_modulation);
+    pos5_stage2_prior_low <= pos5_priors[pos5_low*15 +: 15];
+    pos5_stage2_prior_high <= pos5_priors[pos5_high*15 +: 15];
   end
 
   reg         pos5_stage3_valid;
@@ -350,24 +382,26 @@ module mdet_chain (
   reg [15:0]  pos5_stage3_metric_low;
   reg [15:0]  pos5_stage3_metric_high;
 
-  wire [119:0] pos5_priors = priors_of(pos5_stage2_path[PAR], prior5);
-
   always @(posedge gated_clk) begin
     pos5_stage3_valid <= pos5_stage2_valid & ~rst;
     pos5_stage3_path <= pos5_stage2_path;
     pos5_stage3_res <= pos5_stage2_res;
     pos5_stage3_low <= pos5_stage2_low;
     pos5_stage3_high <= pos5_stage2_high;
-    pos5_stage3_metric_low <= layer_metric(pos5_stage2_error_low, pos5_priors[pos5_stage2_low*15 +: 15]);
-    pos5_stage3_metric_high <= layer_metric(pos5_stage2_error_high, pos5_priors[pos5_stage2_high*15 +: 15]);
+    pos5_stage3_metric_low <= layer_metric(pos5_stage2_error_low, pos5_stage2_prior_low);
+    pos5_stage3_metric_high <= layer_metric(pos5_stage2_error_high, pos5_stage2_prior_high);
   end
 
   reg         pos5_stage4_valid;
   reg [23:0]  pos5_stage4_path;
   reg [71:0]  pos5_stage4_res;
-  reg [3:0]   pos5_stage4_winner;
+  reg [24:0]  pos5_stage4_bounds;
+  reg [23:0]  pos5_stage4_neighbours;
+  reg [1:0]   pos5_stage4_modulation;
+  reg [9:0]   pos5_stage4_winner;
 
   wire        pos5_par4 = pos5_stage3_path[PAR];
+  wire [84:0] pos5_next_diagonal = diagonal_of(pos5_stage3_path[PAR], diagonal1);
   wire        pos5_compute = pos5_stage3_path[22:19] >= 4'd7;
   wire        pos5_high_wins = pos5_stage3_metric_high < pos5_stage3_metric_low;
   wire [15:0] pos5_value = pos5_high_wins ? pos5_stage3_metric_high : pos5_stage3_metric_low;
@@ -377,9 +411,12 @@ module mdet_chain (
     pos5_stage4_valid <= pos5_stage3_valid & ~rst;
     pos5_stage4_path[23:16] <= pos5_stage3_path[23:16];
     pos5_stage4_path[15:0] <= pos5_compute ? saturate_add(pos5_stage3_path[15:0], pos5_value) : pos5_stage3_path[15:0];
-    pos5_stage4_res[54 +: 18] <= cancel(pos5_stage3_res[54 +: 18], products_of(pos5_par4, column2[479:360]), 1'b1, pos5_winner, modulation_of(pos5_par4, modulation5), pos5_compute);
+    pos5_stage4_res[54 +: 18] <= cancel(pos5_stage3_res[54 +: 18], column2[479:360], 1'b1, winner_pick(pos5_par4, pos5_winner, modulation_of(pos5_par4, modulation5), pos5_compute));
     pos5_stage4_res[53:0] <= pos5_stage3_res[53:0];
-    pos5_stage4_winner <= {pos5_compute, pos5_winner};
+    pos5_stage4_winner <= winner_pick(pos5_stage3_path[PAR], pos5_winner, modulation_of(pos5_stage3_path[PAR], modulation4), pos5_compute);
+    pos5_stage4_bounds <= pos5_next_diagonal[84:60];
+    pos5_stage4_neighbours <= neighbours_of(pos5_stage3_path[PAR], neighbour4);
+    pos5_stage4_modulation <= modulation_of(pos5_stage3_path[PAR], modulation4);
   end
 
   // position 4
@@ -389,20 +426,25 @@ module mdet_chain (
   reg [71:0]  pos4_stage1_res;
   reg [2:0]   pos4_stage1_nearest;
   reg [2:0]   pos4_stage1_neighbour;
+  reg [59:0]  pos4_stage1_terms;
+  reg [1:0]   pos4_stage1_modulation;
 
   wire       pos4_par1 = pos5_stage4_path[PAR];
-  wire [1:0] pos4_modulation1 = modulation_of(pos4_par1, modulation4);
-  wire [2:0] pos4_nearest = nearest_symbol(pos5_stage4_res[54 +: 18], diagonal_of(pos4_par1, diagonal1), pos4_modulation1);
+  wire [1:0] pos4_modulation1 = pos5_stage4_modulation;
+  wire [84:0] pos4_diagonal1 = diagonal_of(pos4_par1, diagonal1);
+  wire [2:0] pos4_nearest = nearest_symbol(pos5_stage4_res[54 +: 18], pos5_stage4_bounds, pos4_modulation1);
 
   always @(posedge gated_clk) begin
     pos4_stage1_valid <= pos5_stage4_valid & ~rst;
     pos4_stage1_path <= pos5_stage4_path;
     pos4_stage1_res[54 +: 18] <= pos5_stage4_res[54 +: 18];
-    pos4_stage1_res[36 +: 18] <= cancel(pos5_stage4_res[36 +: 18], products_of(pos4_par1, column2[359:240]), 1'b0, pos5_stage4_winner[2:0], pos4_modulation1, pos5_stage4_winner[3]);
-    pos4_stage1_res[18 +: 18] <= cancel(pos5_stage4_res[18 +: 18], products_of(pos4_par1, column2[239:120]), 1'b1, pos5_stage4_winner[2:0], pos4_modulation1, pos5_stage4_winner[3]);
-    pos4_stage1_res[0 +: 18] <= cancel(pos5_stage4_res[0 +: 18], products_of(pos4_par1, column2[119:0]), 1'b0, pos5_stage4_winner[2:0], pos4_modulation1, pos5_stage4_winner[3]);
+    pos4_stage1_res[36 +: 18] <= cancel(pos5_stage4_res[36 +: 18], column2[359:240], 1'b0, pos5_stage4_winner);
+    pos4_stage1_res[18 +: 18] <= cancel(pos5_stage4_res[18 +: 18], column2[239:120], 1'b1, pos5_stage4_winner);
+    pos4_stage1_res[0 +: 18] <= cancel(pos5_stage4_res[0 +: 18], column2[119:0], 1'b0, pos5_stage4_winner);
     pos4_stage1_nearest <= pos4_nearest;
-    pos4_stage1_neighbour <= neighbour_of(pos4_par1, neighbour4, pos4_nearest);
+    pos4_stage1_neighbour <= pos5_stage4_neighbours[pos4_nearest*3 +: 3];
+    pos4_stage1_terms <= pos4_diagonal1[59:0];
+    pos4_stage1_modulation <= pos4_modulation1;
   end
 
   reg         pos4_stage2_valid;
@@ -412,11 +454,15 @@ module mdet_chain (
   reg [2:0]   pos4_stage2_high;
   reg [13:0]  pos4_stage2_error_low;
   reg [13:0]  pos4_stage2_error_high;
+  reg [14:0]  pos4_stage2_prior_low;
+  reg [14:0]  pos4_stage2_prior_high;
 
   wire       pos4_par2 = pos4_stage1_path[PAR];
   wire       pos4_swap = pos4_stage1_neighbour < pos4_stage1_nearest;
   wire [2:0] pos4_low = pos4_swap ? pos4_stage1_neighbour : pos4_stage1_nearest;
   wire [2:0] pos4_high = pos4_swap ? pos4_stage1_nearest : pos4_stage1_neighbour;
+
+  wire [119:0] pos4_priors = priors_of(pos4_par2, prior4);
 
   always @(posedge gated_clk) begin
     pos4_stage2_valid <= pos4_stage1_valid & ~rst;
@@ -424,8 +470,10 @@ module mdet_chain (
     pos4_stage2_res <= pos4_stage1_res[53:0];
     pos4_stage2_low <= pos4_low;
     pos4_stage2_high <= pos4_high;
-    pos4_stage2_error_low <= symbol_error(pos4_stage1_res[54 +: 18], diagonal_of(pos4_par2, diagonal1), pos4_low, modulation_of(pos4_par2, modulation4));
-    pos4_stage2_error_high <= symbol_error(pos4_stage1_res[54 +: 18], diagonal_of(pos4_par2, diagonal1), pos4_high, modulation_of(pos4_par2, modulation4));
+    pos4_stage2_error_low <= symbol_error(pos4_stage1_res[54 +: 18], pos4_stage1_terms, pos4_low, pos4_stage1_modulation);
+    pos4_stage2_error_high <= symbol_error(pos4_stage1_res[54 +: 18], pos4_stage1_terms, pos4_high, pos4_stage1_modulation);
+    pos4_stage2_prior_low <= pos4_priors[pos4_low*15 +: 15];
+    pos4_stage2_prior_high <= pos4_priors[pos4_high*15 +: 15];
   end
 
   reg         pos4_stage3_valid;
@@ -436,23 +484,25 @@ module mdet_chain (
   reg [15:0]  pos4_stage3_metric_low;
   reg [15:0]  pos4_stage3_metric_high;
 
-  wire [119:0] pos4_priors = priors_of(pos4_stage2_path[PAR], prior4);
-
   always @(posedge gated_clk) begin
     pos4_stage3_valid <= pos4_stage2_valid & ~rst;
     pos4_stage3_path <= pos4_stage2_path;
     pos4_stage3_res <= pos4_stage2_res;
     pos4_stage3_low <= pos4_stage2_low;
     pos4_stage3_high <= pos4_stage2_high;
-    pos4_stage3_metric_low <= layer_metric(pos4_stage2_error_low, pos4_priors[pos4_stage2_low*15 +: 15]);
-    pos4_stage3_metric_high <= layer_metric(pos4_stage2_error_high, pos4_priors[pos4_stage2_high*15 +: 15]);
+    pos4_stage3_metric_low <= layer_metric(pos4_stage2_error_low, pos4_stage2_prior_low);
+    pos4_stage3_metric_high <= layer_metric(pos4_stage2_error_high, pos4_stage2_prior_high);
   end
 
   reg         pos4_stage4_valid;
   reg [23:0]  pos4_stage4_path;
   reg [53:0]  pos4_stage4_res;
-  reg [3:0]   pos4_stage4_winner;
+  reg [24:0]  pos4_stage4_bounds;
+  reg [23:0]  pos4_stage4_neighbours;
+  reg [1:0]   pos4_stage4_modulation;
+  reg [9:0]   pos4_stage4_winner;
 
+  wire [84:0] pos4_next_diagonal = diagonal_of(pos4_stage3_path[PAR], diagonal1);
   wire        pos4_compute = pos4_stage3_path[22:19] >= 4'd6;
   wire        pos4_high_wins = pos4_stage3_metric_high < pos4_stage3_metric_low;
   wire [15:0] pos4_value = pos4_high_wins ? pos4_stage3_metric_high : pos4_stage3_metric_low;
@@ -462,7 +512,10 @@ module mdet_chain (
     pos4_stage4_path[23:16] <= pos4_stage3_path[23:16];
     pos4_stage4_path[15:0] <= pos4_compute ? saturate_add(pos4_stage3_path[15:0], pos4_value) : pos4_stage3_path[15:0];
     pos4_stage4_res <= pos4_stage3_res;
-    pos4_stage4_winner <= {pos4_compute, pos4_high_wins ? pos4_stage3_high : pos4_stage3_low};
+    pos4_stage4_winner <= winner_pick(pos4_stage3_path[PAR], pos4_high_wins ? pos4_stage3_high : pos4_stage3_low, modulation_of(pos4_stage3_path[PAR], modulation3), pos4_compute);
+    pos4_stage4_bounds <= pos4_next_diagonal[84:60];
+    pos4_stage4_neighbours <= neighbours_of(pos4_stage3_path[PAR], neighbour3);
+    pos4_stage4_modulation <= modulation_of(pos4_stage3_path[PAR], modulation3);
   end
 
   // position 3
@@ -472,19 +525,24 @@ module mdet_chain (
   reg [53:0]  pos3_stage1_res;
   reg [2:0]   pos3_stage1_nearest;
   reg [2:0]   pos3_stage1_neighbour;
+  reg [59:0]  pos3_stage1_terms;
+  reg [1:0]   pos3_stage1_modulation;
 
   wire       pos3_par1 = pos4_stage4_path[PAR];
-  wire [1:0] pos3_modulation1 = modulation_of(pos3_par1, modulation3);
-  wire [2:0] pos3_nearest = nearest_symbol(pos4_stage4_res[36 +: 18], diagonal_of(pos3_par1, diagonal1), pos3_modulation1);
+  wire [1:0] pos3_modulation1 = pos4_stage4_modulation;
+  wire [84:0] pos3_diagonal1 = diagonal_of(pos3_par1, diagonal1);
+  wire [2:0] pos3_nearest = nearest_symbol(pos4_stage4_res[36 +: 18], pos4_stage4_bounds, pos3_modulation1);
 
   always @(posedge gated_clk) begin
     pos3_stage1_valid <= pos4_stage4_valid & ~rst;
     pos3_stage1_path <= pos4_stage4_path;
     pos3_stage1_res[36 +: 18] <= pos4_stage4_res[36 +: 18];
-    pos3_stage1_res[18 +: 18] <= cancel(pos4_stage4_res[18 +: 18], products_of(pos3_par1, column1[119:0]), 1'b0, pos4_stage4_winner[2:0], pos3_modulation1, pos4_stage4_winner[3]);
-    pos3_stage1_res[0 +: 18] <= cancel(pos4_stage4_res[0 +: 18], products_of(pos3_par1, column1[239:120]), 1'b0, pos4_stage4_winner[2:0], pos3_modulation1, pos4_stage4_winner[3]);
+    pos3_stage1_res[18 +: 18] <= cancel(pos4_stage4_res[18 +: 18], column1[119:0], 1'b0, pos4_stage4_winner);
+    pos3_stage1_res[0 +: 18] <= cancel(pos4_stage4_res[0 +: 18], column1[239:120], 1'b0, pos4_stage4_winner);
     pos3_stage1_nearest <= pos3_nearest;
-    pos3_stage1_neighbour <= neighbour_of(pos3_par1, neighbour3, pos3_nearest);
+    pos3_stage1_neighbour <= pos4_stage4_neighbours[pos3_nearest*3 +: 3];
+    pos3_stage1_terms <= pos3_diagonal1[59:0];
+    pos3_stage1_modulation <= pos3_modulation1;
   end
 
   reg         pos3_stage2_valid;
@@ -494,11 +552,15 @@ module mdet_chain (
   reg [2:0]   pos3_stage2_high;
   reg [13:0]  pos3_stage2_error_low;
   reg [13:0]  pos3_stage2_error_high;
+  reg [14:0]  pos3_stage2_prior_low;
+  reg [14:0]  pos3_stage2_prior_high;
 
   wire       pos3_par2 = pos3_stage1_path[PAR];
   wire       pos3_swap = pos3_stage1_neighbour < pos3_stage1_nearest;
   wire [2:0] pos3_low = pos3_swap ? pos3_stage1_neighbour : pos3_stage1_nearest;
   wire [2:0] pos3_high = pos3_swap ? pos3_stage1_nearest : pos3_stage1_neighbour;
+
+  wire [119:0] pos3_priors = priors_of(pos3_par2, prior3);
 
   always @(posedge gated_clk) begin
     pos3_stage2_valid <= pos3_stage1_valid & ~rst;
@@ -506,8 +568,10 @@ module mdet_chain (
     pos3_stage2_res <= pos3_stage1_res[35:0];
     pos3_stage2_low <= pos3_low;
     pos3_stage2_high <= pos3_high;
-    pos3_stage2_error_low <= symbol_error(pos3_stage1_res[36 +: 18], diagonal_of(pos3_par2, diagonal1), pos3_low, modulation_of(pos3_par2, modulation3));
-    pos3_stage2_error_high <= symbol_error(pos3_stage1_res[36 +: 18], diagonal_of(pos3_par2, diagonal1), pos3_high, modulation_of(pos3_par2, modulation3));
+    pos3_stage2_error_low <= symbol_error(pos3_stage1_res[36 +: 18], pos3_stage1_terms, pos3_low, pos3_stage1_modulation);
+    pos3_stage2_error_high <= symbol_error(pos3_stage1_res[36 +: 18], pos3_stage1_terms, pos3_high, pos3_stage1_modulation);
+    pos3_stage2_prior_low <= pos3_priors[pos3_low*15 +: 15];
+    pos3_stage2_prior_high <= pos3_priors[pos3_high*15 +: 15];
   end
 
   reg         pos3_stage3_valid;
@@ -518,24 +582,26 @@ module mdet_chain (
   reg [15:0]  pos3_stage3_metric_low;
   reg [15:0]  pos3_stage3_metric_high;
 
-  wire [119:0] pos3_priors = priors_of(pos3_stage2_path[PAR], prior3);
-
   always @(posedge gated_clk) begin
     pos3_stage3_valid <= pos3_stage2_valid & ~rst;
     pos3_stage3_path <= pos3_stage2_path;
     pos3_stage3_res <= pos3_stage2_res;
     pos3_stage3_low <= pos3_stage2_low;
     pos3_stage3_high <= pos3_stage2_high;
-    pos3_stage3_metric_low <= layer_metric(pos3_stage2_error_low, pos3_priors[pos3_stage2_low*15 +: 15]);
-    pos3_stage3_metric_high <= layer_metric(pos3_stage2_error_high, pos3_priors[pos3_stage2_high*15 +: 15]);
+    pos3_stage3_metric_low <= layer_metric(pos3_stage2_error_low, pos3_stage2_prior_low);
+    pos3_stage3_metric_high <= layer_metric(pos3_stage2_error_high, pos3_stage2_prior_high);
   end
 
   reg         pos3_stage4_valid;
   reg [23:0]  pos3_stage4_path;
   reg [35:0]  pos3_stage4_res;
-  reg [3:0]   pos3_stage4_winner;
+  reg [24:0]  pos3_stage4_bounds;
+  reg [23:0]  pos3_stage4_neighbours;
+  reg [1:0]   pos3_stage4_modulation;
+  reg [9:0]   pos3_stage4_winner;
 
   wire        pos3_par4 = pos3_stage3_path[PAR];
+  wire [84:0] pos3_next_diagonal = diagonal_of(pos3_stage3_path[PAR], diagonal0);
   wire        pos3_compute = pos3_stage3_path[22:19] >= 4'd5;
   wire        pos3_high_wins = pos3_stage3_metric_high < pos3_stage3_metric_low;
   wire [15:0] pos3_value = pos3_high_wins ? pos3_stage3_metric_high : pos3_stage3_metric_low;
@@ -545,9 +611,12 @@ module mdet_chain (
     pos3_stage4_valid <= pos3_stage3_valid & ~rst;
     pos3_stage4_path[23:16] <= pos3_stage3_path[23:16];
     pos3_stage4_path[15:0] <= pos3_compute ? saturate_add(pos3_stage3_path[15:0], pos3_value) : pos3_stage3_path[15:0];
-    pos3_stage4_res[18 +: 18] <= cancel(pos3_stage3_res[18 +: 18], products_of(pos3_par4, column1[239:120]), 1'b1, pos3_winner, modulation_of(pos3_par4, modulation3), pos3_compute);
+    pos3_stage4_res[18 +: 18] <= cancel(pos3_stage3_res[18 +: 18], column1[239:120], 1'b1, winner_pick(pos3_par4, pos3_winner, modulation_of(pos3_par4, modulation3), pos3_compute));
     pos3_stage4_res[17:0] <= pos3_stage3_res[17:0];
-    pos3_stage4_winner <= {pos3_compute, pos3_winner};
+    pos3_stage4_winner <= winner_pick(pos3_stage3_path[PAR], pos3_winner, modulation_of(pos3_stage3_path[PAR], modulation2), pos3_compute);
+    pos3_stage4_bounds <= pos3_next_diagonal[84:60];
+    pos3_stage4_neighbours <= neighbours_of(pos3_stage3_path[PAR], neighbour2);
+    pos3_stage4_modulation <= modulation_of(pos3_stage3_path[PAR], modulation2);
   end
 
   // position 2
@@ -557,18 +626,23 @@ module mdet_chain (
   reg [35:0]  pos2_stage1_res;
   reg [2:0]   pos2_stage1_nearest;
   reg [2:0]   pos2_stage1_neighbour;
+  reg [59:0]  pos2_stage1_terms;
+  reg [1:0]   pos2_stage1_modulation;
 
   wire       pos2_par1 = pos3_stage4_path[PAR];
-  wire [1:0] pos2_modulation1 = modulation_of(pos2_par1, modulation2);
-  wire [2:0] pos2_nearest = nearest_symbol(pos3_stage4_res[18 +: 18], diagonal_of(pos2_par1, diagonal0), pos2_modulation1);
+  wire [1:0] pos2_modulation1 = pos3_stage4_modulation;
+  wire [84:0] pos2_diagonal1 = diagonal_of(pos2_par1, diagonal0);
+  wire [2:0] pos2_nearest = nearest_symbol(pos3_stage4_res[18 +: 18], pos3_stage4_bounds, pos2_modulation1);
 
   always @(posedge gated_clk) begin
     pos2_stage1_valid <= pos3_stage4_valid & ~rst;
     pos2_stage1_path <= pos3_stage4_path;
     pos2_stage1_res[18 +: 18] <= pos3_stage4_res[18 +: 18];
-    pos2_stage1_res[0 +: 18] <= cancel(pos3_stage4_res[0 +: 18], products_of(pos2_par1, column1[119:0]), 1'b0, pos3_stage4_winner[2:0], pos2_modulation1, pos3_stage4_winner[3]);
+    pos2_stage1_res[0 +: 18] <= cancel(pos3_stage4_res[0 +: 18], column1[119:0], 1'b0, pos3_stage4_winner);
     pos2_stage1_nearest <= pos2_nearest;
-    pos2_stage1_neighbour <= neighbour_of(pos2_par1, neighbour2, pos2_nearest);
+    pos2_stage1_neighbour <= pos3_stage4_neighbours[pos2_nearest*3 +: 3];
+    pos2_stage1_terms <= pos2_diagonal1[59:0];
+    pos2_stage1_modulation <= pos2_modulation1;
   end
 
   reg         pos2_stage2_valid;
@@ -578,11 +652,15 @@ module mdet_chain (
   reg [2:0]   pos2_stage2_high;
   reg [13:0]  pos2_stage2_error_low;
   reg [13:0]  pos2_stage2_error_high;
+  reg [14:0]  pos2_stage2_prior_low;
+  reg [14:0]  pos2_stage2_prior_high;
 
   wire       pos2_par2 = pos2_stage1_path[PAR];
   wire       pos2_swap = pos2_stage1_neighbour < pos2_stage1_nearest;
   wire [2:0] pos2_low = pos2_swap ? pos2_stage1_neighbour : pos2_stage1_nearest;
   wire [2:0] pos2_high = pos2_swap ? pos2_stage1_nearest : pos2_stage1_neighbour;
+
+  wire [119:0] pos2_priors = priors_of(pos2_par2, prior2);
 
   always @(posedge gated_clk) begin
     pos2_stage2_valid <= pos2_stage1_valid & ~rst;
@@ -590,8 +668,10 @@ module mdet_chain (
     pos2_stage2_res <= pos2_stage1_res[17:0];
     pos2_stage2_low <= pos2_low;
     pos2_stage2_high <= pos2_high;
-    pos2_stage2_error_low <= symbol_error(pos2_stage1_res[18 +: 18], diagonal_of(pos2_par2, diagonal0), pos2_low, modulation_of(pos2_par2, modulation2));
-    pos2_stage2_error_high <= symbol_error(pos2_stage1_res[18 +: 18], diagonal_of(pos2_par2, diagonal0), pos2_high, modulation_of(pos2_par2, modulation2));
+    pos2_stage2_error_low <= symbol_error(pos2_stage1_res[18 +: 18], pos2_stage1_terms, pos2_low, pos2_stage1_modulation);
+    pos2_stage2_error_high <= symbol_error(pos2_stage1_res[18 +: 18], pos2_stage1_terms, pos2_high, pos2_stage1_modulation);
+    pos2_stage2_prior_low <= pos2_priors[pos2_low*15 +: 15];
+    pos2_stage2_prior_high <= pos2_priors[pos2_high*15 +: 15];
   end
 
   reg         pos2_stage3_valid;
@@ -602,22 +682,24 @@ module mdet_chain (
   reg [15:0]  pos2_stage3_metric_low;
   reg [15:0]  pos2_stage3_metric_high;
 
-  wire [119:0] pos2_priors = priors_of(pos2_stage2_path[PAR], prior2);
-
   always @(posedge gated_clk) begin
     pos2_stage3_valid <= pos2_stage2_valid & ~rst;
     pos2_stage3_path <= pos2_stage2_path;
     pos2_stage3_res <= pos2_stage2_res;
     pos2_stage3_low <= pos2_stage2_low;
     pos2_stage3_high <= pos2_stage2_high;
-    pos2_stage3_metric_low <= layer_metric(pos2_stage2_error_low, pos2_priors[pos2_stage2_low*15 +: 15]);
-    pos2_stage3_metric_high <= layer_metric(pos2_stage2_error_high, pos2_priors[pos2_stage2_high*15 +: 15]);
+    pos2_stage3_metric_low <= layer_metric(pos2_stage2_error_low, pos2_stage2_prior_low);
+    pos2_stage3_metric_high <= layer_metric(pos2_stage2_error_high, pos2_stage2_prior_high);
   end
 
   reg         pos2_stage4_valid;
   reg [23:0]  pos2_stage4_path;
   reg [17:0]  pos2_stage4_res;
+  reg [24:0]  pos2_stage4_bounds;
+  reg [23:0]  pos2_stage4_neighbours;
+  reg [1:0]   pos2_stage4_modulation;
 
+  wire [84:0] pos2_next_diagonal = diagonal_of(pos2_stage3_path[PAR], diagonal0);
   wire        pos2_compute = pos2_stage3_path[22:19] >= 4'd4;
   wire        pos2_high_wins = pos2_stage3_metric_high < pos2_stage3_metric_low;
   wire [15:0] pos2_value = pos2_high_wins ? pos2_stage3_metric_high : pos2_stage3_metric_low;
@@ -627,6 +709,9 @@ module mdet_chain (
     pos2_stage4_path[23:16] <= pos2_stage3_path[23:16];
     pos2_stage4_path[15:0] <= pos2_compute ? saturate_add(pos2_stage3_path[15:0], pos2_value) : pos2_stage3_path[15:0];
     pos2_stage4_res <= pos2_stage3_res;
+    pos2_stage4_bounds <= pos2_next_diagonal[84:60];
+    pos2_stage4_neighbours <= neighbours_of(pos2_stage3_path[PAR], neighbour1);
+    pos2_stage4_modulation <= modulation_of(pos2_stage3_path[PAR], modulation1);
   end
 
   // position 1
@@ -636,16 +721,22 @@ module mdet_chain (
   reg [17:0]  pos1_stage1_res;
   reg [2:0]   pos1_stage1_nearest;
   reg [2:0]   pos1_stage1_neighbour;
+  reg [59:0]  pos1_stage1_terms;
+  reg [1:0]   pos1_stage1_modulation;
 
   wire       pos1_par1 = pos2_stage4_path[PAR];
-  wire [2:0] pos1_nearest = nearest_symbol(pos2_stage4_res, diagonal_of(pos1_par1, diagonal0), modulation_of(pos1_par1, modulation1));
+  wire [1:0] pos1_modulation1 = pos2_stage4_modulation;
+  wire [84:0] pos1_diagonal1 = diagonal_of(pos1_par1, diagonal0);
+  wire [2:0] pos1_nearest = nearest_symbol(pos2_stage4_res, pos2_stage4_bounds, pos1_modulation1);
 
   always @(posedge gated_clk) begin
     pos1_stage1_valid <= pos2_stage4_valid & ~rst;
     pos1_stage1_path <= pos2_stage4_path;
     pos1_stage1_res <= pos2_stage4_res;
     pos1_stage1_nearest <= pos1_nearest;
-    pos1_stage1_neighbour <= neighbour_of(pos1_par1, neighbour1, pos1_nearest);
+    pos1_stage1_neighbour <= pos2_stage4_neighbours[pos1_nearest*3 +: 3];
+    pos1_stage1_terms <= pos1_diagonal1[59:0];
+    pos1_stage1_modulation <= pos1_modulation1;
   end
 
   reg         pos1_stage2_valid;
@@ -654,19 +745,25 @@ module mdet_chain (
   reg [2:0]   pos1_stage2_high;
   reg [13:0]  pos1_stage2_error_low;
   reg [13:0]  pos1_stage2_error_high;
+  reg [14:0]  pos1_stage2_prior_low;
+  reg [14:0]  pos1_stage2_prior_high;
 
   wire       pos1_par2 = pos1_stage1_path[PAR];
   wire       pos1_swap = pos1_stage1_neighbour < pos1_stage1_nearest;
   wire [2:0] pos1_low = pos1_swap ? pos1_stage1_neighbour : pos1_stage1_nearest;
   wire [2:0] pos1_high = pos1_swap ? pos1_stage1_nearest : pos1_stage1_neighbour;
 
+  wire [119:0] pos1_priors = priors_of(pos1_par2, prior1);
+
   always @(posedge gated_clk) begin
     pos1_stage2_valid <= pos1_stage1_valid & ~rst;
     pos1_stage2_path <= pos1_stage1_path;
     pos1_stage2_low <= pos1_low;
     pos1_stage2_high <= pos1_high;
-    pos1_stage2_error_low <= symbol_error(pos1_stage1_res, diagonal_of(pos1_par2, diagonal0), pos1_low, modulation_of(pos1_par2, modulation1));
-    pos1_stage2_error_high <= symbol_error(pos1_stage1_res, diagonal_of(pos1_par2, diagonal0), pos1_high, modulation_of(pos1_par2, modulation1));
+    pos1_stage2_error_low <= symbol_error(pos1_stage1_res, pos1_stage1_terms, pos1_low, pos1_stage1_modulation);
+    pos1_stage2_error_high <= symbol_error(pos1_stage1_res, pos1_stage1_terms, pos1_high, pos1_stage1_modulation);
+    pos1_stage2_prior_low <= pos1_priors[pos1_low*15 +: 15];
+    pos1_stage2_prior_high <= pos1_priors[pos1_high*15 +: 15];
   end
 
   reg         pos1_stage3_valid;
@@ -674,13 +771,11 @@ module mdet_chain (
   reg [15:0]  pos1_stage3_metric_low;
   reg [15:0]  pos1_stage3_metric_high;
 
-  wire [119:0] pos1_priors = priors_of(pos1_stage2_path[PAR], prior1);
-
   always @(posedge gated_clk) begin
     pos1_stage3_valid <= pos1_stage2_valid & ~rst;
     pos1_stage3_path <= pos1_stage2_path;
-    pos1_stage3_metric_low <= layer_metric(pos1_stage2_error_low, pos1_priors[pos1_stage2_low*15 +: 15]);
-    pos1_stage3_metric_high <= layer_metric(pos1_stage2_error_high, pos1_priors[pos1_stage2_high*15 +: 15]);
+    pos1_stage3_metric_low <= layer_metric(pos1_stage2_error_low, pos1_stage2_prior_low);
+    pos1_stage3_metric_high <= layer_metric(pos1_stage2_error_high, pos1_stage2_prior_high);
   end
 
   reg         pos1_stage4_valid;

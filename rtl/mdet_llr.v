@@ -61,6 +61,19 @@ module mdet_llr (
     least = (b < a) ? b : a;
   endfunction
 
+  // one-hot entry group (par*6 + layer-3) of a path, clear for layers 1 and 2
+  function automatic [11:0] group_of;
+    input       valid;
+    input       par;
+    input [3:0] layer;
+    integer     group;
+    begin
+      for (group = 0; group < 12; group = group + 1) begin
+        group_of[group] = valid && par == group / 6 && layer == group % 6 + 3;
+      end
+    end
+  endfunction
+
   // pair minima of one layer {56, 47, 12, 03, 67, 45, 23, 01}
   function automatic [127:0] pair_minima;
     input [127:0] node_min;
@@ -115,24 +128,20 @@ module mdet_llr (
 
   // path capture
 
-  reg         capture0_par;
-  reg [3:0]   capture0_layer;
+  reg [11:0]  capture0_group;
   reg [2:0]   capture0_label;
   reg [15:0]  capture0_metric;
-  reg         capture1_par;
-  reg [3:0]   capture1_layer;
+  reg [11:0]  capture1_group;
   reg [2:0]   capture1_label;
   reg [15:0]  capture1_metric;
 
   always @(posedge gated_clk) begin
     capture0_valid <= in0_valid & ~rst;
     capture1_valid <= in1_valid & ~rst;
-    capture0_par <= in0_par;
-    capture0_layer <= in0_layer;
+    capture0_group <= group_of(in0_valid & ~rst, in0_par, in0_layer);
     capture0_label <= gray_label(in0_node);
     capture0_metric <= in0_metric;
-    capture1_par <= in1_par;
-    capture1_layer <= in1_layer;
+    capture1_group <= group_of(in1_valid & ~rst, in1_par, in1_layer);
     capture1_label <= gray_label(in1_node);
     capture1_metric <= in1_metric;
   end
@@ -185,10 +194,8 @@ module mdet_llr (
   wire [15:0] both_least = least(capture0_metric, capture1_metric);
 
   always @* begin
-    for (group = 0; group < 12; group = group + 1) begin
-      select0[group] = capture0_valid && capture0_par == group / 6 && capture0_layer == group % 6 + 3;
-      select1[group] = capture1_valid && capture1_par == group / 6 && capture1_layer == group % 6 + 3;
-    end
+    select0 = capture0_group;
+    select1 = capture1_group;
     layer0_min = 96'd0;
     layer1_min = 96'd0;
     for (group = 0; group < 12; group = group + 1) begin
@@ -298,34 +305,53 @@ module mdet_llr (
 
   // slot i of 12, set up in cycle F+i: bit j = i % 3 of layer (i/3 ^ 2) + 1 on the low side and of the layer four
   // above on the high side, read from label bit u = j + 3 - K; layers 1 and 2 come last to give the list heads time
-  wire       setup_par = finish ? finish_par : par;
-  wire [2:0] setup_bits = finish ? finish_bits : bits;
-  wire [3:0] setup_slot = finish ? 4'd0 : step;
-  wire [1:0] setup_layer = setup_slot / 3 ^ 2;
-  wire [1:0] setup_bit = setup_slot % 3;
-  wire [2:0] setup_label = setup_bit + (setup_bits[2] ? 3'd0 : setup_bits[1] ? 3'd1 : 3'd2);
-  wire       setup_on = (finish || (step != 4'd0 && step < 4'd12)) && setup_label < 3'd3;
-  wire [359:0] setup_gval = setup_par ? ctx_gval1 : ctx_gval0;
+  wire [1:0] setup_layer = step / 3 ^ 2;
+  wire [1:0] setup_bit = step % 3;
+  wire [2:0] setup_label = setup_bit + (bits[2] ? 3'd0 : bits[1] ? 3'd1 : 3'd2);
+  wire       setup_on = step != 4'd0 && step < 4'd12 && setup_label < 3'd3;
+  wire [359:0] setup_gval = par ? ctx_gval1 : ctx_gval0;
+
+  // slot 0 in the finish cycle itself is bit 0 of layer 3, decoded apart so that finish only drives the last mux
+  wire [2:0]   first_label = finish_bits[2] ? 3'd0 : finish_bits[1] ? 3'd1 : 3'd2;
+  wire [359:0] first_gval = finish_par ? ctx_gval1 : ctx_gval0;
 
   reg [23:0] read_select;
   reg [14:0] low_gval;
   reg [14:0] high_gval;
 
   always @(posedge gated_clk) begin
-    read_select <= {23'd0, setup_on} << (setup_par * 12 + setup_layer * 3 + setup_label);
-    low_gval <= setup_gval[(setup_layer * 3 + setup_bit) * 15 +: 15];
-    high_gval <= setup_gval[((setup_layer + 4) * 3 + setup_bit) * 15 +: 15];
+    if (finish) begin
+      read_select <= 24'd1 << (finish_par * 12 + 6 + first_label);
+      low_gval <= first_gval[90 +: 15];
+      high_gval <= first_gval[270 +: 15];
+    end else begin
+      read_select <= {23'd0, setup_on} << (par * 12 + setup_layer * 3 + setup_label);
+      low_gval <= setup_gval[(setup_layer * 3 + setup_bit) * 15 +: 15];
+      high_gval <= setup_gval[((setup_layer + 4) * 3 + setup_bit) * 15 +: 15];
+    end
   end
 
   // read and subtract; E is clamped to 14 bits, which is exact because rcp is at least 256 and a larger
   // magnitude saturates the LLR anyway
+  // one - zero - G is one + ~zero + ~G + 2, taken as one carry-save row and a single subtraction,
+  // since s + 2c + 2 = {s[17:1] - ~c, s[0]}
   function automatic [13:0] clamp_difference;
     input [15:0] one;
     input [15:0] zero;
     input [14:0] gval;
+    reg   [17:0] plus;
+    reg   [17:0] minus_zero;
+    reg   [17:0] minus_gval;
+    reg   [17:0] sum;
+    reg   [17:0] carry;
     reg   [17:0] difference;
     begin
-      difference = {2'd0, one} - {2'd0, zero} - {{3{gval[14]}}, gval};
+      plus = {2'd0, one};
+      minus_zero = ~{2'd0, zero};
+      minus_gval = ~{{3{gval[14]}}, gval};
+      sum = plus ^ minus_zero ^ minus_gval;
+      carry = (plus & minus_zero) | (plus & minus_gval) | (minus_zero & minus_gval);
+      difference = {sum[17:1] - ~carry[16:0], sum[0]};
       if (!difference[17] && difference[16:13] != 4'd0) begin
         clamp_difference = 14'h1FFF;
       end else if (difference[17] && difference[16:13] != 4'hF) begin

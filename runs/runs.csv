@@ -1,3 +1,4 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 synth-1,synthesis,-0.560,-807.9,-0.019,,,31496,209203
 synth-2,synthesis,0.056,0.0,-0.018,,,24280,148753
+place-1,placement,-0.066,-45.5,-0.011,0.194,,25887,147669
