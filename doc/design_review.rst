@@ -73,20 +73,20 @@ First review
      - Scan port budgets per mode, in func 40% of the chain's own clock and in scan 40% of 10 ns. Heads and tails on
        ungated registers near the north ports.
      - ``signoff run --early`` in both modes, port timing at sign-off
-     - not yet run
+     - early run on place-1 passes (sdc, constrained, exceptions in both modes), port timing at sign-off not yet run
    * - R8
      - medium
      - A run that prints only its largest latency hides a modulation whose latency differs by one cycle.
      - A run fails if any latency differs from its first. Each modulation and pass has a run of its own.
      - every run, and the planted fault that delays the LLR words of QPSK detections by one cycle
-     - runs pass, planted fault not yet run at eight lanes
+     - runs pass, and the sign-off's fault check catches the planted fault (qpsk_latency)
    * - R9
      - high
      - 7,000 um2 of cells cannot hold the plan's 20,000 flops.
      - Register budget per unit, outline derived from synthesis.
      - synthesis runs synth-1 and synth-2, floorplan check of the starting utilization
-     - synth-1 29,659 and synth-2 26,004 flops against about 21,700 planned, outline from synth-2, floorplan check not
-       yet run
+     - synth-1 29,659 and synth-2 26,004 flops against about 21,700 planned, outline from synth-2, floorplan check
+       passes on place-1 (starting utilization 54.1%)
    * - R10
      - high
      - Keeping every candidate's residuals costs 16,640 flops.
@@ -98,7 +98,8 @@ First review
      - Turned by 90 degrees, the coefficient SRAMs' M4 pins (0.048 um apart) leave no room for a via landing.
      - Coefficient SRAMs are never turned. They sit at the north-west and south-west corners, mirrored to face east.
      - floorplan check in CI, pin access and global route of the first placement
-     - not yet run
+     - floorplan check passes on place-1 (MY and R180), the check's planted fault is caught; pin access and global
+       route not yet run
 
 Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the synthesis, not the
 ceiling. At eight lanes the locked period and latency goals, written for 16 lanes, cannot be met. The goals follow
@@ -156,7 +157,7 @@ Second review
        built in a FinFET process.
      - All four macros take only R0, R180, MX or MY. The vector SRAMs face west toward the input stage.
      - floorplan check in CI (macro orientation)
-     - not yet run
+     - pass on place-1 (R0 and MX, pins facing west)
    * - S6
      - medium
      - A 5 ns core reset between two pclk edges, after an even number of CTRL writes, leaves both toggles at 0, so the
