@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=qpsk",
       "+test=qam16",
+      "+test=outliers",
       "+test=pass2",
       "+test=bankswitch",
       "+test=framing",

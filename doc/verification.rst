@@ -137,6 +137,9 @@ run                                              what it checks                 
                                                  passes, at the full rate, and the vector period
 ``+test=qpsk``                                   QPSK first and second passes                                       R8, S2
 ``+test=qam16``                                  16-QAM first and second passes                                     R8, S2
+``+test=outliers``                               24 first-pass 64-QAM vectors that an impulse moves far from the
+                                                 lattice on one chain layer, so that chain errors above 2,048 reach
+                                                 LLRs below saturation
 ``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3
                                                  priors held over first passes, back-to-back second passes with
                                                  other tones, priors and stream orders
@@ -167,29 +170,31 @@ vector and priors ports and reset the core with a word held. The framing run mus
 reset, the apb run must probe all three ports that way and make all eight resets with an access in flight, and a run
 with stalls must make at least one. The bankswitch run must complete an entry for the tone and bank of a held
 second-pass vector whose beat 0 was accepted in the cycle after that vector, and take a beat marked ``same cycle:`` in
-the cycle of its vector word.
+the cycle of its vector word. The chain errors of the outliers run are not seen at the ports, so its vectors are
+selected on the reference model by the case generator instead, as described beside the cases.
 
 Results
 -------
 
-The sign-off bench check gives the following results on the RTL, with clk_core at 1.0 ns. The eleven runs take 2.9 s
-of simulation together, against 40 s allowed. The check itself takes about a minute, most of it for the Verilator
-build.
+The sign-off bench check gives the following results on the RTL, with clk_core at 1.0 ns. The twelve runs take 6.1 s
+of simulation together, against 40 s allowed. The check itself takes about a minute and a half, most of it for the
+Verilator build.
 
 ================================ =========== ========= =========== ============ ========== ==========
 run                              detections  LLR words core resets latency      time (s)   result
 ================================ =========== ========= =========== ============ ========== ==========
-workload                         96          96        0           270          0.70       pass
-qpsk                             16          16        0           270          0.16       pass
-qam16                            16          16        0           270          0.20       pass
-pass2                            15          15        0           270          0.16       pass
-bankswitch                       16          16        0           270          0.17       pass
-framing                          8           8         2           270          0.26       pass
-reset                            11          9         3           270          0.11       pass
-apb                              16          16        12          270          0.67       pass
-gaps, pass2                      15          15        0           270          0.17       pass
-gaps, bankswitch                 16          16        0           270          0.20       pass
-gaps, framing                    8           8         2           270          0.21       pass
+workload                         96          96        0           270          1.25       pass
+qpsk                             16          16        0           270          0.37       pass
+qam16                            16          16        0           270          0.35       pass
+outliers                         24          24        0           270          0.41       pass
+pass2                            15          15        0           270          0.34       pass
+bankswitch                       16          16        0           270          0.39       pass
+framing                          8           8         2           270          0.44       pass
+reset                            11          9         3           270          0.27       pass
+apb                              16          16        12          270          0.99       pass
+gaps, pass2                      15          15        0           270          0.37       pass
+gaps, bankswitch                 16          16        0           270          0.42       pass
+gaps, framing                    8           8         2           270          0.48       pass
 ================================ =========== ========= =========== ============ ========== ==========
 
 The latency is 270 cycles in every run, and the vector period is 225 cycles. Against the bounds that follow eight lanes
@@ -203,22 +208,31 @@ unchanged. The qpsk run then passes at 271 cycles, and the pass2 run, which mixe
 ``latency 271 of LLR word 2 differs from the first one, 270``. The reset run fails the same way.
 
 The runs were repeated with the local Verilator build (``--x-initial unique``) from all ones and from three random
-starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 44 runs pass.
+starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 48 runs pass.
 
 Mutants
 -------
 
-The mutant check of the sign-off catches 27 of 30 mutants drawn over all modules (90%, bar 85%), with one more proved
-equivalent and one set aside by rule, and 18 of 20 mutants in control logic (90%, bar 70%). The reset run is the first
-to fail for 38 of the 45 caught.
+The mutant check of the sign-off catches 27 of 30 mutants drawn over all modules (90%, bar 85%, so 26), with one more
+proved equivalent and one set aside by rule, and 18 of 20 mutants in control logic (90%, bar 70%, so 14). These figures
+come from the run in ``build/verif2-m1``, made on the restructured completion chain with the twelve runs above. The
+reset run is the first to fail for 37 of the 45 caught.
 
 Every module is mutated. The LLR unit writes each half of its label minima by a case on the detection parity, since
 Yosys writes a variable-base part-select with a negative base that Verilator reads as zero.
 
 The first draw left a survivor in the selection (bit 5 of one stored residual inverted, for a source path of rank 3 of
 node 5 read by the first narrow pickup). It needs a 64-QAM path that the 48 vectors of the earlier workload did not
-produce. The workload now runs four symbol slots of its twelve tones (96 detections), and catches it. The five
-survivors left are:
+produce. The workload now runs four symbol slots of its twelve tones (96 detections), and catches it.
+
+The restructured chain drew a survivor in its squarer (the layer-3 metric of the lower of the two candidate symbols,
+row 3 of the partial products with its bit 8 stuck at 0). The lost term is the product of bits 3 and 11 of the error
+magnitude, worth 128 in the metric. The bit is reachable, and the earlier cases do drive chain errors above 2,048, but
+the result was masked. Near the lattice a path with such an error has a metric of at least 16,384, so it loses its node
+to a better path or its node sets only LLRs that saturate. The outliers run sends 64-QAM vectors that an impulse has
+moved far from the lattice on one chain layer, so that the best paths on both sides of an LLR below saturation carry
+such errors. It catches the mutant at LLR word 4, a vector moved below the edge symbols of layer 3. The five survivors
+left are those of the earlier draw:
 
 =============================================== =================================================================
 survivor                                        nature

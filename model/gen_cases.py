@@ -17,6 +17,10 @@ PRIOR_MEAN_NATS = 6.0
 ERROR_WAIT = 200
 BER_LIMIT = 0.05
 
+# an impulse-hit vector misses the edge symbol of its layer by this much, in LSBs of y
+IMPULSE_MISS = (2100, 3000)
+IMPULSE_DRAWS = 4000
+
 
 # channel and transmissions
 
@@ -58,6 +62,7 @@ class Link:
 
         # transmitted bits, fields in stream order
         transmissions = []
+        symbols = []
         y_float = []
         for _ in range(count):
             fields = [None] * 24
@@ -74,6 +79,7 @@ class Link:
             noise = sigma * rng.standard_normal(8)
             y_float.append(Q[:8].T @ (H @ x + noise))
             transmissions.append(fields)
+            symbols.append([int(v) for v in x])
 
         # common scale for R and y, limited by 12 bits and by the noise scale range
         coefficients = [R[2 * s, 2 * s] for s in range(4)]
@@ -92,6 +98,7 @@ class Link:
         self.entry = model.Entry(quantized, noise_scale, int(2 ** 20 / noise_scale + 0.5), order)
         self.entry_bits = model.pack_entry(self.entry)
         self.transmissions = transmissions
+        self.symbols = symbols
         self.y = [[int(round(v * scale)) for v in y] for y in y_float]
         self.scale = scale
         return True
@@ -118,6 +125,63 @@ def check_structure(R):
         raise RuntimeError("R does not have the 16-coefficient structure: " + ", ".join(problems))
 
 
+# impulse-hit vectors
+
+def chain_errors(ctx, path):
+    # errors of the layers that the completion chain fixes for a finished path
+    errors = {}
+    for n in range(1, path.node_layer - 1):
+        products = sum(model.product(ctx.table, n, k, path.symbols[k], ctx.levels) for k in range(n, model.LAYERS + 1))
+        errors[n] = ctx.y[n] - products
+    return errors
+
+
+def deciding_misses(ctx):
+    # (layer, sign) of every chain error above 2048 and below the saturation at 4096 that lies on a node minimum
+    # behind an unsaturated LLR
+    best = {}
+    for path in model.detection_paths(ctx):
+        key = (path.node_layer, path.node_symbol)
+        if key not in best or path.metric < best[key].metric:
+            best[key] = path
+
+    misses = set()
+    for t in range(3, model.LAYERS + 1):
+        for b in range(ctx.bits):
+            sides = []
+            for value in (1, 0):
+                members = [best[(t, m)] for m in range(ctx.levels) if model.label_bit(m, b, ctx.bits) == value]
+                sides.append(min(members, key=lambda path: path.metric))
+            one, zero = sides
+            llr = model.llr_round(one.metric - zero.metric - ctx.gval[t][b], ctx.reciprocal)
+            if max(one.metric, zero.metric) == model.METRIC_MAX or llr in (-32, 31):
+                continue
+            for path in sides:
+                for n, e in chain_errors(ctx, path).items():
+                    if 2048 < abs(e) < 4096:
+                        misses.add((n, 1 if e > 0 else -1))
+    return misses
+
+
+def impulse_link(rng, tone, layer, sign):
+    # y of one layer is moved past the edge symbol that the sent upper symbols leave, and the first vector that
+    # still fits 12 bits and shows the miss behind an unsaturated LLR is kept
+    for _ in range(IMPULSE_DRAWS):
+        link = Link(rng, tone, 2, 26, 8)
+        coefficients = link.entry.coefficients
+        edge = 7 * coefficients[(layer - 1) // 2]
+        for index, x in enumerate(link.symbols):
+            upper = sum(model.r_value(coefficients, layer, k) * x[k - 1] for k in range(layer + 1, model.LAYERS + 1))
+            y = list(link.y[index])
+            y[layer - 1] = upper + sign * (edge + int(rng.integers(*IMPULSE_MISS)))
+            if abs(y[layer - 1]) > 2047:
+                continue
+            if (layer, sign) in deciding_misses(model.build_context(link.entry, y, 2, None, 0)):
+                link.y[index] = y
+                return link, index
+    raise RuntimeError(f"no impulse-hit vector for layer {layer}, sign {sign}")
+
+
 def decoder_priors(rng, fields):
     # consistent Gaussian LLRs around the true bits, as a decoder would return them
     priors = []
@@ -141,6 +205,7 @@ class Case:
         self.pending = deque()
         self.sent_priors = deque()
         self.records = []
+        self.ber_limit = BER_LIMIT
 
     def comment(self, text):
         self.lines.append(f"# {text}")
@@ -502,6 +567,26 @@ def case_reset():
     return case
 
 
+def case_outliers():
+    case = Case("outliers", 808, "64-QAM vectors far from the lattice on one completion-chain layer")
+
+    # an impulse-hit vector is not expected to decode, so its bit errors are shown but not limited
+    case.ber_limit = None
+
+    picks = [(layer, sign) for layer in range(1, 7) for sign in (-1, 1)] * 2
+    tones = case.tones(len(picks))
+    hits = [impulse_link(case.rng, tone, layer, sign) for tone, (layer, sign) in zip(tones, picks)]
+
+    for link, index in hits:
+        case.load(link, 1)
+    case.wait()
+
+    for (link, index), (layer, sign) in zip(hits, picks):
+        case.comment(f"layer {layer} {'below' if sign < 0 else 'above'} its edge symbols")
+        case.first(link, 1, 1, index)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "qpsk": lambda: case_modulation("qpsk", 606, 0, 14, "QPSK first and second pass"),
@@ -510,6 +595,7 @@ CASES = {
     "bankswitch": case_bankswitch,
     "framing": case_framing,
     "reset": case_reset,
+    "outliers": case_outliers,
 }
 
 
@@ -534,7 +620,7 @@ def main():
         for kind in ("first", "second"):
             errors, bits = counts[kind]
             cells.append(f"{errors}/{bits} = {errors / bits:.4f}" if bits else "-")
-            if bits and errors / bits > BER_LIMIT:
+            if bits and case.ber_limit is not None and errors / bits > case.ber_limit:
                 failed = True
         print(f"{name:<12}{counts['vectors']:>8}{cells[0]:>22}{cells[1]:>22}")
 
