@@ -98,7 +98,7 @@ First review
      - Turned by 90 degrees, the coefficient SRAMs' M4 pins (0.048 um apart) leave no room for a via landing.
      - Coefficient SRAMs are never turned. They sit at the north-west and south-west corners, mirrored to face east.
      - floorplan check in CI, pin access and global route of the first placement
-     - floorplan check passes on place-1 (MY and R180), the check's planted fault is caught; pin access and global
+     - floorplan check passes on place-1 and place-2 (MY and R180), its planted fault is caught; pin access and global
        route not yet run
 
 Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the synthesis, not the
@@ -157,7 +157,7 @@ Second review
        built in a FinFET process.
      - All four macros take only R0, R180, MX or MY. The vector SRAMs face west toward the input stage.
      - floorplan check in CI (macro orientation)
-     - pass on place-1 (R0 and MX, pins facing west)
+     - pass on place-1 and place-2 (R0 and MX, pins facing west)
    * - S6
      - medium
      - A 5 ns core reset between two pclk edges, after an even number of CTRL writes, leaves both toggles at 0, so the

@@ -476,3 +476,19 @@ The block's grid has M1 and M2 rails (0.018 um wide, 0.54 um pitch) along the ro
 are set 0.08 um apart because the default arrays place them closer than the cut spacing rule. The SRAMs' M4 supply bars
 connect to the M5 straps that cross them. Signals route on M2 to M7, and M8 and M9 are left to the chip grid. The limit
 is 3% static IR drop on each rail, with each SRAM counted at 3 mW.
+
+Implementation flow
+-------------------
+
+The flow is OpenROAD-flow-scripts with the settings of ``flow/config.mk`` and the project's hooks in ``flow/``.
+Synthesis maps at the slow corner with hierarchy kept, so that the cloned constant registers stay apart and every
+register keeps its module path. LVT is named first, so it gives the flops and clock buffers, and RVT and SLVT follow.
+The platform's adder map is left out, and the flops map to DFFHQN, since DFFHQx4 has no scan twin.
+
+At the floorplan, ``flow/floorplan.tcl`` places the macros, hold-buffer channels and pins, ``flow/scan_replace.tcl``
+swaps every DFFHQN for its SDFH twin and puts scan_en on the clock gates' test enables, and ``flow/pdn.tcl`` builds the
+grid, which ``flow/grid_check.tcl`` then checks. Global placement is timing- and routability-driven at a target density
+of 0.62, and ``flow/scan_stitch.tcl`` stitches the chains in placement order after it. Setup is repaired on the global
+placement ahead of legalization (``flow/place_repair.tcl``), because the stock flow repairs setup only after the clock
+tree. Hold waits for the tree. After legalization ``flow/place_checks.tcl`` stops the flow on a floating supply pin, an
+illegal or overlapping macro, an SDC name that matches nothing, or an unconstrained endpoint.

@@ -38,15 +38,15 @@ recorded in `runs/`, at the commit given there.
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
 | outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.1%, 57.7% placed | synth-2, place-2 |
 | SLVT share | at most 32% of cells | 16.4% | place-2 |
-| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles | bench at fdf9208 |
-| latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at fdf9208 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | mutants at fdf9208 |
+| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles | bench at 8834e29 |
+| latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 8834e29 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 8834e29 |
 | routing on M1 to M7, IR drop within 3%, DRC, LVS | sign-off | not run yet | |
 
 ## Open items
 
 Closed: the specification, interface and review table; the reference model and its cases; the full RTL at eight
-lanes, which passes all eleven bench runs and the mutant bars; constraints for both modes; synthesis, floorplan, scan
+lanes, which passes all twelve bench runs and the mutant bars; constraints for both modes; synthesis, floorplan, scan
 flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the placed design.
 
 Open:
@@ -57,7 +57,8 @@ Open:
 - Clock tree, routing, GDS and the whole sign-off run have not been run. Hold, port skew, IR drop, DRC, LVS, gate-level
   simulation, equivalence, coverage and crossings are therefore not judged yet.
 - Global placement diverges after the design repair of its second timing-driven round and keeps a snapshot at a
-  density overflow of about 0.19 (place-1, place-2).
+  density overflow of about 0.19 (place-1, place-2). With those repairs kept virtual it converged, but the scan_en
+  tree was then left unbuffered for timing and the run was stopped (place-3).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
 
 ## Building and testing
