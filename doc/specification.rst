@@ -441,7 +441,8 @@ The outline is a rectangle twice as wide, west to east, as it is tall, sized for
 eight-lane synthesis. Its cells and SRAMs take 24,280 um2, which at 54% needs a core of 44,963 um2. With a 2:1 die and
 a 1.08 um margin the die height h solves (2h - 2.16)(h - 2.16) = 44,963, so h = 151.6 um. Rounded to whole rows and
 sites, the core is 553 rows of 0.27 um by 5,570 sites of 0.054 um (1.08 to 301.86 um by 1.08 to 150.39 um), the die is
-302.94 x 151.47 um, and the starting utilization is 54.1%. Placement runs at a target density of 0.62.
+302.94 x 151.47 um, and the starting utilization is 54.1% (54.5% with the restructured chain of synth-3).
+Placement runs at a target density of 0.62.
 
 =================== ================ ============= ============================ =========== ===========
 instance            macro            size (um)     lower-left corner asked (um) orientation pins face

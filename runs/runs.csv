@@ -5,3 +5,4 @@ place-1,placement,-0.066,-45.5,-0.011,0.194,,25887,147669
 synth-3,synthesis,0.083,0.0,-0.018,,,24460,149194
 place-2,placement,-0.007,-0.151,-0.011,0.193,,25893,147644
 place-3,placement (stopped in repair),-1.543,-16860,,0.0996,,,
+place-4,placement,-0.005,-0.023,-0.012,0.194,,26008,146584

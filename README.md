@@ -9,9 +9,9 @@ ASAP7 hard macro at 1.0 GHz with four SRAM macros, built with OpenROAD-flow-scri
 The slice has eight metric lanes and one completion chain (the lane count follows the cell count, as the specification
 explains), so it takes one 64-QAM vector every 225 cycles.
 
-![Placed slice, place-2](runs/place-2.png)
+![Placed slice, place-4](runs/place-4.png)
 
-The placed slice (run place-2): input stage blue, stage engine green, chain constants orange, completion chain yellow,
+The placed slice (run place-4): input stage blue, stage engine green, chain constants orange, completion chain yellow,
 LLR unit purple, registers teal, SRAM macros dark. West ports enter between the two coefficient SRAMs, the LLR
 ports leave on the east edge.
 
@@ -32,12 +32,12 @@ recorded in `runs/`, at the commit given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -6.9 ps, TNS -151 ps | place-2 (RTL dae21a2, flow fdf9208) |
-| hold at FF | met after the clock tree | -11.2 ps on ideal clocks before the tree | place-2 |
-| cells | about 50,000 planned; the size check allows 150,000 | 148,753 at synthesis, 147,644 placed | synth-2, place-2 |
+| clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29) |
+| hold at FF | met after the clock tree | -11.7 ps on ideal clocks before the tree | place-4 |
+| cells | about 50,000 planned; the size check allows 150,000 | 149,194 at synthesis, 146,584 placed | synth-3, place-4 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
-| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.1%, 57.7% placed | synth-2, place-2 |
-| SLVT share | at most 32% of cells | 16.4% | place-2 |
+| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed | synth-2, place-4 |
+| SLVT share | at most 32% of cells | 16.3% | place-4 |
 | vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles | bench at 8834e29 |
 | latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 8834e29 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 8834e29 |
@@ -47,7 +47,8 @@ recorded in `runs/`, at the commit given there.
 
 Closed: the specification, interface and review table; the reference model and its cases; the full RTL at eight
 lanes, which passes all twelve bench runs and the mutant bars; constraints for both modes; synthesis, floorplan, scan
-flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the placed design.
+flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the placed design;
+`make ci` from a clean checkout.
 
 Open:
 
@@ -57,8 +58,10 @@ Open:
 - Clock tree, routing, GDS and the whole sign-off run have not been run. Hold, port skew, IR drop, DRC, LVS, gate-level
   simulation, equivalence, coverage and crossings are therefore not judged yet.
 - Global placement diverges after the design repair of its second timing-driven round and keeps a snapshot at a
-  density overflow of about 0.19 (place-1, place-2). With those repairs kept virtual it converged, but the scan_en
+  density overflow of about 0.19 (place-1, place-2, place-4). With those repairs kept virtual it converged, but the scan_en
   tree was then left unbuffered for timing and the run was stopped (place-3).
+- The size check passes with 149,200 synthesized cells against its bar of 150,000 (1.5 times the locked 100,000), so
+  the RTL has almost no room to grow. 34,162 of the cells are buffers and inverters (synth-3).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
 
 ## Building and testing
@@ -77,4 +80,5 @@ and NumPy.
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
 `.ci/run` installs what CI needs and runs `make -k ci`. A stage of the flow is redone when the content of its inputs
-changes.
+changes. From a clean checkout `make ci` took 79 minutes at six threads (place-4), well over the 20 minutes aimed at,
+most of it in global placement.
