@@ -60,6 +60,8 @@ Open:
 - Global placement diverges after the design repair of its second timing-driven round and keeps a snapshot at a
   density overflow of about 0.19 (place-1, place-2, place-4). With those repairs kept virtual it converged, but the scan_en
   tree was then left unbuffered for timing and the run was stopped (place-3).
+- The flow times scan_en at 1.0 GHz, so that the shift paths get their hold repair, while sign-off holds it at 0 in
+  func. Its tree to the 25,521 SE pins therefore sets part of the placed timing that sign-off will not see.
 - The size check passes with 149,200 synthesized cells against its bar of 150,000 (1.5 times the locked 100,000), so
   the RTL has almost no room to grow. 34,162 of the cells are buffers and inverters (synth-3).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
