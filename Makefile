@@ -20,10 +20,14 @@ SYNTH_INPUTS     := $(RTL)
 FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl \
                     flow/grid_check.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl
+ROUTE_INPUTS     := constraints/func.sdc
 
-.PHONY: all synth floorplan place ci ci-function model early check-floorplan faults bench signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE
 
 all: place
+
+include mk/layout_checks.mk
 
 # A stage is redone when the content of its inputs changes. Each stamp is rewritten only
 # then, so make sees a new time on it only then. A stage reads the lines of flow/config.mk
@@ -48,6 +52,14 @@ $(STAMPS)/place: SECTIONS = corners placement
 $(STAMPS)/place: $(PLACE_INPUTS) flow/config.mk FORCE
 	$(content_stamp)
 
+$(STAMPS)/cts: SECTIONS = corners placement clock tree
+$(STAMPS)/cts: $(CTS_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/route: SECTIONS = corners placement clock tree route
+$(STAMPS)/route: $(ROUTE_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
 # synthesis
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -68,6 +80,29 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 
 place: $(RESULTS)/3_place.odb
 
+# clock tree, with setup and hold repair after it
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# global route with repair, then detailed route and fill cells
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+	$(ORFS) do-grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# final database, netlist, reports and GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds
+
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -83,7 +118,7 @@ bench:
 ci: ci-function model place early check-floorplan faults
 
 ci-function:
-	signoff run signoff/mdet.toml --only lock,design,bench,mutants --out build/ci-function
+	signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/ci-function
 
 model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
@@ -91,9 +126,14 @@ model:
 faults: $(RESULTS)/3_place.odb
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
-signoff:
-	$(ORFS) finish
-	signoff run signoff/mdet.toml
+# the whole sign-off run on the final database, then the project's own checks and their
+# planted faults; every step runs, and any failure fails the target
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/mdet.toml || status=1; \
+	$(MAKE) --no-print-directory -k layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k layout-faults || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

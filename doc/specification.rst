@@ -349,9 +349,6 @@ clk_core runs at 1.0 GHz and clocks every unit except the APB registers. Its tim
 with 5% OCV and with 30 ps setup and 10 ps hold uncertainty, and hold is also checked at FF. pclk runs at 100 MHz and is
 asynchronous to clk_core.
 
-The slice is hardened as one flat level. With no hierarchy, timing across a hierarchy boundary does not arise, and the
-IR-drop limit is not shared out between levels.
-
 Crossings
 ~~~~~~~~~
 
@@ -493,3 +490,7 @@ of 0.62, and ``flow/scan_stitch.tcl`` stitches the chains in placement order aft
 placement ahead of legalization (``flow/place_repair.tcl``), because the stock flow repairs setup only after the clock
 tree. Hold waits for the tree. After legalization ``flow/place_checks.tcl`` stops the flow on a floating supply pin, an
 illegal or overlapping macro, an SDC name that matches nothing, or an unconstrained endpoint.
+
+``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
+netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%
+IR-drop limit is its share of the chip's budget (Dulcimer-MDET integration, Power).

@@ -210,6 +210,46 @@ unchanged. The qpsk run then passes at 271 cycles, and the pass2 run, which mixe
 The runs were repeated with the local Verilator build (``--x-initial unique``) from all ones and from three random
 starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 48 runs pass.
 
+Coverage
+--------
+
+The coverage check of the sign-off builds the RTL with line and branch coverage and repeats the twelve runs. A line
+counts when any run reaches it in any instance of its module. A branch point is one arm of an ``if`` or ``?:``, or one
+``case`` item. The bar is 90% for each. Constant functions and code that parameters switch off are not counted. At
+eight lanes these are 20 points, all in the functions that fill the neighbour table of ``mdet_context``.
+
+The figures below are for coverage at the working tree.
+
+=================== ========================= ========================
+count               lines                     branch points
+=================== ========================= ========================
+without exclusions  1,363 of 1,365 (99.85%)   474 of 477 (99.37%)
+with exclusions     1,360 of 1,360 (100%)     471 of 471 (100%)
+=================== ========================= ========================
+
+Every point that no run reaches lies on the second path input of the LLR unit. That input takes the output of a
+second completion chain, which exists only at 16 lanes. At eight lanes ``mdet`` ties it to zero. The check does not
+follow a constant across module boundaries, so the dead code is still counted. The sign-off configuration excludes
+the three lines of ``mdet_llr`` below. An exclusion matches a line by its text, so it also takes out the arm of that
+line which is reached, and the three remove five lines and six branch points from the count.
+
+================================================ ====================================================================
+line                                             reason
+================================================ ====================================================================
+``current1[u] = capture1_label[u] ? ...``        The label bits of the second input are always zero.
+``value0[u] = (same_entry[u] && better1[u]) ?``  The second input carries no valid path, so its entry select is
+                                                 zero and the minimum that it reads is zero. Its metric, also zero,
+                                                 is never below that, so ``better1`` is never set.
+``end else if (take0[gate_entry]) begin``        The last arm loads a path of the second input. In functional mode
+                                                 an entry's clock gate opens only for a reset, a clear or a path of
+                                                 the first input, which the earlier arms take. Only scan_en, held
+                                                 low in every run, opens the gate otherwise.
+================================================ ====================================================================
+
+Full coverage means that the runs reach every line and arm, not that a port check would see a wrong result there,
+which is what the mutant check measures. Instances count as one, so an arm reached in one lane counts for all
+eight. The separate terms of a condition and the toggling of data bits are not measured.
+
 Mutants
 -------
 
@@ -262,4 +302,3 @@ CTRL_PENDING is checked only while the core is in reset, where it must stay set,
 event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
 at one ratio to clk_core.
 
-The LLR unit gets no mutant (see Mutants above).

@@ -58,11 +58,20 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl
 export MDET_TIME_SHIFT        = 1
 
 # clock tree
+# BUFx12 on M5-class wires keeps the insertion delay near 300 ps at this size. The SRAM
+# clock pins leave the tree builder and join leaf nets after it (cts_prepare, cts_repair).
+# The hold margin covers the difference between the flow's single-pass parasitics and
+# sign-off's per-corner extraction (about 6 ps) and the flow's estimate before routing.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # route
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# The stock metric reports take several minutes a stage at this size. Sign-off times the
+# final database, and each repair prints its own slack.
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SKIP_REPORT_METRICS = 1

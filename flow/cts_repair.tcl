@@ -1,8 +1,66 @@
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [expr {[$port getName] eq "clk_core"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match CLKBUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# sram clocks onto the register tree
+# Each SRAM clock pin joins the leaf net of the nearest flop whose clock comes from
+# clk_core through buffers alone, so that it is clocked with its interface registers.
+set block [ord::get_db_block]
+foreach name $::mdet_sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [ungated_leaf $net]} {
+      set best_net $net
+      set best_distance $distance
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "$name: no ungated leaf net found for the SRAM clock"
+  }
+  $pin connect $best_net
+  puts [format "cts: %s clock on %s, %.1f um from its nearest flop" $name [$best_net getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# constraints after the tree
 # Port budgets count from the mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(MDET_SDC)
+
+# The flow leaves scan_en free only for the shift paths between flops. Its own paths
+# from the port, timed at 1 GHz against the built tree, are not real (it changes only
+# between shift and capture) and would send repair down 25,000 SE pins.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_min_period
 
 repair_timing_helper
 detailed_placement
