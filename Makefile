@@ -27,7 +27,7 @@ ROUTE_INPUTS     := constraints/func.sdc
 
 all: place
 
-include mk/layout_checks.mk
+include mk/sim_checks.mk mk/layout_checks.mk
 
 # A stage is redone when the content of its inputs changes. Each stamp is rewritten only
 # then, so make sees a new time on it only then. A stage reads the lines of flow/config.mk
@@ -131,8 +131,8 @@ faults: $(RESULTS)/3_place.odb
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/mdet.toml || status=1; \
-	$(MAKE) --no-print-directory -k layout-checks || status=1; \
-	$(MAKE) --no-print-directory -k layout-faults || status=1; \
+	$(MAKE) --no-print-directory -k sim-checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults layout-faults || status=1; \
 	exit $$status
 
 clean:

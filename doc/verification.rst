@@ -250,6 +250,97 @@ Full coverage means that the runs reach every line and arm, not that a port chec
 which is what the mutant check measures. Instances count as one, so an arm reached in one lane counts for all
 eight. The separate terms of a condition and the toggling of data bits are not measured.
 
+Netlist simulations
+-------------------
+
+Three simulations on the final netlist cover what the sign-off command does not: a scan shift through every chain, a
+four-state run from reset, and the workload run of the testbench with its two figures. Each is a make target in
+``mk/sim_checks.mk`` and ends with a ``PASS:`` or ``FAIL:`` line. A check that cannot run (a missing netlist, database,
+report or tool, a failed build, a time-out or an unread line) fails. The netlist and database default to
+``6_final.v`` and ``6_final.odb``. ``make sim-netlist check-scan SIM_STAGE=3_place`` writes a netlist from the placed
+database first and checks that.
+
+=========================== ========== =================================================================================
+target                      simulator  fails when
+=========================== ========== =================================================================================
+``check-scan``              Verilator  a chain's scan_out does not repeat its scan_in stream at some length, or that
+                                       length or its inversion differs from the chain traced in the database, or the
+                                       scan report gives another length, or a chain has flops of the other clock
+``check-xprop``             Icarus     ch_ready, vec_ready, pri_ready or llr_valid is unknown at a clk_core edge from
+                                       the third on, or pready or pslverr at a pclk edge from the second on
+``check-netlist-bench``     Verilator  the workload run fails or lacks a figure, the vector period exceeds 225 cycles or
+                                       the latency 323 cycles
+=========================== ========== =================================================================================
+
+Cell models
+~~~~~~~~~~~
+
+The kit's RVT Verilog models are copied at run time for the L, R and SL flavours by ``scripts/sim/cell_models.py``.
+Only their gate primitives and the kit's flip-flop and latch tables are taken, so a cell cannot turn an unknown input
+into a known output in Icarus. The timing checks are dropped, and the delayed pins that they drive are tied to the pins.
+In Icarus every flip-flop output changes 10 ps after its edge, because with zero delays a flip-flop behind a clock gate
+or a deeper clock branch would take its neighbour's new value. For Verilator the tables become clocked and latch
+processes, and the data latches (DHL, DLL) are left out, because Verilator gives a flip-flop the new value of a latch
+that opens on the same edge. The kit's vector SRAM model ORs a write into the old word, so its run-time copy replaces
+the word.
+
+Scan shift
+~~~~~~~~~~
+
+scan_en is held high and both resets inactive, and both clocks run at 10 ns. Every chain shifts its own pseudo-random
+stream for twice the longest chain plus 272 cycles, so that the stream is longer than the chain. The measured length of
+a chain is the shortest delay at which scan_out equals scan_in, or its inverse, in every cycle after the first bits
+arrive. Each chain is traced in the database from scan_in to scan_out through buffers and inverters, which gives its
+length, its inversion count and the clock port behind each flop.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Every flop and SRAM word starts unknown. Both resets are low from time zero, rst_core_n rises after 20 clk_core cycles
+and presetn at 60 ns, as in the testbench. Five registers are read after both resets (ID, CTRL, STATUS, ERROR and an
+unmapped address), and the run lasts 400 clk_core cycles. Unknown data outputs (llr_data, llr_tag, prdata, scan_out) are
+reported but not judged.
+
+Workload on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is built by Verilator against the netlist and the cell models and runs ``+test=workload`` from a random
+start. It holds scan_en and scan_in at 0.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check has a target that plants a fault in a copy of the netlist and passes only if the check fails for it.
+
+=============================== ================================================ ==========================================
+target                          fault                                            expected failure
+=============================== ================================================ ==========================================
+``check-scan-fault``            the SI pin of one scan flop in the middle of a   the chain is broken, with no alignment
+                                chain tied low (``scan_link_broken.py``)
+``check-scan-length-fault``     one scan flop takes its predecessor's scan       the chain's length differs from the
+                                input, so the chain skips a flop                 database's
+                                (``scan_link_skipped.py``)
+``check-xprop-fault``           the flop behind llr_valid takes its own QN as D  llr_valid unknown after reset
+                                (``xprop_reset_lost.py``)
+``check-netlist-bench-fault``   llr_data[0] inverted at its driver               the workload run fails at LLR word 0
+                                (``bench_llr_inverted.py``)
+=============================== ================================================ ==========================================
+
+Results on the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks were run on a netlist written from the placed database (``SIM_STAGE=3_place``), at two threads.
+
+======================== ======================================================================== ========
+check                    result                                                                   time (s)
+======================== ======================================================================== ========
+``check-scan``           pass: 16 chains of 1,751 to 1,753 flops on clk_core and 76 on pclk, each 465
+                         equal to the database and the scan report, with the traced inversions
+``check-xprop``          fail: ch_ready, vec_ready and pri_ready unknown from clk_core edge 25 to 44
+                         90; pass with rst_core_n released after 40 cycles
+``check-netlist-bench``  pass: vector period 225 cycles, latency 270 cycles                       557
+======================== ======================================================================== ========
+
 Mutants
 -------
 

@@ -60,10 +60,14 @@ export MDET_TIME_SHIFT        = 1
 # clock tree
 # BUFx12 on M5-class wires keeps the insertion delay near 300 ps at this size. The SRAM
 # clock pins leave the tree builder and join leaf nets after it (cts_prepare, cts_repair).
+# The builder's own clusters left the 3,334 chain registers behind one gate five and six
+# buffers deep, 120 ps apart; clusters of 12 within 40 um gave four and five, 86 ps.
 # The hold margin covers the difference between the flow's single-pass parasitics and
 # sign-off's per-corner extraction (about 6 ps) and the flow's estimate before routing.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 20

@@ -24,3 +24,40 @@ puts "cts: SRAM clock pins taken off clk_core: $::mdet_sram_clocks"
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and above,
 # so the builder sizes it with M5's resistance.
 set_wire_rc -clock -layer M5
+
+# scan port buffers
+# The chains are stitched after the flow has buffered its ports, so scan_in drives a
+# head flop's SI directly and scan_out hangs on a tail flop's functional net. Each gets
+# its own buffer beside its pin, which also gives hold repair a place to work.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$port getNet]
+  set index [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "${index}_port_buffer"]
+  set pin_net [odb::dbNet_create $block "${index}_port"]
+  $port connect $pin_net
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+if {$buffered != 32} {
+  error "expected 32 scan ports, buffered $buffered"
+}
