@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 WORK    ?= $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/mdet/base

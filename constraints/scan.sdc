@@ -86,3 +86,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold from clk_core into pclk is cut for the same reason.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# The core reset reaches the pclk synchronizer of its status bit from a port budget of
+# 4 ns, beyond the 1 ns bound above, so that path is bounded from the port alone.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks pclk]

@@ -491,6 +491,17 @@ placement ahead of legalization (``flow/place_repair.tcl``), because the stock f
 tree. Hold waits for the tree. After legalization ``flow/place_checks.tcl`` stops the flow on a floating supply pin, an
 illegal or overlapping macro, an SDC name that matches nothing, or an unconstrained endpoint.
 
+The clock tree is built from the root at the middle of the north edge with BUFx12 buffers, sized for M5 wires, in
+clusters of at most 12 sinks within 40 um. Before the builder runs, ``flow/cts_prepare.tcl`` takes the four SRAM clock
+pins off clk_core and puts a BUFx2 beside each scan port, because the chains are stitched after the flow has buffered
+its ports. After it, ``flow/cts_repair.tcl`` hangs each SRAM clock pin on the leaf net of the nearest register that
+clk_core reaches through buffers alone, so that the SRAMs are clocked with their interface registers. It then reads
+the constraints again, so that the port budgets count from the tree's mean arrival, and repairs setup and then hold at
+FF with a margin of 20 ps. The margin covers the flow's single parasitic estimate against sign-off's extraction at each
+corner. The flow leaves scan_en free so that the shift paths get their hold repair, and cuts the paths from the
+scan_en port itself, which change only between shift and capture. Global routing repairs again on its own parasitics,
+and detailed routing uses M2 to M7. Fill cells, the final database and the GDS follow.
+
 ``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
 netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%
 IR-drop limit is its share of the chip's budget (Dulcimer-MDET integration, Power).

@@ -79,3 +79,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1
+
+# Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and
+# global routing would repeat it on every endpoint, so global routing repairs nothing.
+export SKIP_INCREMENTAL_REPAIR = 1

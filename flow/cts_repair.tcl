@@ -62,6 +62,12 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair stops once its buffers reach 3% of the instances, about one sweep of the
+# endpoints. Later sweeps kept adding buffers, 8% of the area in all, for less than a
+# tenth of the hold TNS, and neither a pass nor an iteration limit ends them
+# (runs/cts-1.rst).
+repair_timing_helper -hold -max_buffer_percent 3
 detailed_placement
 check_placement -verbose

@@ -6,3 +6,9 @@ synth-3,synthesis,0.083,0.0,-0.018,,,24460,149194
 place-2,placement,-0.007,-0.151,-0.011,0.193,,25893,147644
 place-3,placement (stopped in repair),-1.543,-16860,,0.0996,,,
 place-4,placement,-0.005,-0.023,-0.012,0.194,,26008,146584
+place-5,placement (place-4 repeated at 12 threads),-0.005,-0.023,-0.012,0.194,,26008,146584
+cts-1,clock tree (stopped in setup repair),-0.120,,,,,,
+cts-2,clock tree (stopped in hold repair),-0.0005,,-0.103,,,,
+cts-3,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
+cts-4,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
+cts-5,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
