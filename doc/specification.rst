@@ -499,8 +499,9 @@ clk_core reaches through buffers alone, so that the SRAMs are clocked with their
 the constraints again, so that the port budgets count from the tree's mean arrival, and repairs setup and then hold at
 FF with a margin of 20 ps. The margin covers the flow's single parasitic estimate against sign-off's extraction at each
 corner. The flow leaves scan_en free so that the shift paths get their hold repair, and cuts the paths from the
-scan_en port itself, which change only between shift and capture. Global routing repairs again on its own parasitics,
-and detailed routing uses M2 to M7. Fill cells, the final database and the GDS follow.
+scan_en port itself, which change only between shift and capture. Hold repair stops once its buffers reach 3% of
+the instances, because later sweeps add buffers for little gain. Global routing repairs nothing, and detailed routing
+uses M2 to M7. Fill cells, the final database and the GDS follow.
 
 ``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
 netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%
