@@ -82,6 +82,9 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # The same bound holds the snapshot and both acknowledges on their way back to pclk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# presetn also feeds a clk_core synchronizer. Its bound counts from pclk like the pin's
+# budget, so it allows the 4 ns outside and the same 1 ns inside as the bounds above.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk_core]
 # Hold between the two asynchronous clocks has no meaning, and the bounds above stay.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold from clk_core into pclk is cut for the same reason.

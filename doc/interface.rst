@@ -187,7 +187,8 @@ Resets
 rst_core_n and presetn are synchronized to their own clocks with two flip-flops and then act as synchronous resets.
 Each can be asserted alone. Counted in rising edges of clk_core from the first edge that samples a new level of
 rst_core_n, the readies and llr_valid are low from the third edge after it falls, and a ready can be high again from
-the fourth edge after it rises. An APB transfer may start at the first pclk edge at which presetn is seen high.
+the fourth edge after it rises. An APB transfer may start at the first pclk edge at which presetn is seen high. Both
+resets must be low at power-up, and presetn must stay low for at least four pclk cycles each time it is asserted.
 
 A core reset empties the pipeline and both holding registers, discards every detection in flight (no LLR word is sent
 for them), drops llr_valid, ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, clears the core's
@@ -198,7 +199,10 @@ while the core is in reset or in the first cycle after the synchronized reset en
 
 An APB reset clears CTRL to its reset value and the APB side of both handshakes, and leaves the core and its detections
 running. prdata and pslverr are zero while the synchronized APB reset is active, from the second pclk edge after
-presetn falls to the second edge after it rises (counted as for rst_core_n).
+presetn falls to the second edge after it rises (counted as for rst_core_n). presetn is also synchronized to clk_core,
+and while the core sees it low the core takes no control word. When both resets are asserted, as at power-up, the core
+therefore keeps the CTRL reset value from its own reset until the APB side sends the control word after the APB reset,
+whichever reset ends first.
 
 After either reset ends the control word is sent to the core again. The core sets a flag on its reset that only a
 newly received control word clears. The flag is synchronized to pclk, and the APB side sends the control word while the

@@ -356,7 +356,9 @@ Every crossing uses the two-flop synchronizer ``mdet_sync``. The control word go
 and acknowledge, and the status snapshot comes back by a toggle handshake. Each data word (``ctrl_word``,
 ``snap_word``) is held from its request or toggle until the other side has taken it. The constraints bound every path
 between the two clocks to 1 ns, one clk_core period, so that a word has settled before its synchronized request
-arrives. Hold is cut between the two clocks, because they are asynchronous and the bound above holds the paths.
+arrives. The path from the presetn pin to its clk_core synchronizer is bounded at 5 ns from pclk, which is the pin's
+4 ns budget outside the slice and the same 1 ns inside. Hold is cut between the two clocks, because they are
+asynchronous and the bounds above hold the paths.
 
 =============== ========== ========== ====================================================
 synchronized    from       to         use
@@ -364,6 +366,7 @@ synchronized    from       to         use
 rst_core_n      pin        clk_core   core reset
 rst_core_n      pin        pclk       STATUS.CORE_RESET
 presetn         pin        pclk       APB reset
+presetn         pin        clk_core   core side of both handshakes held in an APB reset
 ctrl_req        pclk       clk_core   request of the control word
 ctrl_ack        clk_core   pclk       acknowledge of the control word
 ctrl_wanted     clk_core   pclk       the core asks for the control word after its reset
@@ -380,6 +383,12 @@ output is registered once more before it reaches the units. The ready outputs an
 output directly, a cycle earlier, so that the readies and llr_valid fall together and no west port takes a word while
 the logic behind it is in reset. Every clock gate's enable includes the core reset, so the reset also acts behind a
 closed gate.
+
+presetn is synchronized to clk_core as well, because the APB side of the control and status handshakes is undefined from
+power-up until its own reset has acted. While the core sees presetn low it takes no control word, launches no status
+snapshot and holds its acknowledge. The APB side clears its request at the third pclk edge after presetn falls. A
+presetn pulse of four pclk cycles thus leaves the cleared request at least one pclk cycle to reach the core before the
+core sees the reset end, and the core never takes a request left over from power-up or from before the reset.
 
 Clock gates
 ~~~~~~~~~~~

@@ -40,6 +40,7 @@ module mdet #(
   wire core_reset_n_sync;
   wire apb_reset_n_sync;
   wire core_reset_n_pclk;
+  wire apb_reset_n_core;
   wire rst_next;
   wire llr_rst;
   reg  rst;
@@ -69,6 +70,13 @@ module mdet #(
     .clk (pclk),
     .d   (rst_core_n),
     .q   (core_reset_n_pclk)
+  );
+
+  // taken from the pin, because the pclk flops are undefined until the apb reset has acted
+  mdet_sync apb_reset_core_sync (
+    .clk (clk_core),
+    .d   (presetn),
+    .q   (apb_reset_n_core)
   );
 
   // vector contexts
@@ -121,6 +129,7 @@ module mdet #(
     .pslverr           (pslverr),
     .clk               (clk_core),
     .rst               (rst),
+    .apb_in_reset      (~apb_reset_n_core),
     .ctrl_vec_en       (ctrl_vec_en),
     .ctrl_ch_en        (ctrl_ch_en),
     .busy              (busy),

@@ -13,6 +13,7 @@ module mdet_regs (
 
   input             clk,
   input             rst,
+  input             apb_in_reset,
   output reg        ctrl_vec_en,
   output reg        ctrl_ch_en,
   input             busy,
@@ -143,7 +144,9 @@ module mdet_regs (
     .q   (ctrl_req_core)
   );
 
-  wire ctrl_arrival = ctrl_req_core & ~ctrl_ack;
+  // the core leaves the handshake alone while it sees the apb reset, because the request
+  // is undefined until that reset has acted
+  wire ctrl_arrival = ~apb_in_reset & ctrl_req_core & ~ctrl_ack;
   wire [1:0] core_clear = ctrl_arrival ? ctrl_word[3:2] : 2'b00;
 
   // the ack drops in reset, and a word still requested afterwards is taken again
@@ -153,7 +156,7 @@ module mdet_regs (
       ctrl_wanted <= 1'b1;
       ctrl_vec_en <= 1'b1;
       ctrl_ch_en  <= 1'b1;
-    end else begin
+    end else if (~apb_in_reset) begin
       ctrl_ack <= ctrl_req_core;
       if (ctrl_arrival) begin
         ctrl_wanted <= 1'b0;
@@ -201,7 +204,8 @@ module mdet_regs (
     .q   (snap_ack_core)
   );
 
-  wire snap_launch = ~rst & (snap_ack_core == snap_toggle);
+  // held in the apb reset too, since the acknowledge is undefined until then
+  wire snap_launch = ~rst & ~apb_in_reset & (snap_ack_core == snap_toggle);
 
   always @(posedge clk) begin
     if (rst)

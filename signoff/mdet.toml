@@ -55,7 +55,7 @@ reason = "core reset, asynchronous at the pin, synchronized by two flops in clk_
 scheme = "synchroniser"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset, asynchronous at the pin, synchronized by two flops in pclk"
+reason = "APB reset, asynchronous at the pin, synchronized by two flops in pclk, and in clk_core to hold the core side of both handshakes"
 
 [[crossing]]
 scheme = "other"
