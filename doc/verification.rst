@@ -341,6 +341,13 @@ check                    result                                                 
 ``check-netlist-bench``  pass: vector period 225 cycles, latency 270 cycles                       557
 ======================== ======================================================================== ========
 
+These results are for the RTL of commit 8834e29. The four-state failure came from a core reset that ended before the
+APB reset had cleared the control request, so the core took an undefined control word. The RTL now synchronizes
+presetn into clk_core and takes no control word while the core sees it low. On the synthesized netlist of that RTL the
+four-state run passes with the testbench's reset order and with five others (presetn released first, both released
+together, the core reset again while presetn is held, the core released before pclk has reset the APB side, and
+presetn held for 300 ns), and the netlist of 8834e29 fails four of those six.
+
 Mutants
 -------
 

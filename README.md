@@ -27,43 +27,64 @@ ports leave on the east edge.
 
 ## Targets and results
 
-The slice is placed, not yet routed, and is not signed off. Figures come from the runs named in the last column,
-recorded in `runs/`, at the commit given there.
+The slice is placed, its clock tree is being closed, and it is not routed or signed off. Figures come from the runs
+named in the last column, recorded in `runs/`, at the commit given there. The placed design and every netlist figure
+below come from the RTL of commit 8834e29. The RTL has changed once since then (commit 2aa262b, the APB reset held off
+the control word), so the next pass rebuilds from synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29) |
-| hold at FF | met after the clock tree | -11.7 ps on ideal clocks before the tree | place-4 |
-| cells | about 50,000 planned; the size check allows 150,000 | 149,194 at synthesis, 146,584 placed | synth-3, place-4 |
+| clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29), repeated exactly by place-5 |
+| clk_core setup after the clock tree, placement parasitics | met before routing | +0.009 ps after repair | cts-3 (stopped in hold repair) |
+| hold at FF | met at sign-off | -93.7 ps and TNS -24.2 ns after one sweep of repair, with a 20 ps margin | cts-3 (stopped) |
+| port registers against the mean clock arrival | within 50 ps at every corner | west port registers +2 to +24 ps, llr_data and llr_tag -32 to -17 ps, llr_valid +78.5 ps (miss) from a mean of 503 ps at SS, placement parasitics | the tree settings of cts-3 built in a separate session, read by `scripts/clock_arrivals.tcl` |
+| cells | about 50,000 planned; the size check allows 150,000 | 134,759 logic cells (149,197 with buffers and ties) at synthesis, 146,584 instances placed | size check on synth of 8834e29, place-5 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
-| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed | synth-2, place-4 |
-| SLVT share | at most 32% of cells | 16.3% | place-4 |
-| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles | bench at 8834e29 |
-| latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 8834e29 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 8834e29 |
-| routing on M1 to M7, IR drop within 3%, DRC, LVS | sign-off | not run yet | |
+| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed | synth-2, place-4, check-outline on place-5 |
+| SLVT share | at most 32% of cells | 16.3% | check-slvt on place-5 |
+| flop fanout | at most 24 sinks | 20 at most | check-fanout on place-5 |
+| stage slack spread in the lanes and the chain | within 100 ps | 468 ps (lanes +281 to +463 ps, chain -5.3 to +46 ps) | check-stage-slack on place-5 |
+| scan chains | 16 chains, 0 to 14 within 1% | 1,751 to 1,753 flops on clk_core, 76 on pclk, each shifts its pattern | check-scan on the place-5 netlist |
+| no unknown control output after reset | four-state simulation | readies unknown from edge 25 to 90 with the bench's reset order; fixed in the RTL of 2aa262b | check-xprop on the place-5 netlist |
+| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles on the RTL and on the placed netlist | bench at 2aa262b, check-netlist-bench on place-5 |
+| latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 2aa262b |
+| coverage | 90% of lines and branches | 100% of 1,360 lines and 471 branch points (99.85% and 99.37% without the three exclusions) | coverage at 0b180d3 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
+| routing on M2 to M7, IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
 ## Open items
 
 Closed: the specification, interface and review table; the reference model and its cases; the full RTL at eight
-lanes, which passes all twelve bench runs and the mutant bars; constraints for both modes; synthesis, floorplan, scan
-flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the placed design;
-`make ci` from a clean checkout.
+lanes, which passes all twelve bench runs, the mutant bars and coverage; constraints for both modes; synthesis,
+floorplan, scan flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the
+placed design; `make ci` from a clean checkout; the project's own checks (scan shift, four-state run, workload on the
+netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failing on a planted fault.
 
 Open:
 
+- The whole sign-off run has not been made. The clock tree was built five times and each run stopped in its repair
+  (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, and then hold repair
+  that swept the endpoints again and again without end. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
+  equivalence, power and crossings on the layout are therefore not judged yet.
+- Hold at FF after one sweep of repair leaves about -24 ns of TNS with the 20 ps margin. The rest lies on pins that
+  also carry setup-critical paths, or between gated branches of the tree whose arrivals differ by up to 120 ps. The
+  flow now caps the hold buffers at 3% of the instances, and what remains needs a better-balanced tree or an ECO on
+  the routed database.
+- llr_valid's register is clocked 78.5 ps after the mean arrival in the tree of cts-3, beyond the 50 ps that port
+  registers are allowed. Its leaf needs its own placement in the tree.
+- The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
+  The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
+  stays in `signoff/pending`.
+- The four-state run found the readies unknown after a power-up in which the core reset ends before the APB reset has
+  acted. The RTL of 2aa262b holds the core off the control word while it sees presetn low, and that netlist passes the
+  run in six reset orders, but it has not been placed yet.
 - The locked period and latency goals (112.5 and 210.5 cycles) were written for 16 lanes. The cell count set LANES to
   8, so the goals follow 1,800/LANES (225 and 323 cycles), which the bench meets. Both goal items stay in
   `signoff/pending`.
-- Clock tree, routing, GDS and the whole sign-off run have not been run. Hold, port skew, IR drop, DRC, LVS, gate-level
-  simulation, equivalence, coverage and crossings are therefore not judged yet.
+- The flow times scan_en at 1.0 GHz through placement, so that the shift paths get their hold repair, while sign-off
+  holds it at 0 in func. After the tree the flow cuts the paths from the scan_en port and keeps the shift paths.
 - Global placement diverges after the design repair of its second timing-driven round and keeps a snapshot at a
-  density overflow of about 0.19 (place-1, place-2, place-4). With those repairs kept virtual it converged, but the scan_en
-  tree was then left unbuffered for timing and the run was stopped (place-3).
-- The flow times scan_en at 1.0 GHz, so that the shift paths get their hold repair, while sign-off holds it at 0 in
-  func. Its tree to the 25,521 SE pins therefore sets part of the placed timing that sign-off will not see.
-- The size check passes with 149,200 synthesized cells against its bar of 150,000 (1.5 times the locked 100,000), so
-  the RTL has almost no room to grow. 34,162 of the cells are buffers and inverters (synth-3).
+  density overflow of about 0.19 (place-1, place-2, place-4, place-5).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
 
 ## Building and testing
@@ -74,11 +95,13 @@ and NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the model's tests, the flow through placement with its checks, the early sign-off on the placed design, the floorplan check and the planted faults |
+| `make ci` | the test command: bench, mutants and coverage, the model's tests, the flow through placement with its checks, the early sign-off on the placed design, the floorplan check and the planted faults |
 | `make bench` | `signoff run signoff/mdet.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flops, grid and placement in `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree with its repair, global and detailed routing, and the final database with its GDS |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks and their planted faults |
+| `make sim-checks`, `make layout-checks` | the project's own checks on the final netlist and database (`SIM_STAGE=3_place` or `LAYOUT_ODB=...` for an earlier stage) |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
 `.ci/run` installs what CI needs and runs `make -k ci`. A stage of the flow is redone when the content of its inputs
