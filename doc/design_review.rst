@@ -35,8 +35,9 @@ First review
      - A fixed lead long enough for the layer-8 paths to enter the chain before stage 7's first outgoing paths. Two
        vector contexts by parity.
      - workload at the full rate, with the RTL assertions in the selection that no list is rewritten before it is
-       drained or picked up
-     - pass
+       drained or picked up; the sign-off's gate-level runs on the final netlist
+     - pass on the RTL; the workload also passes on the placed netlist (``check-netlist-bench``); gate-level runs on
+       the final netlist not yet made
    * - R3
      - medium
      - Back-to-back second passes. Vector B's context is built while A's LLR word is formed, so A leaves with B's
@@ -51,7 +52,11 @@ First review
      - Every gate enable includes the synchronized core reset. Readies, llr_valid, beat assembly, holding registers and
        SRAM clock pins on the ungated clock.
      - reset, the sign-off's gate-level runs from random starts, the four-state simulation after reset
-     - reset pass, the other two not yet run
+       (``check-xprop``), the workload on the netlist (``check-netlist-bench``)
+     - reset pass. On the placed netlist of 8834e29 llr_valid is known after reset, but the readies were unknown
+       after a core reset that ended before the APB reset had acted; the RTL of 2aa262b passes the four-state run in
+       six reset orders at synthesis. The workload passes on the placed netlist (225/270). The sign-off's gate-level
+       runs not yet made
    * - R5
      - high
      - A core reset after beat 1 makes the next beat 2 count as beat 0, and every later entry is two beats off.
@@ -98,8 +103,8 @@ First review
      - Turned by 90 degrees, the coefficient SRAMs' M4 pins (0.048 um apart) leave no room for a via landing.
      - Coefficient SRAMs are never turned. They sit at the north-west and south-west corners, mirrored to face east.
      - floorplan check in CI, pin access and global route of the first placement
-     - floorplan check passes on place-1 and place-2 (MY and R180), its planted fault is caught; pin access and global
-       route not yet run
+     - floorplan check passes on place-1, place-2 and place-4 (MY and R180), its planted fault is caught; pin access,
+       global and detailed route not yet run
 
 Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the synthesis, not the
 ceiling. At eight lanes the locked period and latency goals, written for 16 lanes, cannot be met. The goals follow
