@@ -21,6 +21,7 @@ ports leave on the east edge.
 |---|---|
 | `doc/specification.rst` | number formats and arithmetic, schedule, units, size, clocks and resets, floorplan |
 | `doc/interface.rst` | ports, word layouts, transfers, registers and resets, as seen at the pins |
+| `doc/integration.rst` | the hard macro as the chip sees it: outline, pins, clocks, supply straps, the chip grid that the IR analysis assumes, port budgets |
 | `doc/design_review.rst` | review findings, their fixes and the tests and runs that cover them |
 | `doc/verification.rst` | the reference model, the testbench and its runs, mutants |
 | `runs/` | one row per run in `runs/runs.csv`, and a record of each run that decided something |
@@ -62,6 +63,7 @@ netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failin
 
 Open:
 
+- RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
 - The whole sign-off run has not been made. The clock tree was built five times and each run stopped in its repair
   (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, and then hold repair
   that swept the endpoints again and again without end. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
