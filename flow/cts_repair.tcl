@@ -67,7 +67,12 @@ repair_timing_helper -setup
 # Hold repair stops once its buffers reach 3% of the instances, about one sweep of the
 # endpoints. Later sweeps kept adding buffers, 8% of the area in all, for less than a
 # tenth of the hold TNS, and neither a pass nor an iteration limit ends them
-# (runs/cts-1.rst).
-repair_timing_helper -hold -max_buffer_percent 3
+# (runs/cts-1.rst). The cap ends the repair with an error (RSZ-0060), which is expected.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "cts: hold repair stopped at its buffer cap"
+}
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
-Clock tree, first five attempts (stopped)
-=========================================
+Clock tree, first six attempts (stopped)
+========================================
 
 Both attempts started from the placed database of commit bf3fc50's flow, which repeated place-4 exactly (WNS -5.3
 ps, TNS -23.2 ps, 146,584 instances, 26,008 um2) at twelve threads. The tree itself was the same in both: BUFx12 on
@@ -63,8 +63,14 @@ cts-4 repeated cts-3 with hold repair limited to two passes (``-max_passes 2``).
 did not end the sweeps: at 17,480 iterations TNS was -25.9 ns and the area +5.3%, and the run was stopped. cts-5 limited
 the hold repair to 9,000 iterations (``-max_iterations 9000``), where cts-3 had reached -29.8 ns. That limit did not
 end the sweeps either: at 13,750 iterations TNS was -26.8 ns and the area +4.2%, and the run was stopped. The next
-attempt caps the hold buffers at 3% of the instances (``-max_buffer_percent 3``), about what the first sweep inserts;
-the repair stops at that cap (RSZ-0060).
+attempt, cts-6, capped the hold buffers at 3% of the instances (``-max_buffer_percent 3``), about what the first
+sweep inserts. The repair stopped at that cap, but as an error that ended the stage::
+
+  [INFO RSZ-0032] Inserted 4520 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+  Error: cts.tcl, 90 RSZ-0060
+
+The hook now catches that one error and goes on to legalization.
 
 The clock arrivals at the registers were read in a separate session from the same tree, at SS with placement
 parasitics (``scripts/clock_arrivals.tcl``). The 3,334 chain registers behind one clock gate sat five and six

@@ -12,3 +12,4 @@ cts-2,clock tree (stopped in hold repair),-0.0005,,-0.103,,,,
 cts-3,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
 cts-4,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
 cts-5,clock tree (stopped in hold repair),0.000,0.0,-0.094,,,,
+cts-6,clock tree (stopped by the hold buffer cap's error),0.000,0.0,,,,,
