@@ -64,9 +64,9 @@ netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failin
 Open:
 
 - RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
-- The whole sign-off run has not been made. The clock tree was built five times and each run stopped in its repair
-  (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, and then hold repair
-  that swept the endpoints again and again without end. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
+- The whole sign-off run has not been made. The clock tree was built six times and each run stopped in its repair
+  (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, hold repair that swept
+  the endpoints again and again without end, and last the error with which the hold buffer cap ends the repair. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
   equivalence, power and crossings on the layout are therefore not judged yet.
 - Hold at FF after one sweep of repair leaves about -24 ns of TNS with the 20 ps margin. The rest lies on pins that
   also carry setup-critical paths, or between gated branches of the tree whose arrivals differ by up to 120 ps. The
