@@ -55,8 +55,8 @@ set ::clock_tree_built 1
 source $::env(MDET_SDC)
 
 # The flow leaves scan_en free only for the shift paths between flops. Its own paths
-# from the port, timed at 1 GHz against the built tree, are not real (it changes only
-# between shift and capture) and would send repair down 25,000 SE pins.
+# from the port, timed at 1 GHz against the built tree, would send repair down 25,000 SE
+# pins. No sign-off mode times them: func holds scan_en at 0 and scan at 1.
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -setup
