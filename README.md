@@ -36,6 +36,7 @@ the control word), so the next pass rebuilds from synthesis.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29), repeated exactly by place-5 |
+| the same on the RTL of 2aa262b | within 5% of 1.0 ns | WNS -7.4 ps, TNS -57.9 ps (17 chain endpoints), hold at FF on ideal clocks -11.4 ps, 26,328 um2 of cells and macros | place-6 (made at ba81d31, 12 threads, read by `scripts/placed_timing.tcl`) |
 | clk_core setup after the clock tree, placement parasitics | met before routing | +0.009 ps after repair | cts-3 (stopped in hold repair) |
 | hold at FF | met at sign-off | -93.7 ps and TNS -24.2 ns after one sweep of repair, with a 20 ps margin | cts-3 (stopped) |
 | port registers against the mean clock arrival | within 50 ps at every corner | west port registers +2 to +24 ps, llr_data and llr_tag -32 to -17 ps, llr_valid +78.5 ps (miss) from a mean of 503 ps at SS, placement parasitics | the tree settings of cts-3 built in a separate session, read by `scripts/clock_arrivals.tcl` |
