@@ -28,7 +28,7 @@ ports leave on the east edge.
 
 ## Targets and results
 
-The slice is placed, its clock tree is being closed, and it is not routed or signed off. Figures come from the runs
+The slice is placed and has a clock tree with setup met and hold open, and it is not routed or signed off. Figures come from the runs
 named in the last column, recorded in `runs/`, at the commit given there. The placed design and every netlist figure
 below come from the RTL of commit 8834e29. The RTL has changed once since then (commit 2aa262b, the APB reset held off
 the control word), so the next pass rebuilds from synthesis.
@@ -37,8 +37,8 @@ the control word), so the next pass rebuilds from synthesis.
 |---|---|---|---|
 | clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29), repeated exactly by place-5 |
 | the same on the RTL of 2aa262b | within 5% of 1.0 ns | WNS -7.4 ps, TNS -57.9 ps (17 chain endpoints), hold at FF on ideal clocks -11.4 ps, 26,328 um2 of cells and macros | place-6 (made at ba81d31, 12 threads, read by `scripts/placed_timing.tcl`) |
-| clk_core setup after the clock tree, placement parasitics | met before routing | +0.009 ps after repair | cts-3 (stopped in hold repair) |
-| hold at FF | met at sign-off | -93.7 ps and TNS -24.2 ns after one sweep of repair, with a 20 ps margin | cts-3 (stopped) |
+| clk_core setup after the clock tree, placement parasitics | met before routing | +0.269 ps after repair | cts-7 (RTL of 2aa262b) |
+| hold at FF | met at sign-off | -75.0 ps and TNS -83.2 ns against a 20 ps margin, repair stopped at its cap of 4,494 buffers | cts-7 |
 | port registers against the mean clock arrival | within 50 ps at every corner | west port registers +2 to +24 ps, llr_data and llr_tag -32 to -17 ps, llr_valid +78.5 ps (miss) from a mean of 503 ps at SS, placement parasitics | the tree settings of cts-3 built in a separate session, read by `scripts/clock_arrivals.tcl` |
 | cells | about 50,000 planned; the size check allows 150,000 | 134,759 logic cells (149,197 with buffers and ties) at synthesis, 146,584 instances placed | size check on synth of 8834e29, place-5 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
@@ -65,14 +65,16 @@ netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failin
 Open:
 
 - RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
-- The whole sign-off run has not been made. The clock tree was built six times and each run stopped in its repair
+- The whole sign-off run has not been made. cts-7 is the first clock tree that ran to the end (`runs/cts-7.rst`).
+  Before it the clock tree was built six times and each run stopped in its repair
   (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, hold repair that swept
   the endpoints again and again without end, and last the error with which the hold buffer cap ends the repair. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
   equivalence, power and crossings on the layout are therefore not judged yet.
-- Hold at FF after one sweep of repair leaves about -24 ns of TNS with the 20 ps margin. The rest lies on pins that
-  also carry setup-critical paths, or between gated branches of the tree whose arrivals differ by up to 120 ps. The
-  flow now caps the hold buffers at 3% of the instances, and what remains needs a better-balanced tree or an ECO on
-  the routed database.
+- Hold at FF is open. In cts-3 the repair's first sweep left about -24 ns of TNS against its 20 ps margin, and later
+  sweeps added buffers without end. The flow now caps the hold buffers at 3% of the instances, which in cts-7 left
+  -83.2 ns. The misses lie between gated branches of the tree whose arrivals differ by up to 120 ps, and on pins that
+  also carry setup-critical paths. They need a tree whose gated branches arrive together, or an ECO on the routed
+  database.
 - llr_valid's register is clocked 78.5 ps after the mean arrival in the tree of cts-3, beyond the 50 ps that port
   registers are allowed. Its leaf needs its own placement in the tree.
 - The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
