@@ -28,7 +28,7 @@ ports leave on the east edge.
 
 ## Targets and results
 
-The slice is placed and has a clock tree with setup met and hold open, and it is not routed or signed off. Figures come from the runs
+The slice is placed, has a clock tree with setup met and hold open, and is globally routed with no overflow. It is not detail-routed or signed off. Figures come from the runs
 named in the last column, recorded in `runs/`, at the commit given there. The placed design and every netlist figure
 below come from the RTL of commit 8834e29. The RTL has changed once since then (commit 2aa262b, the APB reset held off
 the control word), so the next pass rebuilds from synthesis.
@@ -52,7 +52,8 @@ the control word), so the next pass rebuilds from synthesis.
 | latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 2aa262b |
 | coverage | 90% of lines and branches | 100% of 1,360 lines and 471 branch points (99.85% and 99.37% without the three exclusions) | coverage at 0b180d3 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
-| routing on M2 to M7, IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
+| global route on M2 to M7 | no overflow | no overflow, 1.34 m of wire, M2 52% and M3 46% used | grt-1 |
+| detailed route, IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
 ## Open items
 
