@@ -20,7 +20,7 @@ SYNTH_INPUTS     := $(RTL)
 FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl \
                     flow/grid_check.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
-CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     := constraints/func.sdc
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE

@@ -63,14 +63,16 @@ export MDET_TIME_SHIFT        = 1
 # The builder's own clusters left the 3,334 chain registers behind one gate five and six
 # buffers deep, 120 ps apart; clusters of 12 within 40 um gave four and five, 86 ps.
 # The hold margin covers the difference between the flow's single-pass parasitics and
-# sign-off's per-corner extraction (about 6 ps) and the flow's estimate before routing.
+# sign-off's per-corner extraction (about 6 ps), on top of the constraints' own 10 ps of
+# hold uncertainty. At 20 ps every shift link between two flops of one leaf net failed
+# (+11.5 ps without margin at FF), and the repair of all of them never ended (cts-1).
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # route

@@ -48,6 +48,9 @@ foreach name $::mdet_sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# scan chains in clock order, before any repair
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # constraints after the tree
 # Port budgets count from the mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again before repair.
@@ -64,10 +67,16 @@ report_clock_min_period
 
 repair_timing_helper -setup
 
+# The platform bars the HB hold buffers with every *xp* cell. Hold repair may use the
+# RVT ones, which give more delay for their area than a BUFx2 at FF.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 # Hold repair stops once its buffers reach 3% of the instances, about one sweep of the
 # endpoints. Later sweeps kept adding buffers, 8% of the area in all, for less than a
 # tenth of the hold TNS, and neither a pass nor an iteration limit ends them
 # (runs/cts-1.rst). The cap ends the repair with an error (RSZ-0060), which is expected.
+# With the chains in clock order and a 10 ps margin, cts-8 converged below the cap with
+# 1,169 buffers (runs/cts-8.rst).
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
