@@ -22,6 +22,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     := constraints/func.sdc
+ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE
 
@@ -60,6 +61,10 @@ $(STAMPS)/route: SECTIONS = corners placement clock tree route
 $(STAMPS)/route: $(ROUTE_INPUTS) flow/config.mk FORCE
 	$(content_stamp)
 
+$(STAMPS)/eco: SECTIONS = corners placement clock tree route
+$(STAMPS)/eco: $(ECO_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
 # synthesis
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -86,14 +91,18 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 
 cts: $(RESULTS)/4_cts.odb
 
-# global route with repair, then detailed route and fill cells
+# global route, then detailed route, the hold ECO and fill cells
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-grt
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The hold ECO works on the routed wires between detailed routing and fill.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco
+	rm -f $(RESULTS)/5_2_route_pre_eco.odb
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 

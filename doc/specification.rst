@@ -440,6 +440,12 @@ north edge. A chain ends only between runs of up to four flops that feed each ot
 synchronizer's first stage. The chains invert, because the scan flops have only an inverted output, and the flow writes
 each chain's length and inversion count to its scan report.
 
+Once the clock tree is built, ``flow/scan_reorder.tcl`` puts each chain's inner flops in clock order: by clock-gate
+branch, then by leaf net, then by height, each branch run in the opposite direction to the one before. A chain keeps
+its flops, its head and its tail, so its length, inversions and scan report stay as stitched. In placement order 16,431
+of 26,301 shift links joined flops of different branches, whose clock arrivals differ by up to 45 ps at FF, and each
+needed a hold buffer; in clock order 22,299 links join two flops of one leaf net (cts-8).
+
 Floorplan
 ---------
 
@@ -505,12 +511,15 @@ clusters of at most 12 sinks within 40 um. Before the builder runs, ``flow/cts_p
 pins off clk_core and puts a BUFx2 beside each scan port, because the chains are stitched after the flow has buffered
 its ports. After it, ``flow/cts_repair.tcl`` hangs each SRAM clock pin on the leaf net of the nearest register that
 clk_core reaches through buffers alone, so that the SRAMs are clocked with their interface registers. It then reads
-the constraints again, so that the port budgets count from the tree's mean arrival, and repairs setup and then hold at
-FF with a margin of 20 ps. The margin covers the flow's single parasitic estimate against sign-off's extraction at each
-corner. The flow leaves scan_en free so that the shift paths get their hold repair, and cuts the paths from the
-scan_en port itself, which change only between shift and capture. Hold repair stops once its buffers reach 3% of
-the instances, because later sweeps add buffers for little gain. Global routing repairs nothing, and detailed routing
-uses M2 to M7. Fill cells, the final database and the GDS follow.
+the constraints again, so that the port budgets count from the tree's mean arrival, puts the chains in clock order
+(Scan), and repairs setup and then hold at FF with a margin of 10 ps over the constraints' 10 ps of hold uncertainty.
+The margin covers the flow's single parasitic estimate against sign-off's extraction at each corner. Hold repair may
+use the RVT HB hold buffers, which the platform bars with all its *xp* cells. The flow leaves scan_en free so that the
+shift paths get their hold repair, and cuts the paths from the scan_en port itself, which change only between shift
+and capture. Hold repair stops once its buffers reach 3% of the instances, a stop that cts-8 did not reach. Global
+routing repairs nothing, and detailed routing uses M2 to M7. A hold ECO on the routed database (``flow/eco_hold.tcl``)
+extracts the routed wires, repairs what is left at FF with a 5 ps margin, legalizes only the new buffers, and routes
+again only the nets whose pins changed. Fill cells, the final database and the GDS follow.
 
 ``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
 netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%

@@ -39,7 +39,11 @@ foreach clock {clk_core pclk} {
   }
   set sorted [lsort -real $arrivals]
   set count [llength $sorted]
-  set mean [expr {([join $sorted +]) / double($count)}]
+  set sum 0.0
+  foreach arrival $sorted {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / $count}]
   puts [format "%s: %d registers, arrival min %.1f mean %.1f max %.1f ps" $clock $count \
     [lindex $sorted 0] $mean [lindex $sorted end]]
   dict for {unit values} $by_unit {
