@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     := constraints/func.sdc
-ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl
+ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl flow/eco_extract.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE
 

@@ -1,9 +1,9 @@
 # hold ECO on the routed database
-# Runs between detailed routing and fill (make eco). The tree stage repairs hold on
+# Runs between detailed routing and fill (make route). The tree stage repairs hold on
 # placement parasitics; this stage reads the routed wires' own parasitics, repairs what is
 # left at FF, places only the new buffers, and routes again only the nets whose pins
 # changed. It reads 5_2_route.odb and writes it back, keeping the routed original as
-# 5_2_route_pre_eco.odb.
+# 5_2_route_pre_eco.odb; with nothing to repair it leaves the database as routed.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
@@ -18,9 +18,12 @@ set ::clock_tree_built 1
 source $::env(MDET_SDC)
 set_false_path -from [get_ports scan_en]
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics of the routed wires, extracted in a session that writes no database
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+file delete $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+read_spef $spef
 
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
@@ -110,6 +113,11 @@ foreach name [dict keys $changed] {
 puts "eco: [dict size $changed] nets to route again, $moved existing cells moved or resized"
 
 global_route -end_incremental
+if {[dict size $changed] == 0} {
+  # nothing to route: the routed database goes on unchanged
+  puts "eco: no hold repair needed"
+  exit
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -124,10 +132,5 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# timing after the repair, on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_worst_slack -max -digits 3
-
+# Sign-off times the result on its own extraction.
 orfs_write_db $routed
