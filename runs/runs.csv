@@ -17,3 +17,4 @@ place-6,placement (RTL of 2aa262b),-0.007,-0.058,-0.011,0.193,,26328,
 cts-7,clock tree (RTL of 2aa262b),0.000,0.0,-0.075,,,,
 grt-1,global route of cts-7,,,,0,,,
 cts-8,clock tree (chains in clock order; RTL of 2aa262b),0.000,0.0,0.010,,,27286,154667
+grt-2,global route of cts-8,,,,0,,,

@@ -28,18 +28,19 @@ ports leave on the east edge.
 
 ## Targets and results
 
-The slice is placed, has a clock tree with setup met and hold open, and is globally routed with no overflow. It is not detail-routed or signed off. Figures come from the runs
-named in the last column, recorded in `runs/`, at the commit given there. The placed design and every netlist figure
-below come from the RTL of commit 8834e29. The RTL has changed once since then (commit 2aa262b, the APB reset held off
-the control word), so the next pass rebuilds from synthesis.
+The slice is placed, has a clock tree with setup and hold met at the flow's margins on placement parasitics, and is
+globally routed with no overflow. It is not detail-routed or signed off yet. Figures come from the runs named in the
+last column, recorded in `runs/`, at the commit given there. The placed design from place-6 on is built from the RTL
+of commit 2aa262b (the APB reset held off the control word); place-4 and place-5 and the netlist checks marked so
+come from the RTL of 8834e29.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29), repeated exactly by place-5 |
 | the same on the RTL of 2aa262b | within 5% of 1.0 ns | WNS -7.4 ps, TNS -57.9 ps (17 chain endpoints), hold at FF on ideal clocks -11.4 ps, 26,328 um2 of cells and macros | place-6 (made at ba81d31, 12 threads, read by `scripts/placed_timing.tcl`) |
-| clk_core setup after the clock tree, placement parasitics | met before routing | +0.269 ps after repair | cts-7 (RTL of 2aa262b) |
-| hold at FF | met at sign-off | -75.0 ps and TNS -83.2 ns against a 20 ps margin, repair stopped at its cap of 4,494 buffers | cts-7 |
-| port registers against the mean clock arrival | within 50 ps at every corner | west port registers +2 to +24 ps, llr_data and llr_tag -32 to -17 ps, llr_valid +78.5 ps (miss) from a mean of 503 ps at SS, placement parasitics | the tree settings of cts-3 built in a separate session, read by `scripts/clock_arrivals.tcl` |
+| clk_core setup after the clock tree, placement parasitics | met before routing | +0.159 ps after repair | cts-8 (RTL of 2aa262b, flow of 313b6c6) |
+| hold at FF | met at sign-off | after the tree: +9.7 ps against the flow's 10 ps margin, TNS 0, 1,169 hold buffers, placement parasitics; on routed wires not read yet | cts-8 (cts-7 had stopped at its buffer cap at -75.0 ps) |
+| port registers against the mean clock arrival | within 50 ps at every corner | ch_, vec_ and pri_ registers -0.7 to +36.4 ps at SS and -2.3 to +18.1 ps at FF; llr_ registers -3.1 to +47.1 ps at SS (llr_valid, 2.9 ps inside the bar) and -2.7 to +38.3 ps at FF, from means of 504 and 297 ps, placement parasitics | the cts-8 database, read by `scripts/port_arrivals.tcl` |
 | cells | about 50,000 planned; the size check allows 150,000 | 134,759 logic cells (149,197 with buffers and ties) at synthesis, 146,584 instances placed | size check on synth of 8834e29, place-5 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
 | outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed | synth-2, place-4, check-outline on place-5 |
@@ -52,7 +53,7 @@ the control word), so the next pass rebuilds from synthesis.
 | latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 2aa262b |
 | coverage | 90% of lines and branches | 100% of 1,360 lines and 471 branch points (99.85% and 99.37% without the three exclusions) | coverage at 0b180d3 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
-| global route on M2 to M7 | no overflow | no overflow, 1.34 m of wire, M2 52% and M3 46% used | grt-1 |
+| global route on M2 to M7 | no overflow | no overflow, 1.41 m of wire, M2 52% and M3 50% used | grt-2 (grt-1: 1.34 m) |
 | detailed route, IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
 ## Open items
@@ -66,18 +67,17 @@ netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failin
 Open:
 
 - RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
-- The whole sign-off run has not been made. cts-7 is the first clock tree that ran to the end (`runs/cts-7.rst`).
-  Before it the clock tree was built six times and each run stopped in its repair
-  (`runs/cts-1.rst`): scan_en's own paths timed after the tree, the scan ports without buffers, hold repair that swept
-  the endpoints again and again without end, and last the error with which the hold buffer cap ends the repair. Routing, GDS, IR drop, DRC, LVS, gate-level simulation,
-  equivalence, power and crossings on the layout are therefore not judged yet.
-- Hold at FF is open. In cts-3 the repair's first sweep left about -24 ns of TNS against its 20 ps margin, and later
-  sweeps added buffers without end. The flow now caps the hold buffers at 3% of the instances, which in cts-7 left
-  -83.2 ns. The misses lie between gated branches of the tree whose arrivals differ by up to 120 ps, and on pins that
-  also carry setup-critical paths. They need a tree whose gated branches arrive together, or an ECO on the routed
-  database.
-- llr_valid's register is clocked 78.5 ps after the mean arrival in the tree of cts-3, beyond the 50 ps that port
-  registers are allowed. Its leaf needs its own placement in the tree.
+- The whole sign-off run has not been made. Detailed routing of grt-2 at twelve threads took 91 minutes for its first
+  iteration, ended it with 76,558 violations and peaked at 47.8 GB, the machine's whole memory (route-1,
+  `runs/route-1.rst`). Routing, the hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level
+  simulation, equivalence, power and crossings on the layout are therefore not judged yet.
+- Hold at FF is met after the tree only at the flow's own estimate: +9.7 ps against a 10 ps margin over the
+  constraints' 10 ps uncertainty, on placement parasitics (cts-8). The chains are put in clock order after the tree,
+  which raised the shift links within one leaf net from 4,717 to 22,299 of 26,301; before that the repair stopped at
+  its cap at -75 ps (cts-7) or never ended (cts-3). The routed wires' hold is left to the ECO stage
+  (`flow/eco_hold.tcl`), which has run only as a trial on a global-route database.
+- llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics), 2.9 ps inside
+  the 50 ps allowed to port registers; in the tree of cts-3 it was 78.5 ps. Routed parasitics may move it past the bar.
 - The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
   The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
   stays in `signoff/pending`.
