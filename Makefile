@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 12
+# Detailed routing at twelve threads peaked at 47.8 GB on a 47 GB machine (route-1), so it
+# runs at fewer.
+ROUTE_CORES ?= 10
 
 WORK    ?= $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/mdet/base
@@ -21,7 +24,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tc
                     flow/grid_check.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS     := constraints/func.sdc
+ROUTE_INPUTS     := constraints/func.sdc flow/grt_layers.tcl
 ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl flow/eco_extract.tcl
 
 .PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE
@@ -100,8 +103,8 @@ grt: $(RESULTS)/5_1_grt.odb
 # The hold ECO works on the routed wires between detailed routing and fill.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco
 	rm -f $(RESULTS)/5_2_route_pre_eco.odb
-	$(ORFS) do-5_2_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

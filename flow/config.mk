@@ -80,6 +80,7 @@ export SETUP_SLACK_MARGIN     = 0
 # final database, and each repair prints its own slack.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and

@@ -40,14 +40,22 @@ foreach port [$block getBTerms] {
   set net [$port getNet]
   set index [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block $port_buffer "${index}_port_buffer"]
-  set pin_net [odb::dbNet_create $block "${index}_port"]
-  $port connect $pin_net
+  set inner_net [odb::dbNet_create $block "${index}_port"]
   if {[$port getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm Y] connect $net
-  } else {
+    # The port keeps its own net, whose name is the port's, and its loads move behind the
+    # buffer. Moved the other way, the netlist writer names the inner net after the port
+    # and leaves the port unconnected.
+    set loads [$net getITerms]
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner_net
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    $port connect $inner_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
   }
   lassign [$port getFirstPinLocation] found x y
   set core [$block getCoreArea]

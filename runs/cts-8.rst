@@ -63,3 +63,10 @@ cell and macro area (um2)        27,116       27,286
 
 Slack here is on placement parasitics with the flow's single pass over both corners; sign-off's figures come from
 the routed database.
+
+Found after the run: the scan port buffers of ``flow/cts_prepare.tcl`` moved each scan_in port onto a new net and left
+its old net, named after the port, on the buffer's output. The database is connected correctly, but the netlist
+written from it names that inner net after the port and leaves the port itself unconnected, so Verilator refused the
+grt-2 netlist (``Assigning to input/const variable: 'scan_in'``) in the scan shift and workload checks, while the
+four-state run in Icarus passed. The hook now keeps each scan_in port on its own net and moves the loads behind the
+buffer; the next tree (cts-9) is built with it.

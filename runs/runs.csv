@@ -18,3 +18,4 @@ cts-7,clock tree (RTL of 2aa262b),0.000,0.0,-0.075,,,,
 grt-1,global route of cts-7,,,,0,,,
 cts-8,clock tree (chains in clock order; RTL of 2aa262b),0.000,0.0,0.010,,,27286,154667
 grt-2,global route of cts-8,,,,0,,,
+route-1,detailed route of grt-2 (stopped in its second iteration),,,,,76558,,
