@@ -19,3 +19,5 @@ grt-1,global route of cts-7,,,,0,,,
 cts-8,clock tree (chains in clock order; RTL of 2aa262b),0.000,0.0,0.010,,,27286,154667
 grt-2,global route of cts-8,,,,0,,,
 route-1,detailed route of grt-2 (stopped in its second iteration),,,,,76558,,
+cts-9,clock tree (cts-8 with scan_in ports on their own nets),0.000,0.0,0.010,,,27286,
+grt-3,global route of cts-8 with layer adjustments (trial),,,,0,,,

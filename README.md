@@ -38,8 +38,8 @@ come from the RTL of 8834e29.
 |---|---|---|---|
 | clk_core setup at SS, 0.63 V, 100 C, placed, with scan flops | within 5% of 1.0 ns (WNS no worse than -50 ps) | WNS -5.3 ps, TNS -23.2 ps | place-4 (clean checkout of 8834e29), repeated exactly by place-5 |
 | the same on the RTL of 2aa262b | within 5% of 1.0 ns | WNS -7.4 ps, TNS -57.9 ps (17 chain endpoints), hold at FF on ideal clocks -11.4 ps, 26,328 um2 of cells and macros | place-6 (made at ba81d31, 12 threads, read by `scripts/placed_timing.tcl`) |
-| clk_core setup after the clock tree, placement parasitics | met before routing | +0.159 ps after repair | cts-8 (RTL of 2aa262b, flow of 313b6c6) |
-| hold at FF | met at sign-off | after the tree: +9.7 ps against the flow's 10 ps margin, TNS 0, 1,169 hold buffers, placement parasitics; on routed wires not read yet | cts-8 (cts-7 had stopped at its buffer cap at -75.0 ps) |
+| clk_core setup after the clock tree, placement parasitics | met before routing | +0.159 ps after repair | cts-8 (RTL of 2aa262b, flow of 313b6c6), repeated with equal figures by cts-9 (flow of 8380c10) |
+| hold at FF | met at sign-off | after the tree: +9.7 ps against the flow's 10 ps margin, TNS 0, 1,169 hold buffers, placement parasitics; on routed wires not read yet | cts-8 and cts-9 (cts-7 had stopped at its buffer cap at -75.0 ps) |
 | port registers against the mean clock arrival | within 50 ps at every corner | ch_, vec_ and pri_ registers -0.7 to +36.4 ps at SS and -2.3 to +18.1 ps at FF; llr_ registers -3.1 to +47.1 ps at SS (llr_valid, 2.9 ps inside the bar) and -2.7 to +38.3 ps at FF, from means of 504 and 297 ps, placement parasitics | the cts-8 database, read by `scripts/port_arrivals.tcl` |
 | cells | about 50,000 planned; the size check allows 150,000 | 134,759 logic cells (149,197 with buffers and ties) at synthesis, 146,584 instances placed | size check on synth of 8834e29, place-5 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
@@ -47,14 +47,16 @@ come from the RTL of 8834e29.
 | SLVT share | at most 32% of cells | 16.3% | check-slvt on place-5 |
 | flop fanout | at most 24 sinks | 20 at most | check-fanout on place-5 |
 | stage slack spread in the lanes and the chain | within 100 ps | 468 ps (lanes +281 to +463 ps, chain -5.3 to +46 ps) | check-stage-slack on place-5 |
-| scan chains | 16 chains, 0 to 14 within 1% | 1,751 to 1,753 flops on clk_core, 76 on pclk, each shifts its pattern | check-scan on the place-5 netlist |
-| no unknown control output after reset | four-state simulation | readies unknown from edge 25 to 90 with the bench's reset order; fixed in the RTL of 2aa262b | check-xprop on the place-5 netlist |
-| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles on the RTL and on the placed netlist | bench at 2aa262b, check-netlist-bench on place-5 |
+| scan chains | 16 chains, 0 to 14 within 1% | 1,749 to 1,755 flops on clk_core, 76 on pclk, each shifts its pattern in clock order | check-scan on the cts-9 netlist (place-5 netlist: 1,751 to 1,753) |
+| no unknown control output after reset | four-state simulation | none unknown in 400 clk_core and 40 pclk edges | check-xprop on the cts-9 netlist (RTL of 2aa262b); the place-5 netlist (8834e29) had the readies unknown from edge 25 to 90 |
+| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles on the RTL and on the netlist after the tree | bench at 2aa262b, check-netlist-bench on the cts-9 netlist (225 and 270) |
 | latency | the same for every run, at most period + 98 = 323 cycles | 270 cycles in every run | bench at 2aa262b |
 | coverage | 90% of lines and branches | 100% of 1,360 lines and 471 branch points (99.85% and 99.37% without the three exclusions) | coverage at 0b180d3 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
 | global route on M2 to M7 | no overflow | no overflow, 1.41 m of wire, M2 52% and M3 50% used | grt-2 (grt-1: 1.34 m) |
-| detailed route, IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
+| the same with layer adjustments for detailed routing | no overflow | no overflow after ten extra iterations, 1.43 m of wire, M2 demand 383k against grt-2's 509k, M3 600k against 707k | grt-3 (trial on cts-8) |
+| detailed route | no violation | not completed: 76,558 violations after the first iteration (91 minutes, twelve threads, 47.8 GB), stopped at 60% of the second with 46,209 | route-1 |
+| IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
 ## Open items
 
@@ -68,9 +70,11 @@ Open:
 
 - RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
 - The whole sign-off run has not been made. Detailed routing of grt-2 at twelve threads took 91 minutes for its first
-  iteration, ended it with 76,558 violations and peaked at 47.8 GB, the machine's whole memory (route-1,
-  `runs/route-1.rst`). Routing, the hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level
-  simulation, equivalence, power and crossings on the layout are therefore not judged yet.
+  iteration, ended it with 76,558 violations and peaked at 47.8 GB, the machine's whole memory; its second iteration
+  ran on swap and was stopped at 60% (route-1, `runs/route-1.rst`). The flow now routes at ten threads and gives
+  global routing layer adjustments that took a quarter of M2's demand to the upper layers in the grt-3 trial; whether
+  that shortens detailed routing is not known yet. Routing, the hold ECO on the routed wires, fill, GDS, IR drop,
+  DRC, LVS, gate-level simulation, equivalence, power and crossings on the layout are therefore not judged yet.
 - Hold at FF is met after the tree only at the flow's own estimate: +9.7 ps against a 10 ps margin over the
   constraints' 10 ps uncertainty, on placement parasitics (cts-8). The chains are put in clock order after the tree,
   which raised the shift links within one leaf net from 4,717 to 22,299 of 26,301; before that the repair stopped at
@@ -78,12 +82,15 @@ Open:
   (`flow/eco_hold.tcl`), which has run only as a trial on a global-route database.
 - llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics), 2.9 ps inside
   the 50 ps allowed to port registers; in the tree of cts-3 it was 78.5 ps. Routed parasitics may move it past the bar.
+- The scan port buffers of cts-7 and cts-8 left each scan_in port unconnected in the written netlist (the database
+  was connected), which Verilator refused in the scan shift and workload checks of the grt-2 netlist. The hook keeps
+  the port on its own net since commit 8380c10, and cts-9 is built with it.
 - The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
   The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
   stays in `signoff/pending`.
 - The four-state run found the readies unknown after a power-up in which the core reset ends before the APB reset has
-  acted. The RTL of 2aa262b holds the core off the control word while it sees presetn low, and that netlist passes the
-  run in six reset orders, but it has not been placed yet.
+  acted. The RTL of 2aa262b holds the core off the control word while it sees presetn low; its netlist after the tree
+  (cts-9) passes the run, the scan shift and the workload (225 and 270 cycles).
 - The locked period and latency goals (112.5 and 210.5 cycles) were written for 16 lanes. The cell count set LANES to
   8, so the goals follow 1,800/LANES (225 and 323 cycles), which the bench meets. Both goal items stay in
   `signoff/pending`.
@@ -105,7 +112,7 @@ and NumPy.
 | `make bench` | `signoff run signoff/mdet.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flops, grid and placement in `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
-| `make cts`, `make grt`, `make route`, `make final` | the clock tree with its repair, global and detailed routing, and the final database with its GDS |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree with its repair and the chains put in clock order, global routing, detailed routing at `ROUTE_CORES` threads (10) with the hold ECO on the routed wires and fill, and the final database with its GDS |
 | `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks and their planted faults |
 | `make sim-checks`, `make layout-checks` | the project's own checks on the final netlist and database (`SIM_STAGE=3_place` or `LAYOUT_ODB=...` for an earlier stage) |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
