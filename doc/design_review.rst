@@ -37,7 +37,9 @@ First review
      - workload at the full rate, with the RTL assertions in the selection that no list is rewritten before it is
        drained or picked up; the sign-off's gate-level runs on the final netlist
      - pass on the RTL; the workload also passes on the placed netlist of place-5 and on the netlist after the tree
-       of cts-9, at 225 and 270 cycles (``check-netlist-bench``); gate-level runs on the final netlist not yet made
+       of cts-9, at 225 and 270 cycles (``check-netlist-bench``); the sign-off's gate-level runs pass on the cts-9
+       netlist (24 of 24, from three random starts and from all ones, in a partial run); on the final netlist not yet
+       made
    * - R3
      - medium
      - Back-to-back second passes. Vector B's context is built while A's LLR word is formed, so A leaves with B's
@@ -56,7 +58,7 @@ First review
      - reset pass. On the placed netlist of 8834e29 llr_valid is known after reset, but the readies were unknown
        after a core reset that ended before the APB reset had acted; the RTL of 2aa262b passes the four-state run in
        six reset orders at synthesis and on its netlist after the tree (cts-9), where the workload also passes
-       (225/270). The sign-off's gate-level runs not yet made
+       (225/270) and the sign-off's gate-level runs pass (24 of 24, partial run). On the final netlist not yet made
    * - R5
      - high
      - A core reset after beat 1 makes the next beat 2 count as beat 0, and every later entry is two beats off.

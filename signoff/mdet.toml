@@ -28,6 +28,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement; scan_en low is functional mode"
 
+# ports that the interface leaves unused or fixed
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are word-aligned and the interface ignores paddr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the only writable bits are CTRL[1:0] and ERROR[1:0]; the interface has every other bit of a write ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["vec_data[108]", "vec_data[109]", "vec_data[110]", "vec_data[111]", "vec_data[112]", "vec_data[113]", "vec_data[114]", "vec_data[115]", "vec_data[116]", "vec_data[117]", "vec_data[118]", "vec_data[119]", "vec_data[120]", "vec_data[121]", "vec_data[122]", "vec_data[123]", "vec_data[124]", "vec_data[125]", "vec_data[126]", "vec_data[127]"]
+reason = "bits [127:108] of the vector word are ignored by the interface's word layout"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[16]", "prdata[17]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[23]", "prdata[25]", "prdata[28]", "prdata[29]", "prdata[31]", "pready"]
+reason = "pready is always high; the ten prdata bits are zero in the ID value 0x4D444554 and in every other register, whose contents end at bit 15"
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "mdet_llr"
@@ -56,12 +77,6 @@ scheme = "synchroniser"
 from = ["presetn"]
 modes = ["func"]
 reason = "APB reset, asynchronous at the pin, synchronized by two flops in pclk, and in clk_core to hold the core side of both handshakes"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "presetn"]
-modes = ["scan"]
-reason = "in shift the synchronizer flops are links of their chains and the tester holds both resets inactive"
 
 # control word, pclk to clk_core
 [[crossing]]

@@ -29,7 +29,7 @@ ports leave on the east edge.
 ## Targets and results
 
 The slice is placed, has a clock tree with setup and hold met at the flow's margins on placement parasitics, and is
-globally routed with no overflow. It is not detail-routed or signed off yet. Figures come from the runs named in the
+globally routed with no overflow (grt-4). It is not detail-routed or signed off yet. Figures come from the runs named in the
 last column, recorded in `runs/`, at the commit given there. The placed design from place-6 on is built from the RTL
 of commit 2aa262b (the APB reset held off the control word); place-4 and place-5 and the netlist checks marked so
 come from the RTL of 8834e29.
@@ -54,7 +54,8 @@ come from the RTL of 8834e29.
 | coverage | 90% of lines and branches | 100% of 1,360 lines and 471 branch points (99.85% and 99.37% without the three exclusions) | coverage at 0b180d3 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
 | global route on M2 to M7 | no overflow | no overflow, 1.41 m of wire, M2 52% and M3 50% used | grt-2 (grt-1: 1.34 m) |
-| the same with layer adjustments for detailed routing | no overflow | no overflow after ten extra iterations, 1.43 m of wire, M2 demand 383k against grt-2's 509k, M3 600k against 707k | grt-3 (trial on cts-8) |
+| the same with layer adjustments for detailed routing | no overflow | no overflow after ten extra iterations, 1.43 m of wire, M2 demand 383k against grt-2's 509k, M3 600k against 707k | grt-4 on cts-9 (flow of a892de2), equal to the grt-3 trial on cts-8 |
+| logic checks ahead of routing | sign-off's size, equiv, structure, crossings and gatesim | size and equiv pass; gatesim passes 24 of 24 runs (three random starts and all ones); structure (7 of 7) and crossings (9 of 9) pass after two mends of the configuration: the unused and fixed ports that the interface names are listed under [[allow]], and an entry for scan mode, which the check does not search, is gone; the rtl check had not finished | partial sign-off runs on the cts-9 netlist (`--only`, database of 4_cts in place of the final one) |
 | detailed route | no violation | not completed: 76,558 violations after the first iteration (91 minutes, twelve threads, 47.8 GB), stopped at 60% of the second with 46,209 | route-1 |
 | IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
@@ -64,7 +65,13 @@ Closed: the specification, interface and review table; the reference model and i
 lanes, which passes all twelve bench runs, the mutant bars and coverage; constraints for both modes; synthesis,
 floorplan, scan flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the
 placed design; `make ci` from a clean checkout; the project's own checks (scan shift, four-state run, workload on the
-netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failing on a planted fault.
+netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failing on a planted fault; the clock tree
+with setup and hold met at the flow's margins (cts-9), and its netlist, with the chains in clock order, through the
+scan shift, the four-state run, the workload and the sign-off's gate-level runs. The scan port buffers of cts-7 and
+cts-8 had left each scan_in port unconnected in the written netlist (the database was connected), which Verilator
+refused; the hook keeps the port on its own net since commit 8380c10. The four-state run had found the readies unknown
+after a power-up in which the core reset ends before the APB reset has acted; the RTL of 2aa262b holds the core off
+the control word while presetn is low, and its cts-9 netlist passes.
 
 Open:
 
@@ -79,18 +86,13 @@ Open:
   constraints' 10 ps uncertainty, on placement parasitics (cts-8). The chains are put in clock order after the tree,
   which raised the shift links within one leaf net from 4,717 to 22,299 of 26,301; before that the repair stopped at
   its cap at -75 ps (cts-7) or never ended (cts-3). The routed wires' hold is left to the ECO stage
-  (`flow/eco_hold.tcl`), which has run only as a trial on a global-route database.
+  (`flow/eco_hold.tcl`). Its first version ran as a trial on a global-route database up to incremental global
+  routing; the current one, which extracts the routed wires in a session of its own, has not run yet.
 - llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics), 2.9 ps inside
   the 50 ps allowed to port registers; in the tree of cts-3 it was 78.5 ps. Routed parasitics may move it past the bar.
-- The scan port buffers of cts-7 and cts-8 left each scan_in port unconnected in the written netlist (the database
-  was connected), which Verilator refused in the scan shift and workload checks of the grt-2 netlist. The hook keeps
-  the port on its own net since commit 8380c10, and cts-9 is built with it.
 - The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
   The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
   stays in `signoff/pending`.
-- The four-state run found the readies unknown after a power-up in which the core reset ends before the APB reset has
-  acted. The RTL of 2aa262b holds the core off the control word while it sees presetn low; its netlist after the tree
-  (cts-9) passes the run, the scan shift and the workload (225 and 270 cycles).
 - The locked period and latency goals (112.5 and 210.5 cycles) were written for 16 lanes. The cell count set LANES to
   8, so the goals follow 1,800/LANES (225 and 323 cycles), which the bench meets. Both goal items stay in
   `signoff/pending`.
