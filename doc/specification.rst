@@ -517,7 +517,9 @@ The margin covers the flow's single parasitic estimate against sign-off's extrac
 use the RVT HB hold buffers, which the platform bars with all its *xp* cells. The flow leaves scan_en free so that the
 shift paths get their hold repair, and cuts the paths from the scan_en port itself, which change only between shift
 and capture. Hold repair stops once its buffers reach 3% of the instances, a stop that cts-8 did not reach. Global
-routing repairs nothing, and detailed routing uses M2 to M7. A hold ECO on the routed database (``flow/eco_hold.tcl``)
+routing repairs nothing and, with layer adjustments of 0.50 on M2, 0.40 on M3, 0.30 on M4 and 0.15 on M5 to M7
+(``flow/grt_layers.tcl``), leaves more of M2 and M3 to the detailed router's pin access. Detailed routing uses M2 to
+M7. A hold ECO on the routed database (``flow/eco_hold.tcl``)
 extracts the routed wires, repairs what is left at FF with a 5 ps margin, legalizes only the new buffers, and routes
 again only the nets whose pins changed. Fill cells, the final database and the GDS follow.
 
