@@ -23,4 +23,5 @@ netlist (scan_en held at 0) and gatesim (24 of 24 runs) pass. Structure failed o
 and ten prdata bits that are zero in every register) and 52 unread inputs (paddr[1:0], pwdata[31:2],
 vec_data[127:108]), all of which the interface leaves unused or fixed; crossings failed only on an entry for scan
 mode, which the check does not search. With those ports listed under [[allow]] and the entry gone, structure passes
-7 of 7 items and crossings 9 of 9. The rtl check had not finished when this was written.
+7 of 7 items and crossings 9 of 9. The rtl check passes 7 of 7 items; 140 of its 81,024 compare points rest on
+20,000 random cycles rather than on the proof.

@@ -55,7 +55,7 @@ come from the RTL of 8834e29.
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | mutants at 2aa262b (in a copy) |
 | global route on M2 to M7 | no overflow | no overflow, 1.41 m of wire, M2 52% and M3 50% used | grt-2 (grt-1: 1.34 m) |
 | the same with layer adjustments for detailed routing | no overflow | no overflow after ten extra iterations, 1.43 m of wire, M2 demand 383k against grt-2's 509k, M3 600k against 707k | grt-4 on cts-9 (flow of a892de2), equal to the grt-3 trial on cts-8 |
-| logic checks ahead of routing | sign-off's size, equiv, structure, crossings and gatesim | size and equiv pass; gatesim passes 24 of 24 runs (three random starts and all ones); structure (7 of 7) and crossings (9 of 9) pass after two mends of the configuration: the unused and fixed ports that the interface names are listed under [[allow]], and an entry for scan mode, which the check does not search, is gone; the rtl check had not finished | partial sign-off runs on the cts-9 netlist (`--only`, database of 4_cts in place of the final one) |
+| logic checks ahead of routing | sign-off's size, equiv, rtl, structure, crossings and gatesim | size and equiv pass; gatesim passes 24 of 24 runs (three random starts and all ones); structure (7 of 7) and crossings (9 of 9) pass after two mends of the configuration: the unused and fixed ports that the interface names are listed under [[allow]], and an entry for scan mode, which the check does not search, is gone; rtl passes 7 of 7 (140 of 81,024 compare points rest on 20,000 random cycles, not on the proof) | partial sign-off runs on the cts-9 netlist (`--only`, database of 4_cts in place of the final one) |
 | detailed route | no violation | not completed: 76,558 violations after the first iteration (91 minutes, twelve threads, 47.8 GB), stopped at 60% of the second with 46,209 | route-1 |
 | IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
