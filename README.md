@@ -43,10 +43,10 @@ come from the RTL of 8834e29.
 | port registers against the mean clock arrival | within 50 ps at every corner | ch_, vec_ and pri_ registers -0.7 to +36.4 ps at SS and -2.3 to +18.1 ps at FF; llr_ registers -3.1 to +47.1 ps at SS (llr_valid, 2.9 ps inside the bar) and -2.7 to +38.3 ps at FF, from means of 504 and 297 ps, placement parasitics | the cts-8 database, read by `scripts/port_arrivals.tcl` |
 | cells | about 50,000 planned; the size check allows 150,000 | 134,759 logic cells (149,197 with buffers and ties) at synthesis, 146,584 instances placed | size check on synth of 8834e29, place-5 |
 | lane count | nearest 50,000 cells, 8 or 16 | 8 (16 lanes gave 209,203 cells) | synth-1, synth-2 |
-| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed | synth-2, place-4, check-outline on place-5 |
-| SLVT share | at most 32% of cells | 16.3% | check-slvt on place-5 |
-| flop fanout | at most 24 sinks | 20 at most | check-fanout on place-5 |
-| stage slack spread in the lanes and the chain | within 100 ps | 468 ps (lanes +281 to +463 ps, chain -5.3 to +46 ps) | check-stage-slack on place-5 |
+| outline | 2:1, 54% starting utilization | 302.94 x 151.47 um, 54.5%, 57.9% placed, 60.8% after the tree | synth-2, place-4, check-outline on place-5 and on cts-9 |
+| SLVT share | at most 32% of cells | 15.6% of 150,087 cells | check-slvt on cts-9 (place-5: 16.3%) |
+| flop fanout | at most 24 sinks, routed design | 21 at most | check-fanout on cts-9 (not yet on the routed design) |
+| stage slack spread in the lanes and the chain | within 100 ps | 406.8 ps over 27 stages, from -17.4 ps (chain position 5, stage 2, on the check's own placement estimate of the wires, where the tree stage's repair read +0.159 ps as its worst) to +389.4 ps (lane stage 3) (miss) | check-stage-slack on cts-9 (place-5: 468 ps) |
 | scan chains | 16 chains, 0 to 14 within 1% | 1,749 to 1,755 flops on clk_core, 76 on pclk, each shifts its pattern in clock order | check-scan on the cts-9 netlist (place-5 netlist: 1,751 to 1,753) |
 | no unknown control output after reset | four-state simulation | none unknown in 400 clk_core and 40 pclk edges | check-xprop on the cts-9 netlist (RTL of 2aa262b); the place-5 netlist (8834e29) had the readies unknown from edge 25 to 90 |
 | vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles on the RTL and on the netlist after the tree | bench at 2aa262b, check-netlist-bench on the cts-9 netlist (225 and 270) |
@@ -90,7 +90,8 @@ Open:
   routing; the current one, which extracts the routed wires in a session of its own, has not run yet.
 - llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics), 2.9 ps inside
   the 50 ps allowed to port registers; in the tree of cts-3 it was 78.5 ps. Routed parasitics may move it past the bar.
-- The stage slack spread check fails: the lanes have 281 to 463 ps of slack at placement and the chain -5 to +46 ps.
+- The stage slack spread check fails: 406.8 ps after the tree (cts-9), 468 ps at placement (place-5), with the lanes
+  far ahead of the chain.
   The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
   stays in `signoff/pending`.
 - The locked period and latency goals (112.5 and 210.5 cycles) were written for 16 lanes. The cell count set LANES to
