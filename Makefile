@@ -100,10 +100,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# The hold ECO works on the routed wires between detailed routing and fill.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco
-	rm -f $(RESULTS)/5_2_route_pre_eco.odb
+# The detailed router's database is kept as 5_2_route_pre_eco.odb, so that a change to the
+# hold ECO redoes only the ECO and fill. The ECO works on the routed wires and writes
+# 5_2_route.odb for fill.
+$(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -2,15 +2,17 @@
 # Runs between detailed routing and fill (make route). The tree stage repairs hold on
 # placement parasitics; this stage reads the routed wires' own parasitics, repairs what is
 # left at FF, places only the new buffers, and routes again only the nets whose pins
-# changed. It reads 5_2_route.odb and writes it back, keeping the routed original as
-# 5_2_route_pre_eco.odb; with nothing to repair it leaves the database as routed.
+# changed. It reads the detailed router's database, 5_2_route_pre_eco.odb, and writes
+# 5_2_route.odb for fill; with nothing to repair that is a copy of the routed original.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
 set original $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 if {![file exists $original]} {
+  # a make run whose recipe kept the router's output under the stock name
   file copy $routed $original
 }
+file copy -force $original $routed
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
 # constraints as after the tree, with the same flow-only cut on scan_en's port paths
@@ -23,7 +25,10 @@ set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 file delete $spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
-read_spef $spef
+# one rule set on ASAP7: the same parasitics for both corners, each annotated by name
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
 
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
@@ -123,9 +128,47 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did
+# not touch. The nets of the pins that it names lose their wires, keep their guides, and
+# the router runs again, at most three times in all.
+proc eco_detailed_route {block route_args} {
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $try == 3} {
+      error $message
+    }
+    set nets {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which has no net"
+      }
+      lappend nets [$iterm getNet]
+    }
+    if {[llength $nets] == 0} {
+      error "eco: DRT-1231 without a pin that the log names"
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] loses its wires after DRT-1231"
+    }
+  }
+}
+eco_detailed_route $block $route_args
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  eco_detailed_route $block $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
