@@ -1,9 +1,10 @@
-# hold ECO on the routed database
-# Runs between detailed routing and fill (make route). The tree stage repairs hold on
-# placement parasitics; this stage reads the routed wires' own parasitics, repairs what is
-# left at FF, places only the new buffers, and routes again only the nets whose pins
-# changed. It reads the detailed router's database, 5_2_route_pre_eco.odb, and writes
-# 5_2_route.odb for fill; with nothing to repair that is a copy of the routed original.
+# timing ECO on the routed database
+# Runs between detailed routing and fill (make route). The tree stage repairs setup and
+# hold on placement parasitics; this stage reads the routed wires' own parasitics,
+# repairs setup where it is missed and then hold at FF, places only the new and resized
+# cells, and routes again only the nets whose pins changed or whose cells moved. It reads
+# the detailed router's database, 5_2_route_pre_eco.odb, and writes 5_2_route.odb for
+# fill; with nothing to repair that is a copy of the routed original.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
@@ -54,17 +55,18 @@ foreach net [$block getNets] {
   }
   dict set pins_before [$net getName] [eco_net_pins $net]
 }
-set locked {}
 set place_before [dict create]
 foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 global_route -start_incremental
+
+# setup first, only where the routed wires miss it: resizing and new buffers, no removal
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+  report_worst_slack -max -digits 3
+}
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
@@ -75,7 +77,16 @@ if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 2} mess
   puts "eco: hold repair stopped at its buffer cap"
 }
 
-# only the new buffers move into legal places
+# only new and resized cells move into legal places
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
+      && [dict get $place_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
