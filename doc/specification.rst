@@ -519,9 +519,14 @@ shift paths get their hold repair, and cuts the paths from the scan_en port itse
 and capture. Hold repair stops once its buffers reach 3% of the instances, a stop that cts-8 did not reach. Global
 routing repairs nothing and, with layer adjustments of 0.50 on M2, 0.40 on M3, 0.30 on M4 and 0.15 on M5 to M7
 (``flow/grt_layers.tcl``), leaves more of M2 and M3 to the detailed router's pin access. Detailed routing uses M2 to
-M7. A hold ECO on the routed database (``flow/eco_hold.tcl``)
-extracts the routed wires, repairs what is left at FF with a 5 ps margin, legalizes only the new buffers, and routes
-again only the nets whose pins changed. Fill cells, the final database and the GDS follow.
+M7, and the router's database is kept as ``5_2_route_pre_eco.odb``. An ECO on it (``flow/eco_hold.tcl``) extracts the
+routed wires in a session of its own, annotates them to both corners, repairs setup where the routed wires miss it
+(resizing and new buffers) and then hold at FF with a 5 ps margin, legalizes only the new and resized cells, and
+routes again only the nets whose pins changed or whose cells moved. The margin follows the difference of 4 to 6 ps
+that the ASAP7 notes of the sign-off tool's closing guide report between a block's own hold and its hold inside a
+top. Should the router stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, that
+net loses its wires and keeps its guides, and the router runs again, at most three times. Fill cells, the final
+database and the GDS follow.
 
 ``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
 netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%
