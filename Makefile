@@ -142,11 +142,12 @@ model:
 faults: $(RESULTS)/3_place.odb
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
-# the whole sign-off run on the final database, then the project's own checks and their
-# planted faults; every step runs, and any failure fails the target
+# the whole sign-off run on the final database, which records its figures in
+# runs/signoff.csv, then the project's own checks and their planted faults; every step
+# runs, and any failure fails the target
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/mdet.toml || status=1; \
+	signoff run signoff/mdet.toml --record --out build/signoff/mdet || status=1; \
 	$(MAKE) --no-print-directory -k sim-checks layout-checks || status=1; \
 	$(MAKE) --no-print-directory -k sim-faults layout-faults || status=1; \
 	exit $$status
