@@ -25,9 +25,10 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     := constraints/func.sdc flow/grt_layers.tcl
+DROUTE_INPUTS    := $(ROUTE_INPUTS) flow/drt_snapshots.tcl
 ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl flow/eco_extract.tcl
 
-.PHONY: all synth floorplan place cts grt route final ci ci-function model early check-floorplan faults bench signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route route-resume final ci ci-function model early check-floorplan faults bench signoff clean FORCE
 
 all: place
 
@@ -62,6 +63,10 @@ $(STAMPS)/cts: $(CTS_INPUTS) flow/config.mk FORCE
 
 $(STAMPS)/route: SECTIONS = corners placement clock tree route
 $(STAMPS)/route: $(ROUTE_INPUTS) flow/config.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/droute: SECTIONS = corners placement clock tree route
+$(STAMPS)/droute: $(DROUTE_INPUTS) flow/config.mk FORCE
 	$(content_stamp)
 
 $(STAMPS)/eco: SECTIONS = corners placement clock tree route
@@ -103,9 +108,21 @@ grt: $(RESULTS)/5_1_grt.odb
 # The detailed router's database is kept as 5_2_route_pre_eco.odb, so that a change to the
 # hold ECO redoes only the ECO and fill. The ECO works on the routed wires and writes
 # 5_2_route.odb for fill.
-$(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+# The router writes its database after every iteration (flow/drt_snapshots.tcl). Its
+# memory grew to 47.5 GB in route-2; four malloc arenas keep freed memory from piling up
+# in one arena per thread.
+DROUTE = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_snapshots.tcl MALLOC_ARENA_MAX=4 \
+  $(ORFS) NUM_CORES=$(ROUTE_CORES)
+
+$(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
+	$(DROUTE) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
+
+# A routing run cut short goes on from its last iteration's database, then the ECO and fill.
+route-resume: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
+	$(DROUTE) run RUN_SCRIPT=$(CURDIR)/flow/drt_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
+	$(MAKE) --no-print-directory route
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
