@@ -22,3 +22,4 @@ route-1,detailed route of grt-2 (stopped in its second iteration),,,,,76558,,
 cts-9,clock tree (cts-8 with scan_in ports on their own nets),0.000,0.0,0.010,,,27286,
 grt-3,global route of cts-8 with layer adjustments (trial),,,,0,,,
 grt-4,global route of cts-9 with layer adjustments,,,,0,,,
+route-2,detailed route of grt-4 (stopped in its second iteration),,,,,56911,,
