@@ -1,8 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 12
-# Detailed routing at twelve threads peaked at 47.8 GB on a 47 GB machine (route-1), so it
-# runs at fewer.
-ROUTE_CORES ?= 10
+# The router's memory grows with the routed wire to the machine's 47 GB, and is the same at
+# ten and twelve threads (route-1, route-2); four malloc arenas for all threads halved the
+# speed of pin access (route-3a). It routes at fourteen threads and leaves one core free.
+ROUTE_CORES ?= 14
 
 WORK    ?= $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/mdet/base
@@ -108,11 +109,8 @@ grt: $(RESULTS)/5_1_grt.odb
 # The detailed router's database is kept as 5_2_route_pre_eco.odb, so that a change to the
 # hold ECO redoes only the ECO and fill. The ECO works on the routed wires and writes
 # 5_2_route.odb for fill.
-# The router writes its database after every iteration (flow/drt_snapshots.tcl). Its
-# memory grew to 47.5 GB in route-2; four malloc arenas keep freed memory from piling up
-# in one arena per thread.
-DROUTE = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_snapshots.tcl MALLOC_ARENA_MAX=4 \
-  $(ORFS) NUM_CORES=$(ROUTE_CORES)
+# The router writes its database after every iteration (flow/drt_snapshots.tcl).
+DROUTE = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_snapshots.tcl $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
 $(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
 	$(DROUTE) do-5_2_route
