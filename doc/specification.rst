@@ -519,7 +519,10 @@ shift paths get their hold repair, and cuts the paths from the scan_en port itse
 and capture. Hold repair stops once its buffers reach 3% of the instances, a stop that cts-8 did not reach. Global
 routing repairs nothing and, with layer adjustments of 0.50 on M2, 0.40 on M3, 0.30 on M4 and 0.15 on M5 to M7
 (``flow/grt_layers.tcl``), leaves more of M2 and M3 to the detailed router's pin access. Detailed routing uses M2 to
-M7, and the router's database is kept as ``5_2_route_pre_eco.odb``. An ECO on it (``flow/eco_hold.tcl``) extracts the
+M7 at fourteen threads, and the router's database is kept as ``5_2_route_pre_eco.odb``. Each of the router's first
+three iterations reroutes every net and takes about 90 minutes at this size, so the router writes its database after
+every iteration (``flow/drt_snapshots.tcl``), and a run cut short goes on from the last of them (``make
+route-resume``, ``flow/drt_resume.tcl``), where the router starts from the routed nets. An ECO on it (``flow/eco_hold.tcl``) extracts the
 routed wires in a session of its own, annotates them to both corners, repairs setup where the routed wires miss it
 (resizing and new buffers) and then hold at FF with a 5 ps margin, legalizes only the new and resized cells, and
 routes again only the nets whose pins changed or whose cells moved. The margin follows the difference of 4 to 6 ps
