@@ -11,6 +11,11 @@ path completion. QPSK, 16-QAM and 64-QAM are supported.
 The top module is ``mdet``. It is implemented flat, as one level of the same name, on ASAP7 at 1.0 GHz with four SRAM
 macros. The ports, word layouts and registers are given in the interface description (Dulcimer-MDET interface).
 
+RTL freeze: the RTL of commit 2aa262b is frozen. It passes the twelve bench runs, the mutant bars and coverage, and
+its netlist after the clock tree passes the sign-off tool's equivalence, RTL, structure, crossing and gate-level checks
+and the project's scan shift, four-state and workload runs. A later RTL change needs a reason from a report, a review
+finding or a failing test, stated in its commit.
+
 Number formats and arithmetic
 -----------------------------
 

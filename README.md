@@ -61,6 +61,10 @@ come from the RTL of 8834e29.
 
 ## Open items
 
+RTL freeze: the RTL of commit 2aa262b is frozen, the RTL that the clock tree, global route and detailed routing
+runs are built from. A later RTL change needs a reason from a report, a review finding or a failing test, stated in
+its commit.
+
 Closed: the specification, interface and review table; the reference model and its cases; the full RTL at eight
 lanes, which passes all twelve bench runs, the mutant bars and coverage; constraints for both modes; synthesis,
 floorplan, scan flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the
@@ -75,7 +79,6 @@ the control word while presetn is low, and its cts-9 netlist passes.
 
 Open:
 
-- RTL freeze is not declared yet. It waits for the whole sign-off run on the RTL of 2aa262b.
 - The whole sign-off run has not been made. Detailed routing of grt-2 at twelve threads took 91 minutes for its first
   iteration, ended it with 76,558 violations and peaked at 47.8 GB, the machine's whole memory; its second iteration
   ran on swap and was stopped at 60% (route-1, `runs/route-1.rst`). The flow now routes at ten threads and gives
