@@ -106,8 +106,9 @@ First review
      - Coefficient SRAMs are never turned. They sit at the north-west and south-west corners, mirrored to face east.
      - floorplan check in CI, pin access and global route of the first placement
      - floorplan check passes on place-1, place-2 and place-4 (MY and R180), its planted fault is caught; global
-       route has no overflow (grt-1, grt-2); the detailed router's pin access leaves no macro pin and no standard-cell
-       pin without an access point (route-1); detailed route not completed yet
+       route has no overflow (grt-1, grt-2, grt-4); the detailed router's pin access leaves no macro pin and no
+       standard-cell pin without an access point (route-1, route-2); detailed route not completed yet, so whether the
+       SRAM pins route with no violation is not known
 
 Findings not acted on: the locked cell figure (100,000) is a ceiling, and the outline follows the synthesis, not the
 ceiling. At eight lanes the locked period and latency goals, written for 16 lanes, cannot be met. The goals follow
