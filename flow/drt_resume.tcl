@@ -4,14 +4,20 @@
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set snapshot_dir $::env(RESULTS_DIR)/drt_snapshots
+set resume $::env(RESULTS_DIR)/5_2_route_resume.odb
 set snapshots [lsort -dictionary [glob -nocomplain $snapshot_dir/drt_iter*.odb]]
-if {[llength $snapshots] == 0} {
-  error "drt_resume: no snapshot in $snapshot_dir"
+if {[llength $snapshots] > 0} {
+  # The snapshot directory is emptied by this run's own hook, so the last database is
+  # kept beside the results first; a resumed run stopped before its first iteration
+  # ends goes on from that copy the next time.
+  set last [lindex $snapshots end]
+  file copy -force $last $resume
+  puts "drt_resume: going on from $last"
+} elseif {[file exists $resume]} {
+  puts "drt_resume: going on from $resume, kept by an earlier resumed run"
+} else {
+  error "drt_resume: no snapshot in $snapshot_dir and no $resume"
 }
-set last [lindex $snapshots end]
-puts "drt_resume: going on from $last"
-# the snapshot directory is emptied by the next run's hook, so the database is moved first
-file rename -force $last $::env(RESULTS_DIR)/5_2_route_resume.odb
 load_design 5_2_route_resume.odb 5_1_grt.sdc
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
