@@ -23,3 +23,6 @@ cts-9,clock tree (cts-8 with scan_in ports on their own nets),0.000,0.0,0.010,,,
 grt-3,global route of cts-8 with layer adjustments (trial),,,,0,,,
 grt-4,global route of cts-9 with layer adjustments,,,,0,,,
 route-2,detailed route of grt-4 (stopped in its second iteration),,,,,56911,,
+route-3,detailed route of grt-4 (first iteration kept; stopped at the second),,,,,56911,,
+route-3r,detailed route resumed from route-3's first iteration (stopped at 20% of its first),,,,,,,
+route-3 i0,timing on route-3's first-iteration wires (estimate; SS setup and FF hold),-0.111,-4.025,-0.0145,,56911,,

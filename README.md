@@ -29,7 +29,8 @@ ports leave on the east edge.
 ## Targets and results
 
 The slice is placed, has a clock tree with setup and hold met at the flow's margins on placement parasitics, and is
-globally routed with no overflow (grt-4). It is not detail-routed or signed off yet. Figures come from the runs named in the
+globally routed with no overflow (grt-4). Detailed routing has not ended (route-3 kept its first iteration), and the
+slice is not signed off yet. Figures come from the runs named in the
 last column, recorded in `runs/`, at the commit given there. The placed design from place-6 on is built from the RTL
 of commit 2aa262b (the APB reset held off the control word); place-4 and place-5 and the netlist checks marked so
 come from the RTL of 8834e29.
@@ -57,6 +58,8 @@ come from the RTL of 8834e29.
 | the same with layer adjustments for detailed routing | no overflow | no overflow after ten extra iterations, 1.43 m of wire, M2 demand 383k against grt-2's 509k, M3 600k against 707k | grt-4 on cts-9 (flow of a892de2), equal to the grt-3 trial on cts-8 |
 | logic checks ahead of routing | sign-off's size, equiv, rtl, structure, crossings and gatesim | size and equiv pass; gatesim passes 24 of 24 runs (three random starts and all ones); structure (7 of 7) and crossings (9 of 9) pass after two mends of the configuration: the unused and fixed ports that the interface names are listed under [[allow]], and an entry for scan mode, which the check does not search, is gone; rtl passes 7 of 7 (140 of 81,024 compare points rest on 20,000 random cycles, not on the proof) | partial sign-off runs on the cts-9 netlist (`--only`, database of 4_cts in place of the final one) |
 | detailed route | no violation | not completed: 76,558 violations after the first iteration (91 minutes, twelve threads, 47.8 GB), stopped at 60% of the second with 46,209 | route-1 |
+| timing on the first routing iteration's wires (an estimate: 56,911 violations, shorts among them) | met at sign-off | setup at SS WNS -110.9 ps, TNS -4,024.8 ps (worst in the engine's selection, behind a tree-stage hold buffer and a 26 fF, 425 ps-slew last net); hold at FF WNS -14.5 ps, TNS -100.6 ps (input SRAM address pins); setup at FF and hold at SS met; llr_valid's register +46.7 ps at SS and +38.9 ps at FF from the mean | route-3, first iteration (`scripts/extract_spef.tcl`, `scripts/corner_timing.tcl`, `scripts/port_arrivals.tcl`) |
+| the same on grt-4 | no violation | not completed: 56,911 violations after the first iteration (90 minutes at ten threads, 84 at fourteen, 47.5 and 47.7 GB); route-3 kept that iteration's database | route-2, route-3 |
 | IR drop within 3%, DRC, LVS, whole sign-off | sign-off | not run yet | |
 
 ## Open items
@@ -79,20 +82,31 @@ the control word while presetn is low, and its cts-9 netlist passes.
 
 Open:
 
-- The whole sign-off run has not been made. Detailed routing of grt-2 at twelve threads took 91 minutes for its first
-  iteration, ended it with 76,558 violations and peaked at 47.8 GB, the machine's whole memory; its second iteration
-  ran on swap and was stopped at 60% (route-1, `runs/route-1.rst`). The flow now routes at ten threads and gives
-  global routing layer adjustments that took a quarter of M2's demand to the upper layers in the grt-3 trial; whether
-  that shortens detailed routing is not known yet. Routing, the hold ECO on the routed wires, fill, GDS, IR drop,
-  DRC, LVS, gate-level simulation, equivalence, power and crossings on the layout are therefore not judged yet.
+- The whole sign-off run has not been made, because detailed routing has not ended. Each of the router's first three
+  iterations reroutes every net, and at this size each takes 84 to 91 minutes; the router's memory grows with the
+  routed wire to the machine's 47 GB at any thread count, so its second iteration runs on swap. route-1 (grt-2,
+  twelve threads) and route-2 (grt-4, ten threads) were stopped in their second iteration with nothing kept; the
+  layer adjustments of grt-4 took the first iteration's violations from 76,558 to 56,911 but not its time. The
+  router now writes its database after every iteration, and route-3 (fourteen threads) kept its first iteration's
+  (56,911 violations, equal to route-2's). `make route-resume` goes on from that database; its first run, route-3r, showed that a resumed router
+  repeats the cost of its first three iterations (20% of the first in 9.3 minutes against 6.1 fresh, 39.7 GB against
+  27.9) before it reaches the iterations that repair only violations, so it is no shortcut as written. The router's
+  single-step mode could start a resumed run at those repair iterations; it has not been tried.
+  Routing, the hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level simulation, equivalence, power
+  and crossings on the layout are therefore not judged yet.
 - Hold at FF is met after the tree only at the flow's own estimate: +9.7 ps against a 10 ps margin over the
   constraints' 10 ps uncertainty, on placement parasitics (cts-8). The chains are put in clock order after the tree,
   which raised the shift links within one leaf net from 4,717 to 22,299 of 26,301; before that the repair stopped at
-  its cap at -75 ps (cts-7) or never ended (cts-3). The routed wires' hold is left to the ECO stage
-  (`flow/eco_hold.tcl`). Its first version ran as a trial on a global-route database up to incremental global
-  routing; the current one, which extracts the routed wires in a session of its own, has not run yet.
-- llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics), 2.9 ps inside
-  the 50 ps allowed to port registers; in the tree of cts-3 it was 78.5 ps. Routed parasitics may move it past the bar.
+  its cap at -75 ps (cts-7) or never ended (cts-3). The routed wires' setup and hold are left to the ECO
+  stage (`flow/eco_hold.tcl`). Its first version ran as a trial on a global-route database up to incremental global
+  routing; the current one, which extracts the routed wires in a session of its own, repairs setup before hold and
+  routes again after DRT-1231, has not run on a routed database yet.
+- llr_valid's register is clocked 47.1 ps after the mean arrival at SS in cts-8 (placement parasitics) and 46.7 ps
+  on the first routing iteration's wires (route-3), inside the 50 ps allowed to port registers; in the tree of cts-3
+  it was 78.5 ps. The final wires may still move it past the bar.
+- On the first routing iteration's wires setup misses by 110.9 ps at SS (TNS -4.0 ns) and hold by 14.5 ps at FF
+  (route-3). Those wires still hold detours and shorts, so the figure is an estimate; the ECO stage repairs what
+  the final wires leave, and how much that is, and whether the ECO closes it, is not known.
 - The stage slack spread check fails: 406.8 ps after the tree (cts-9), 468 ps at placement (place-5), with the lanes
   far ahead of the chain.
   The spread only shrinks by moving work between the lanes and the chain, which is an architecture change. The check
@@ -105,6 +119,8 @@ Open:
 - Global placement diverges after the design repair of its second timing-driven round and keeps a snapshot at a
   density overflow of about 0.19 (place-1, place-2, place-4, place-5).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
+- A snapshot is written while the router runs; a run stopped during that write would leave a cut-short file as the
+  newest, which `make route-resume` would take. No check of the file guards against that.
 
 ## Building and testing
 
@@ -118,7 +134,8 @@ and NumPy.
 | `make bench` | `signoff run signoff/mdet.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flops, grid and placement in `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
-| `make cts`, `make grt`, `make route`, `make final` | the clock tree with its repair and the chains put in clock order, global routing, detailed routing at `ROUTE_CORES` threads (10) with the hold ECO on the routed wires and fill, and the final database with its GDS |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree with its repair and the chains put in clock order, global routing, detailed routing at `ROUTE_CORES` threads (14) with a database after every iteration, the setup and hold ECO on the routed wires and fill, and the final database with its GDS |
+| `make route-resume` | detailed routing from the last iteration's database of a routing run cut short, then the ECO and fill |
 | `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks and their planted faults |
 | `make sim-checks`, `make layout-checks` | the project's own checks on the final netlist and database (`SIM_STAGE=3_place` or `LAYOUT_ODB=...` for an earlier stage) |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
