@@ -92,7 +92,7 @@ Open:
   repeats the cost of its first three iterations (20% of the first in 9.3 minutes against 6.1 fresh, 39.7 GB against
   27.9) before it reaches the iterations that repair only violations, so it is no shortcut as written. The router's
   single-step mode could start a resumed run at those repair iterations; it has not been tried.
-  Routing, the hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level simulation, equivalence, power
+  Routing, the setup and hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level simulation, equivalence, power
   and crossings on the layout are therefore not judged yet.
 - Hold at FF is met after the tree only at the flow's own estimate: +9.7 ps against a 10 ps margin over the
   constraints' 10 ps uncertainty, on placement parasitics (cts-8). The chains are put in clock order after the tree,
