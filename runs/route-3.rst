@@ -46,8 +46,12 @@ own. It was stopped there to free the machine for the timing estimate below.
 
 So a resumed run repeats the cost of the router's first three iterations before it reaches the iterations that
 repair only violations. The router also has a single-step mode (``detailed_route -single_step_dr`` with
-``drt::step_dr``), through which a resumed run could start directly with those repair iterations; that mode has not
-been tried.
+``drt::step_dr``), through which a resumed run could start directly with those repair iterations. One trial session
+of it on the same database (a scratch script, not part of the flow) ran pin access (12.7 minutes), track assignment
+and the router's preparation, and then stopped on its own error: it asked for the violation count before any step
+(``[ERROR DRT-0002] Detailed routing has not been run yet.``), so no repair step ran. Its memory after preparation,
+5.0 GB, equals a fresh start's, so whether the router takes the loaded wires as its starting point in this mode is
+not known yet.
 
 Timing on the first iteration's wires
 -------------------------------------

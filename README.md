@@ -91,7 +91,8 @@ Open:
   (56,911 violations, equal to route-2's). `make route-resume` goes on from that database; its first run, route-3r, showed that a resumed router
   repeats the cost of its first three iterations (20% of the first in 9.3 minutes against 6.1 fresh, 39.7 GB against
   27.9) before it reaches the iterations that repair only violations, so it is no shortcut as written. The router's
-  single-step mode could start a resumed run at those repair iterations; it has not been tried.
+  single-step mode could start a resumed run at those repair iterations; its one trial stopped on the trial script's
+  own error before the first step, so it is untried in effect.
   Routing, the setup and hold ECO on the routed wires, fill, GDS, IR drop, DRC, LVS, gate-level simulation, equivalence, power
   and crossings on the layout are therefore not judged yet.
 - Hold at FF is met after the tree only at the flow's own estimate: +9.7 ps against a 10 ps margin over the
