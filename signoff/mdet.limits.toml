@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 63000
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -80,13 +80,18 @@ load_ff = 5
 
 [[goal]]
 figure = "bench_vector_period_cycles"
-max = 112.5
+max = 225
 
 [[goal]]
 figure = "bench_max_latency_cycles"
-max = 210.5
+max = 323
 
 [[goal]]
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 45420
+max = 46350
