@@ -19,6 +19,10 @@
     "rtl/mdet_sync.v",
     "rtl/mdet_timer.v",
     "rtl/mdet_llr.v",
+    "rtl/mdet_timeline.v",
+    "rtl/mdet_feed.v",
+    "rtl/mdet_distribute.v",
+    "rtl/mdet_output.v",
     "rtl/mdet.v"
   ],
   "inc": [],

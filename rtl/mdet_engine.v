@@ -1,49 +1,64 @@
 module mdet_engine #(
-  parameter LANES = 16
+  parameter LANES = 8
 ) (
-  input          clk,
-  input          rst,
-  input          start,
-  input          start_par,
-  output         start_allow,
-  input  [959:0] ctx_prod0,
-  input  [959:0] ctx_prod1,
-  input  [959:0] ctx_prior0,
-  input  [959:0] ctx_prior1,
-  input  [71:0]  ctx_y0,
-  input  [71:0]  ctx_y1,
-  input  [255:0] ctx_umet0,
-  input  [255:0] ctx_umet1,
-  input  [31:0]  ctx_top0,
-  input  [31:0]  ctx_top1,
-  input  [1:0]   ctx_mod0,
-  input  [1:0]   ctx_mod1,
-  output [1:0]   chain_valid,
-  output [1:0]   chain_par,
-  output [7:0]   chain_layer,
-  output [5:0]   chain_node,
-  output [31:0]  chain_metric,
-  output [215:0] chain_res,
-  output         s2_valid,
-  output         s2_par,
-  output [255:0] s2_metric,
-  output [15:0]  s2_node_valid,
-  output         finish,
-  output         finish_par,
-  output         chain_active,
-  output         llr_active,
-  output         busy,
-  input          scan_en
+  input                      clk_core,
+  input                      reset_core_n,
+  input                      start,
+  input                      start_par,
+  input      [127:0]         lane_constants,
+  input                      table_valid,
+  input      [1:0]           table_field,
+  input      [185:0]         table_data,
+
+  output     [LANES/8-1:0]   chain_valid,
+  output     [LANES/8-1:0]   chain_par,
+  output     [LANES/2-1:0]   chain_layer,
+  output     [LANES*3/8-1:0] chain_node,
+  output     [LANES*2-1:0]   chain_metric,
+  output     [LANES*27/2-1:0] chain_res,
+  output reg                 s2_valid,
+  output reg                 s2_par,
+  output reg [255:0]         s2_metric,
+
+  input                      scan_en,
+  input      [14:0]          scan_in,
+  output     [14:0]          scan_out
 );
 
   localparam GROUPS = LANES / 4;
+  localparam CHAINS = LANES / 8;
+
+  wire clk = clk_core;
+
+  // input registers beside the pins
+  reg         rst;
+  reg         start_in;
+  reg         start_par_in;
+  reg [127:0] constants_in;
+  reg         table_valid_in;
+  reg [1:0]   table_field_in;
+  reg [185:0] table_data_in;
+
+  always @(posedge clk) begin
+    rst <= ~reset_core_n;
+    if (rst) begin
+      start_in <= 1'b0;
+      table_valid_in <= 1'b0;
+    end else begin
+      start_in <= start;
+      table_valid_in <= table_valid;
+    end
+    start_par_in <= start_par;
+    constants_in <= lane_constants;
+    table_field_in <= table_field;
+    table_data_in <= table_data;
+  end
 
   wire         lane_window;
   wire         lane_issue;
   wire [2:0]   lane_stage;
   wire [5:0]   lane_cycle;
   wire [5:0]   lane_read_cycle;
-  wire [127:0] lane_constants;
   wire         select_window;
   wire         drain_run;
   wire         drain_par;
@@ -57,49 +72,36 @@ module mdet_engine #(
   wire         full_par;
   wire [2:0]   full_stage;
   wire [5:0]   full_cycle;
-  wire         top_par;
+  wire         heads_valid;
+  wire         heads_par;
 
   mdet_seq #(
     .LANES (LANES)
   ) seq (
-    .clk            (clk),
-    .rst            (rst),
-    .start          (start),
-    .start_par      (start_par),
-    .start_allow    (start_allow),
-    .ctx_prod0      (ctx_prod0),
-    .ctx_prod1      (ctx_prod1),
-    .ctx_prior0     (ctx_prior0),
-    .ctx_prior1     (ctx_prior1),
-    .ctx_mod0       (ctx_mod0),
-    .ctx_mod1       (ctx_mod1),
-    .lane_window    (lane_window),
-    .lane_issue     (lane_issue),
-    .lane_stage     (lane_stage),
-    .lane_cycle     (lane_cycle),
+    .clk             (clk),
+    .rst             (rst),
+    .start           (start_in),
+    .start_par       (start_par_in),
+    .lane_window     (lane_window),
+    .lane_issue      (lane_issue),
+    .lane_stage      (lane_stage),
+    .lane_cycle      (lane_cycle),
     .lane_read_cycle (lane_read_cycle),
-    .lane_constants (lane_constants),
-    .select_window  (select_window),
-    .drain_run      (drain_run),
-    .drain_par      (drain_par),
-    .drain_stage    (drain_stage),
-    .drain_cycle    (drain_cycle),
-    .narrow_run     (narrow_run),
-    .narrow_par     (narrow_par),
-    .narrow_stage   (narrow_stage),
-    .narrow_cycle   (narrow_cycle),
-    .full_run       (full_run),
-    .full_par       (full_par),
-    .full_stage     (full_stage),
-    .full_cycle     (full_cycle),
-    .s2_valid       (s2_valid),
-    .s2_par         (s2_par),
-    .finish         (finish),
-    .finish_par     (finish_par),
-    .chain_active   (chain_active),
-    .llr_active     (llr_active),
-    .busy           (busy),
-    .top_par        (top_par)
+    .select_window   (select_window),
+    .drain_run       (drain_run),
+    .drain_par       (drain_par),
+    .drain_stage     (drain_stage),
+    .drain_cycle     (drain_cycle),
+    .narrow_run      (narrow_run),
+    .narrow_par      (narrow_par),
+    .narrow_stage    (narrow_stage),
+    .narrow_cycle    (narrow_cycle),
+    .full_run        (full_run),
+    .full_par        (full_par),
+    .full_stage      (full_stage),
+    .full_cycle      (full_cycle),
+    .s2_valid        (heads_valid),
+    .s2_par          (heads_par)
   );
 
   wire [GROUPS-1:0]    source_valid;
@@ -117,7 +119,7 @@ module mdet_engine #(
         .scan_en         (scan_en),
         .window          (lane_window),
         .issue_next      (lane_issue),
-        .constants_next  (lane_constants),
+        .constants_next  (constants_in),
         .source_valid    (source_valid[g]),
         .source_metric   (source_metric[g*16 +: 16]),
         .source_residual (source_residual[g*18 +: 18]),
@@ -126,6 +128,14 @@ module mdet_engine #(
       );
     end
   endgenerate
+
+  wire [1:0]   record_valid;
+  wire [1:0]   record_par;
+  wire [7:0]   record_layer;
+  wire [5:0]   record_node;
+  wire [31:0]  record_metric;
+  wire [215:0] record_res;
+  wire [255:0] heads;
 
   mdet_select #(
     .LANES (LANES)
@@ -155,26 +165,51 @@ module mdet_engine #(
     .full_par         (full_par),
     .full_stage       (full_stage),
     .full_cycle       (full_cycle),
-    .s2_valid         (s2_valid),
-    .top_par          (top_par),
-    .ctx_prod0        (ctx_prod0),
-    .ctx_prod1        (ctx_prod1),
-    .ctx_y0           (ctx_y0),
-    .ctx_y1           (ctx_y1),
-    .ctx_umet0        (ctx_umet0),
-    .ctx_umet1        (ctx_umet1),
-    .ctx_top0         (ctx_top0),
-    .ctx_top1         (ctx_top1),
-    .ctx_mod0         (ctx_mod0),
-    .ctx_mod1         (ctx_mod1),
-    .chain_valid      (chain_valid),
-    .chain_par        (chain_par),
-    .chain_layer      (chain_layer),
-    .chain_node       (chain_node),
-    .chain_metric     (chain_metric),
-    .chain_res        (chain_res),
-    .s2_metric        (s2_metric),
-    .s2_node_valid    (s2_node_valid)
+    .s2_valid         (heads_valid),
+    .table_valid      (table_valid_in),
+    .table_field      (table_field_in),
+    .table_data       (table_data_in),
+    .chain_valid      (record_valid),
+    .chain_par        (record_par),
+    .chain_layer      (record_layer),
+    .chain_node       (record_node),
+    .chain_metric     (record_metric),
+    .chain_res        (record_res),
+    .s2_metric        (heads)
   );
+
+  // the chain records leave from the selection's last registers
+  assign chain_valid = record_valid[CHAINS-1:0];
+  assign chain_par = record_par[CHAINS-1:0];
+  assign chain_layer = record_layer[CHAINS*4-1:0];
+  assign chain_node = record_node[CHAINS*3-1:0];
+  assign chain_metric = record_metric[CHAINS*16-1:0];
+  assign chain_res = record_res[CHAINS*108-1:0];
+
+  // output registers of the list heads, loaded once a detection
+  wire heads_clk;
+
+  mdet_clock_gate heads_gate (
+    .clk         (clk),
+    .enable      (heads_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (heads_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= heads_valid;
+    end
+  end
+
+  always @(posedge heads_clk) begin
+    s2_par <= heads_par;
+    s2_metric <= heads;
+  end
+
+  // the flow stitches the scan segments
+  assign scan_out = 15'd0;
 
 endmodule

@@ -18,7 +18,6 @@ module mdet_llr (
   input          s2_valid,
   input          s2_par,
   input  [255:0] s2_metric,
-  input  [15:0]  s2_node_valid,
 
   input          finish,
   input          finish_par,
@@ -158,13 +157,10 @@ module mdet_llr (
 
   reg         capture_s2_par;
   reg [255:0] capture_s2_min;
-  integer     node;
 
   always @(posedge s2_clk) begin
     capture_s2_par <= s2_par;
-    for (node = 0; node < 16; node = node + 1) begin
-      capture_s2_min[node*16 +: 16] <= s2_metric[node*16 +: 16] | {16{~s2_node_valid[node]}};
-    end
+    capture_s2_min <= s2_metric;
   end
 
   // label minima of layers 3 to 8, entry (par*6 + layer-3)*6 + u*2 + v; each entry has its own

@@ -27,25 +27,16 @@ module mdet_select #(
   input      [2:0]           full_stage,
   input      [5:0]           full_cycle,
   input                      s2_valid,
-  input                      top_par,
-  input      [959:0]         ctx_prod0,
-  input      [959:0]         ctx_prod1,
-  input      [71:0]          ctx_y0,
-  input      [71:0]          ctx_y1,
-  input      [255:0]         ctx_umet0,
-  input      [255:0]         ctx_umet1,
-  input      [31:0]          ctx_top0,
-  input      [31:0]          ctx_top1,
-  input      [1:0]           ctx_mod0,
-  input      [1:0]           ctx_mod1,
+  input                      table_valid,
+  input      [1:0]           table_field,
+  input      [185:0]         table_data,
   output reg [1:0]           chain_valid,
   output reg [1:0]           chain_par,
   output reg [7:0]           chain_layer,
   output reg [5:0]           chain_node,
   output reg [31:0]          chain_metric,
   output reg [215:0]         chain_res,
-  output     [255:0]         s2_metric,
-  output     [15:0]          s2_node_valid
+  output     [255:0]         s2_metric
 );
 
   localparam GROUPS = LANES / 4;
@@ -467,31 +458,61 @@ module mdet_select #(
       );
     end
 
+    // an empty list reads as the largest metric
     for (m = 0; m < 8; m = m + 1) begin : heads
-      assign s2_metric[m*16 +: 16] = in_metric[m*64 +: 16];
-      assign s2_metric[(8+m)*16 +: 16] = out_metric[m*64 +: 16];
-      assign s2_node_valid[m] = in_valid[m*4];
-      assign s2_node_valid[8+m] = out_valid[m*4];
+      assign s2_metric[m*16 +: 16] = in_metric[m*64 +: 16] | {16{~in_valid[m*4]}};
+      assign s2_metric[(8+m)*16 +: 16] = out_metric[m*64 +: 16] | {16{~out_valid[m*4]}};
     end
   endgenerate
 
-  // context copies for the top layers
+  // table bus: fields 0 and 1 are the halves of the column table, 2 and 3 the top-layer fields
+  wire [3:0] table_clk;
+
+  genvar t;
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : table_gates
+      mdet_clock_gate gate (
+        .clk         (clk),
+        .enable      ((table_valid && table_field == t) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk[t])
+      );
+    end
+  endgenerate
+
   (* keep *) reg [1:0]   top_modulation;
   (* keep *) reg [1:0]   drain_modulation;
   (* keep *) reg [1:0]   narrow_modulation;
   (* keep *) reg [1:0]   full_modulation;
-  (* keep *) reg [255:0] top_metric;
+  (* keep *) reg [185:0] top_metric_low;
+  (* keep *) reg [69:0]  top_metric_high;
   (* keep *) reg [31:0]  top_list;
   (* keep *) reg [71:0]  top_y;
+  reg [185:0] drain_table_low;
+  reg [185:0] drain_table_high;
+  wire [255:0] top_metric = {top_metric_high, top_metric_low};
+  wire [371:0] drain_table = {drain_table_high, drain_table_low};
 
-  always @(posedge select_clk) begin
-    drain_modulation <= drain_par ? ctx_mod1 : ctx_mod0;
-    narrow_modulation <= narrow_par ? ctx_mod1 : ctx_mod0;
-    full_modulation <= full_par ? ctx_mod1 : ctx_mod0;
-    top_modulation <= top_par ? ctx_mod1 : ctx_mod0;
-    top_metric <= top_par ? ctx_umet1 : ctx_umet0;
-    top_list <= top_par ? ctx_top1 : ctx_top0;
-    top_y <= top_par ? ctx_y1 : ctx_y0;
+  always @(posedge table_clk[0]) begin
+    drain_table_low <= table_data;
+  end
+
+  always @(posedge table_clk[1]) begin
+    drain_table_high <= table_data;
+  end
+
+  always @(posedge table_clk[2]) begin
+    top_metric_low <= table_data;
+  end
+
+  always @(posedge table_clk[3]) begin
+    top_metric_high <= table_data[69:0];
+    top_y <= table_data[141:70];
+    top_list <= table_data[173:142];
+    top_modulation <= table_data[175:174];
+    drain_modulation <= table_data[175:174];
+    narrow_modulation <= table_data[175:174];
+    full_modulation <= table_data[175:174];
   end
 
   // metrics and amplitudes of the top-layer ranks, one cycle after the copies
@@ -508,80 +529,23 @@ module mdet_select #(
     end
   end
 
-  // column table: slot j holds r(n-1-j, n) for n = 7 - stage; it follows the
-  // drain and switches one cycle before the drain window of the next stage
+  // the column table of a stage arrives in drain cycles 35 and 0, and the label follows it
   wire [2:0] drain_table_stage = (drain_cycle == PERIOD - 1) ? drain_stage + 3'd1 : drain_stage;
-
-  function [61:0] column_slot;
-    input [959:0] prod;
-    input [2:0] stage;
-    input [2:0] slot;
-    reg [4:0] coefficient;
-    reg negate;
-    reg [59:0] chunk;
-    begin
-      case ({stage, slot})
-        {3'd0, 3'd0}: {negate, coefficient} = {1'b1, 5'd15};
-        {3'd0, 3'd1}: {negate, coefficient} = {1'b0, 5'd14};
-        {3'd0, 3'd2}: {negate, coefficient} = {1'b1, 5'd13};
-        {3'd0, 3'd3}: {negate, coefficient} = {1'b0, 5'd12};
-        {3'd0, 3'd4}: {negate, coefficient} = {1'b1, 5'd9};
-        {3'd0, 3'd5}: {negate, coefficient} = {1'b0, 5'd8};
-        {3'd1, 3'd1}: {negate, coefficient} = {1'b0, 5'd10};
-        {3'd1, 3'd2}: {negate, coefficient} = {1'b0, 5'd11};
-        {3'd1, 3'd3}: {negate, coefficient} = {1'b0, 5'd6};
-        {3'd1, 3'd4}: {negate, coefficient} = {1'b0, 5'd7};
-        {3'd2, 3'd0}: {negate, coefficient} = {1'b1, 5'd11};
-        {3'd2, 3'd1}: {negate, coefficient} = {1'b0, 5'd10};
-        {3'd2, 3'd2}: {negate, coefficient} = {1'b1, 5'd7};
-        {3'd2, 3'd3}: {negate, coefficient} = {1'b0, 5'd6};
-        {3'd3, 3'd1}: {negate, coefficient} = {1'b0, 5'd4};
-        {3'd3, 3'd2}: {negate, coefficient} = {1'b0, 5'd5};
-        {3'd4, 3'd0}: {negate, coefficient} = {1'b1, 5'd5};
-        {3'd4, 3'd1}: {negate, coefficient} = {1'b0, 5'd4};
-        default: {negate, coefficient} = {1'b0, 5'd16};
-      endcase
-      case (coefficient)
-        5'd4: chunk = prod[4*60 +: 60];
-        5'd5: chunk = prod[5*60 +: 60];
-        5'd6: chunk = prod[6*60 +: 60];
-        5'd7: chunk = prod[7*60 +: 60];
-        5'd8: chunk = prod[8*60 +: 60];
-        5'd9: chunk = prod[9*60 +: 60];
-        5'd10: chunk = prod[10*60 +: 60];
-        5'd11: chunk = prod[11*60 +: 60];
-        5'd12: chunk = prod[12*60 +: 60];
-        5'd13: chunk = prod[13*60 +: 60];
-        5'd14: chunk = prod[14*60 +: 60];
-        5'd15: chunk = prod[15*60 +: 60];
-        default: chunk = 60'd0;
-      endcase
-      column_slot = {coefficient == 5'd16, negate, chunk};
-    end
-  endfunction
-
-  reg [2:0] drain_table_loaded;
-  reg [371:0] drain_table;
-
-  integer slot_index;
+  reg  [2:0] drain_table_loaded;
 
   always @(posedge select_clk) begin
     drain_table_loaded <= drain_table_stage;
-    for (slot_index = 0; slot_index < 6; slot_index = slot_index + 1) begin
-      drain_table[slot_index*62 +: 62] <= drain_par ? column_slot(ctx_prod1, drain_table_stage, slot_index)
-                                                    : column_slot(ctx_prod0, drain_table_stage, slot_index);
-    end
   end
 
   // the full pickup lags the drain, so it keeps its own copy, taken while the
-  // drain table holds the full pickup's stage
+  // drain table holds the full pickup's stage and before the next table arrives
   wire [2:0] full_table_stage = (full_cycle == PERIOD - 1) ? full_stage + 3'd1 : full_stage;
   wire full_table_clk;
   reg [371:0] full_table;
 
   mdet_clock_gate full_table_gate (
     .clk         (clk),
-    .enable      ((window && drain_table_loaded == full_table_stage) | rst),
+    .enable      ((window && drain_table_loaded == full_table_stage && drain_cycle != PERIOD - 1) | rst),
     .test_enable (scan_en),
     .gated_clk   (full_table_clk)
   );
@@ -1136,5 +1100,51 @@ module mdet_select #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a column table is whole before the drain reads it and stays until the full pickup has copied it;
+  // the top-layer fields are whole before the first drain read and stay until the last stage's drain
+  reg [1:0] table_fresh;
+  reg [1:0] top_fresh;
+  reg       top_reading;
+  reg       table_seen = 1'b0;
+  wire      table_reads = drain_run && drain_stage != 3'd7 && drain_cycle >= 6'd1 && drain_cycle < PERIOD - 2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      table_seen <= 1'b1;
+    end
+    if (rst || !table_seen) begin
+      table_fresh <= 2'b00;
+      top_fresh <= 2'b00;
+      top_reading <= 1'b0;
+    end else begin
+      if (table_valid && !table_field[1]) begin
+        assert (!table_reads)
+          else $error("%m: column table written during the reads of stage %0d", drain_stage);
+        table_fresh[table_field[0]] <= 1'b1;
+      end
+      if (table_valid && table_field[1]) begin
+        assert (!top_reading)
+          else $error("%m: top-layer fields written between the first and the last read of their detection");
+        top_fresh[table_field[0]] <= 1'b1;
+      end
+      if (drain_active && drain_cycle == 6'd1) begin
+        assert (table_fresh == 2'b11)
+          else $error("%m: column table of stage %0d read before it was complete", drain_stage);
+        table_fresh <= 2'b00;
+      end
+      if (drain_active && drain_top && drain_cycle == 6'd0) begin
+        assert (top_fresh == 2'b11)
+          else $error("%m: top-layer fields read before they were complete");
+        top_fresh <= 2'b00;
+        top_reading <= 1'b1;
+      end
+      if (drain_run && drain_stage == 3'd5 && drain_cycle == ISSUE + 1) begin
+        top_reading <= 1'b0;
+      end
+    end
+  end
+`endif
 
 endmodule
