@@ -1,4 +1,4 @@
-include = ["signoff/mdet.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/mdet.limits.toml", "signoff/power_sources.toml", "signoff/llr_coverage.toml"]
 design = "design.json"
 patience = 4
 
@@ -13,6 +13,19 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# hardened partitions, simulated as their RTL
+[[macro]]
+name = "mdet_engine"
+lef = "build/views/mdet_engine/mdet_engine.lef"
+gds = "build/views/mdet_engine/mdet_engine.gds"
+lib = { slow = "build/views/mdet_engine/mdet_engine_SS.lib", typical = "build/views/mdet_engine/mdet_engine_TT.lib", fast = "build/views/mdet_engine/mdet_engine_FF.lib" }
+
+[[macro]]
+name = "mdet_output"
+lef = "build/views/mdet_output/mdet_output.lef"
+gds = "build/views/mdet_output/mdet_output.gds"
+lib = { slow = "build/views/mdet_output/mdet_output_SS.lib", typical = "build/views/mdet_output/mdet_output_TT.lib", fast = "build/views/mdet_output/mdet_output_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -49,21 +62,6 @@ what = "constant_output"
 names = ["prdata[16]", "prdata[17]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[23]", "prdata[25]", "prdata[28]", "prdata[29]", "prdata[31]", "pready"]
 reason = "pready is always high; the ten prdata bits are zero in the ID value 0x4D444554 and in every other register, whose contents end at bit 15"
 
-# coverage exclusions
-[[coverage.exclude]]
-module = "mdet_llr"
-text = ["current1[u] = capture1_label[u] ?"]
-reason = "the second path input serves a second completion chain, which exists only at 16 lanes; at eight lanes mdet ties it to zero, so its label bits are always zero"
-
-[[coverage.exclude]]
-module = "mdet_llr"
-text = ["value0[u] = (same_entry[u] && better1[u])"]
-reason = "the second path input is tied to zero at eight lanes and carries no valid path, so its entry select and the minimum it reads are zero, and its metric of zero is never below that"
-
-[[coverage.exclude]]
-module = "mdet_llr"
-text = ["end else if (take0[gate_entry]) begin"]
-reason = "the last arm loads a path of the second input, tied to zero at eight lanes; in functional mode an entry's clock gate opens only for a reset, a clear or a path of the first input, which the earlier arms take, and only scan_en opens it otherwise"
 
 # resets
 [[crossing]]

@@ -1,0 +1,41 @@
+include = ["signoff/mdet_engine.limits.toml"]
+design = "designs/mdet_engine.json"
+patience = 2
+
+[files]
+synth = "build/flow/results/asap7/mdet_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mdet_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/mdet_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdet_engine.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/mdet_engine_scan.sdc"]
+
+# port budgets
+# Every path between levels runs from a register, through the pin buffers and the top's
+# wire, to a register. Each level keeps 300 ps of the 970 ps that setup uncertainty leaves,
+# so a partition pin sees 670 ps outside it; in scan mode 40% of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chain segments are stitched after global placement; scan_en low is functional mode"

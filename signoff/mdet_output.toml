@@ -1,0 +1,57 @@
+include = ["signoff/mdet_output.limits.toml", "signoff/llr_coverage.toml"]
+design = "designs/mdet_output.json"
+patience = 2
+
+[files]
+synth = "build/flow/results/asap7/mdet_output/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mdet_output/base/6_final.odb"
+gds = "build/flow/results/asap7/mdet_output/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdet_output.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/mdet_output_scan.sdc"]
+
+# port budgets
+# Every path between levels runs from a register, through the pin buffers and the top's
+# wire, to a register. Each level keeps 300 ps of the 970 ps that setup uncertainty leaves,
+# so a partition pin sees 670 ps outside it; in scan mode 40% of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The llr_* pins face the top's east ports across about a micron; the top gives those
+# ports 450 ps outside and its port buffers take 50 ps of the rest.
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chain segments are stitched after global placement; scan_en low is functional mode"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized by two flops in clk_core beside the LLR unit so that llr_valid falls with the top's readies"
