@@ -58,7 +58,6 @@ module mdet_engine #(
   wire         lane_issue;
   wire [2:0]   lane_stage;
   wire [5:0]   lane_cycle;
-  wire [5:0]   lane_read_cycle;
   wire         select_window;
   wire         drain_run;
   wire         drain_par;
@@ -86,7 +85,6 @@ module mdet_engine #(
     .lane_issue      (lane_issue),
     .lane_stage      (lane_stage),
     .lane_cycle      (lane_cycle),
-    .lane_read_cycle (lane_read_cycle),
     .select_window   (select_window),
     .drain_run       (drain_run),
     .drain_par       (drain_par),
@@ -147,7 +145,6 @@ module mdet_engine #(
     .lane_issue       (lane_issue),
     .lane_stage       (lane_stage),
     .lane_cycle       (lane_cycle),
-    .lane_read_cycle  (lane_read_cycle),
     .source_valid     (source_valid),
     .source_metric    (source_metric),
     .source_residual  (source_residual),

@@ -21,27 +21,12 @@ module mdet_lane (
   wire saturated = |magnitude[18:12];
   wire [16:0] metric_prior = {1'b0, source_metric} + {2'b0, symbol_prior};
 
-  reg        stage1_valid;
-  reg        stage1_saturated;
-  reg [11:0] stage1_magnitude;
-  reg [16:0] stage1_metric_prior;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= issue & source_valid & symbol_valid;
-    end
-    stage1_saturated <= saturated;
-    stage1_magnitude <= magnitude[11:0];
-    stage1_metric_prior <= metric_prior;
-  end
-
   // square as folded partial products, plus the metric and prior at bit 8
-  wire [11:0] m = stage1_magnitude;
+  wire [11:0] m = magnitude[11:0];
   wire [25:0] row [0:12];
 
   genvar i;
+  integer j;
   generate
     for (i = 0; i < 11; i = i + 1) begin : rows
       wire [25:0] products = {14'b0, m[11:i+1]} << (2 * i + 2);
@@ -51,14 +36,11 @@ module mdet_lane (
   endgenerate
 
   assign row[11] = {3'b0, m[11], 22'b0};
-  assign row[12] = {1'b0, stage1_metric_prior, 8'b0};
+  assign row[12] = {1'b0, metric_prior, 8'b0};
 
-  // carry-save reduction, 13 rows to 2 in five levels
+  // carry-save reduction, 13 rows to 6 in two levels
   wire [25:0] level1 [0:8];
   wire [25:0] level2 [0:5];
-  wire [25:0] level3 [0:3];
-  wire [25:0] level4 [0:2];
-  wire [25:0] level5 [0:1];
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : csa1
@@ -69,23 +51,50 @@ module mdet_lane (
       assign level2[2*i] = level1[3*i] ^ level1[3*i+1] ^ level1[3*i+2];
       assign level2[2*i+1] = ((level1[3*i] & level1[3*i+1]) | (level1[3*i] & level1[3*i+2]) | (level1[3*i+1] & level1[3*i+2])) << 1;
     end
-    for (i = 0; i < 2; i = i + 1) begin : csa3
-      assign level3[2*i] = level2[3*i] ^ level2[3*i+1] ^ level2[3*i+2];
-      assign level3[2*i+1] = ((level2[3*i] & level2[3*i+1]) | (level2[3*i] & level2[3*i+2]) | (level2[3*i+1] & level2[3*i+2])) << 1;
-    end
   endgenerate
 
   assign level1[8] = row[12];
+
+  reg        stage1_valid;
+  reg        stage1_saturated;
+  reg [25:0] stage1_rows [0:5];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue & source_valid & symbol_valid;
+    end
+    stage1_saturated <= saturated;
+    for (j = 0; j < 6; j = j + 1) begin
+      stage1_rows[j] <= level2[j];
+    end
+  end
+
+  // last three levels, final add, shift by 8 and saturate
+  wire [25:0] level3 [0:3];
+  wire [25:0] level4 [0:2];
+  wire [25:0] level5 [0:1];
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : csa3
+      assign level3[2*i] = stage1_rows[3*i] ^ stage1_rows[3*i+1] ^ stage1_rows[3*i+2];
+      assign level3[2*i+1] = ((stage1_rows[3*i] & stage1_rows[3*i+1]) | (stage1_rows[3*i] & stage1_rows[3*i+2])
+                             | (stage1_rows[3*i+1] & stage1_rows[3*i+2])) << 1;
+    end
+  endgenerate
+
   assign level4[0] = level3[0] ^ level3[1] ^ level3[2];
   assign level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
   assign level4[2] = level3[3];
   assign level5[0] = level4[0] ^ level4[1] ^ level4[2];
   assign level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
 
+  wire [25:0] total = level5[0] + level5[1];
+  wire overflow = stage1_saturated | (|total[25:24]);
+
   reg        stage2_valid;
-  reg        stage2_saturated;
-  reg [25:0] stage2_sum;
-  reg [25:0] stage2_carry;
+  reg [15:0] stage2_metric;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -93,28 +102,10 @@ module mdet_lane (
     end else begin
       stage2_valid <= stage1_valid;
     end
-    stage2_saturated <= stage1_saturated;
-    stage2_sum <= level5[0];
-    stage2_carry <= level5[1];
+    stage2_metric <= (overflow | ~stage1_valid) ? 16'hffff : total[23:8];
   end
 
-  // final add, shift by 8 and saturate
-  wire [25:0] total = stage2_sum + stage2_carry;
-  wire overflow = stage2_saturated | (|total[25:24]);
-
-  reg        stage3_valid;
-  reg [15:0] stage3_metric;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
-    end
-    stage3_metric <= (overflow | ~stage2_valid) ? 16'hffff : total[23:8];
-  end
-
-  assign out_valid = stage3_valid;
-  assign out_metric = stage3_metric;
+  assign out_valid = stage2_valid;
+  assign out_metric = stage2_metric;
 
 endmodule

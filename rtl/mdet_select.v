@@ -8,7 +8,6 @@ module mdet_select #(
   input                      lane_issue,
   input      [2:0]           lane_stage,
   input      [5:0]           lane_cycle,
-  input      [5:0]           lane_read_cycle,
   output     [LANES/4-1:0]   source_valid,
   output     [LANES*4-1:0]   source_metric,
   output     [LANES*9/2-1:0] source_residual,
@@ -126,7 +125,6 @@ module mdet_select #(
   reg [9:0] stage1_batch;
   reg [9:0] stage2_batch;
   reg [9:0] stage3_batch;
-  reg [9:0] stage4_batch;
 
   always @(posedge select_clk) begin
     if (rst) begin
@@ -134,22 +132,20 @@ module mdet_select #(
       stage1_batch <= 10'd0;
       stage2_batch <= 10'd0;
       stage3_batch <= 10'd0;
-      stage4_batch <= 10'd0;
     end else begin
       stage0_issue <= lane_issue;
       stage1_batch <= {stage0_issue, stage0_stage, stage0_cycle};
       stage2_batch <= stage1_batch;
       stage3_batch <= stage2_batch;
-      stage4_batch <= stage3_batch;
     end
     stage0_stage <= lane_stage;
     stage0_cycle <= lane_cycle;
   end
 
-  wire       batch_issue = stage4_batch[9];
-  wire [5:0] batch_cycle = stage4_batch[5:0];
-  wire       next_issue = stage3_batch[9];
-  wire [5:0] next_cycle = stage3_batch[5:0];
+  wire       batch_issue = stage3_batch[9];
+  wire [5:0] batch_cycle = stage3_batch[5:0];
+  wire       next_issue = stage2_batch[9];
+  wire [5:0] next_cycle = stage2_batch[5:0];
 
   // source store, entry = 4 * node + rank
   //   narrow bank: valid, metric, tag (source node and rank), next residual
@@ -222,7 +218,8 @@ module mdet_select #(
     end
   endfunction
 
-  // source read for the lane groups, registered in the cycle before issue
+  // source read for the lane groups; the read select is registered and the
+  // read itself belongs to the first lane stage
   genvar g;
   genvar h;
   genvar e;
@@ -233,18 +230,15 @@ module mdet_select #(
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : sources
       localparam [1:0] GROUP = g;
-      wire [2:0]  node = (GROUPS == 4) ? {lane_read_cycle[3], GROUP} : {lane_read_cycle[4:3], GROUP[0]};
+      wire [2:0]  node = (GROUPS == 4) ? {lane_cycle[3], GROUP} : {lane_cycle[4:3], GROUP[0]};
       reg  [31:0] hot;
-      reg         valid;
-      reg [15:0]  metric;
-      reg [17:0]  residual;
       reg         read_valid;
       reg [15:0]  read_metric;
       reg [17:0]  read_residual;
       integer i;
 
       always @(posedge select_clk) begin
-        hot <= one_hot({node, lane_read_cycle[1:0]});
+        hot <= one_hot({node, lane_cycle[1:0]});
       end
 
       always @(*) begin
@@ -258,25 +252,19 @@ module mdet_select #(
         end
       end
 
-      always @(posedge select_clk) begin
-        valid <= read_valid;
-        metric <= read_metric;
-        residual <= read_residual;
-      end
-
-      assign source_valid[g] = valid;
-      assign source_metric[g*16 +: 16] = metric;
-      assign source_residual[g*18 +: 18] = residual;
+      assign source_valid[g] = read_valid;
+      assign source_metric[g*16 +: 16] = read_metric;
+      assign source_residual[g*18 +: 18] = read_residual;
     end
   endgenerate
 
   // sorted candidates
-  wire [LANES-1:0]            stage4_out_valid;
-  wire [LANES*16-1:0]         stage4_out_metric;
-  wire [LANES*2-1:0]          stage4_out_index;
-  wire [LANES-1:0]            stage4_in_valid;
-  wire [LANES*16-1:0]         stage4_in_metric;
-  wire [LANES*GROUP_BITS-1:0] stage4_in_index;
+  wire [LANES-1:0]            stage3_out_valid;
+  wire [LANES*16-1:0]         stage3_out_metric;
+  wire [LANES*2-1:0]          stage3_out_index;
+  wire [LANES-1:0]            stage3_in_valid;
+  wire [LANES*16-1:0]         stage3_in_metric;
+  wire [LANES*GROUP_BITS-1:0] stage3_in_index;
 
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : out_sorts
@@ -295,19 +283,19 @@ module mdet_select #(
         .out_index  (index)
       );
 
-      reg [3:0]  stage4_valid;
-      reg [63:0] stage4_metric;
-      reg [7:0]  stage4_index;
+      reg [3:0]  stage3_valid;
+      reg [63:0] stage3_metric;
+      reg [7:0]  stage3_index;
 
       always @(posedge select_clk) begin
-        stage4_valid <= valid;
-        stage4_metric <= metric;
-        stage4_index <= index;
+        stage3_valid <= valid;
+        stage3_metric <= metric;
+        stage3_index <= index;
       end
 
-      assign stage4_out_valid[g*4 +: 4] = stage4_valid;
-      assign stage4_out_metric[g*64 +: 64] = stage4_metric;
-      assign stage4_out_index[g*8 +: 8] = stage4_index;
+      assign stage3_out_valid[g*4 +: 4] = stage3_valid;
+      assign stage3_out_metric[g*64 +: 64] = stage3_metric;
+      assign stage3_out_index[g*8 +: 8] = stage3_index;
     end
 
     for (g = 0; g < 4; g = g + 1) begin : in_sorts
@@ -332,19 +320,19 @@ module mdet_select #(
         .out_index  (index)
       );
 
-      reg [GROUPS-1:0]            stage4_valid;
-      reg [GROUPS*16-1:0]         stage4_metric;
-      reg [GROUPS*GROUP_BITS-1:0] stage4_index;
+      reg [GROUPS-1:0]            stage3_valid;
+      reg [GROUPS*16-1:0]         stage3_metric;
+      reg [GROUPS*GROUP_BITS-1:0] stage3_index;
 
       always @(posedge select_clk) begin
-        stage4_valid <= valid;
-        stage4_metric <= metric;
-        stage4_index <= index;
+        stage3_valid <= valid;
+        stage3_metric <= metric;
+        stage3_index <= index;
       end
 
-      assign stage4_in_valid[g*GROUPS +: GROUPS] = stage4_valid;
-      assign stage4_in_metric[g*GROUPS*16 +: GROUPS*16] = stage4_metric;
-      assign stage4_in_index[g*GROUPS*GROUP_BITS +: GROUPS*GROUP_BITS] = stage4_index;
+      assign stage3_in_valid[g*GROUPS +: GROUPS] = stage3_valid;
+      assign stage3_in_metric[g*GROUPS*16 +: GROUPS*16] = stage3_metric;
+      assign stage3_in_index[g*GROUPS*GROUP_BITS +: GROUPS*GROUP_BITS] = stage3_index;
     end
   endgenerate
 
@@ -368,19 +356,19 @@ module mdet_select #(
       wire [PARTS*64-1:0] metric;
       wire [PARTS*20-1:0] tag;
       for (e = 0; e < 4; e = e + 1) begin : tag_fields
-        assign tags[e*5 +: 5] = {batch_cycle[2], stage4_out_index[g*8+e*2 +: 2], batch_cycle[1:0]};
+        assign tags[e*5 +: 5] = {batch_cycle[2], stage3_out_index[g*8+e*2 +: 2], batch_cycle[1:0]};
       end
-      reg [PARTS-1:0] stage4_enable;
-      reg             stage4_first;
+      reg [PARTS-1:0] stage3_enable;
+      reg             stage3_first;
 
       always @(posedge select_clk) begin
         for (i = 0; i < PARTS; i = i + 1) begin
-          stage4_enable[i] <= ~rst & next_issue & (next_cycle[5:3] == i);
+          stage3_enable[i] <= ~rst & next_issue & (next_cycle[5:3] == i);
         end
-        stage4_first <= next_cycle[2:0] == 3'd0;
+        stage3_first <= next_cycle[2:0] == 3'd0;
       end
 
-      assign enable = stage4_enable;
+      assign enable = stage3_enable;
 
       for (h = 0; h < PARTS; h = h + 1) begin : parts
         assign out_valid[(h*GROUPS+g)*4 +: 4] = valid[h*4 +: 4];
@@ -396,9 +384,9 @@ module mdet_select #(
         .rst         (rst),
         .scan_en     (scan_en),
         .enable      (enable),
-        .first       (stage4_first),
-        .new_valid   (stage4_out_valid[g*4 +: 4]),
-        .new_metric  (stage4_out_metric[g*64 +: 64]),
+        .first       (stage3_first),
+        .new_valid   (stage3_out_valid[g*4 +: 4]),
+        .new_metric  (stage3_out_metric[g*64 +: 64]),
         .new_tag     (tags),
         .list_valid  (valid),
         .list_metric (metric),
@@ -413,26 +401,26 @@ module mdet_select #(
       wire [127:0]        metric;
       wire [39:0]         tag;
       for (e = 0; e < GROUPS; e = e + 1) begin : tag_fields
-        wire [GROUP_BITS-1:0] index = stage4_in_index[(g*GROUPS+e)*GROUP_BITS +: GROUP_BITS];
+        wire [GROUP_BITS-1:0] index = stage3_in_index[(g*GROUPS+e)*GROUP_BITS +: GROUP_BITS];
         if (GROUPS == 4) begin : four
           assign tags[e*5 +: 5] = {batch_cycle[3], index, batch_cycle[1:0]};
         end else begin : two
           assign tags[e*5 +: 5] = {batch_cycle[4:3], index, batch_cycle[1:0]};
         end
       end
-      reg [1:0] stage4_enable;
-      reg       stage4_first;
+      reg [1:0] stage3_enable;
+      reg       stage3_first;
 
       always @(posedge select_clk) begin
         if (rst) begin
-          stage4_enable <= 2'b00;
+          stage3_enable <= 2'b00;
         end else begin
-          stage4_enable <= {next_issue & next_cycle[2], next_issue & ~next_cycle[2]};
+          stage3_enable <= {next_issue & next_cycle[2], next_issue & ~next_cycle[2]};
         end
-        stage4_first <= next_cycle < 6'd8 && next_cycle[1:0] == 2'd0;
+        stage3_first <= next_cycle < 6'd8 && next_cycle[1:0] == 2'd0;
       end
 
-      assign enable = stage4_enable;
+      assign enable = stage3_enable;
 
       for (h = 0; h < 2; h = h + 1) begin : blocks
         assign in_valid[(h*4+g)*4 +: 4] = valid[h*4 +: 4];
@@ -448,9 +436,9 @@ module mdet_select #(
         .rst         (rst),
         .scan_en     (scan_en),
         .enable      (enable),
-        .first       (stage4_first),
-        .new_valid   (stage4_in_valid[g*GROUPS +: GROUPS]),
-        .new_metric  (stage4_in_metric[g*GROUPS*16 +: GROUPS*16]),
+        .first       (stage3_first),
+        .new_valid   (stage3_in_valid[g*GROUPS +: GROUPS]),
+        .new_metric  (stage3_in_metric[g*GROUPS*16 +: GROUPS*16]),
         .new_tag     (tags),
         .list_valid  (valid),
         .list_metric (metric),

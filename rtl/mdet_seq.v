@@ -9,7 +9,6 @@ module mdet_seq #(
   output reg         lane_issue,
   output reg [2:0]   lane_stage,
   output reg [5:0]   lane_cycle,
-  output     [5:0]   lane_read_cycle,
   output reg         select_window,
   output             drain_run,
   output             drain_par,
@@ -172,8 +171,6 @@ module mdet_seq #(
     lane_stage <= lane_timer_stage;
     lane_cycle <= lane_timer_cycle;
   end
-
-  assign lane_read_cycle = lane_timer_cycle;
 
 `ifndef SYNTHESIS
   // registers may start random, so nothing is checked before the first reset
