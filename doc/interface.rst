@@ -148,6 +148,34 @@ llr_valid is high for one cycle for each detected vector, in the order in which 
 24 six-bit fields in the layout of the priors word. Fields 2K to 5 of every stream are zero. llr_tag holds the tone in
 bits [5:0], the slot in [7:6] and the pass in [8].
 
+Requests that meet
+------------------
+
+Where two requests can meet on one resource, the outcome is fixed, or the order does not matter:
+
+=============================================== ==================================================================
+requests                                        outcome
+=============================================== ==================================================================
+a vector word and the write of a waiting entry  the vector's read goes first, and the entry is written in the next
+of the same bank, in one cycle                  cycle (Channel load)
+a second-pass vector word and its priors word   both are taken, and the detection starts from that cycle
+in one cycle
+a priors word and a first-pass vector word      both are taken; the priors word is held for the next second-pass
+                                                vector, and the order is free
+a vector word while the previous detection's    not taken: vec_ready stays low until a detection could start on its
+context is built, sent to the output stage or   fixed lead, at least one vector period after the previous start, so
+sent to the stage engine                        each detection's build and transfers run in its own lead and never
+                                                meet those of another
+a later vector word while a second-pass vector  not taken until the held vector's priors word arrives
+waits for its priors
+two detections of one parity                    at least two vector periods apart, so the younger one writes the
+                                                context and its copies after the older one's LLR word
+LLR words of two detections                     at least one vector period apart, in the order of their starts
+a core reset while a context is built or sent   the detection is discarded with the others in flight; the next
+                                                detection of that parity writes every copy whole before it reads it
+an APB access during a core reset               completes at once (Registers)
+=============================================== ==================================================================
+
 Registers
 ---------
 
@@ -212,5 +240,6 @@ Scan
 ----
 
 In scan mode (scan_en high) the flip-flops form sixteen chains from scan_in to scan_out, shifting on the rising edge.
-Chain 15 holds the pclk flip-flops and chains 0 to 14 the clk_core flip-flops. The chains invert (the scan flip-flops
+Chain 15 holds the pclk flip-flops and stays in the top level. Chains 0 to 14 hold the clk_core flip-flops, and each
+passes through a segment in each of the three levels. The chains invert (the scan flip-flops
 have only an inverted output), and each chain's length and inversion count are given in the build's scan report.

@@ -8,13 +8,15 @@ extrinsic LLRs in stream order. The detection follows Section IV of "ORVD-Trelli
 Ascheid) with four paths per node, the squared Euclidean metric of its eq. (5), and optimized hybrid enumeration in the
 path completion. QPSK, 16-QAM and 64-QAM are supported.
 
-The top module is ``mdet``. It is implemented flat, as one level of the same name, on ASAP7 at 1.0 GHz with four SRAM
-macros. The ports, word layouts and registers are given in the interface description (Dulcimer-MDET interface).
+The top module is ``mdet``. It is implemented on ASAP7 at 1.0 GHz in three levels: the top ``mdet`` with the input
+stage, the registers and the four SRAM macros, and the hardened partitions ``mdet_engine`` and ``mdet_output`` (Levels).
+The ports, word layouts and registers are given in the interface description (Dulcimer-MDET interface).
 
-RTL freeze: the RTL of commit 2aa262b is frozen. It passes the twelve bench runs, the mutant bars and coverage, and
-its netlist after the clock tree passes the sign-off tool's equivalence, RTL, structure, crossing and gate-level checks
-and the project's scan shift, four-state and workload runs. A later RTL change needs a reason from a report, a review
-finding or a failing test, stated in its commit.
+RTL freeze: the RTL of commit 2aa262b was frozen for the flat implementation. The three-level revision changes it,
+because detailed routing of the flat slice does not fit a working session (runs route-1 to route-4), because signoff-1
+measured a stage slack spread of 433 ps in the lanes and chain, and for findings R12 to R14 of the design review
+(Dulcimer-MDET design review). A later RTL change needs a reason from a report, a review finding or a failing test,
+stated in its commit.
 
 Number formats and arithmetic
 -----------------------------
@@ -154,26 +156,150 @@ none. Fields 2K to 5 of every stream are zero.
 Units
 -----
 
-=============== ================= ==================================================================================
-unit            module            function
-=============== ================= ==================================================================================
-input stage     mdet_input,       west handshakes and holding registers, entry assembly, the four SRAMs, two vector
-                mdet_context      contexts indexed by parity
-stage engine    mdet_engine       the sequencer (mdet_seq, mdet_timer), LANES metric lanes (mdet_lane) in LANES/4
-                                  lane groups (mdet_group), and the best-four selection with its lists and source
-                                  store (mdet_select, mdet_sort, mdet_list)
-chain           mdet_chain,       LANES/8 completion chains of six positions, and one shared copy of their constants
-                mdet_chain_const
-LLR unit        mdet_llr          node minima, per-bit combination, prior subtraction, rescale, stream order
-registers       mdet_regs         APB3 slave on pclk, control and snapshot handshakes
-wrappers        mdet_sram_coef,   SRAM macros, library clock gate, two-stage synchronizer
+=============== ================= ============ =====================================================================
+unit            module            level        function
+=============== ================= ============ =====================================================================
+input stage     mdet_input,       mdet         west handshakes and holding registers, entry assembly, the four SRAMs,
+                mdet_context                   two vector contexts indexed by parity
+feed            mdet_feed         mdet         lane constants and table bus to the stage engine, start permission,
+                                               busy flag
+distribution    mdet_distribute   mdet         distribution bus to the output stage
+registers       mdet_regs         mdet         APB3 slave on pclk, control and snapshot handshakes
+stage engine    mdet_engine       mdet_engine  the sequencer (mdet_seq, mdet_timer), LANES metric lanes (mdet_lane)
+                                               in LANES/4 lane groups (mdet_group), and the best-four selection with
+                                               its lists and source store (mdet_select, mdet_sort, mdet_list)
+output stage    mdet_output       mdet_output  the chain constants (mdet_chain_const), LANES/8 completion chains of
+                                               six positions (mdet_chain) and the LLR unit (mdet_llr)
+timeline        mdet_timeline     every level  one age counter for each parity, counted from the start
+wrappers        mdet_sram_coef,   where used   SRAM macros, library clock gate, two-stage synchronizer
                 mdet_sram_vec,
                 mdet_clock_gate,
                 mdet_sync
-=============== ================= ==================================================================================
+=============== ================= ============ =====================================================================
 
-LANES is a parameter of ``mdet`` and is set to 8 (see Size). The stage engine then has two lane groups of four lanes,
-and there is one completion chain.
+LANES is 8 (see Size). It is the default of both partitions, which the top instantiates without parameters, and a
+local parameter of ``mdet``. The stage engine then has two lane groups of four lanes, and there is one completion chain.
+
+Levels
+~~~~~~
+
+The top ``mdet`` holds the input stage with its SRAMs and both vector contexts, the feed and distribution units, the
+registers and the synchronizers. The two hardened partitions, ``mdet_engine`` and ``mdet_output``, sit east of it in
+that order. The contexts stay in the top, and each partition receives only the fields it reads, over narrow registered
+buses (Buses).
+
+Every partition input and output has a register beside its pin, with nothing but buffers between pin and register.
+clk_core, scan_en and the scan segment ports are the exceptions, and so is rst_core_n of ``mdet_output`` (below). On the
+top's side every signal into a partition leaves a register, so a path between levels runs from register to register
+over wire alone, and each level closes against its own port budgets. The partitions tie their scan_out ports low in the
+RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
+
+The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
+pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its
+own two-stage synchronizer. Its LLR unit must drop llr_valid at the third clk_core edge after the pin falls, together
+with the top's readies, and a registered copy of the top's synchronized reset would reach it a cycle later.
+
+Each partition keeps its own copy of the detection timeline (``mdet_timeline``), fed by start and its parity through
+its pin registers, and takes every event of its own from it. No other strobe crosses a level. Both partitions see
+start one cycle after the top, so a partition's age A falls in the top's cycle A+1.
+
+=============== ==================== ====== ====== =====================================================
+partition       group                in     out    ports
+=============== ==================== ====== ====== =====================================================
+mdet_engine     control              3             reset_core_n, start, start_par
+mdet_engine     lane constants       128           lane_constants
+mdet_engine     table bus            189           table_valid, table_field[1:0], table_data[185:0]
+mdet_engine     chain record                133    chain_valid, chain_par, chain_layer[3:0],
+                                                   chain_node[2:0], chain_metric[15:0], chain_res[107:0]
+mdet_engine     list heads                  258    s2_valid, s2_par, s2_metric[255:0]
+mdet_engine     scan                 16     15     scan_en, scan_in[14:0], scan_out[14:0]
+mdet_engine     total                336    406    742 signal pins, and clk_core
+mdet_output     control              3             rst_core_n, start, start_par
+mdet_output     chain record         133           as mdet_engine's outputs
+mdet_output     list heads           258           as mdet_engine's outputs
+mdet_output     distribution bus     261           dist_valid, dist_par, dist_field[2:0], dist_data[255:0]
+mdet_output     LLRs                        154    llr_valid, llr_data[143:0], llr_tag[8:0]
+mdet_output     scan                 16     15     scan_en, scan_in[14:0], scan_out[14:0]
+mdet_output     total                671    169    840 signal pins, and clk_core
+=============== ==================== ====== ====== =====================================================
+
+Both partitions stay below the architecture's 1,200 signal pins. The chain record leaves the engine from the
+selection's last registers, and the list heads from output registers that are loaded once a detection. In the list
+heads an empty list reads as 65535.
+
+Buses
+~~~~~
+
+Three buses carry context fields from the top into the partitions. Each is driven by registers of the feed or the
+distribution unit, which form its words from the contexts on their own copies of the timeline.
+
+The lane constant bus (128 bits) carries, for lane j of a group, the symbol valid bit at [32j+31], the product
+r(n,n) a(m) as a 16-bit signed value at [32j+30:32j+15] and the prior term p(n,m) at [32j+14:32j]. The feed forms
+the word three cycles ahead of issue, and the engine's input register and the lane group's own copy follow.
+
+The table bus carries a valid bit, a 2-bit field index and 186 data bits into the stage engine's only context copies,
+which hold one detection at a time:
+
+===== ============================= =========================================================================
+field content                       bits (lowest first)
+===== ============================= =========================================================================
+0     column table, slots 0 to 2    each slot 62 bits: four products of the coefficient, negate, zero
+1     column table, slots 3 to 5    as field 0
+2     top-layer metrics, low part   top_metric[185:0]
+3     top-layer fields, rest        top_metric[255:186] (70), y of layers 1 to 6 (72), top_list (32),
+                                    modulation (2), zeros (10)
+===== ============================= =========================================================================
+
+Column table slot j holds r(n-1-j, n) for n = 7 - k at stage k of the drain (k = 0 for stage 7). top_metric and
+top_list have the context's layouts (Vector context). Fields 2 and 3 are sent in cycles 12 and 13 of a detection, and
+fields 0 and 1 of drain stage k in cycles 14+36k and 15+36k. The engine writes a field at the edge that ends the cycle
+in which its input register holds it, so the top-layer fields are whole from cycle 15 and the column table of stage k
+from cycle 17+36k, the first cycle of the drain's stage k, one cycle before the drain first reads it. The next table
+arrives after the drain, the narrow pickup and the full pickup's copy have read the last one.
+
+The distribution bus carries a valid bit, the parity, a 3-bit field index and 256 data bits into ``mdet_output``. It
+loads both parities' chain constants and the LLR unit's per-vector fields, one transfer of eight beats for each
+detection:
+
+===== ==========================================================================================================
+field bits (lowest first)
+===== ==========================================================================================================
+0     diagonal terms of c[0], c[1] and c[2], 85 bits each: the four products, \|r\| (12 bits), \|3r\| (13 bits)
+1     products of c[4] and c[5] (60 bits each), neighbour tables of layers 1 to 5 (24 bits each), modulation
+2     products of c[6], c[7], c[10] and c[11]
+3     prior terms of layers 1 and 2, 120 bits each
+4     prior terms of layers 3 and 4
+5     prior terms of layers 5 and 6
+6     neighbour table of layer 6, signed priors of layers 1 to 4 (180 bits), rcp, order, tag, modulation
+7     signed priors of layers 5 to 8 (180 bits)
+===== ==========================================================================================================
+
+The transfer takes fields 0 to 7 in cycles 10 to 17 of its detection, with the detection's parity. The stream fields
+of the context are complete from cycle 9, so the words are formed from cycle 9 on. ``mdet_output`` writes field k at
+the edge that ends cycle 11+k, and the parity's copy is whole from cycle 19, two cycles before the detection's first
+path enters the chain. Each field of each parity has its own clock gate. The bus carries one transfer a period, and
+the next detection of the same parity writes the copy in its own cycles 11 to 18, 450 cycles or more later, after
+the older detection's LLR word.
+
+The following checks run in every simulation and are left out of synthesis:
+
+=================== =======================================================================================
+unit                assertion
+=================== =======================================================================================
+mdet_output         a parity's copy holds all eight fields when its detection's first path enters the chain,
+                    and no field of it is written from then until twelve cycles after finish, the LLR unit's
+                    last read
+mdet_select         the column table of a drain stage is whole at the drain's first read and is not written
+                    during that stage's reads, and the top-layer fields are whole at the drain's first read and
+                    are not written until the drain's last stage has read them
+mdet_distribute     no transfer starts while the bus carried a beat in the cycle before, and no detection starts
+                    while a transfer runs
+mdet_feed           a column table and a top-layer field never meet on the table bus, and every start had
+                    start_allow in the cycle before
+=================== =======================================================================================
+
+The planted faults ``tests/faults/ctx_incomplete.patch``, ``ctx_overwrite.patch``, ``ctx_table_late.patch`` and
+``bus_restart.patch`` each make the bench fail on one of these assertions.
 
 Stage engine
 ~~~~~~~~~~~~
@@ -184,30 +310,32 @@ serves source node 2q+g. In each of the first four cycles of the quarter it exte
 3 in turn) by symbols 0 to 3, one symbol a lane, and in the last four cycles by symbols 4 to 7. Symbols above M-1 and
 invalid source paths issue as invalid candidates, and every modulation runs the same schedule.
 
-A lane returns its candidate's metric three cycles after issue. The four candidates of a group are sorted by validity
-and metric, keeping lane order for equal keys, and merged into the outgoing list of their source node. An outgoing list
-thus merges four new candidates a cycle. The incoming list of symbol m' merges two, one from each group. Every merge is
-a one-cycle loop on the keys given in Path reduction, and a list is complete five cycles after the last issue that feeds
-it. The incoming lists of symbols 0 to 3 take their last candidates in issue cycle 27 and those of symbols 4 to 7 in
-cycle 31. The four idle cycles let the lane and merge pipeline finish them before the next stage's pickup reads them.
+A lane reads its source path from the source store in the issue cycle, through a read select registered in the cycle
+before, and returns its candidate's metric two cycles after issue. The four candidates of a group are sorted by
+validity and metric, keeping lane order for equal keys, and merged into the outgoing list of their source node. An
+outgoing list thus merges four new candidates a cycle. The incoming list of symbol m' merges two, one from each group.
+Every merge is a one-cycle loop on the keys given in Path reduction, and a list is complete four cycles after the last
+issue that feeds it. The incoming lists of symbols 0 to 3 take their last candidates in issue cycle 27 and those of
+symbols 4 to 7 in cycle 31. The four idle cycles let the lane and merge pipeline finish them before the next stage's
+pickup reads them.
 
 The narrow pickup reads one rank of four incoming lists a cycle. It writes each winner's valid bit, metric and tag to
 the source store, and a cycle later the residual of the layer that the next stage extends. The full pickup then forms
 the winner's other residuals as its source path's residuals minus the broadcast products, and writes them to the store
 bank of its stage (bank A for stages 7, 5 and 3, bank B for stages 6 and 4). No candidate's residuals are stored. For
-stage 7 both pickups take the layer-7 source paths from the top-layer lists. The lanes' source read is registered in the
-cycle before issue.
+stage 7 both pickups take the layer-7 source paths from the top-layer lists.
 
 The drain reads the outgoing lists of stages 7 to 3, one path a cycle and 32 paths a stage. It completes each path's
 residuals of layers 1 to 6 from its source path and the broadcast products and hands the record to the chain three
 cycles after the read. Its first stage sends the 32 layer-8 paths from the top-layer lists. Stage 2 sends nothing to
-the chain. The heads of its lists are the node minima of layers 2 and 1, and they go to the LLR unit once the lists
-are complete.
+the chain. The heads of its lists are the node minima of layers 2 and 1, and they go to the output stage once the
+lists are complete.
 
-The sequencer keeps one timeline for each parity, counted from the start of the detection, and takes every event of
-the schedule from it. It forms the per-symbol constants of the current layer (the products r(n,n) a(m) and the prior
-terms) two cycles ahead of issue. Each lane group keeps its own registered copy of these constants and of the issue
-enable, marked to be kept through synthesis, so that the broadcast leaves from a register next to each group.
+The sequencer keeps one timeline for each parity, counted from the engine's start, and takes every event of the
+engine from it. The per-symbol constants of the current layer (the products r(n,n) a(m) and the prior terms) arrive
+on the lane constant bus. Each lane group keeps its own registered copy of them and of the issue enable, marked to be
+kept through synthesis, so that the broadcast leaves from a register next to each group. The column table and the
+top-layer fields arrive on the table bus.
 
 Chain and LLR unit
 ~~~~~~~~~~~~~~~~~~
@@ -215,8 +343,9 @@ Chain and LLR unit
 The chain has six positions, for layers 6 down to 1, of four register stages each: the nearest symbol and its
 prior-sign neighbour, the two symbol errors, the two layer metrics, and the choice with the update of the metric and
 residuals. Every path passes all six positions and leaves exactly 24 cycles after it enters. Each position reads the
-constants of the path's parity from one shared register copy (``mdet_chain_const``). A parity selection is made one
-stage before its use and registered beside the path, so that no stage starts from a parity multiplexer:
+constants of the path's parity from one shared register copy (``mdet_chain_const``), which the distribution bus
+loads. A parity selection is made one stage before its use and registered beside the path, so that no stage starts
+from a parity multiplexer:
 
 =======  ==========================================================================================
 stage    registered beside the path for the next stage
@@ -233,15 +362,18 @@ twelve slots, each one bit of a layer n and of layer n+4. It subtracts the signe
 noise scale, rounds, saturates and writes the fields in stream order. llr_valid rises 15 cycles after the finish cycle.
 The capture register holds each path's entry group (parity and layer) already decoded, the first slot's read select
 and prior are decoded from the finish inputs apart from the later slots, and the read cycle forms the difference
-with one carry-save row and one subtraction.
+with one carry-save row and one subtraction. Its per-vector fields (signed priors, modulation, rcp, stream order and
+tag, for both parities) are registers of ``mdet_output`` that the distribution bus loads.
 
 Vector context
 ~~~~~~~~~~~~~~
 
-The input stage keeps two contexts, one for each parity of the detection count. Every field is a register and is read
-by the other units through their own cloned registers. The context build takes cycles 0 to 11 of the schedule. A
-context is overwritten only from the next start of its parity, which is at least two vector periods (450 cycles) later,
-while a detection reads its context until its LLR word is formed in cycle 269.
+The input stage keeps two contexts, one for each parity of the detection count. Every field is a register. Only the
+feed and the distribution unit read them, and the partitions get their fields over the buses. The context build takes
+cycles 0 to 11 of the schedule. The stream fields (prod, prior, neighbour, gval, y, modulation, rcp, order and tag)
+are complete from cycle 9, top_metric from cycle 10 and top_list from cycle 12. A context is overwritten only from the
+next start of its parity, which is at least two vector periods (450 cycles) later, while a detection reads its context
+until cycle 246, its last lane constant word.
 
 ================ ====== ==========================================================================================
 field            bits   content (index order, lowest first)
@@ -272,42 +404,115 @@ Schedule
 
 Every detection follows one fixed timeline, whatever its modulation and pass, and a started detection is never
 stalled. Cycles are counted in clk_core edges from the edge that accepts the completing word (edge 0), and an event in
-cycle k lies between edges k and k+1. The start register is high in cycle 0. A vector reads its coefficient entry in the
-cycle after its own word is accepted, which is cycle 0 when the vector word completes the detection. In the same cycle
-a first-pass vector writes its y to the vector buffer, and a second-pass vector reads its y from it.
+cycle k lies between edges k and k+1. The start register of the top is high in cycle 0, and the partitions' start
+registers in cycle 1. A vector reads its coefficient entry in the cycle after its own word is accepted, which is cycle
+0 when the vector word completes the detection. In the same cycle a first-pass vector writes its y to the vector
+buffer, and a second-pass vector reads its y from it.
 
 ============================================================================= ========= ===============
 step                                                                          cycles    in cycles
 ============================================================================= ========= ===============
 context build                                                                 12        0 to 11
-lead to the first issue of stage 7                                            37        0 to 36
-stages 7 to 2, each of 32 issue and 4 idle cycles                             6 x 36    37 to 252
-stage-2 lists complete (last issue 248, lane and merge pipeline)                        253
-layer-8 paths into the chain                                                  32        17 to 48
-outgoing paths of stages 7 to 3 into the chain (16 cycles behind the lanes)   5 x 32    53 to 228
-chain, every path                                                             24        41 to 252
-finish                                                                        1         254
-LLR unit to llr_valid                                                         15        255 to 269
-latency, to the edge that samples the LLR word                                270       edge 270
+distribution transfer on the bus (copy in mdet_output whole from cycle 19)    8         10 to 17
+top-layer fields on the table bus                                             2         12 and 13
+column table of drain stage k on the table bus                                2         14+36k, 15+36k
+lead to the first issue of stage 7                                            38        0 to 37
+stages 7 to 2, each of 32 issue and 4 idle cycles                             6 x 36    38 to 253
+stage-2 lists complete (last issue 249, lane and merge pipeline)                        253
+drain of the layer-8 paths                                                    32        17 to 48
+layer-8 paths into the chain, at mdet_output's input registers                32        21 to 52
+outgoing paths of stages 7 to 3 into the chain (19 cycles behind the lanes)   5 x 32    57 to 232
+chain, every path                                                             24        45 to 256 (exits)
+stage-2 list heads at mdet_output's input registers                                     256
+finish                                                                        1         258
+LLR unit to llr_valid                                                         15        259 to 273
+latency, to the edge that samples the LLR word                                274       edge 274
 ============================================================================= ========= ===============
 
-Stage 2 sets the latency. The lead of 37 cycles and six stages of 36 bring its lists to completion in cycle 253, the
-finish follows in cycle 254, and the LLR unit raises llr_valid 15 cycles later, in cycle 269, which the testbench
-samples at edge 270. The chain runs beside the stages. Its last path enters in cycle 228 and leaves in cycle 252, one
-cycle before the stage-2 lists are complete, and the finish comes one cycle after the later of the two. The sequencer
-derives these cycles from ISSUE = 256/LANES and PERIOD = ISSUE + 4 in its constants ``CONTEXT_AGE``, ``DRAIN_AGE``,
-``LANE_AGE``, ``S2_AGE``, ``CHAIN_AGE`` and ``FINISH_AGE``, and a parity's timeline ends at ``END_AGE`` (262).
+The chain sets the latency. Its last path enters in cycle 232 and leaves in cycle 256, the LLR unit folds it into its
+minima two cycles later, and the finish follows in cycle 258. The stage-2 list heads reach ``mdet_output`` in cycle 256,
+one cycle earlier than the finish needs them. llr_valid rises 15 cycles after the finish, in cycle 273, which the
+testbench samples at edge 274. Every modulation and pass has this latency.
 
-A vector keeps the lanes busy for 6 x 36 = 216 cycles. The sequencer allows the next start when the larger of
-6 x 36 + 1 and 1,800/LANES - 1 cycles (``SPACING``, 224) have passed, and the registered start permission and ready
-add one cycle, so completing words are at least 225 cycles apart. The 64-QAM rate of the requirements is one vector
-every 1,800/LANES cycles, 225 at eight lanes, which the sustained workload run of the testbench meets at 225. The
-latency bound is the vector period plus 98 cycles, 323 at eight lanes, and the measured 270 leaves 53 cycles. Every
-modulation and pass has the same latency.
+Each level derives its events from its own copy of the timeline, with ISSUE = 256/LANES and PERIOD = ISSUE + 4:
 
-The period and latency goals follow 1,800/LANES. The locked goals of the sign-off configuration still carry the
-figures for 16 lanes (112.5 and 210.5 cycles), so at eight lanes those two goal items fail against 225 and 270 and
-stay listed as pending with their figures.
+============== ============== ======= ========================================================================
+level          constant       value   meaning
+============== ============== ======= ========================================================================
+mdet           FIELD_AGE      11      top-layer fields formed in cycles 11 and 12
+mdet           TABLE_AGE      13      column table of drain stage k formed in cycles 13+36k and 14+36k
+mdet           LANE_AGE       37      lane timer kicked at 33, three cycles ahead of the first issue (cycle 38)
+mdet           END_AGE        273     timeline ends with the LLR word; busy while a timeline runs
+mdet_engine    CONTEXT_AGE    12      selection clock opened from age 11 (cycle 12)
+mdet_engine    DRAIN_AGE      16      first drain cycle (cycle 17), when the first column table is whole
+mdet_engine    NARROW_AGE     33      ISSUE + 1, first narrow pickup (cycle 34)
+mdet_engine    FULL_AGE       35      ISSUE + 3, first full pickup (cycle 36)
+mdet_engine    LANE_AGE       37      ISSUE + 5, first issue (cycle 38)
+mdet_engine    S2_AGE         253     LANE_AGE + 5 PERIOD + ISSUE + 4, list heads read (cycle 254)
+mdet_engine    END_AGE        255     S2_AGE + 2
+mdet_output    CHAIN_FIRST    20      first path at the input registers (cycle 21), DRAIN_AGE + 4
+mdet_output    CHAIN_AGE      255     CHAIN_FIRST + 5 PERIOD + ISSUE - 1 + 24, last exit (cycle 256)
+mdet_output    S2_AGE         255     the engine's S2_AGE + 2, list heads at the input registers (cycle 256)
+mdet_output    FINISH_AGE     257     CHAIN_AGE + 2 or S2_AGE + 1, whichever is later (cycle 258)
+mdet_output    END_AGE        272     FINISH_AGE + 15
+============== ============== ======= ========================================================================
+
+The drain starts two cycles later than in the flat implementation, in cycle 17, because the column table of its first
+stage comes over the table bus after the top-layer fields, which need top_list (cycle 12). With the engine's start one
+cycle behind the top's and one cycle for the chain record's crossing into ``mdet_output``, the chain's paths and the
+finish move by four cycles, and the latency grows from 270 to 274 cycles.
+
+A vector keeps the lanes busy for 6 x 36 = 216 cycles. The feed allows the next start when the larger of 6 x 36 + 1
+and 1,800/LANES - 1 cycles (``SPACING``, 224) have passed and the other parity's timeline has ended, and the registered
+start permission and ready add one cycle, so completing words are at least 225 cycles apart. A word is therefore only
+accepted when the detection that it completes can start on the fixed schedule at once. Each detection's context build,
+distribution transfer and table bus words run inside its own lead, and a parity's context and every copy of it are next
+written 450 cycles or more later, after the older detection's LLR word. The 64-QAM rate of the requirements is one
+vector every 1,800/LANES cycles, 225 at eight lanes, which the sustained workload run of the testbench meets at 225.
+The latency bound is the vector period plus 98 cycles, 323 at eight lanes, and the measured 274 leaves 49 cycles.
+
+Pipeline stages
+---------------
+
+The requirements hold the worst setup slack of every lane and chain stage within 100 ps of every other's. The stages
+are named by their registers: ``stageN_*`` in ``mdet_lane`` and ``posP_stageN_*`` in ``mdet_chain``.
+
+=========== ====== ====================================================================================================
+unit        stage  logic that ends at the stage's registers
+=========== ====== ====================================================================================================
+lane        1      source read (32 entries), residual minus symbol product, magnitude and saturation, metric plus
+                   prior, partial products of the square and two carry-save levels (13 rows to 6)
+lane        2      three carry-save levels, final add, shift by 8, saturation
+chain pos P 1      nearest symbol and its prior-sign neighbour, cancellation of the previous position's winner
+chain pos P 2      the two symbol errors and their prior terms
+chain pos P 3      the two layer metrics (square plus prior)
+chain pos P 4      choice, metric update and the next position's constants
+=========== ====== ====================================================================================================
+
+In signoff-1 the flat design's lanes had three stages with far more slack than the chain (stage 1 +243.1 ps, stage 2
++304.7 ps, stage 3 +411.9 ps, against -21.0 to +22.6 ps in the chain), a spread of 433 ps. The lanes therefore lost a
+stage. The source read moved in from the selection, and the square's reduction was split two levels to three across
+the two stages. The chain is unchanged at 24 cycles.
+
+The stand-alone estimate of this revision synthesizes ``mdet_lane`` and ``mdet_chain`` with yosys on the LVT Liberty
+at the slow corner and times them in OpenROAD after its repair, with a 1 ns clock, inputs 50 ps after the clock and no
+wires. Its figures are the worst arrival at each stage's registers and are estimates. The lane after the re-cut is
+timed with its source read in front of it.
+
+============================ ====================== ======================
+stage                        before (ps)            after (ps)
+============================ ====================== ======================
+lane stage 1                 584                    770
+lane stage 2                 536                    713
+lane stage 3                 592                    (removed)
+chain stage 1, positions 6-1 751 to 944             unchanged
+chain stage 2, positions 6-1 1,093 to 1,144         unchanged
+chain stage 3, positions 6-1 964 to 1,002           unchanged
+chain stage 4, positions 6-1 997 to 1,147           unchanged
+============================ ====================== ======================
+
+The lane stages now carry about as much logic as the lightest chain stages. The spread is judged on the placed
+partitions, with wires and the flow's repair.
 
 Size
 ----
@@ -383,11 +588,12 @@ Resets
 ~~~~~~
 
 Each reset input is synchronized in its own domain and then acts as a synchronous reset. What a reset of each domain
-alone does at the ports and registers is given in the interface description (Resets). Inside the core the synchronizer
-output is registered once more before it reaches the units. The ready outputs and the LLR unit act on the synchronizer
-output directly, a cycle earlier, so that the readies and llr_valid fall together and no west port takes a word while
-the logic behind it is in reset. Every clock gate's enable includes the core reset, so the reset also acts behind a
-closed gate.
+alone does at the ports and registers is given in the interface description (Resets). In the top the synchronizer
+output is registered once more before it reaches the units, and ``mdet_engine`` registers it at its pin, so the top and
+the engine are in reset in the same cycles. The ready outputs act on the synchronizer output directly, a cycle earlier,
+and the LLR unit acts on the output of ``mdet_output``'s own synchronizer in the same way, so that the readies and
+llr_valid fall together and no west port takes a word while the logic behind it is in reset. Every clock gate's enable
+includes the core reset, so the reset also acts behind a closed gate.
 
 presetn is synchronized to clk_core as well, because the APB side of the control and status handshakes is undefined from
 power-up until its own reset has acted. While the core sees presetn low it takes no control word, launches no status
@@ -399,10 +605,11 @@ Clock gates
 ~~~~~~~~~~~
 
 Library clock gates (ICGx1_ASAP7_75t_R behind ``mdet_clock_gate``) gate each lane group, the selection with each of its
-lists and source store fields, the chain and its constants, the context build, and the LLR unit with its minimum
-registers. The west handshakes, readies, holding registers, beat assembly and SRAM clock pins, the start logic and
-sequencer, the LLR unit's finish sequence with llr_valid, the APB registers and the synchronizers are on the ungated
-clocks.
+lists and source store fields, each table bus field and the list-head output registers, the chain, each distribution
+field of each parity, the context build, and the LLR unit with its minimum registers. The west handshakes, readies,
+holding registers, beat assembly and SRAM clock pins, the start logic, the feed, the distribution unit, the sequencer,
+every partition's input registers and timeline, the LLR unit's finish sequence with llr_valid, the APB registers and
+the synchronizers are on the ungated clocks.
 
 Modes and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,6 +748,8 @@ every violation on the die, as long as the router's own first iteration, so the 
 (``SKIP_ROUTED_ECO``) and its setup and hold misses stand at sign-off (route-4). Fill cells, the final database and
 the GDS follow.
 
-``mdet`` is the only level. It is hardened flat, with no block hardened inside it, so every path is timed in the one
-netlist and no flat timing across a hierarchy applies. At the chip the slice is one level of a hierarchy, and its 3%
-IR-drop limit is its share of the chip's budget (Dulcimer-MDET integration, Power).
+The RTL has three levels (Levels). The flow above is that of the flat first full pass (runs route-1 to route-4 and
+signoff-1), in which ``mdet`` was hardened flat with no block inside it. In the three-level build each partition is
+hardened on its own and placed in the top as a block, and the 3% IR-drop limit is shared, at most 1.5% in the top and
+1.5% in each partition. At the chip the slice is one level of a hierarchy, and its limit is its share of the chip's
+budget (Dulcimer-MDET integration, Power).
