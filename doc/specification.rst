@@ -197,7 +197,10 @@ RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
 pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its
 own two-stage synchronizer. Its LLR unit must drop llr_valid at the third clk_core edge after the pin falls, together
-with the top's readies, and a registered copy of the top's synchronized reset would reach it a cycle later.
+with the top's readies, and a registered copy of the top's synchronized reset would reach it a cycle later. The two
+clk_core synchronizers of rst_core_n may resolve a level change a cycle apart. That is harmless, because a detection
+can start only after a ready has risen and a word has been taken, at least two cycles after the later of the two
+releases, and because a reset discards every detection in flight whichever level sees it first.
 
 Each partition keeps its own copy of the detection timeline (``mdet_timeline``), fed by start and its parity through
 its pin registers, and takes every event of its own from it. No other strobe crosses a level. Both partitions see

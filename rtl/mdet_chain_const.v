@@ -133,7 +133,7 @@ module mdet_chain_const (
     end
   endgenerate
 
-  // every bus holds parity 0 in its lower half; a column bus interleaves the parities by coefficient
+  // every bus holds parity 0 in its lower half, and a column bus interleaves the parities by coefficient
   assign diagonal0 = {diagonal0_half[1], diagonal0_half[0]};
   assign diagonal1 = {diagonal1_half[1], diagonal1_half[0]};
   assign diagonal2 = {diagonal2_half[1], diagonal2_half[0]};

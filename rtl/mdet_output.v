@@ -42,8 +42,8 @@ module mdet_output #(
 
   wire clk = clk_core;
 
-  // own reset synchronizer, so that llr_valid falls at the same edge as the top's readies;
-  // a registered copy of the top's reset would reach the finish sequence one cycle late
+  // own reset synchronizer, so that llr_valid falls at the same edge as the top's readies.
+  // A registered copy of the top's reset would reach the finish sequence one cycle late.
   wire reset_n_sync;
   wire rst_next;
   wire llr_rst;
