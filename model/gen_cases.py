@@ -370,6 +370,12 @@ def alternate(links):
     return ordered
 
 
+def unlike(link, other):
+    # every field that a context overwritten early would carry into the older detection's LLR word
+    return (link.tone != other.tone and link.modulation != other.modulation
+            and link.entry.noise_scale != other.entry.noise_scale and link.entry.order != other.entry.order)
+
+
 def case_pass2():
     case = Case("pass2", 202, "second passes: pairing of vectors and priors, back-to-back second passes")
     tones = case.tones(6)
@@ -404,6 +410,35 @@ def case_pass2():
     case.first(ordered[2], 0, 0, 1)
     case.priors(case.priors_for(ordered[2], 1))
     case.second(ordered[2], 0, 0, 1)
+
+    # a detection's context and its copies are written again by the detection two starts later, so each
+    # vector differs from both of the two before it
+    case.comment("six more tones, each entry unlike those of the two tones before it")
+    case.wait()
+    spare = [tone for tone in range(64) if tone not in tones]
+    chain = []
+    for tone, (modulation, snr) in zip(sorted(case.rng.choice(spare, 6, replace=False)), [(0, 14), (2, 26), (1, 20)] * 2):
+        link = case.link(int(tone), modulation, snr, 1)
+        while not all(unlike(link, earlier) for earlier in chain[-2:]):
+            link = case.link(int(tone), modulation, snr, 1)
+        chain.append(link)
+        case.load(link, 0)
+    case.wait()
+
+    case.comment("first passes back to back, each unlike the two before it in tone, noise scale, stream order and "
+                 "modulation")
+    for link in chain:
+        case.first(link, 3, 0)
+
+    case.comment("their second passes back to back, each unlike the two before it in priors and stream order")
+    sent = []
+    for link in chain:
+        fields = case.priors_for(link)
+        if any(fields == earlier for earlier in sent[-2:]):
+            raise RuntimeError("second-pass priors equal to those of a recent detection")
+        sent.append(fields)
+        case.second(link, 3, 0)
+        case.priors(fields)
     return case
 
 
@@ -520,6 +555,15 @@ def case_framing():
     case.comment("reserved modulation code 3, detected as 64-QAM")
     case.first(wide, 0, 0, modulation=3)
     case.expect_errors()
+
+    # the vector is of another tone, because it reads its entry before beat 3 of the new entry arrives
+    case.comment("core reset, then beat 0 of an entry and a vector word offered from the first cycle after it")
+    fresh = case.link(tones[1], 1, 20, 1)
+    case.core_reset()
+    case.load(fresh, 0)
+    case.first(old[0], 3, 0, 1)
+    case.wait()
+    case.first(fresh, 2, 0)
     return case
 
 

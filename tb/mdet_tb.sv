@@ -13,6 +13,11 @@ module mdet_tb;
   localparam int SETTLE_PCLK = 30;
   localparam int WATCHDOG_CYCLES = 6000;
 
+  // schedule of the specification at eight lanes
+  localparam int PERIOD_CYCLES = 225;
+  localparam int LATENCY_LIMIT = 323;
+  localparam int PRIORS_REFILL_CYCLES = 7;
+
   localparam int PORT_CHANNEL = 0;
   localparam int PORT_VECTOR = 1;
   localparam int PORT_PRIORS = 2;
@@ -176,6 +181,7 @@ module mdet_tb;
   int held_vector_cycle[$];
   int held_vector_offer[$];
   logic [6:0] held_vector_entry;
+  logic [127:0] held_vector_word;
   int held_priors_cycle[$];
   int held_priors_offer[$];
   int busy_since = -1;
@@ -184,7 +190,17 @@ module mdet_tb;
   int latency_first = -1;
   int latency_max = 0;
   int previous_start = -1;
+  int start_before = -1;
   bit previous_second = 0;
+  int second_start = -1;
+  int second_start_before = -1;
+  int vector_released = -1;
+  int priors_released = -1;
+  int enables_changed = -1;
+  bit history_second[$];
+  bit history_parity[$];
+  bit history_at_once[$];
+  logic [7:0] history_kind[$];
   longint period_sum = 0;
   int period_count = 0;
   int period_max = 0;
@@ -205,6 +221,10 @@ module mdet_tb;
   int beats_with_vector = 0;
   int joined_beat_cycle[int];
   int accesses_in_flight = 0;
+  int accesses_after_reset = 0;
+  int first_pass_triples = 0;
+  int probes_taken[3] = '{0, 0, 0};
+  int probe_delay[3] = '{0, 0, 0};
 
   // entry assembly as the bench sees it
   logic [5:0] beat_tone = '0;
@@ -340,17 +360,67 @@ module mdet_tb;
 
   // detection bookkeeping
 
-  function automatic void start_detection(input int offered, input bit second);
-    if (previous_start >= 0 && offered <= previous_start + 1 && cycle > offered) begin
+  // the control word reaches the core within 12 pclk cycles of a CTRL write or an APB reset
+  function automatic bit enables_steady(input int since);
+    return enables_changed < 0 || enables_changed + int'(200.0 / core_period) < since;
+  endfunction
+
+  // three first passes of parities 0, 1, 0, each taken one period after the one before, of other tones
+  // and modulations
+  function automatic void count_triple();
+    int last;
+    last = history_second.size() - 1;
+    if (last < 2)
+      return;
+    if (history_second[last] || history_second[last - 1] || history_second[last - 2])
+      return;
+    if (!history_at_once[last] || !history_at_once[last - 1])
+      return;
+    if (history_parity[last - 2] != 1'b0 || history_parity[last - 1] != 1'b1 || history_parity[last] != 1'b0)
+      return;
+    for (int i = last - 2; i < last; i++)
+      for (int j = i + 1; j <= last; j++)
+        if (history_kind[i][7:6] == history_kind[j][7:6] || history_kind[i][5:0] == history_kind[j][5:0])
+          return;
+    first_pass_triples++;
+  endfunction
+
+  function automatic void start_detection(input int offered, input bit second, input logic [127:0] word);
+    bit at_once;
+    at_once = previous_start >= 0 && offered <= previous_start + 1 && cycle > offered;
+    if (at_once) begin
       period_sum += cycle - previous_start;
       period_count++;
       if (cycle - previous_start > period_max)
         period_max = cycle - previous_start;
       if (second && previous_second)
         second_back_to_back++;
+
+      // a completing word offered from the cycle after the last start must wait exactly one period
+      if (enables_steady(previous_start) && cycle - previous_start != PERIOD_CYCLES)
+        fail($sformatf("completing word offered at once taken %0d cycles after the previous start, the period is %0d",
+                       cycle - previous_start, PERIOD_CYCLES));
     end
+
+    history_second.push_back(second);
+    history_parity.push_back(starts_since_reset % 2);
+    history_at_once.push_back(at_once);
+    history_kind.push_back({word[107:106], word[101:96]});
+    count_triple();
+    if (history_second.size() > 3) begin
+      void'(history_second.pop_front());
+      void'(history_parity.pop_front());
+      void'(history_at_once.pop_front());
+      void'(history_kind.pop_front());
+    end
+
+    start_before = previous_start;
     previous_start = cycle;
     previous_second = second;
+    if (second) begin
+      second_start_before = second_start;
+      second_start = cycle;
+    end
     if (inflight_cycle.size() == 0)
       busy_since = cycle;
     inflight_cycle.push_back(cycle);
@@ -375,16 +445,19 @@ module mdet_tb;
     if (!word[104]) begin
       if (held_priors_cycle.size() > 0)
         priors_over_first_pass++;
-      start_detection(offered, 0);
+      start_detection(offered, 0, word);
     end else if (held_priors_cycle.size() > 0) begin
       priors_at = held_priors_cycle.pop_front();
       priors_offer = held_priors_offer.pop_front();
+      if (priors_at < cycle)
+        priors_released = cycle;
       count_join(cycle, priors_at);
-      start_detection(offered > priors_offer ? offered : priors_offer, 1);
+      start_detection(offered > priors_offer ? offered : priors_offer, 1, word);
     end else begin
       held_vector_cycle.push_back(cycle);
       held_vector_offer.push_back(offered);
       held_vector_entry = {word[105], word[101:96]};
+      held_vector_word = word;
     end
   endfunction
 
@@ -413,8 +486,10 @@ module mdet_tb;
     if (held_vector_cycle.size() > 0) begin
       vector_at = held_vector_cycle.pop_front();
       vector_offer = held_vector_offer.pop_front();
+      if (vector_at < cycle)
+        vector_released = cycle;
       count_join(vector_at, cycle);
-      start_detection(offered > vector_offer ? offered : vector_offer, 1);
+      start_detection(offered > vector_offer ? offered : vector_offer, 1, held_vector_word);
     end else begin
       held_priors_cycle.push_back(cycle);
       held_priors_offer.push_back(offered);
@@ -430,6 +505,15 @@ module mdet_tb;
     held_priors_offer.delete();
     busy_since = -1;
     previous_start = -1;
+    start_before = -1;
+    second_start = -1;
+    second_start_before = -1;
+    vector_released = -1;
+    priors_released = -1;
+    history_second.delete();
+    history_parity.delete();
+    history_at_once.delete();
+    history_kind.delete();
     starts_since_reset = 0;
     words_since_reset = 0;
     hold_vector = 0;
@@ -455,7 +539,9 @@ module mdet_tb;
     void'(inflight_second.pop_front());
     if (inflight_cycle.size() == 0)
       busy_since = -1;
-    if (latency_first < 0)
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("latency %0d of LLR word %0d above the limit of %0d cycles", latency, index, LATENCY_LIMIT));
+    else if (latency_first < 0)
       latency_first = latency;
     else if (latency != latency_first)
       fail($sformatf("latency %0d of LLR word %0d differs from the first one, %0d", latency, index, latency_first));
@@ -491,6 +577,37 @@ module mdet_tb;
   always @(negedge pclk) begin
     if (apb_checking && !finished && $isunknown({pready, pslverr}))
       fail("unknown value on pready or pslverr");
+  end
+
+  // acceptance rule at the readies
+  function automatic void check_acceptance();
+    int last;
+    int last_second;
+    bit vector_waits;
+    bit priors_waits;
+    bit early;
+    last = previous_start == cycle ? start_before : previous_start;
+    last_second = second_start == cycle ? second_start_before : second_start;
+    vector_waits = (held_vector_cycle.size() > 0 && held_vector_cycle[0] < cycle) || vector_released == cycle;
+    priors_waits = (held_priors_cycle.size() > 0 && held_priors_cycle[0] < cycle) || priors_released == cycle;
+    early = last >= 0 && cycle - last < PERIOD_CYCLES;
+    if (vec_ready && vector_waits)
+      fail("vec_ready high while a second-pass vector waits for its priors");
+    else if (vec_ready && early)
+      fail($sformatf("vec_ready high %0d cycles after the last start, the period is %0d", cycle - last, PERIOD_CYCLES));
+    else if (pri_ready && priors_waits)
+      fail("pri_ready high while a priors word is held");
+    else if (pri_ready && vector_waits && early)
+      fail($sformatf("pri_ready high with a second-pass vector held, %0d cycles after the last start", cycle - last));
+    else if (pri_ready && last_second >= 0 && cycle - last_second < PRIORS_REFILL_CYCLES)
+      fail($sformatf("pri_ready high %0d cycles after a second pass started", cycle - last_second));
+  endfunction
+
+  // judged a quarter period after the falling edge, once the drivers have booked this cycle's transfers
+  always @(negedge clk_core) begin
+    #(core_period / 4.0);
+    if (checking && !finished)
+      check_acceptance();
   end
 
   // west ports
@@ -546,6 +663,7 @@ module mdet_tb;
       window = cycle >= closed_from && cycle <= closed_until + 1;
       if (!steady && !window && gap_now(port)) begin
         drive(port, 0, gap_percent > 0 ? noise() : word);
+        offered = -1;
       end else begin
         drive(port, 1, word);
         if (offered < 0)
@@ -555,6 +673,13 @@ module mdet_tb;
         taken = ready_of(port);
         if (taken && cycle >= closed_from && cycle <= closed_until)
           fail($sformatf("port %0d accepted a word during a core reset or in the cycle after it", port));
+
+        // a word offered from inside a core reset, so in the first cycle after it
+        if (taken && closed_until >= 0 && offered <= closed_until && cycle > closed_until) begin
+          probes_taken[port]++;
+          if (cycle - closed_until > probe_delay[port])
+            probe_delay[port] = cycle - closed_until;
+        end
       end
       if (taken) begin
         if (port == PORT_CHANNEL)
@@ -748,8 +873,10 @@ module mdet_tb;
     apb_access(1, address, value, unused, error);
     if (error)
       fail($sformatf("pslverr on a write of mapped address %03x", address));
-    if (address == ADDR_CTRL)
+    if (address == ADDR_CTRL) begin
       ctrl_writes++;
+      enables_changed = cycle;
+    end
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
@@ -781,6 +908,7 @@ module mdet_tb;
         fail("prdata or pslverr not zero during an APB reset");
     end
     presetn = 1;
+    enables_changed = cycle;
     @(negedge pclk);
     if (first_write)
       apb_write(ADDR_CTRL, first_value);
@@ -819,24 +947,37 @@ module mdet_tb;
     join
   endtask
 
+  // CTRL at 1 or 2 after an even or an odd number of writes, before a reset
+  task automatic program_ctrl(input int parity, output logic [1:0] earlier);
+    earlier = parity != 0 ? 2'b01 : 2'b10;
+    write_ctrl_parity({30'b0, earlier}, parity);
+    wait_pclk(SETTLE_PCLK);
+    expect_enables(earlier, 100, "before a reset and an access");
+  endtask
+
+  // a write of the other enables, or a read
+  task automatic ctrl_access(input bit write, input logic [1:0] earlier, output logic [31:0] value);
+    value = 32'b0;
+    if (write)
+      apb_write(ADDR_CTRL, {30'b0, ~earlier});
+    else
+      apb_read(ADDR_CTRL, value);
+  endtask
+
+  task automatic expect_ctrl(input logic [1:0] value, input string what);
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_CTRL, 32'hFFFF_FFFF, {30'b0, value}, {"CTRL ", what});
+    expect_register(ADDR_STATUS, 32'h7, 32'h0, {"STATUS ", what});
+    expect_enables(value, 200, what);
+  endtask
+
   // a core reset lands at a random point of the control handshake, so that each run meets it in other phases
   task automatic reset_during_access(input bit core, input bit write, input int parity);
     logic [1:0] earlier;
-    logic [1:0] written;
-    logic [1:0] after;
     logic [31:0] value;
-    earlier = parity != 0 ? 2'b01 : 2'b10;
-    written = ~earlier;
-    write_ctrl_parity({30'b0, earlier}, parity);
-    wait_pclk(SETTLE_PCLK);
-    expect_enables(earlier, 100, "before a reset with an access in flight");
-
-    value = 32'b0;
+    program_ctrl(parity, earlier);
     fork
-      if (write)
-        apb_write(ADDR_CTRL, {30'b0, written});
-      else
-        apb_read(ADDR_CTRL, value);
+      ctrl_access(write, earlier, value);
       begin
         wait_pclk(2);
         if (core) begin
@@ -855,11 +996,27 @@ module mdet_tb;
       fail($sformatf("CTRL read %08x across a reset, expected %08x", value, earlier));
 
     // a core reset keeps CTRL, an apb reset restores its reset value
-    after = core ? (write ? written : earlier) : 2'b11;
-    wait_pclk(SETTLE_PCLK);
-    expect_register(ADDR_CTRL, 32'hFFFF_FFFF, {30'b0, after}, "CTRL after a reset with an access in flight");
-    expect_register(ADDR_STATUS, 32'h7, 32'h0, "STATUS after a reset with an access in flight");
-    expect_enables(after, 200, "after a reset with an access in flight");
+    expect_ctrl(core ? (write ? ~earlier : earlier) : 2'b11, "after a reset with an access in flight");
+  endtask
+
+  // a CTRL access starts in the first pclk cycle after rst_core_n rises, while the core asks for the control word
+  task automatic access_after_core_reset(input bit write, input int parity, input int length);
+    logic [1:0] earlier;
+    logic [31:0] value;
+    program_ctrl(parity, earlier);
+    @(negedge clk_core);
+    fork
+      core_reset(length, -1);
+      begin
+        @(posedge rst_core_n);
+        ctrl_access(write, earlier, value);
+      end
+    join
+    accesses_after_reset++;
+    if (!write && value !== {30'b0, earlier})
+      fail($sformatf("CTRL read %08x right after a core reset, expected %08x", value, earlier));
+
+    expect_ctrl(write ? ~earlier : earlier, "after an access right after a core reset");
   endtask
 
   task automatic write_ctrl_parity(input logic [31:0] value, input int parity);
@@ -1009,6 +1166,13 @@ module mdet_tb;
     for (int parity = 0; parity < 2; parity++)
       for (int kind = 0; kind < 4; kind++)
         reset_during_access(kind[1], kind[0], parity);
+
+    // a CTRL read and a CTRL write as the first access after a core reset, at both parities. the writes
+    // sweep the reset length, so that one meets the control word that the core asks for again
+    for (int parity = 0; parity < 2; parity++)
+      access_after_core_reset(0, parity, $urandom_range(30, 3));
+    for (int length = 3; length <= 24; length++)
+      access_after_core_reset(1, length % 2, length);
 
     // APB reset during a CTRL write, then a write as the first access
     apb_write(ADDR_CTRL, 32'h2);
@@ -1247,6 +1411,7 @@ module mdet_tb;
     finished = 1;
 
     if (test_name == "pass2") begin
+      require(first_pass_triples > 0, "no first passes of parities 0, 1, 0 one period apart, of other tones and modulations");
       require(joins_vector_first > 0, "no vector before its priors");
       require(joins_priors_first > 0, "no priors before their vector");
       require(joins_same_cycle > 0, "no vector and priors in one cycle");
@@ -1255,14 +1420,19 @@ module mdet_tb;
     end
     if (test_name == "reset") begin
       require(probed[PORT_VECTOR] > 0 && probed[PORT_PRIORS] > 0, "no access right after a core reset");
+      require(probes_taken[PORT_VECTOR] > 0 && probes_taken[PORT_PRIORS] > 0,
+              "no vector or priors word offered from the first cycle after a core reset taken");
       require(resets_with_word_held > 0, "no core reset with a word held");
     end
     if (test_name == "framing")
-      require(probed[PORT_CHANNEL] > 0, "no channel beat right after a core reset");
+      require(probes_taken[PORT_CHANNEL] > 1, "fewer than two channel beats offered from the first cycle after a core reset");
     if (test_name == "apb") begin
       require(probed[PORT_CHANNEL] > 0 && probed[PORT_VECTOR] > 0 && probed[PORT_PRIORS] > 0,
               "a port not probed right after a core reset");
       require(accesses_in_flight == 8, "a reset with an access in flight missing");
+      require(accesses_after_reset == 24, "an access right after a core reset missing");
+      require(probes_taken[PORT_CHANNEL] > 0 && probes_taken[PORT_VECTOR] > 0 && probes_taken[PORT_PRIORS] > 0,
+              "a port without a word offered from the first cycle after a core reset");
     end
     foreach (joined_beat_cycle[index])
       if (vector_accept_cycle.size() > channel_with_vector[index] &&
@@ -1275,14 +1445,18 @@ module mdet_tb;
     if (stall != 0)
       require(stalls > 0, "no CTRL stall during the traffic");
     if (test_name == "workload")
-      require(period_count > 0, "no back-to-back vectors");
+      require(period_count == detections - 1, "a completing word of the workload not offered at once");
 
     $display("run %s, case %s: %0d detections, %0d LLR words, %0d core resets, latency %0d cycles",
              test_name, case_name, detections, expected_seen, core_resets, latency_max);
     $display("joins: vector first %0d, priors first %0d, same cycle %0d, priors held over a first pass %0d, second passes back to back %0d",
              joins_vector_first, joins_priors_first, joins_same_cycle, priors_over_first_pass, second_back_to_back);
-    $display("probes after reset: channel %0d, vector %0d, priors %0d; stalls %0d", probed[PORT_CHANNEL],
-             probed[PORT_VECTOR], probed[PORT_PRIORS], stalls);
+    $display("probes after reset: channel %0d, vector %0d, priors %0d, taken %0d, %0d, %0d, at most %0d, %0d, %0d cycles after the window; stalls %0d",
+             probed[PORT_CHANNEL], probed[PORT_VECTOR], probed[PORT_PRIORS], probes_taken[PORT_CHANNEL],
+             probes_taken[PORT_VECTOR], probes_taken[PORT_PRIORS], probe_delay[PORT_CHANNEL], probe_delay[PORT_VECTOR],
+             probe_delay[PORT_PRIORS], stalls);
+    $display("starts one period apart %0d, first passes of parities 0, 1, 0 back to back %0d", period_count,
+             first_pass_triples);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (test_name == "workload") begin
       if (period_sum == longint'(period_count) * period_max)
