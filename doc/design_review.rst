@@ -183,3 +183,66 @@ Second review
        and the APB side sends the control word again while it is set.
      - apb (short core reset after two CTRL writes)
      - pass
+
+Revision 2 review
+-----------------
+
+Revision 2 of the plan splits the slice into the top ``mdet`` and the hardened partitions ``mdet_engine`` and
+``mdet_output``, keeps both vector contexts in the top and feeds the partitions over narrow registered buses. It was
+reviewed in the same way. The review recomputed the partition pin budget (1,200 pins on 57.6 um of a 149 um edge at
+the M4 pitch), the 342 west ports between the coefficient SRAMs, the unbuffered M6 crossing of the engine (about
+13 ps), the split of the IR limit into 1.5% for the top and 1.5% for each partition, the fanout of a bus bit into its
+copies and the first access after a registered reset, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 30 30 18 11
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R12
+     - high
+     - First-pass vectors A, B and C of parities 0, 1 and 0 are offered back to back. If the holding register frees
+       when A starts, C is accepted about 238 cycles after A, and its context is written into the parity-0 copies while
+       A's last paths are still in the chain, up to 85 cycles before A's LLR word. A leaves with C's constants, priors
+       and stream order, and a check that a context is complete before its first read does not see it.
+     - The acceptance rule is stated again. A word is accepted only when its detection can start on the fixed schedule
+       at once, so completing words are at least 225 cycles apart, and a parity's context and copies are next written
+       450 cycles later, after the older LLR word (at most 323 cycles). An RTL assertion checks that no field of a
+       parity's copy is written between the first and the last read of the detection that owns it.
+     - pass2 (six first passes and six second passes back to back, each unlike the two before it in tone, noise
+       scale, stream order, modulation and priors), the acceptance check at vec_ready and pri_ready in every run, the
+       workload at the full rate with alternating parities; planted faults ``period_short``, ``priors_early`` and
+       ``context_mod_overwritten``
+     - pass on the revision-1 RTL (``make bench`` at b3e2762), where the rule already holds, and each planted fault
+       is caught. Not yet run on the revision-2 RTL
+   * - R13
+     - high
+     - If the next vector is accepted as soon as the previous one starts, its context build meets the previous
+       transfer on the distribution bus and one context is lost. If it waits in the holding register instead, its
+       latency is at least 448 cycles, and holding vec_ready low until the engine is free stretches the period to about
+       237 cycles.
+     - The same acceptance rule. One detection starts in each period, and its context build and bus transfer run
+       inside its own lead, before its first read in each partition. The lead may grow by the transfer's cycles within
+       the 323-cycle latency, and the period stays 225 cycles. An RTL assertion checks that the bus is idle when a
+       transfer starts.
+     - workload (every completing word offered at once must be taken exactly 225 cycles after the start before it,
+       95 intervals), the latency check in every run (equal for all, at most 323 cycles); planted faults
+       ``period_long`` and ``llr_late``; the workload on the final netlist (``check-netlist-bench``)
+     - pass on the revision-1 RTL at 225 and 270 cycles (``make bench`` at b3e2762), and each planted fault is
+       caught. Not yet run on the revision-2 RTL or its netlists
+   * - R14
+     - medium
+     - Copies of both contexts in each partition add 4,560 flops to the engine and up to 4,920 to the output stage
+       (1,330 to 1,790 um2 each). At the plan's region widths that is 68 to 73% density on M2 to M5, and widening the
+       partitions to 60% leaves the top's region narrower than its SRAM row (57 um).
+     - The contexts stay in the top. The engine receives the per-layer constants just in time, and ``mdet_output``
+       loads only its chain-constant copy and the LLR unit's per-vector fields over the bus. Partition widths are
+       derived from a synthesis of the revision-2 RTL at no more than 60% placed density.
+     - the revision-2 synthesis of each level (cells, flops, area) and the density figures of the floorplan check
+       in ``runs/``
+     - not run yet

@@ -78,7 +78,10 @@ including the third edge after the rise.
 
 The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
 pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
-vector word has been accepted.
+vector word has been accepted. The interface allows a transfer from the fourth edge after the rise but does not
+require one there, so the bench counts a word offered from inside a reset when it is taken, whenever that is. On the
+RTL of b3e2762 such a channel beat or priors word is taken at the fifth edge after the rise and a vector word at the
+sixth (``make bench``, the reset, framing and apb runs).
 
 APB accesses
 ~~~~~~~~~~~~
@@ -98,6 +101,11 @@ cycles, and an enabled port's ready is seen high. A read across a core reset mus
 across an APB reset the old value or zero. The short core reset (5 ns, between two pclk edges) is run at both parities
 and judged the same way.
 
+The apb run also starts a CTRL access at the first falling edge of pclk after rst_core_n rises, while the core still
+asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
+clk_core cycles, so that one of the writes meets the resent word in the cycle in which it is launched. CTRL and the
+readies are then judged as above.
+
 Checks
 ------
 
@@ -106,7 +114,14 @@ check                   fails when
 ======================= ==========================================================================================
 LLR words               llr_tag or llr_data differs from the next expected word, a word arrives when none is
                         expected, or an expected word is missing when the watchdog fires
-latency                 any latency differs from the first latency of the run
+latency                 any latency differs from the first latency of the run, or exceeds 323 cycles
+acceptance              vec_ready is high while a second-pass vector waits for its priors, or fewer than 225
+                        cycles after the last start. pri_ready is high while a priors word is held, while a
+                        vector is held fewer than 225 cycles after the last start, or fewer than 7 cycles after
+                        a second pass started
+period                  a completing word that was offered from the cycle after the last start, with valid held
+                        and CTRL unchanged for 200 ns before that start, is taken other than exactly 225 cycles
+                        after it
 core reset              a ready or llr_valid is high in the window above, or an LLR word appears after the reset
                         and before the next accepted vector
 enables                 vec_ready or pri_ready is high with VEC_EN at 0, or ch_ready with CH_EN at 0
@@ -123,7 +138,14 @@ The latency of a detection is counted from the rising edge that takes its comple
 pass, the later of the vector and priors words of a second pass) to the rising edge at which its LLR word is sampled.
 Every run prints ``FIGURE latency_cycles`` with its largest latency. The workload run also prints
 ``FIGURE vector_period_cycles``, the mean interval between consecutive completing words when the later one was
-already offered in the cycle after the earlier one and had to wait for ready.
+already offered in the cycle after the earlier one and had to wait for ready. Every such interval must be exactly 225
+cycles, and in the workload run every one of its 95 intervals must be of this kind.
+
+The acceptance check reads the readies a quarter period after each falling edge of clk_core, when the drivers have
+booked the transfers of that cycle, and judges them against the words and starts before it. A word taken in the cycle
+itself is not yet held. The priors refill of 7 cycles is the interface's earliest next priors transfer, at the seventh
+edge after the completing word of a second pass. The bounds come from the specification's schedule at eight lanes
+(1,800/LANES = 225 cycles, and the period plus 98, 323 cycles).
 
 Runs
 ----
@@ -133,23 +155,28 @@ The runs are listed in the bench entry of ``design.json`` and named by their plu
 ================================================ ================================================================== ======
 run                                              what it checks                                                     review
 ================================================ ================================================================== ======
-``+test=workload``                               48 first-pass 64-QAM vectors back to back, then their 48 second    R2, R8
-                                                 passes, at the full rate, and the vector period
+``+test=workload``                               48 first-pass 64-QAM vectors back to back, then their 48 second    R2, R8,
+                                                 passes, at the full rate with alternating parities, and the vector R13
+                                                 period, every start exactly 225 cycles after the one before
 ``+test=qpsk``                                   QPSK first and second passes                                       R8, S2
 ``+test=qam16``                                  16-QAM first and second passes                                     R8, S2
 ``+test=outliers``                               24 first-pass 64-QAM vectors that an impulse moves far from the
                                                  lattice on one chain layer, so that chain errors above 2,048 reach
                                                  LLRs below saturation
-``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3
-                                                 priors held over first passes, back-to-back second passes with
-                                                 other tones, priors and stream orders
+``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3,
+                                                 priors held over first passes, back-to-back second passes with     R12
+                                                 other tones, priors and stream orders, and six first passes and
+                                                 six second passes back to back, each unlike the two before it in
+                                                 tone, noise scale, stream order, modulation and priors
 ``+test=bankswitch``                             bank 1 loaded during bank 0 detections, an entry rewritten from    S1
                                                  the cycle after a held second-pass vector is accepted, while its
                                                  priors come late, and beat 3 of an entry taken together with a
                                                  vector word of the same bank (same tone, then another tone), so
                                                  that the read goes first and the write waits
 ``+test=framing``                                beats out of order, a lost beat, core resets after beat 1 and beat R5, S3
-                                                 3, the reserved modulation code, ERROR flags and their clearing
+                                                 3, the reserved modulation code, ERROR flags and their clearing,
+                                                 and a whole entry and a vector word offered from inside a core
+                                                 reset
 ``+test=reset``                                  core resets in mid-traffic with a first pass in flight, a priors   R1, R4
                                                  word held, a second-pass vector held and a second pass in flight,
                                                  and accesses in the first cycle after each reset
@@ -158,54 +185,122 @@ run                                              what it checks                 
                                                  CTRL write and with a CTRL read in flight at both parities, a 5 ns
                                                  core reset between pclk edges at both parities, STATUS and CTRL
                                                  writes during a core reset, words held over core resets, an APB
-                                                 reset during a write and during traffic
+                                                 reset during a write and during traffic, and CTRL reads and writes
+                                                 in the first pclk cycle after a core reset
 ``+test=gaps +case=pass2 +gaps=30 +seed=1``      the pass2 case with random gaps and CTRL stalls on every port      R1
 ``+test=gaps +case=bankswitch +gaps=20 +seed=2`` the bankswitch case with random gaps and CTRL stalls               S1
 ``+test=gaps +case=framing +gaps=25 +seed=3``    the framing case with random gaps and CTRL stalls                  R5
 ================================================ ================================================================== ======
 
 A run also fails when its stimulus missed its purpose: the pass2 run must have pairs of all four orders, a priors word
-held over a first pass and back-to-back second passes. The reset run must make an access right after a reset on the
-vector and priors ports and reset the core with a word held. The framing run must offer a channel beat right after a
-reset, the apb run must probe all three ports that way and make all eight resets with an access in flight, and a run
-with stalls must make at least one. The bankswitch run must complete an entry for the tone and bank of a held
+held over a first pass, back-to-back second passes, and three first passes of parities 0, 1 and 0, of three tones and
+three modulations, each taken exactly one period after the one before. The workload must offer every completing word
+at once. The reset run must make an access right after a reset on the vector and priors ports, see those words
+taken, and reset the core with a word held. The framing run must see two channel beats taken that were offered from
+inside a reset, the apb run must do so on all three ports, make all eight resets with an access in flight and all 24
+accesses right after a core reset, and a run with stalls must make at least one stall. The bankswitch run must complete an entry for the tone and bank of a held
 second-pass vector whose beat 0 was accepted in the cycle after that vector, and take a beat marked ``same cycle:`` in
 the cycle of its vector word. The chain errors of the outliers run are not seen at the ports, so its vectors are
 selected on the reference model by the case generator instead, as described beside the cases.
 
+Reset, four-state and scan tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset ends, a
+four-state run and a scan shift through every chain. The table gives the run that holds each and the run that
+measured its figure.
+
+=============================== ================================================= ===========================================
+test                            held by                                           figure, and the run that measured it
+=============================== ================================================= ===========================================
+rst_core_n alone in             reset (three ``X`` resets: a first pass in        11 detections, 9 LLR words, 2 discarded
+mid-traffic                     flight with a priors word held, a second-pass     and one held vector dropped; framing 3
+                                vector held, a second pass in flight), framing    core resets (``make bench`` at b3e2762)
+                                (resets after beat 1 and beat 3 of an entry)
+presetn alone in mid-traffic    apb (a 4-cycle APB reset with detections in       16 of 16 LLR words of the qam16 case
+                                flight, then CH_EN restored)                      (``make bench`` at b3e2762)
+channel beat in the first cycle framing (beats 2 and 3 after a reset after beat   taken at the fifth edge after the rise
+after a core reset              1, and a whole entry after the last reset), apb   (``make bench`` at b3e2762)
+                                (beat 0)
+vector word in the first cycle  reset (three), framing and apb (one each)         taken at the sixth edge after the rise
+after a core reset                                                                (``make bench`` at b3e2762)
+priors word in the first cycle  reset (three), apb (one)                          taken at the fifth edge after the rise
+after a core reset                                                                (``make bench`` at b3e2762)
+APB read and write in the first apb (a CTRL read after each APB reset, a CTRL     pass, ready in the first access cycle
+cycle after an APB reset        write after an APB reset during a write)          (``make bench`` at b3e2762)
+APB read and write in the first apb (two reads, 22 writes over reset lengths of   pass (``make bench`` at b3e2762)
+cycle after a core reset        3 to 24 cycles)
+four-state run                  ``check-xprop`` on the final netlist (Icarus)     no control output unknown in 400 clk_core
+                                                                                  and 40 pclk edges (signoff-1, route-4)
+scan shift through every chain  ``check-scan`` on the final netlist               16 chains shift 3,782 cycles with the
+                                                                                  database's lengths and inversions
+                                                                                  (signoff-1, route-4)
+=============================== ================================================= ===========================================
+
 Results
 -------
 
-The sign-off bench check gives the following results on the RTL, with clk_core at 1.0 ns. The twelve runs take 6.1 s
-of simulation together, against 40 s allowed. The check itself takes about a minute and a half, most of it for the
-Verilator build.
+The sign-off bench check (``make bench``) gives the following results on the RTL of b3e2762, with clk_core at
+1.0 ns. The twelve runs take 3.6 s of simulation together, against 40 s allowed, and the check takes 44 s, most of it
+for the Verilator build. The column "at once" counts the starts whose completing word was offered from the cycle after
+the start before it. Each of them came exactly 225 cycles after that start.
 
-================================ =========== ========= =========== ============ ========== ==========
-run                              detections  LLR words core resets latency      time (s)   result
-================================ =========== ========= =========== ============ ========== ==========
-workload                         96          96        0           270          1.25       pass
-qpsk                             16          16        0           270          0.37       pass
-qam16                            16          16        0           270          0.35       pass
-outliers                         24          24        0           270          0.41       pass
-pass2                            15          15        0           270          0.34       pass
-bankswitch                       16          16        0           270          0.39       pass
-framing                          8           8         2           270          0.44       pass
-reset                            11          9         3           270          0.27       pass
-apb                              16          16        12          270          0.99       pass
-gaps, pass2                      15          15        0           270          0.37       pass
-gaps, bankswitch                 16          16        0           270          0.42       pass
-gaps, framing                    8           8         2           270          0.48       pass
-================================ =========== ========= =========== ============ ========== ==========
+================================ =========== ========= =========== ======= ======== ========== ==========
+run                              detections  LLR words core resets at once latency  time (s)   result
+================================ =========== ========= =========== ======= ======== ========== ==========
+workload                         96          96        0           95      270      0.94       pass
+qpsk                             16          16        0           15      270      0.13       pass
+qam16                            16          16        0           15      270      0.14       pass
+outliers                         24          24        0           23      270      0.20       pass
+pass2                            27          27        0           14      270      0.21       pass
+bankswitch                       16          16        0           8       270      0.14       pass
+framing                          10          10        3           2       270      0.19       pass
+reset                            11          9         3           5       270      0.08       pass
+apb                              16          16        36          15      270      0.94       pass
+gaps, pass2                      27          27        0           0       270      0.27       pass
+gaps, bankswitch                 16          16        0           0       270      0.15       pass
+gaps, framing                    10          10        3           0       270      0.25       pass
+================================ =========== ========= =========== ======= ======== ========== ==========
 
-The latency is 270 cycles in every run, and the vector period is 225 cycles. Against the bounds that follow eight lanes
-(1,800/LANES = 225 cycles for the period, the period plus 98 = 323 cycles for the latency) both are met. The locked
-goals still carry the figures for 16 lanes, as the specification (Dulcimer-MDET detector slice, Schedule) states. The
-two detections of the reset run without an LLR word are those discarded by its resets.
+The latency is 270 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
+225 and 323 cycles at eight lanes. The two detections of the reset run without an LLR word are those discarded by its
+resets.
 
 For the latency check the sign-off configuration plants a fault in a copy of the project (``qpsk_latency``, the patch
 ``tests/faults/qpsk_latency.patch``), which holds the LLR word of every QPSK detection back by one cycle with its data
 unchanged. The qpsk run then passes at 271 cycles, and the pass2 run, which mixes modulations, fails with
 ``latency 271 of LLR word 2 differs from the first one, 270``. The reset run fails the same way.
+
+Each of the other bench checks has its own patch in ``tests/faults``, applied with ``patch -p1`` to a copy of the
+RTL of b3e2762. The twelve runs were repeated on each copy, and the table gives the first failure and the runs that
+fail.
+
+=============================== ================================================ ===========================================
+patch                           fault                                            first failure, runs that fail
+=============================== ================================================ ===========================================
+``period_short``                start spacing one cycle short (223)              ``completing word offered at once taken 224
+                                                                                 cycles after the previous start``, all 12
+                                                                                 (``vec_ready high 224 cycles after the last
+                                                                                 start`` in framing and the gaps runs)
+``period_long``                 start spacing one cycle long (225)               ``... taken 226 cycles after the previous
+                                                                                 start``, 9 (the gaps runs offer no word at
+                                                                                 once)
+``llr_late``                    every LLR word 60 cycles late, data held         ``latency 330 of LLR word 0 above the limit
+                                                                                 of 323 cycles``, all 12
+``priors_early``                priors register freed in the cycle after a       ``pri_ready high 2 cycles after a second
+                                second pass starts, before the context build     pass started``, 9 (outliers and both
+                                has taken the priors                             framing runs have no second pass)
+``context_mod_overwritten``     modulation of the parity-0 context written by    ``LLR word 0`` differs in pass2, 5 (pass2,
+                                the build of either parity                       framing, reset and their gaps runs); the
+                                                                                 single-modulation runs pass
+``ctrl_write_lost``             a CTRL write in the cycle in which a control     ``vec_ready or pri_ready high with
+                                word is launched is dropped                      CTRL.VEC_EN = 0``, apb only, in the writes
+                                                                                 right after a core reset
+=============================== ================================================ ===========================================
+
+The stimulus checks were seen to fail on bad stimulus: ``+test=pass2 +gaps=10`` finds no first passes of parities 0,
+1 and 0 one period apart, ``+test=workload +gaps=5`` finds a completing word not offered at once, and the framing and
+reset runs on the qpsk case find no word offered from inside a reset.
 
 The runs were repeated with the local Verilator build (``--x-initial unique``) from all ones and from three random
 starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 48 runs pass.
@@ -396,7 +491,8 @@ Not tested
 
 The bench does not check scan shift, four-state behaviour, equivalence or timing, which have their own checks. It does
 not check the LLR arithmetic beyond the values that the generated channels reach at their fixed signal-to-noise ratios.
-CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. A flag set again by an
+CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. The bench does not
+require a ready to rise at a given edge after a core reset, because the interface gives only the earliest transfer. A flag set again by an
 event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
 at one ratio to clk_core.
 
