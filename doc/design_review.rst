@@ -218,8 +218,9 @@ copies and the first access after a registered reset, and found them sound.
        scale, stream order, modulation and priors), the acceptance check at vec_ready and pri_ready in every run, the
        workload at the full rate with alternating parities; planted faults ``period_short``, ``priors_early`` and
        ``context_mod_overwritten``
-     - pass on the revision-1 RTL (``make bench`` at b3e2762), where the rule already holds, and each planted fault
-       is caught. Not yet run on the revision-2 RTL
+     - pass on the revision-2 RTL with its assertions (``make bench`` at 41bc5a8) and on the revision-1 RTL
+       (b3e2762). Each planted fault is caught on both, and ``context_mod_overwritten`` on revision 2 only in the six
+       vectors of pass2 that are unlike their neighbours
    * - R13
      - high
      - If the next vector is accepted as soon as the previous one starts, its context build meets the previous
@@ -233,8 +234,8 @@ copies and the first access after a registered reset, and found them sound.
      - workload (every completing word offered at once must be taken exactly 225 cycles after the start before it,
        95 intervals), the latency check in every run (equal for all, at most 323 cycles); planted faults
        ``period_long`` and ``llr_late``; the workload on the final netlist (``check-netlist-bench``)
-     - pass on the revision-1 RTL at 225 and 270 cycles (``make bench`` at b3e2762), and each planted fault is
-       caught. Not yet run on the revision-2 RTL or its netlists
+     - pass on the revision-2 RTL at 225 and 274 cycles (``make bench`` at 41bc5a8) and on the revision-1 RTL at
+       225 and 270, and each planted fault is caught. Not yet run on a revision-2 netlist
    * - R14
      - medium
      - Copies of both contexts in each partition add 4,560 flops to the engine and up to 4,920 to the output stage

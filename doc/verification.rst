@@ -80,8 +80,8 @@ The next word of each port is offered from the third edge after the fall, withou
 pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
 vector word has been accepted. The interface allows a transfer from the fourth edge after the rise but does not
 require one there, so the bench counts a word offered from inside a reset when it is taken, whenever that is. On the
-RTL of b3e2762 such a channel beat or priors word is taken at the fifth edge after the rise and a vector word at the
-sixth (``make bench``, the reset, framing and apb runs).
+RTL of both revisions (b3e2762 and 41bc5a8) such a channel beat or priors word is taken at the fifth edge after the
+rise and a vector word at the sixth (``make bench``, the reset, framing and apb runs).
 
 APB accesses
 ~~~~~~~~~~~~
@@ -162,7 +162,8 @@ run                                              what it checks                 
 ``+test=qam16``                                  16-QAM first and second passes                                     R8, S2
 ``+test=outliers``                               24 first-pass 64-QAM vectors that an impulse moves far from the
                                                  lattice on one chain layer, so that chain errors above 2,048 reach
-                                                 LLRs below saturation
+                                                 LLRs below saturation, and 16 whose deciding paths tie on one of
+                                                 chain layers 3 to 6, so that the tie rule sets an LLR word
 ``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3,
                                                  priors held over first passes, back-to-back second passes with     R12
                                                  other tones, priors and stream orders, and six first passes and
@@ -208,72 +209,78 @@ Reset, four-state and scan tests
 
 The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset ends, a
 four-state run and a scan shift through every chain. The table gives the run that holds each and the run that
-measured its figure.
+measured its figure. The four-state and scan figures are those of the flat revision-1 netlist. The revision-2 levels
+have no netlist yet, so neither has been run on them.
 
 =============================== ================================================= ===========================================
 test                            held by                                           figure, and the run that measured it
 =============================== ================================================= ===========================================
 rst_core_n alone in             reset (three ``X`` resets: a first pass in        11 detections, 9 LLR words, 2 discarded
 mid-traffic                     flight with a priors word held, a second-pass     and one held vector dropped; framing 3
-                                vector held, a second pass in flight), framing    core resets (``make bench`` at b3e2762)
+                                vector held, a second pass in flight), framing    core resets (``make bench`` at 41bc5a8)
                                 (resets after beat 1 and beat 3 of an entry)
 presetn alone in mid-traffic    apb (a 4-cycle APB reset with detections in       16 of 16 LLR words of the qam16 case
-                                flight, then CH_EN restored)                      (``make bench`` at b3e2762)
+                                flight, then CH_EN restored)                      (``make bench`` at 41bc5a8)
 channel beat in the first cycle framing (beats 2 and 3 after a reset after beat   taken at the fifth edge after the rise
-after a core reset              1, and a whole entry after the last reset), apb   (``make bench`` at b3e2762)
+after a core reset              1, and a whole entry after the last reset), apb   (``make bench`` at 41bc5a8)
                                 (beat 0)
 vector word in the first cycle  reset (three), framing and apb (one each)         taken at the sixth edge after the rise
-after a core reset                                                                (``make bench`` at b3e2762)
+after a core reset                                                                (``make bench`` at 41bc5a8)
 priors word in the first cycle  reset (three), apb (one)                          taken at the fifth edge after the rise
-after a core reset                                                                (``make bench`` at b3e2762)
+after a core reset                                                                (``make bench`` at 41bc5a8)
 APB read and write in the first apb (a CTRL read after each APB reset, a CTRL     pass, ready in the first access cycle
-cycle after an APB reset        write after an APB reset during a write)          (``make bench`` at b3e2762)
-APB read and write in the first apb (two reads, 22 writes over reset lengths of   pass (``make bench`` at b3e2762)
+cycle after an APB reset        write after an APB reset during a write)          (``make bench`` at 41bc5a8)
+APB read and write in the first apb (two reads, 22 writes over reset lengths of   pass (``make bench`` at 41bc5a8)
 cycle after a core reset        3 to 24 cycles)
 four-state run                  ``check-xprop`` on the final netlist (Icarus)     no control output unknown in 400 clk_core
-                                                                                  and 40 pclk edges (signoff-1, route-4)
+                                                                                  and 40 pclk edges (signoff-1, route-4,
+                                                                                  revision 1)
 scan shift through every chain  ``check-scan`` on the final netlist               16 chains shift 3,782 cycles with the
                                                                                   database's lengths and inversions
-                                                                                  (signoff-1, route-4)
+                                                                                  (signoff-1, route-4, revision 1)
 =============================== ================================================= ===========================================
 
 Results
 -------
 
-The sign-off bench check (``make bench``) gives the following results on the RTL of b3e2762, with clk_core at
-1.0 ns. The twelve runs take 3.6 s of simulation together, against 40 s allowed, and the check takes 44 s, most of it
-for the Verilator build. The column "at once" counts the starts whose completing word was offered from the cycle after
-the start before it. Each of them came exactly 225 cycles after that start.
+The sign-off bench check (``make bench``) gives the following results on the revision-2 RTL (41bc5a8, the RTL of
+5bf6819 and its lane re-cut d496f93), with clk_core at 1.0 ns. The twelve runs take 4.9 s of simulation together,
+against 40 s allowed, and the check takes 42 s, most of it for the Verilator build. The column "at once" counts the
+starts whose completing word was offered from the cycle after the start before it. Each of them came exactly 225 cycles
+after that start.
 
 ================================ =========== ========= =========== ======= ======== ========== ==========
 run                              detections  LLR words core resets at once latency  time (s)   result
 ================================ =========== ========= =========== ======= ======== ========== ==========
-workload                         96          96        0           95      270      0.94       pass
-qpsk                             16          16        0           15      270      0.13       pass
-qam16                            16          16        0           15      270      0.14       pass
-outliers                         24          24        0           23      270      0.20       pass
-pass2                            27          27        0           14      270      0.21       pass
-bankswitch                       16          16        0           8       270      0.14       pass
-framing                          10          10        3           2       270      0.19       pass
-reset                            11          9         3           5       270      0.08       pass
-apb                              16          16        36          15      270      0.94       pass
-gaps, pass2                      27          27        0           0       270      0.27       pass
-gaps, bankswitch                 16          16        0           0       270      0.15       pass
-gaps, framing                    10          10        3           0       270      0.25       pass
+workload                         96          96        0           95      274      1.46       pass
+qpsk                             16          16        0           15      274      0.14       pass
+qam16                            16          16        0           15      274      0.15       pass
+outliers                         40          40        0           38      274      0.33       pass
+pass2                            27          27        0           14      274      0.22       pass
+bankswitch                       16          16        0           8       274      0.19       pass
+framing                          10          10        3           2       274      0.22       pass
+reset                            11          9         3           5       274      0.08       pass
+apb                              16          16        36          15      274      1.25       pass
+gaps, pass2                      27          27        0           0       274      0.39       pass
+gaps, bankswitch                 16          16        0           0       274      0.20       pass
+gaps, framing                    10          10        3           0       274      0.25       pass
 ================================ =========== ========= =========== ======= ======== ========== ==========
 
-The latency is 270 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
+The latency is 274 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
 225 and 323 cycles at eight lanes. The two detections of the reset run without an LLR word are those discarded by its
-resets.
+resets. The same bench on the revision-1 RTL (b3e2762), before the outliers case gained its tie vectors, passed every
+run at 270 cycles of latency and the same period.
 
 For the latency check the sign-off configuration plants a fault in a copy of the project (``qpsk_latency``, the patch
 ``tests/faults/qpsk_latency.patch``), which holds the LLR word of every QPSK detection back by one cycle with its data
-unchanged. The qpsk run then passes at 271 cycles, and the pass2 run, which mixes modulations, fails with
-``latency 271 of LLR word 2 differs from the first one, 270``. The reset run fails the same way.
+unchanged. On the revision-2 RTL the qpsk run then passes at 275 cycles, and the pass2 run, which mixes modulations,
+fails with ``latency 275 of LLR word 2 differs from the first one, 274``. The reset run and the gaps run of the pass2
+case fail the same way.
 
 Each of the other bench checks has its own patch in ``tests/faults``, applied with ``patch -p1`` to a copy of the
-RTL of b3e2762. The twelve runs were repeated on each copy, and the table gives the first failure and the runs that
-fail.
+revision-2 RTL (41bc5a8). The twelve runs were repeated on each copy, and the table gives the first failure and the
+runs that fail. Each patch failed the bench on the revision-1 RTL (b3e2762) as well, where the period patches changed
+the spacing in the sequencer, which then held the start permission.
 
 =============================== ================================================ ===========================================
 patch                           fault                                            first failure, runs that fail
@@ -285,17 +292,21 @@ patch                           fault                                           
 ``period_long``                 start spacing one cycle long (225)               ``... taken 226 cycles after the previous
                                                                                  start``, 9 (the gaps runs offer no word at
                                                                                  once)
-``llr_late``                    every LLR word 60 cycles late, data held         ``latency 330 of LLR word 0 above the limit
+``llr_late``                    every LLR word 60 cycles late, data held         ``latency 334 of LLR word 0 above the limit
                                                                                  of 323 cycles``, all 12
 ``priors_early``                priors register freed in the cycle after a       ``pri_ready high 2 cycles after a second
                                 second pass starts, before the context build     pass started``, 9 (outliers and both
                                 has taken the priors                             framing runs have no second pass)
-``context_mod_overwritten``     modulation of the parity-0 context written by    ``LLR word 0`` differs in pass2, 5 (pass2,
-                                the build of either parity                       framing, reset and their gaps runs); the
-                                                                                 single-modulation runs pass
+``context_mod_overwritten``     modulation of the parity-0 context written by    ``LLR word 16`` differs in pass2, in its six
+                                the build of either parity                       vectors unlike their neighbours; 3 (pass2,
+                                                                                 its gaps run, reset). The single-modulation
+                                                                                 runs pass
+``chain_tie_order``             chain position 5 orders its candidates with bit  ``LLR word 33`` differs in outliers, a tie
+                                1 of the neighbour's index inverted              on layer 5, outliers only
 ``ctrl_write_lost``             a CTRL write in the cycle in which a control     ``vec_ready or pri_ready high with
-                                word is launched is dropped                      CTRL.VEC_EN = 0``, apb only, in the writes
-                                                                                 right after a core reset
+                                word is launched is dropped                      CTRL.VEC_EN = 0``, in the apb run's writes
+                                                                                 right after a core reset, and in the gaps
+                                                                                 run of the framing case
 =============================== ================================================ ===========================================
 
 The stimulus checks were seen to fail on bad stimulus: ``+test=pass2 +gaps=10`` finds no first passes of parities 0,

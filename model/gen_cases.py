@@ -21,6 +21,11 @@ BER_LIMIT = 0.05
 IMPULSE_MISS = (2100, 3000)
 IMPULSE_DRAWS = 4000
 
+# a chain layer's y is moved by at most this much to make two candidate symbols tie
+TIE_SPAN = 40
+TIE_DRAWS = 500
+TIE_TRIALS = 30
+
 
 # channel and transmissions
 
@@ -180,6 +185,86 @@ def impulse_link(rng, tone, layer, sign):
                 link.y[index] = y
                 return link, index
     raise RuntimeError(f"no impulse-hit vector for layer {layer}, sign {sign}")
+
+
+# chain ties
+
+def order_flips(levels, bit, inverted):
+    # (nearest, other) pairs whose order changes when this bit of one of the two indices is inverted
+    flips = set()
+    for c in range(levels):
+        for o in range(levels):
+            mask = 1 << bit
+            if c != o and ((o ^ mask) < c if inverted == "other" else o < (c ^ mask)) != (o < c):
+                flips.add((c, o))
+    return flips
+
+
+def candidate_costs(ctx, n, e):
+    nearest = model.nearest_index(ctx, n, e)
+    other = ctx.neighbour[n][nearest]
+    costs = [model.saturate(model.layer_metric(e - model.product(ctx.table, n, n, i, ctx.levels)) + ctx.prior[n][i])
+             for i in (nearest, other)]
+    return nearest, other, costs
+
+
+def completion_ties_up(layer, pairs):
+    # path completion with the tie rule reversed on one layer, for the listed pairs only
+    def complete(ctx, path):
+        for n in range(path.lowest - 1, 0, -1):
+            nearest, other, costs = candidate_costs(ctx, n, path.residual[n])
+            if n == layer and costs[0] == costs[1] and (nearest, other) in pairs:
+                choice = max(nearest, other)
+            else:
+                choice = min(zip(costs, (nearest, other)))[1]
+            cost = costs[0] if choice == nearest else costs[1]
+            path = model.fix_symbol(ctx, path, n, choice, model.saturate(path.metric + cost), path.node_layer,
+                                    path.node_symbol)
+        return path
+    return complete
+
+
+def detect_ties_up(ctx, layer, pairs):
+    saved = model.complete_path
+    model.complete_path = completion_ties_up(layer, pairs)
+    try:
+        return model.detect(ctx)
+    finally:
+        model.complete_path = saved
+
+
+def chain_residuals(ctx, layer):
+    # residuals on a layer of every path that the chain completes through it, which y of that layer does not steer
+    residuals = set()
+    for path in model.detection_paths(ctx):
+        if path.node_layer >= layer + 2:
+            cancelled = sum(model.product(ctx.table, layer, k, path.symbols[k], ctx.levels)
+                            for k in range(layer + 1, model.LAYERS + 1))
+            residuals.add(ctx.y[layer] - cancelled)
+    return residuals
+
+
+def tie_link(rng, tone, layer, pairs):
+    # y of one chain layer is moved until two candidates of a listed pair tie there and the tie rule decides the
+    # LLR word, so that the reversed rule gives another word
+    for _ in range(TIE_DRAWS):
+        link = Link(rng, tone, 2, 26, 1)
+        y = link.y[0]
+        ctx = model.build_context(link.entry, y, 2, None, 0)
+        shifts = set()
+        for e in chain_residuals(ctx, layer):
+            for d in range(-TIE_SPAN, TIE_SPAN + 1):
+                nearest, other, costs = candidate_costs(ctx, layer, e + d)
+                if costs[0] == costs[1] and (nearest, other) in pairs and abs(y[layer - 1] + d) <= 2047:
+                    shifts.add(d)
+        for d in sorted(shifts, key=abs)[:TIE_TRIALS]:
+            moved = list(y)
+            moved[layer - 1] += d
+            ctx = model.build_context(link.entry, moved, 2, None, 0)
+            if model.detect(ctx) != detect_ties_up(ctx, layer, pairs):
+                link.y[0] = moved
+                return link
+    raise RuntimeError(f"no deciding tie on layer {layer}")
 
 
 def decoder_priors(rng, fields):
@@ -612,7 +697,7 @@ def case_reset():
 
 
 def case_outliers():
-    case = Case("outliers", 808, "64-QAM vectors far from the lattice on one completion-chain layer")
+    case = Case("outliers", 808, "64-QAM vectors far from the lattice on one completion-chain layer, and ties there")
 
     # an impulse-hit vector is not expected to decode, so its bit errors are shown but not limited
     case.ber_limit = None
@@ -628,6 +713,21 @@ def case_outliers():
     for (link, index), (layer, sign) in zip(hits, picks):
         case.comment(f"layer {layer} {'below' if sign < 0 else 'above'} its edge symbols")
         case.first(link, 1, 1, index)
+
+    # every chain position orders its two candidates by symbol index, so each layer gets ties of pairs whose order
+    # bit 1 or bit 2 of either index decides. bit 0 decides only pairs that tie off their midpoint, which needs a
+    # diagonal coefficient below 64. both candidates of a tie on layer 1 give a path the same final metric, and after
+    # a tie on layer 2 only the cost on layer 1 tells them apart, which moved no LLR word in a thousand draws
+    ties = [(layer, bit, inverted) for layer in range(3, 7) for bit in (1, 2) for inverted in ("nearest", "other")]
+    tied = [tie_link(case.rng, tone, layer, order_flips(8, bit, inverted))
+            for tone, (layer, bit, inverted) in zip(case.tones(len(ties)), ties)]
+    for link in tied:
+        case.load(link, 0)
+    case.wait()
+
+    for link, (layer, bit, inverted) in zip(tied, ties):
+        case.comment(f"tie on layer {layer} between two symbols whose order bit {bit} of the {inverted} index decides")
+        case.first(link, 2, 0)
     return case
 
 
