@@ -324,16 +324,20 @@ counts when any run reaches it in any instance of its module. A branch point is 
 ``case`` item. The bar is 90% for each. Constant functions and code that parameters switch off are not counted. At
 eight lanes these are 20 points, all in the functions that fill the neighbour table of ``mdet_context``.
 
-The figures below are for coverage at the working tree.
+The revision-2 figures come from ``signoff run signoff/mdet.toml --only mutants,coverage --out build/mut`` on the
+RTL of 41bc5a8 with the bench and cases of 8855b6b. The revision-1 figures with exclusions come from the same check on
+the RTL and bench of b3e2762 (``build/mut-r1``), and those without from an earlier run on the revision-1 RTL with the
+bench before it. Revision 2 was measured with the exclusions only.
 
-=================== ========================= ========================
-count               lines                     branch points
-=================== ========================= ========================
-without exclusions  1,363 of 1,365 (99.85%)   474 of 477 (99.37%)
-with exclusions     1,360 of 1,360 (100%)     471 of 471 (100%)
-=================== ========================= ========================
+=================================== ========================= ========================
+count                               lines                     branch points
+=================================== ========================= ========================
+revision 1, without exclusions      1,363 of 1,365 (99.85%)   474 of 477 (99.37%)
+revision 1, with exclusions         1,360 of 1,360 (100%)     472 of 472 (100%)
+revision 2, with exclusions         1,510 of 1,510 (100%)     538 of 538 (100%)
+=================================== ========================= ========================
 
-Every point that no run reaches lies on the second path input of the LLR unit. That input takes the output of a
+On revision 1 every point that no run reaches lies on the second path input of the LLR unit. That input takes the output of a
 second completion chain, which exists only at 16 lanes. At eight lanes ``mdet`` ties it to zero. The check does not
 follow a constant across module boundaries, so the dead code is still counted. The sign-off configuration excludes
 the three lines of ``mdet_llr`` below. An exclusion matches a line by its text, so it also takes out the arm of that
@@ -457,10 +461,11 @@ presetn held for 300 ns), and the netlist of 8834e29 fails four of those six.
 Mutants
 -------
 
-The mutant check of the sign-off catches 27 of 30 mutants drawn over all modules (90%, bar 85%, so 26), with one more
+The mutant check of the sign-off catches 28 of 30 mutants drawn over all modules (93%, bar 85%, so 26), with four more
 proved equivalent and one set aside by rule, and 18 of 20 mutants in control logic (90%, bar 70%, so 14). These figures
-come from the run in ``build/verif2-m1``, made on the restructured completion chain with the twelve runs above. The
-reset run is the first to fail for 37 of the 45 caught.
+come from the run in ``build/mut`` on the revision-2 RTL (41bc5a8) with the bench and cases of 8855b6b. The reset run
+is the first to fail for 35 of the 46 caught. On the revision-1 RTL the bench of b3e2762 caught 27 of 30 and 18 of 20
+(``build/mut-r1``), with the five survivors of the draw before.
 
 Every module is mutated. The LLR unit writes each half of its label minima by a case on the detection parity, since
 Yosys writes a variable-base part-select with a negative base that Verilator reads as zero.
@@ -475,15 +480,17 @@ magnitude, worth 128 in the metric. The bit is reachable, and the earlier cases 
 the result was masked. Near the lattice a path with such an error has a metric of at least 16,384, so it loses its node
 to a better path or its node sets only LLRs that saturate. The outliers run sends 64-QAM vectors that an impulse has
 moved far from the lattice on one chain layer, so that the best paths on both sides of an LLR below saturation carry
-such errors. It catches the mutant at LLR word 4, a vector moved below the edge symbols of layer 3. The five survivors
-left are those of the earlier draw:
+such errors. It catches the mutant at LLR word 4, a vector moved below the edge symbols of layer 3.
+
+The revision-2 RTL drew a survivor in the chain's candidate order (position 5 compared its two candidates with bit 1 of
+the neighbour's index inverted). The order only decides a tie, and no case had a tie on a chain layer that set an LLR
+word. The outliers case now ends with 16 vectors whose deciding paths tie on one of layers 3 to 6, and catches the
+mutant at LLR word 33, a tie on layer 5. The planted fault ``chain_tie_order`` is that mutant. The four survivors left
+are of the earlier draw:
 
 =============================================== =================================================================
 survivor                                        nature
 =============================================== =================================================================
-``mdet_seq``: lower bound of the LLR unit's     The window only opens the LLR unit's clock gate earlier. The gate
-enable window stuck at 1                        enable also holds every valid input and the finish sequence, so
-                                                only power changes.
 ``mdet_context``: QPSK level count read as 6    The top metrics of symbols past M are forced to 65535, so a valid
 in the top-layer ordering                       symbol is ahead of them by metric as well. The lists do not change.
 ``mdet_group``: lane issue of group 0 stuck     The lists merge only in issue cycles, by their own enable, so the
