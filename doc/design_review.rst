@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, and a second review of the plan followed.
+Revision 2 of the plan, which splits the slice into three levels, was reviewed again.
 Each finding is a failing case worked through the plan. The tables give the fix now in the specification, the bench or
 flow run that covers it, and its result. Bench runs are named by their plusargs (``+test=NAME``) and are described in
 the verification plan, and flow runs by their records in ``runs/``. The results come from the bench runs and the

@@ -144,8 +144,9 @@ cycles, and in the workload run every one of its 95 intervals must be of this ki
 The acceptance check reads the readies a quarter period after each falling edge of clk_core, when the drivers have
 booked the transfers of that cycle, and judges them against the words and starts before it. A word taken in the cycle
 itself is not yet held. The priors refill of 7 cycles is the interface's earliest next priors transfer, at the seventh
-edge after the completing word of a second pass. The bounds come from the specification's schedule at eight lanes
-(1,800/LANES = 225 cycles, and the period plus 98, 323 cycles).
+edge after the completing word of a second pass. The period and the latency bound are those of eight lanes
+(1,800/LANES = 225 cycles, and the period plus 98, 323 cycles), as in the specification (Dulcimer-MDET detector slice,
+Schedule).
 
 Runs
 ----

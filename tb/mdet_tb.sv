@@ -13,7 +13,7 @@ module mdet_tb;
   localparam int SETTLE_PCLK = 30;
   localparam int WATCHDOG_CYCLES = 6000;
 
-  // schedule of the specification at eight lanes
+  // vector period, latency bound and priors refill at eight lanes
   localparam int PERIOD_CYCLES = 225;
   localparam int LATENCY_LIMIT = 323;
   localparam int PRIORS_REFILL_CYCLES = 7;
