@@ -314,8 +314,9 @@ The stimulus checks were seen to fail on bad stimulus: ``+test=pass2 +gaps=10`` 
 1 and 0 one period apart, ``+test=workload +gaps=5`` finds a completing word not offered at once, and the framing and
 reset runs on the qpsk case find no word offered from inside a reset.
 
-The runs were repeated with the local Verilator build (``--x-initial unique``) from all ones and from three random
-starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 48 runs pass.
+The runs were repeated on the RTL and bench of 976b779 with a local Verilator build (``--x-initial unique``) from all
+ones (``+verilator+rand+reset+1``) and from three random starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13).
+All 48 runs pass.
 
 Coverage
 --------
