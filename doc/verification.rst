@@ -78,7 +78,10 @@ including the third edge after the rise.
 
 The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
 pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
-vector word has been accepted.
+vector word has been accepted. The interface allows a transfer from the fourth edge after the rise but does not
+require one there, so the bench counts a word offered from inside a reset when it is taken, whenever that is. On the
+RTL of both revisions (b3e2762 and 41bc5a8) such a channel beat or priors word is taken at the fifth edge after the
+rise and a vector word at the sixth (``make bench``, the reset, framing and apb runs).
 
 APB accesses
 ~~~~~~~~~~~~
@@ -98,6 +101,11 @@ cycles, and an enabled port's ready is seen high. A read across a core reset mus
 across an APB reset the old value or zero. The short core reset (5 ns, between two pclk edges) is run at both parities
 and judged the same way.
 
+The apb run also starts a CTRL access at the first falling edge of pclk after rst_core_n rises, while the core still
+asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
+clk_core cycles, so that one of the writes meets the resent word in the cycle in which it is launched. CTRL and the
+readies are then judged as above.
+
 Checks
 ------
 
@@ -106,7 +114,14 @@ check                   fails when
 ======================= ==========================================================================================
 LLR words               llr_tag or llr_data differs from the next expected word, a word arrives when none is
                         expected, or an expected word is missing when the watchdog fires
-latency                 any latency differs from the first latency of the run
+latency                 any latency differs from the first latency of the run, or exceeds 323 cycles
+acceptance              vec_ready is high while a second-pass vector waits for its priors, or fewer than 225
+                        cycles after the last start. pri_ready is high while a priors word is held, while a
+                        vector is held fewer than 225 cycles after the last start, or fewer than 7 cycles after
+                        a second pass started
+period                  a completing word that was offered from the cycle after the last start, with valid held
+                        and CTRL unchanged for 200 ns before that start, is taken other than exactly 225 cycles
+                        after it
 core reset              a ready or llr_valid is high in the window above, or an LLR word appears after the reset
                         and before the next accepted vector
 enables                 vec_ready or pri_ready is high with VEC_EN at 0, or ch_ready with CH_EN at 0
@@ -123,7 +138,15 @@ The latency of a detection is counted from the rising edge that takes its comple
 pass, the later of the vector and priors words of a second pass) to the rising edge at which its LLR word is sampled.
 Every run prints ``FIGURE latency_cycles`` with its largest latency. The workload run also prints
 ``FIGURE vector_period_cycles``, the mean interval between consecutive completing words when the later one was
-already offered in the cycle after the earlier one and had to wait for ready.
+already offered in the cycle after the earlier one and had to wait for ready. Every such interval must be exactly 225
+cycles, and in the workload run every one of its 95 intervals must be of this kind.
+
+The acceptance check reads the readies a quarter period after each falling edge of clk_core, when the drivers have
+booked the transfers of that cycle, and judges them against the words and starts before it. A word taken in the cycle
+itself is not yet held. The priors refill of 7 cycles is the interface's earliest next priors transfer, at the seventh
+edge after the completing word of a second pass. The period and the latency bound are those of eight lanes
+(1,800/LANES = 225 cycles, and the period plus 98, 323 cycles), as in the specification (Dulcimer-MDET detector slice,
+Schedule).
 
 Runs
 ----
@@ -133,23 +156,29 @@ The runs are listed in the bench entry of ``design.json`` and named by their plu
 ================================================ ================================================================== ======
 run                                              what it checks                                                     review
 ================================================ ================================================================== ======
-``+test=workload``                               48 first-pass 64-QAM vectors back to back, then their 48 second    R2, R8
-                                                 passes, at the full rate, and the vector period
+``+test=workload``                               48 first-pass 64-QAM vectors back to back, then their 48 second    R2, R8,
+                                                 passes, at the full rate with alternating parities, and the vector R13
+                                                 period, every start exactly 225 cycles after the one before
 ``+test=qpsk``                                   QPSK first and second passes                                       R8, S2
 ``+test=qam16``                                  16-QAM first and second passes                                     R8, S2
 ``+test=outliers``                               24 first-pass 64-QAM vectors that an impulse moves far from the
                                                  lattice on one chain layer, so that chain errors above 2,048 reach
-                                                 LLRs below saturation
-``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3
-                                                 priors held over first passes, back-to-back second passes with
-                                                 other tones, priors and stream orders
+                                                 LLRs below saturation, and 16 whose deciding paths tie on one of
+                                                 chain layers 3 to 6, so that the tie rule sets an LLR word
+``+test=pass2``                                  vector before priors, priors before vector, both in one cycle,     R1, R3,
+                                                 priors held over first passes, back-to-back second passes with     R12
+                                                 other tones, priors and stream orders, and six first passes and
+                                                 six second passes back to back, each unlike the two before it in
+                                                 tone, noise scale, stream order, modulation and priors
 ``+test=bankswitch``                             bank 1 loaded during bank 0 detections, an entry rewritten from    S1
                                                  the cycle after a held second-pass vector is accepted, while its
                                                  priors come late, and beat 3 of an entry taken together with a
                                                  vector word of the same bank (same tone, then another tone), so
                                                  that the read goes first and the write waits
 ``+test=framing``                                beats out of order, a lost beat, core resets after beat 1 and beat R5, S3
-                                                 3, the reserved modulation code, ERROR flags and their clearing
+                                                 3, the reserved modulation code, ERROR flags and their clearing,
+                                                 and a whole entry and a vector word offered from inside a core
+                                                 reset
 ``+test=reset``                                  core resets in mid-traffic with a first pass in flight, a priors   R1, R4
                                                  word held, a second-pass vector held and a second pass in flight,
                                                  and accesses in the first cycle after each reset
@@ -158,57 +187,136 @@ run                                              what it checks                 
                                                  CTRL write and with a CTRL read in flight at both parities, a 5 ns
                                                  core reset between pclk edges at both parities, STATUS and CTRL
                                                  writes during a core reset, words held over core resets, an APB
-                                                 reset during a write and during traffic
+                                                 reset during a write and during traffic, and CTRL reads and writes
+                                                 in the first pclk cycle after a core reset
 ``+test=gaps +case=pass2 +gaps=30 +seed=1``      the pass2 case with random gaps and CTRL stalls on every port      R1
 ``+test=gaps +case=bankswitch +gaps=20 +seed=2`` the bankswitch case with random gaps and CTRL stalls               S1
 ``+test=gaps +case=framing +gaps=25 +seed=3``    the framing case with random gaps and CTRL stalls                  R5
 ================================================ ================================================================== ======
 
 A run also fails when its stimulus missed its purpose: the pass2 run must have pairs of all four orders, a priors word
-held over a first pass and back-to-back second passes. The reset run must make an access right after a reset on the
-vector and priors ports and reset the core with a word held. The framing run must offer a channel beat right after a
-reset, the apb run must probe all three ports that way and make all eight resets with an access in flight, and a run
-with stalls must make at least one. The bankswitch run must complete an entry for the tone and bank of a held
+held over a first pass, back-to-back second passes, and three first passes of parities 0, 1 and 0, of three tones and
+three modulations, each taken exactly one period after the one before. The workload must offer every completing word
+at once. The reset run must make an access right after a reset on the vector and priors ports, see those words
+taken, and reset the core with a word held. The framing run must see two channel beats taken that were offered from
+inside a reset, the apb run must do so on all three ports, make all eight resets with an access in flight and all 24
+accesses right after a core reset, and a run with stalls must make at least one stall. The bankswitch run must complete an entry for the tone and bank of a held
 second-pass vector whose beat 0 was accepted in the cycle after that vector, and take a beat marked ``same cycle:`` in
 the cycle of its vector word. The chain errors of the outliers run are not seen at the ports, so its vectors are
 selected on the reference model by the case generator instead, as described beside the cases.
 
+Reset, four-state and scan tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset ends, a
+four-state run and a scan shift through every chain. The table gives the run that holds each and the run that
+measured its figure. The four-state and scan figures are those of the flat revision-1 netlist. The revision-2 levels
+have no netlist yet, so neither has been run on them.
+
+=============================== ================================================= ===========================================
+test                            held by                                           figure, and the run that measured it
+=============================== ================================================= ===========================================
+rst_core_n alone in             reset (three ``X`` resets: a first pass in        11 detections, 9 LLR words, 2 discarded
+mid-traffic                     flight with a priors word held, a second-pass     and one held vector dropped; framing 3
+                                vector held, a second pass in flight), framing    core resets (``make bench`` at 41bc5a8)
+                                (resets after beat 1 and beat 3 of an entry)
+presetn alone in mid-traffic    apb (a 4-cycle APB reset with detections in       16 of 16 LLR words of the qam16 case
+                                flight, then CH_EN restored)                      (``make bench`` at 41bc5a8)
+channel beat in the first cycle framing (beats 2 and 3 after a reset after beat   taken at the fifth edge after the rise
+after a core reset              1, and a whole entry after the last reset), apb   (``make bench`` at 41bc5a8)
+                                (beat 0)
+vector word in the first cycle  reset (three), framing and apb (one each)         taken at the sixth edge after the rise
+after a core reset                                                                (``make bench`` at 41bc5a8)
+priors word in the first cycle  reset (three), apb (one)                          taken at the fifth edge after the rise
+after a core reset                                                                (``make bench`` at 41bc5a8)
+APB read and write in the first apb (a CTRL read after each APB reset, a CTRL     pass, ready in the first access cycle
+cycle after an APB reset        write after an APB reset during a write)          (``make bench`` at 41bc5a8)
+APB read and write in the first apb (two reads, 22 writes over reset lengths of   pass (``make bench`` at 41bc5a8)
+cycle after a core reset        3 to 24 cycles)
+four-state run                  ``check-xprop`` on the final netlist (Icarus)     no control output unknown in 400 clk_core
+                                                                                  and 40 pclk edges (signoff-1, route-4,
+                                                                                  revision 1)
+scan shift through every chain  ``check-scan`` on the final netlist               16 chains shift 3,782 cycles with the
+                                                                                  database's lengths and inversions
+                                                                                  (signoff-1, route-4, revision 1)
+=============================== ================================================= ===========================================
+
 Results
 -------
 
-The sign-off bench check gives the following results on the RTL, with clk_core at 1.0 ns. The twelve runs take 6.1 s
-of simulation together, against 40 s allowed. The check itself takes about a minute and a half, most of it for the
-Verilator build.
+The sign-off bench check (``make bench``) gives the following results on the revision-2 RTL (41bc5a8, the RTL of
+5bf6819 and its lane re-cut d496f93), with clk_core at 1.0 ns. The twelve runs take 4.9 s of simulation together,
+against 40 s allowed, and the check takes 42 s, most of it for the Verilator build. The column "at once" counts the
+starts whose completing word was offered from the cycle after the start before it. Each of them came exactly 225 cycles
+after that start.
 
-================================ =========== ========= =========== ============ ========== ==========
-run                              detections  LLR words core resets latency      time (s)   result
-================================ =========== ========= =========== ============ ========== ==========
-workload                         96          96        0           270          1.25       pass
-qpsk                             16          16        0           270          0.37       pass
-qam16                            16          16        0           270          0.35       pass
-outliers                         24          24        0           270          0.41       pass
-pass2                            15          15        0           270          0.34       pass
-bankswitch                       16          16        0           270          0.39       pass
-framing                          8           8         2           270          0.44       pass
-reset                            11          9         3           270          0.27       pass
-apb                              16          16        12          270          0.99       pass
-gaps, pass2                      15          15        0           270          0.37       pass
-gaps, bankswitch                 16          16        0           270          0.42       pass
-gaps, framing                    8           8         2           270          0.48       pass
-================================ =========== ========= =========== ============ ========== ==========
+================================ =========== ========= =========== ======= ======== ========== ==========
+run                              detections  LLR words core resets at once latency  time (s)   result
+================================ =========== ========= =========== ======= ======== ========== ==========
+workload                         96          96        0           95      274      1.46       pass
+qpsk                             16          16        0           15      274      0.14       pass
+qam16                            16          16        0           15      274      0.15       pass
+outliers                         40          40        0           38      274      0.33       pass
+pass2                            27          27        0           14      274      0.22       pass
+bankswitch                       16          16        0           8       274      0.19       pass
+framing                          10          10        3           2       274      0.22       pass
+reset                            11          9         3           5       274      0.08       pass
+apb                              16          16        36          15      274      1.25       pass
+gaps, pass2                      27          27        0           0       274      0.39       pass
+gaps, bankswitch                 16          16        0           0       274      0.20       pass
+gaps, framing                    10          10        3           0       274      0.25       pass
+================================ =========== ========= =========== ======= ======== ========== ==========
 
-The latency is 270 cycles in every run, and the vector period is 225 cycles. Against the bounds that follow eight lanes
-(1,800/LANES = 225 cycles for the period, the period plus 98 = 323 cycles for the latency) both are met. The locked
-goals still carry the figures for 16 lanes, as the specification (Dulcimer-MDET detector slice, Schedule) states. The
-two detections of the reset run without an LLR word are those discarded by its resets.
+The latency is 274 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
+225 and 323 cycles at eight lanes. The two detections of the reset run without an LLR word are those discarded by its
+resets. The same bench on the revision-1 RTL (b3e2762), before the outliers case gained its tie vectors, passed every
+run at 270 cycles of latency and the same period.
 
 For the latency check the sign-off configuration plants a fault in a copy of the project (``qpsk_latency``, the patch
 ``tests/faults/qpsk_latency.patch``), which holds the LLR word of every QPSK detection back by one cycle with its data
-unchanged. The qpsk run then passes at 271 cycles, and the pass2 run, which mixes modulations, fails with
-``latency 271 of LLR word 2 differs from the first one, 270``. The reset run fails the same way.
+unchanged. On the revision-2 RTL the qpsk run then passes at 275 cycles, and the pass2 run, which mixes modulations,
+fails with ``latency 275 of LLR word 2 differs from the first one, 274``. The reset run and the gaps run of the pass2
+case fail the same way.
 
-The runs were repeated with the local Verilator build (``--x-initial unique``) from all ones and from three random
-starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13). All 48 runs pass.
+Each of the other bench checks has its own patch in ``tests/faults``, applied with ``patch -p1`` to a copy of the
+revision-2 RTL (41bc5a8). The twelve runs were repeated on each copy, and the table gives the first failure and the
+runs that fail. Each patch failed the bench on the revision-1 RTL (b3e2762) as well, where the period patches changed
+the spacing in the sequencer, which then held the start permission.
+
+=============================== ================================================ ===========================================
+patch                           fault                                            first failure, runs that fail
+=============================== ================================================ ===========================================
+``period_short``                start spacing one cycle short (223)              ``completing word offered at once taken 224
+                                                                                 cycles after the previous start``, all 12
+                                                                                 (``vec_ready high 224 cycles after the last
+                                                                                 start`` in framing and the gaps runs)
+``period_long``                 start spacing one cycle long (225)               ``... taken 226 cycles after the previous
+                                                                                 start``, 9 (the gaps runs offer no word at
+                                                                                 once)
+``llr_late``                    every LLR word 60 cycles late, data held         ``latency 334 of LLR word 0 above the limit
+                                                                                 of 323 cycles``, all 12
+``priors_early``                priors register freed in the cycle after a       ``pri_ready high 2 cycles after a second
+                                second pass starts, before the context build     pass started``, 9 (outliers and both
+                                has taken the priors                             framing runs have no second pass)
+``context_mod_overwritten``     modulation of the parity-0 context written by    ``LLR word 16`` differs in pass2, in its six
+                                the build of either parity                       vectors unlike their neighbours; 3 (pass2,
+                                                                                 its gaps run, reset). The single-modulation
+                                                                                 runs pass
+``chain_tie_order``             chain position 5 orders its candidates with bit  ``LLR word 33`` differs in outliers, a tie
+                                1 of the neighbour's index inverted              on layer 5, outliers only
+``ctrl_write_lost``             a CTRL write in the cycle in which a control     ``vec_ready or pri_ready high with
+                                word is launched is dropped                      CTRL.VEC_EN = 0``, in the apb run's writes
+                                                                                 right after a core reset, and in the gaps
+                                                                                 run of the framing case
+=============================== ================================================ ===========================================
+
+The stimulus checks were seen to fail on bad stimulus: ``+test=pass2 +gaps=10`` finds no first passes of parities 0,
+1 and 0 one period apart, ``+test=workload +gaps=5`` finds a completing word not offered at once, and the framing and
+reset runs on the qpsk case find no word offered from inside a reset.
+
+The runs were repeated on the RTL and bench of 976b779 with a local Verilator build (``--x-initial unique``) from all
+ones (``+verilator+rand+reset+1``) and from three random starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13).
+All 48 runs pass.
 
 Coverage
 --------
@@ -218,16 +326,20 @@ counts when any run reaches it in any instance of its module. A branch point is 
 ``case`` item. The bar is 90% for each. Constant functions and code that parameters switch off are not counted. At
 eight lanes these are 20 points, all in the functions that fill the neighbour table of ``mdet_context``.
 
-The figures below are for coverage at the working tree.
+The revision-2 figures come from ``signoff run signoff/mdet.toml --only mutants,coverage --out build/mut`` on the
+RTL of 41bc5a8 with the bench and cases of 8855b6b. The revision-1 figures with exclusions come from the same check on
+the RTL and bench of b3e2762 (``build/mut-r1``), and those without from an earlier run on the revision-1 RTL with the
+bench before it. Revision 2 was measured with the exclusions only.
 
-=================== ========================= ========================
-count               lines                     branch points
-=================== ========================= ========================
-without exclusions  1,363 of 1,365 (99.85%)   474 of 477 (99.37%)
-with exclusions     1,360 of 1,360 (100%)     471 of 471 (100%)
-=================== ========================= ========================
+=================================== ========================= ========================
+count                               lines                     branch points
+=================================== ========================= ========================
+revision 1, without exclusions      1,363 of 1,365 (99.85%)   474 of 477 (99.37%)
+revision 1, with exclusions         1,360 of 1,360 (100%)     472 of 472 (100%)
+revision 2, with exclusions         1,510 of 1,510 (100%)     538 of 538 (100%)
+=================================== ========================= ========================
 
-Every point that no run reaches lies on the second path input of the LLR unit. That input takes the output of a
+On revision 1 every point that no run reaches lies on the second path input of the LLR unit. That input takes the output of a
 second completion chain, which exists only at 16 lanes. At eight lanes ``mdet`` ties it to zero. The check does not
 follow a constant across module boundaries, so the dead code is still counted. The sign-off configuration excludes
 the three lines of ``mdet_llr`` below. An exclusion matches a line by its text, so it also takes out the arm of that
@@ -351,10 +463,11 @@ presetn held for 300 ns), and the netlist of 8834e29 fails four of those six.
 Mutants
 -------
 
-The mutant check of the sign-off catches 27 of 30 mutants drawn over all modules (90%, bar 85%, so 26), with one more
+The mutant check of the sign-off catches 28 of 30 mutants drawn over all modules (93%, bar 85%, so 26), with four more
 proved equivalent and one set aside by rule, and 18 of 20 mutants in control logic (90%, bar 70%, so 14). These figures
-come from the run in ``build/verif2-m1``, made on the restructured completion chain with the twelve runs above. The
-reset run is the first to fail for 37 of the 45 caught.
+come from the run in ``build/mut`` on the revision-2 RTL (41bc5a8) with the bench and cases of 8855b6b. The reset run
+is the first to fail for 35 of the 46 caught. On the revision-1 RTL the bench of b3e2762 caught 27 of 30 and 18 of 20
+(``build/mut-r1``), with the five survivors of the draw before.
 
 Every module is mutated. The LLR unit writes each half of its label minima by a case on the detection parity, since
 Yosys writes a variable-base part-select with a negative base that Verilator reads as zero.
@@ -369,15 +482,17 @@ magnitude, worth 128 in the metric. The bit is reachable, and the earlier cases 
 the result was masked. Near the lattice a path with such an error has a metric of at least 16,384, so it loses its node
 to a better path or its node sets only LLRs that saturate. The outliers run sends 64-QAM vectors that an impulse has
 moved far from the lattice on one chain layer, so that the best paths on both sides of an LLR below saturation carry
-such errors. It catches the mutant at LLR word 4, a vector moved below the edge symbols of layer 3. The five survivors
-left are those of the earlier draw:
+such errors. It catches the mutant at LLR word 4, a vector moved below the edge symbols of layer 3.
+
+The revision-2 RTL drew a survivor in the chain's candidate order (position 5 compared its two candidates with bit 1 of
+the neighbour's index inverted). The order only decides a tie, and no case had a tie on a chain layer that set an LLR
+word. The outliers case now ends with 16 vectors whose deciding paths tie on one of layers 3 to 6, and catches the
+mutant at LLR word 33, a tie on layer 5. The planted fault ``chain_tie_order`` is that mutant. The four survivors left
+are of the earlier draw:
 
 =============================================== =================================================================
 survivor                                        nature
 =============================================== =================================================================
-``mdet_seq``: lower bound of the LLR unit's     The window only opens the LLR unit's clock gate earlier. The gate
-enable window stuck at 1                        enable also holds every valid input and the finish sequence, so
-                                                only power changes.
 ``mdet_context``: QPSK level count read as 6    The top metrics of symbols past M are forced to 65535, so a valid
 in the top-layer ordering                       symbol is ahead of them by metric as well. The lists do not change.
 ``mdet_group``: lane issue of group 0 stuck     The lists merge only in issue cycles, by their own enable, so the
@@ -396,7 +511,8 @@ Not tested
 
 The bench does not check scan shift, four-state behaviour, equivalence or timing, which have their own checks. It does
 not check the LLR arithmetic beyond the values that the generated channels reach at their fixed signal-to-noise ratios.
-CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. A flag set again by an
+CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. The bench does not
+require a ready to rise at a given edge after a core reset, because the interface gives only the earliest transfer. A flag set again by an
 event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
 at one ratio to clk_core.
 
