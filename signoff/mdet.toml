@@ -115,3 +115,58 @@ name = "qpsk_latency"
 patch = "tests/faults/qpsk_latency.patch"
 fails = "bench"
 
+
+[[fault]]
+name = "bus_restart"
+patch = "tests/faults/bus_restart.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctx_incomplete"
+patch = "tests/faults/ctx_incomplete.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctx_overwrite"
+patch = "tests/faults/ctx_overwrite.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctx_table_late"
+patch = "tests/faults/ctx_table_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "chain_tie_order"
+patch = "tests/faults/chain_tie_order.patch"
+fails = "bench"
+
+[[fault]]
+name = "context_mod_overwritten"
+patch = "tests/faults/context_mod_overwritten.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctrl_write_lost"
+patch = "tests/faults/ctrl_write_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "llr_late"
+patch = "tests/faults/llr_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "period_long"
+patch = "tests/faults/period_long.patch"
+fails = "bench"
+
+[[fault]]
+name = "period_short"
+patch = "tests/faults/period_short.patch"
+fails = "bench"
+
+[[fault]]
+name = "priors_early"
+patch = "tests/faults/priors_early.patch"
+fails = "bench"
