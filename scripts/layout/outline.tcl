@@ -1,23 +1,18 @@
-set odb_file [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "build/flow/results/asap7/mdet/base/6_final.odb"}]
-set config_file [expr {[info exists ::env(LAYOUT_CONFIG)] ? $::env(LAYOUT_CONFIG) : "flow/config.mk"}]
+set check_name check-outline
+source [file join [file dirname [info script]] levels.tcl]
+set config_file [setting LAYOUT_CONFIG]
 
 set aspect 2.0
 set aspect_tolerance 1.0
-# The specification sets no bar for the finished layout. Its placement target density
-# of 0.62 bounds the cells in the room that the macros leave, so that is the ceiling.
-set density_ceiling 62.0
-
-proc cannot_run {message} {
-  puts "FAIL check-outline: cannot run: $message"
-  exit 2
-}
+set start_utilization 54.0
+set start_tolerance 2.0
 
 proc ratio_error {width height} {
   global aspect
   return [expr {100.0 * abs($width / $height - $aspect) / $aspect}]
 }
 
-# outline in the flow settings
+# outline in the top's flow settings
 if {![file exists $config_file]} {
   cannot_run "$config_file not found"
 }
@@ -42,11 +37,15 @@ if {$set_height <= 0 || $set_width <= 0} {
   cannot_run "DIE_AREA $die_setting in $config_file is empty"
 }
 
-if {![file exists $odb_file]} {
-  cannot_run "$odb_file not found"
+# die and core of the top
+set final_blocks [level_blocks LAYOUT_ODBS]
+set synth_blocks [level_blocks LAYOUT_SYNTH_ODBS]
+set levels [dict keys $final_blocks]
+if {[dict keys $synth_blocks] ne $levels} {
+  cannot_run "LAYOUT_SYNTH_ODBS gives the levels [dict keys $synth_blocks], not $levels"
 }
-read_db $odb_file
-set block [ord::get_db_block]
+set top [lindex $levels 0]
+set block [dict get $final_blocks $top]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -54,47 +53,44 @@ set width [expr {[$die dx] / $dbu}]
 set height [expr {[$die dy] / $dbu}]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 if {$width <= 0 || $height <= 0 || $core_area <= 0} {
-  cannot_run "$odb_file has no die or core area"
+  cannot_run "$top has no die or core area"
 }
 
-# cells over the core, fill and decap left out
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
-set cells 0
-set unplaced 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
-  set type [$master getType]
-  if {![$inst isPlaced]} {
-    incr unplaced
+# Cell area of every level, with the partitions inside the top left out, since their own
+# cells are counted. Fill and decap cells are left out too.
+proc cell_area {blocks need_placed} {
+  global levels
+  set area 0.0
+  dict for {level block} $blocks {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set cells 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [$master getName] in $levels} {
+        continue
+      }
+      if {$need_placed && ![$inst isPlaced]} {
+        cannot_run "[$inst getName] in $level is not placed"
+      }
+      set area [expr {$area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+      incr cells
+    }
+    if {$cells == 0} {
+      cannot_run "no cells in $level"
+    }
   }
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {$type eq "CORE_WELLTAP"} {
-    set tap_area [expr {$tap_area + $area}]
-  } elseif {$type ne "CORE_SPACER"} {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-  }
+  return $area
 }
-if {$cells == 0} {
-  cannot_run "no standard cells in $odb_file"
-}
-if {$unplaced > 0} {
-  cannot_run "$unplaced instances in $odb_file are not placed"
-}
-set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-set density [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]
+set start_area [cell_area $synth_blocks 0]
+set final_area [cell_area $final_blocks 1]
+set start [expr {100.0 * $start_area / $core_area}]
+set final [expr {100.0 * $final_area / $core_area}]
 
-puts "database: $odb_file"
-puts [format "die %.3f x %.3f um, ratio %.4f" $width $height [expr {$width / $height}]]
+puts [format "die %.3f x %.3f um (%.0f um2), ratio %.4f" $width $height [expr {$width * $height}] [expr {$width / $height}]]
 puts [format "%s DIE_AREA %.3f x %.3f um, ratio %.4f" $config_file $set_width $set_height [expr {$set_width / $set_height}]]
-puts [format "core %.1f um2, cells %.1f um2 (%d), taps %.1f um2, macros %.1f um2" \
-  $core_area $cell_area $cells $tap_area $macro_area]
-puts [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
-puts [format "cell density outside the macros %.1f%% (cells and taps over the core less the macros)" $density]
+puts [format "core %.1f um2, levels %s" $core_area [join $levels {, }]]
+puts [format "starting utilization %.1f%% (%.1f um2 of synthesized cells and macros)" $start $start_area]
+puts [format "final utilization %.1f%% (%.1f um2 of cells, taps and macros)" $final $final_area]
 
 set failures {}
 if {[ratio_error $width $height] > $aspect_tolerance} {
@@ -107,8 +103,8 @@ if {[ratio_error $set_width $set_height] > $aspect_tolerance} {
 if {abs($width - $set_width) > 1.0 / $dbu || abs($height - $set_height) > 1.0 / $dbu} {
   lappend failures "the die differs from DIE_AREA in $config_file"
 }
-if {$density > $density_ceiling} {
-  lappend failures [format "cell density outside the macros %.1f%% is over %.1f%%" $density $density_ceiling]
+if {abs($start - $start_utilization) > $start_tolerance} {
+  lappend failures [format "starting utilization %.1f%% is not within %.1f points of %.1f%%" $start $start_tolerance $start_utilization]
 }
 
 if {[llength $failures] > 0} {
@@ -117,5 +113,5 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts [format "PASS check-outline: %.3f x %.3f um within %.0f%% of %.1f:1, utilization %.1f%%, cell density %.1f%% at most %.1f%%" \
-  $width $height $aspect_tolerance $aspect $utilization $density $density_ceiling]
+puts [format "PASS check-outline: %.3f x %.3f um within %.0f%% of %.1f:1, starting utilization %.1f%% of %s" \
+  $width $height $aspect_tolerance $aspect $start [join $levels {, }]]

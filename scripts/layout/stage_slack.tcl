@@ -1,58 +1,6 @@
-set odb_file [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "build/flow/results/asap7/mdet/base/6_final.odb"}]
-set spef_file [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
-set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set check_name check-stage-slack
+source [file join [file dirname [info script]] flat_levels.tcl]
 set max_spread 100.0
-
-proc cannot_run {message} {
-  puts "FAIL check-stage-slack: cannot run: $message"
-  exit 2
-}
-
-# slow corner
-if {![info exists ::env(LAYOUT_LIBS)] || [llength $::env(LAYOUT_LIBS)] == 0} {
-  cannot_run "LAYOUT_LIBS names no Liberty files"
-}
-foreach file [list {*}$::env(LAYOUT_LIBS) $odb_file $sdc_file {*}$spef_file] {
-  if {![file exists $file]} {
-    cannot_run "$file not found"
-  }
-}
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach file $::env(LAYOUT_LIBS) {
-  read_liberty $file
-}
-read_db $odb_file
-set block [ord::get_db_block]
-
-# parasitics
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "from $spef_file"
-} elseif {$routed} {
-  cannot_run "$odb_file is routed, and LAYOUT_SPEF names no parasitics for it"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-
-# The SDC propagates the clocks once the tree is built.
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    incr clock_buffers
-  }
-}
-set ::clock_tree_built [expr {$clock_buffers > 0}]
-read_sdc $sdc_file
-set clocks [expr {$::clock_tree_built ? "propagated through $clock_buffers tree buffers" : "ideal, no clock tree"}]
 
 # stages by register name
 # Lane registers are stageN_*, chain registers posP_stageN_*. Other registers of the lanes
@@ -109,12 +57,11 @@ foreach stage [dict keys $endpoints] {
 }
 foreach unit {lane chain} {
   if {[llength [lsearch -all $stages "$unit *"]] < 2} {
-    cannot_run "fewer than two $unit stages found by register name in $odb_file"
+    cannot_run "fewer than two $unit stages found by register name in [join [dict keys $levels] {, }]"
   }
 }
 
-puts "database: $odb_file"
-puts "parasitics $parasitics, clocks $clocks, setup at the slow corner"
+puts "setup of $mode at $corner on the flat timing of [join [dict keys $levels] {, }]"
 puts [format "\n%-22s %9s %13s %10s  %s" stage endpoints unconstrained "worst ps" "worst endpoint"]
 set ranked [lsort -dictionary [dict keys $endpoints]]
 foreach stage $ranked {

@@ -49,3 +49,11 @@ def reconnect(tool, text, match, pin, net):
 def write(tool, path, text):
     with open(path, "w") as out:
         out.write(text)
+
+
+# lines added at the end of the module that holds a position in the text
+def append_to_module(tool, text, position, lines):
+    end = text.find("\nendmodule", position)
+    if end < 0 or re.search(r"^module\s", text[position:end], re.M):
+        fail(tool, "no end of the module around the edited instance")
+    return text[:end] + "\n" + "\n".join(lines) + text[end:]
