@@ -3,7 +3,7 @@ import argparse
 import os
 import re
 
-from common import Check, FINAL_NETLIST, ROOT, work_folder
+from common import Check, ROOT, work_folder
 
 # the specification's bounds at eight lanes: 1,800/LANES cycles, and that period plus 98
 PERIOD_LIMIT = 225
@@ -12,7 +12,7 @@ LATENCY_LIMIT = 323
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=os.environ.get("SIM_NETLIST") or FINAL_NETLIST)
+    parser.add_argument("--netlists", nargs="+", default=os.environ.get("SIM_NETLISTS", "").split())
     parser.add_argument("--work", default=os.path.join(ROOT, "build/simchecks/bench"))
     parser.add_argument("--period-limit", type=float, default=PERIOD_LIMIT)
     parser.add_argument("--latency-limit", type=float, default=LATENCY_LIMIT)
@@ -22,12 +22,14 @@ def main():
     check = Check("check-netlist-bench")
     check.need_tools("verilator", "make", "g++")
     bench = os.path.join(ROOT, "tb/mdet_tb.sv")
-    check.need_files(arguments.netlist, bench, os.path.join(ROOT, "tests/cases/workload.txt"))
+    if not arguments.netlists:
+        check.fail("no netlists given")
+    check.need_files(*arguments.netlists, bench, os.path.join(ROOT, "tests/cases/workload.txt"))
     work = work_folder(arguments.work)
-    check.note(f"netlist {arguments.netlist}")
+    check.note(f"netlists {' '.join(arguments.netlists)}")
 
     sources = check.models("verilator", os.path.join(work, "models"))
-    binary = check.verilator_build("mdet_tb", [bench, arguments.netlist] + sources, work)
+    binary = check.verilator_build("mdet_tb", [bench, *arguments.netlists] + sources, work)
 
     # a random start, since a gate-level run has no initial values
     code, text = check.run("workload run",

@@ -3,12 +3,12 @@ import argparse
 import os
 import re
 
-from common import Check, FINAL_NETLIST, ROOT, work_folder
+from common import Check, ROOT, work_folder
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=os.environ.get("SIM_NETLIST") or FINAL_NETLIST)
+    parser.add_argument("--netlists", nargs="+", default=os.environ.get("SIM_NETLISTS", "").split())
     parser.add_argument("--work", default=os.path.join(ROOT, "build/simchecks/xprop"))
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--core-release", type=int, default=20)
@@ -16,14 +16,16 @@ def main():
 
     check = Check("check-xprop")
     check.need_tools("iverilog", "vvp")
-    check.need_files(arguments.netlist)
+    if not arguments.netlists:
+        check.fail("no netlists given")
+    check.need_files(*arguments.netlists)
     work = work_folder(arguments.work)
-    check.note(f"netlist {arguments.netlist}")
+    check.note(f"netlists {' '.join(arguments.netlists)}")
 
     sources = check.models("icarus", os.path.join(work, "models"))
     binary = os.path.join(work, "xprop.vvp")
     code, text = check.run("icarus build", ["iverilog", "-g2012", "-s", "xprop_tb", "-o", binary,
-                                            os.path.join(ROOT, "scripts/sim/xprop_tb.sv"), arguments.netlist]
+                                            os.path.join(ROOT, "scripts/sim/xprop_tb.sv"), *arguments.netlists]
                            + sources, os.path.join(work, "build.log"), 900)
     if code != 0:
         check.fail("icarus build failed: " + " | ".join(text.strip().splitlines()[-4:]))

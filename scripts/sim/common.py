@@ -5,9 +5,6 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-RESULTS = os.path.join(ROOT, "build/flow/results/asap7/mdet/base")
-FINAL_NETLIST = os.path.join(RESULTS, "6_final.v")
-FINAL_ODB = os.path.join(RESULTS, "6_final.odb")
 
 
 class Check:
@@ -25,6 +22,18 @@ class Check:
 
     def note(self, message):
         print(f"{self.name}: {message}", flush=True)
+
+    # name=path entries of a level list, the top first
+    def level_entries(self, text, option):
+        entries = {}
+        for entry in (text or "").split():
+            name, _, path = entry.partition("=")
+            if not name or not path or name in entries:
+                self.fail(f"{option} entry '{entry}' is not name=path of a level not yet named")
+            entries[name] = path
+        if not entries:
+            self.fail(f"{option} names no levels")
+        return entries
 
     def need_tools(self, *tools):
         for tool in tools:
