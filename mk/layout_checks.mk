@@ -18,8 +18,10 @@ TOP_FUNC_SDC  ?= constraints/func.sdc
 TOP_SCAN_SDC  ?= constraints/scan.sdc
 
 # level lists as the scripts read them, name=path
+# SLVT, fanout and the outline read each level's final database, or that of LAYOUT_STAGE.
+LAYOUT_STAGE ?= 6_final
 level_odbs = $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_results,$(level))/$(1))
-LAYOUT_ODBS       = $(call level_odbs,6_final.odb)
+LAYOUT_ODBS       = $(call level_odbs,$(LAYOUT_STAGE).odb)
 LAYOUT_SYNTH_ODBS = $(call level_odbs,1_synth.odb)
 LAYOUT_LEVELS     = $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_signoff,$(level)))
 
@@ -66,7 +68,7 @@ check-stage-slack:
 	$(call flat_session,func,SS,stage_slack,$(TOP_FUNC_SDC),$(LAYOUT_LEVELS))
 
 # IR feed points, rewritten from the grid of the top's database
-TOP_ODB = $(call level_results,$(TOP_LEVEL))/6_final.odb
+TOP_ODB = $(call level_results,$(TOP_LEVEL))/$(LAYOUT_STAGE).odb
 
 power-sources:
 	LAYOUT_ODB=$(TOP_ODB) SOURCES_OUT=signoff/power_sources.toml $(LAYOUT_OPENROAD) scripts/layout/power_sources.tcl
@@ -108,14 +110,14 @@ check-flat-timing-fault:
 
 check-slvt-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
-	FAULT_IN=$(call level_results,$(LAYOUT_FAULT_LEVEL))/6_final.odb FAULT_OUT=$(LAYOUT_FAULTS)/slvt.odb \
+	FAULT_IN=$(call level_results,$(LAYOUT_FAULT_LEVEL))/$(LAYOUT_STAGE).odb FAULT_OUT=$(LAYOUT_FAULTS)/slvt.odb \
 	  $(LAYOUT_OPENROAD) tests/faults/slvt_swap.tcl
-	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(LAYOUT_FAULT_LEVEL),$(LAYOUT_FAULTS)/slvt.odb,6_final.odb)' $(LAYOUT_OPENROAD) scripts/layout/slvt_share.tcl,^FAIL check-slvt: SLVT is,$(LAYOUT_FAULTS)/slvt.log)
+	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(LAYOUT_FAULT_LEVEL),$(LAYOUT_FAULTS)/slvt.odb,$(LAYOUT_STAGE).odb)' $(LAYOUT_OPENROAD) scripts/layout/slvt_share.tcl,^FAIL check-slvt: SLVT is,$(LAYOUT_FAULTS)/slvt.log)
 
 check-outline-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
 	FAULT_IN=$(TOP_ODB) FAULT_OUT=$(LAYOUT_FAULTS)/outline.odb $(LAYOUT_OPENROAD) tests/faults/outline_stretch.tcl
-	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(TOP_LEVEL),$(LAYOUT_FAULTS)/outline.odb,6_final.odb)' LAYOUT_SYNTH_ODBS='$(LAYOUT_SYNTH_ODBS)' $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/layout/outline.tcl,^FAIL check-outline: die .* off 2.0:1,$(LAYOUT_FAULTS)/outline.log)
+	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(TOP_LEVEL),$(LAYOUT_FAULTS)/outline.odb,$(LAYOUT_STAGE).odb)' LAYOUT_SYNTH_ODBS='$(LAYOUT_SYNTH_ODBS)' $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/layout/outline.tcl,^FAIL check-outline: die .* off 2.0:1,$(LAYOUT_FAULTS)/outline.log)
 	sed -E 's/^(export DIE_AREA *= *).*/\10 0 302.94 170.1/' $(LAYOUT_CONFIG) > $(LAYOUT_FAULTS)/config.mk
 	$(call expect_failure,LAYOUT_ODBS='$(LAYOUT_ODBS)' LAYOUT_SYNTH_ODBS='$(LAYOUT_SYNTH_ODBS)' $(LAYOUT_ENV) LAYOUT_CONFIG=$(LAYOUT_FAULTS)/config.mk $(LAYOUT_OPENROAD) scripts/layout/outline.tcl,^FAIL check-outline: DIE_AREA .* off 2.0:1,$(LAYOUT_FAULTS)/outline_config.log)
 	FAULT_IN=$(call level_results,$(LAYOUT_FAULT_LEVEL))/1_synth.odb FAULT_OUT=$(LAYOUT_FAULTS)/synth.odb \
@@ -124,9 +126,9 @@ check-outline-fault:
 
 check-fanout-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
-	FAULT_IN=$(call level_results,$(LAYOUT_FAULT_LEVEL))/6_final.odb FAULT_OUT=$(LAYOUT_FAULTS)/fanout.odb \
+	FAULT_IN=$(call level_results,$(LAYOUT_FAULT_LEVEL))/$(LAYOUT_STAGE).odb FAULT_OUT=$(LAYOUT_FAULTS)/fanout.odb \
 	  $(LAYOUT_OPENROAD) tests/faults/fanout_loads.tcl
-	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(LAYOUT_FAULT_LEVEL),$(LAYOUT_FAULTS)/fanout.odb,6_final.odb)' LAYOUT_LIBS='$(call corner_libraries,SS)' $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/layout/flop_fanout.tcl,^FAIL check-fanout: 1 of .* at $(LAYOUT_FAULT_LEVEL):,$(LAYOUT_FAULTS)/fanout.log)
+	$(call expect_failure,LAYOUT_ODBS='$(call replaced_odbs,$(LAYOUT_FAULT_LEVEL),$(LAYOUT_FAULTS)/fanout.odb,$(LAYOUT_STAGE).odb)' LAYOUT_LIBS='$(call corner_libraries,SS)' $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/layout/flop_fanout.tcl,^FAIL check-fanout: 1 of .* at $(LAYOUT_FAULT_LEVEL):,$(LAYOUT_FAULTS)/fanout.log)
 
 # The slowed level keeps its own SPEF, which leaves the new buffers' nets without parasitics.
 STAGE_FAULT = $(LAYOUT_FAULTS)/stage/$(STAGE_FAULT_LEVEL)
