@@ -79,7 +79,9 @@
   "model": "model/mdet_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mdet_engine",
+    "mdet_output"
   ],
   "platform": "asap7",
   "flow": {
