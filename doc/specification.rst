@@ -483,9 +483,9 @@ are named by their registers: ``stageN_*`` in ``mdet_lane`` and ``posP_stageN_*`
 =========== ====== ====================================================================================================
 unit        stage  logic that ends at the stage's registers
 =========== ====== ====================================================================================================
-lane        1      source read (32 entries), residual minus symbol product, magnitude and saturation, metric plus
-                   prior, partial products of the square and two carry-save levels (13 rows to 6)
-lane        2      three carry-save levels, final add, shift by 8, saturation
+lane        1      source read (32 entries), residual minus symbol product and its negation, metric plus prior
+lane        2      magnitude and saturation, partial products of the square, five carry-save levels, final add,
+                   shift by 8, saturation
 chain pos P 1      nearest symbol and its prior-sign neighbour, cancellation of the previous position's winner
 chain pos P 2      the two symbol errors and their prior terms
 chain pos P 3      the two layer metrics (square plus prior)
@@ -502,20 +502,25 @@ at the slow corner and times them in OpenROAD after its repair, with a 1 ns cloc
 wires. Its figures are the worst arrival at each stage's registers and are estimates. The lane after the re-cut is
 timed with its source read in front of it.
 
-============================ ====================== ======================
-stage                        before (ps)            after (ps)
-============================ ====================== ======================
-lane stage 1                 584                    770
-lane stage 2                 536                    713
-lane stage 3                 592                    (removed)
-chain stage 1, positions 6-1 751 to 944             unchanged
-chain stage 2, positions 6-1 1,093 to 1,144         unchanged
-chain stage 3, positions 6-1 964 to 1,002           unchanged
-chain stage 4, positions 6-1 997 to 1,147           unchanged
-============================ ====================== ======================
+============================ ============ ============ ============
+stage                        flat (ps)    first cut    second cut
+============================ ============ ============ ============
+lane stage 1                 584          770          691
+lane stage 2                 536          713          902
+lane stage 3                 592          (removed)    (removed)
+chain stage 1, positions 6-1 751 to 944   unchanged    unchanged
+chain stage 2, positions 6-1 1,093-1,144  unchanged    unchanged
+chain stage 3, positions 6-1 964 to 1,002 unchanged    unchanged
+chain stage 4, positions 6-1 997 to 1,147 unchanged    unchanged
+============================ ============ ============ ============
 
-The lane stages now carry about as much logic as the lightest chain stages. The spread is judged on the placed
-partitions, with wires and the flow's repair.
+On the placed engine (run place-7) lane stage 1 read +34.7 ps and stage 2 +337.1 ps, against -10.3 to +58.1 ps in
+the placed output stage's chain. The source read's wires across the selection cost stage 1 about 180 ps more than the
+estimate, so the stage boundary moved back to just after the subtraction: stage 1 registers the difference and its
+negation (38 bits a lane in place of six carry-save rows), and stage 2 selects the magnitude. The estimate then gives
+lane stage 1 an arrival of 691 ps and stage 2 902 ps, which at place-7's wire costs puts both lane stages between about
++120 and +150 ps. Split over two stages, the lanes' logic leaves about that much slack in each, so the remaining
+spread lies between the lanes and the chain, whose stages sit near zero.
 
 Size
 ----
