@@ -257,7 +257,13 @@ module mdet (
   wire [CHAINS*108-1:0] chain_res;
   wire                  s2_valid;
   wire                  s2_par;
-  wire [255:0]          s2_metric;
+  wire [127:0]          s2_metric;
+  wire                  output_start;
+  wire                  output_start_par;
+  wire                  output_dist_valid;
+  wire                  output_dist_par;
+  wire [2:0]            output_dist_field;
+  wire [255:0]          output_dist_data;
   wire [14:0]           engine_scan_out;
   wire [14:0]           output_scan_out;
 
@@ -270,6 +276,10 @@ module mdet (
     .table_valid    (table_valid),
     .table_field    (table_field),
     .table_data     (table_data),
+    .dist_valid     (dist_valid),
+    .dist_par       (dist_par),
+    .dist_field     (dist_field),
+    .dist_data      (dist_data),
     .chain_valid    (chain_valid),
     .chain_par      (chain_par),
     .chain_layer    (chain_layer),
@@ -279,17 +289,23 @@ module mdet (
     .s2_valid       (s2_valid),
     .s2_par         (s2_par),
     .s2_metric      (s2_metric),
+    .start_out      (output_start),
+    .start_par_out  (output_start_par),
+    .dist_valid_out (output_dist_valid),
+    .dist_par_out   (output_dist_par),
+    .dist_field_out (output_dist_field),
+    .dist_data_out  (output_dist_data),
     .scan_en        (scan_en),
     .scan_in        (scan_in[14:0]),
     .scan_out       (engine_scan_out)
   );
 
-  // chain constants, completion chain and llr unit
+  // chain constants, completion chain and llr unit; start and the distribution bus come through the engine
   mdet_output output_stage (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
-    .start        (start),
-    .start_par    (start_par),
+    .start        (output_start),
+    .start_par    (output_start_par),
     .chain_valid  (chain_valid),
     .chain_par    (chain_par),
     .chain_layer  (chain_layer),
@@ -299,10 +315,10 @@ module mdet (
     .s2_valid     (s2_valid),
     .s2_par       (s2_par),
     .s2_metric    (s2_metric),
-    .dist_valid   (dist_valid),
-    .dist_par     (dist_par),
-    .dist_field   (dist_field),
-    .dist_data    (dist_data),
+    .dist_valid   (output_dist_valid),
+    .dist_par     (output_dist_par),
+    .dist_field   (output_dist_field),
+    .dist_data    (output_dist_data),
     .llr_valid    (llr_valid),
     .llr_data     (llr_data),
     .llr_tag      (llr_tag),

@@ -9,6 +9,10 @@ module mdet_engine #(
   input                      table_valid,
   input      [1:0]           table_field,
   input      [185:0]         table_data,
+  input                      dist_valid,
+  input                      dist_par,
+  input      [2:0]           dist_field,
+  input      [255:0]         dist_data,
 
   output     [LANES/8-1:0]   chain_valid,
   output     [LANES/8-1:0]   chain_par,
@@ -18,7 +22,13 @@ module mdet_engine #(
   output     [LANES*27/2-1:0] chain_res,
   output reg                 s2_valid,
   output reg                 s2_par,
-  output reg [255:0]         s2_metric,
+  output reg [127:0]         s2_metric,
+  output reg                 start_out,
+  output reg                 start_par_out,
+  output reg                 dist_valid_out,
+  output reg                 dist_par_out,
+  output reg [2:0]           dist_field_out,
+  output reg [255:0]         dist_data_out,
 
   input                      scan_en,
   input      [14:0]          scan_in,
@@ -38,20 +48,46 @@ module mdet_engine #(
   reg         table_valid_in;
   reg [1:0]   table_field_in;
   reg [185:0] table_data_in;
+  reg         dist_valid_in;
+  reg         dist_par_in;
+  reg [2:0]   dist_field_in;
+  reg [255:0] dist_data_in;
 
   always @(posedge clk) begin
     rst <= ~reset_core_n;
     if (rst) begin
       start_in <= 1'b0;
       table_valid_in <= 1'b0;
+      dist_valid_in <= 1'b0;
     end else begin
       start_in <= start;
       table_valid_in <= table_valid;
+      dist_valid_in <= dist_valid;
     end
     start_par_in <= start_par;
     constants_in <= lane_constants;
     table_field_in <= table_field;
     table_data_in <= table_data;
+    dist_par_in <= dist_par;
+    dist_field_in <= dist_field;
+    dist_data_in <= dist_data;
+  end
+
+  // feed-through to the output stage, registered again beside the east pins.
+  // The engine routes on M6 as well, so the top cannot cross it with the start and the
+  // distribution bus, and they reach the output stage through here two cycles later.
+  always @(posedge clk) begin
+    if (rst) begin
+      start_out <= 1'b0;
+      dist_valid_out <= 1'b0;
+    end else begin
+      start_out <= start_in;
+      dist_valid_out <= dist_valid_in;
+    end
+    start_par_out <= start_par_in;
+    dist_par_out <= dist_par_in;
+    dist_field_out <= dist_field_in;
+    dist_data_out <= dist_data_in;
   end
 
   wire         lane_window;
@@ -183,12 +219,15 @@ module mdet_engine #(
   assign chain_metric = record_metric[CHAINS*16-1:0];
   assign chain_res = record_res[CHAINS*108-1:0];
 
-  // output registers of the list heads, loaded once a detection
+  // list heads in two beats, layer 1 with s2_valid and layer 2 in the next cycle.
+  // The stage-2 lists take no merge until the next detection's first issue, so they still
+  // hold the heads in the second beat. s2_par is valid with s2_valid only.
+  reg  heads_second;
   wire heads_clk;
 
   mdet_clock_gate heads_gate (
     .clk         (clk),
-    .enable      (heads_valid | rst),
+    .enable      (heads_valid | heads_second | rst),
     .test_enable (scan_en),
     .gated_clk   (heads_clk)
   );
@@ -196,14 +235,16 @@ module mdet_engine #(
   always @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
+      heads_second <= 1'b0;
     end else begin
       s2_valid <= heads_valid;
+      heads_second <= heads_valid;
     end
   end
 
   always @(posedge heads_clk) begin
     s2_par <= heads_par;
-    s2_metric <= heads;
+    s2_metric <= heads_second ? heads[255:128] : heads[127:0];
   end
 
   // the flow stitches the scan segments

@@ -17,7 +17,7 @@ module mdet_llr (
 
   input          s2_valid,
   input          s2_par,
-  input  [255:0] s2_metric,
+  input  [127:0] s2_metric,
 
   input          finish,
   input          finish_par,
@@ -145,21 +145,23 @@ module mdet_llr (
     capture1_metric <= in1_metric;
   end
 
-  // list heads of layers 1 and 2, held on their own gate for the two cycles that share the minimum tree
+  // list heads, layer 1 with s2_valid and layer 2 in the next cycle, one layer a cycle into the minimum tree
   wire s2_clk;
 
   mdet_clock_gate s2_gate (
     .clk         (clk),
-    .enable      (s2_valid | rst),
+    .enable      (s2_valid | capture_s2_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)
   );
 
   reg         capture_s2_par;
-  reg [255:0] capture_s2_min;
+  reg [127:0] capture_s2_min;
 
   always @(posedge s2_clk) begin
-    capture_s2_par <= s2_par;
+    if (s2_valid) begin
+      capture_s2_par <= s2_par;
+    end
     capture_s2_min <= s2_metric;
   end
 
@@ -247,7 +249,7 @@ module mdet_llr (
     capture_s2_valid <= s2_valid & ~rst;
     s2_first <= capture_s2_valid & ~rst;
     s2_second <= s2_first & ~rst;
-    s2_pair <= pair_minima(capture_s2_valid ? capture_s2_min[127:0] : capture_s2_min[255:128]);
+    s2_pair <= pair_minima(capture_s2_min);
     case ({s2_first, capture_s2_par})
       2'b10: head_min[95:0] <= s2_label;
       2'b11: head_min[287:192] <= s2_label;

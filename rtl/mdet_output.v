@@ -14,7 +14,7 @@ module mdet_output #(
   input      [LANES*27/2-1:0] chain_res,
   input                       s2_valid,
   input                       s2_par,
-  input      [255:0]          s2_metric,
+  input      [127:0]          s2_metric,
 
   input                       dist_valid,
   input                       dist_par,
@@ -33,10 +33,10 @@ module mdet_output #(
   localparam CHAINS = LANES / 8;
   localparam ISSUE = 256 / LANES;
   localparam PERIOD = ISSUE + 4;
-  localparam CONTEXT_AGE = 12;
-  localparam CHAIN_FIRST = 20;
+  localparam CONTEXT_AGE = 10;
+  localparam CHAIN_FIRST = 18;
   localparam CHAIN_AGE = CHAIN_FIRST + 5 * PERIOD + ISSUE - 1 + 24;
-  localparam S2_AGE = ISSUE + 5 + 5 * PERIOD + ISSUE + 4 + 2;
+  localparam S2_AGE = ISSUE + 5 + 5 * PERIOD + ISSUE + 4;
   localparam FINISH_AGE = (CHAIN_AGE + 1 > S2_AGE) ? CHAIN_AGE + 2 : S2_AGE + 1;
   localparam END_AGE = FINISH_AGE + 15;
 
@@ -73,7 +73,7 @@ module mdet_output #(
   reg [215:0] record_res;
   reg         heads_valid;
   reg         heads_par;
-  reg [255:0] heads_metric;
+  reg [127:0] heads_metric;
   reg         load_valid;
   reg         load_par;
   reg [2:0]   load_field;
@@ -104,7 +104,7 @@ module mdet_output #(
     load_data <= dist_data;
   end
 
-  // own copy of the detection timeline, age 1 two cycles after the top's start
+  // own copy of the detection timeline, age 1 four cycles after the top's start
   wire [1:0]  active;
   wire [17:0] ages;
 
@@ -371,18 +371,25 @@ module mdet_output #(
 
 `ifndef SYNTHESIS
   // each parity's copy is loaded whole before the first path of its detection enters the chain,
-  // and no field of it is written from then until the llr unit's last read, twelve cycles after finish
+  // and no field of it is written from then until the llr unit's last read, twelve cycles after finish.
+  // The bus arrives through the engine, so the transfer is checked for a gap here as well.
   reg [15:0] loaded;
   reg [1:0]  reading;
   reg [11:0] finish_delay;
   reg        finish_par_delay [0:11];
   reg        reset_seen = 1'b0;
+  reg        load_before;
   integer    p;
   integer    k;
 
   always @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end
+    load_before <= load_valid & ~rst;
+    if (reset_seen && !rst && load_valid && load_field == 3'd0) begin
+      assert (!load_before)
+        else $error("%m: transfer started while the distribution bus is busy");
     end
     finish_delay <= {finish_delay[10:0], finish & ~rst};
     finish_par_delay[0] <= finish_par;
