@@ -163,11 +163,12 @@ input stage     mdet_input,       mdet         west handshakes and holding regis
                 mdet_context                   two vector contexts indexed by parity
 feed            mdet_feed         mdet         lane constants and table bus to the stage engine, start permission,
                                                busy flag
-distribution    mdet_distribute   mdet         distribution bus to the output stage
+distribution    mdet_distribute   mdet         distribution bus to the output stage, through the stage engine
 registers       mdet_regs         mdet         APB3 slave on pclk, control and snapshot handshakes
 stage engine    mdet_engine       mdet_engine  the sequencer (mdet_seq, mdet_timer), LANES metric lanes (mdet_lane)
                                                in LANES/4 lane groups (mdet_group), and the best-four selection with
-                                               its lists and source store (mdet_select, mdet_sort, mdet_list)
+                                               its lists and source store (mdet_select, mdet_sort, mdet_list), and
+                                               the feed-through of start and the distribution bus
 output stage    mdet_output       mdet_output  the chain constants (mdet_chain_const), LANES/8 completion chains of
                                                six positions (mdet_chain) and the LLR unit (mdet_llr)
 timeline        mdet_timeline     every level  one age counter for each parity, counted from the start
@@ -194,6 +195,13 @@ top's side every signal into a partition leaves a register, so a path between le
 over wire alone, and each level closes against its own port budgets. The partitions tie their scan_out ports low in the
 RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 
+``mdet_engine`` routes on M2 to M6, because its global route on M2 to M5 overflowed in 11,840 gcells over the
+selection and the die leaves no room to widen it (run grt-5). The top therefore crosses the engine on M7 alone, and
+every east-west signal between the top's input region and ``mdet_output`` passes through the engine as a registered
+feed-through: start, start_par and the distribution bus. Each bit is registered beside its west pin and again beside
+its east pin, and the engine reads none of the bus. rst_core_n reaches ``mdet_output`` from the north edge and does not
+cross the engine.
+
 The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
 pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its
 own two-stage synchronizer. Its LLR unit must drop llr_valid at the third clk_core edge after the pin falls, together
@@ -203,8 +211,9 @@ can start only after a ready has risen and a word has been taken, at least two c
 releases, and because a reset discards every detection in flight whichever level sees it first.
 
 Each partition keeps its own copy of the detection timeline (``mdet_timeline``), fed by start and its parity through
-its pin registers, and takes every event of its own from it. No other strobe crosses a level. Both partitions see
-start one cycle after the top, so a partition's age A falls in the top's cycle A+1.
+its pin registers, and takes every event of its own from it. No other strobe crosses a level. The engine's start
+register is high in cycle 1 and its age A falls in the top's cycle A+1. ``mdet_output`` takes start from the engine's
+east pins, so its start register is high in cycle 3 and its age A falls in cycle A+3.
 
 =============== ==================== ====== ====== =====================================================
 partition       group                in     out    ports
@@ -212,23 +221,37 @@ partition       group                in     out    ports
 mdet_engine     control              3             reset_core_n, start, start_par
 mdet_engine     lane constants       128           lane_constants
 mdet_engine     table bus            189           table_valid, table_field[1:0], table_data[185:0]
+mdet_engine     distribution bus     261           dist_valid, dist_par, dist_field[2:0], dist_data[255:0]
 mdet_engine     chain record                133    chain_valid, chain_par, chain_layer[3:0],
                                                    chain_node[2:0], chain_metric[15:0], chain_res[107:0]
-mdet_engine     list heads                  258    s2_valid, s2_par, s2_metric[255:0]
+mdet_engine     list heads                  130    s2_valid, s2_par, s2_metric[127:0]
+mdet_engine     start feed-through          2      start_out, start_par_out
+mdet_engine     distribution bus            261    dist_valid_out, dist_par_out, dist_field_out[2:0],
+                feed-through                       dist_data_out[255:0]
 mdet_engine     scan                 16     15     scan_en, scan_in[14:0], scan_out[14:0]
-mdet_engine     total                336    406    742 signal pins, and clk_core
-mdet_output     control              3             rst_core_n, start, start_par
+mdet_engine     total                597    541    1,138 signal pins, and clk_core
+mdet_output     control              3             rst_core_n, start, start_par (start and start_par from
+                                                   the engine's start_out and start_par_out)
 mdet_output     chain record         133           as mdet_engine's outputs
-mdet_output     list heads           258           as mdet_engine's outputs
-mdet_output     distribution bus     261           dist_valid, dist_par, dist_field[2:0], dist_data[255:0]
+mdet_output     list heads           130           as mdet_engine's outputs
+mdet_output     distribution bus     261           dist_valid, dist_par, dist_field[2:0], dist_data[255:0], from
+                                                   the engine's dist_*_out
 mdet_output     LLRs                        154    llr_valid, llr_data[143:0], llr_tag[8:0]
 mdet_output     scan                 16     15     scan_en, scan_in[14:0], scan_out[14:0]
-mdet_output     total                671    169    840 signal pins, and clk_core
+mdet_output     total                543    169    712 signal pins, and clk_core
 =============== ==================== ====== ====== =====================================================
 
-Both partitions stay below the architecture's 1,200 signal pins. The chain record leaves the engine from the
-selection's last registers, and the list heads from output registers that are loaded once a detection. In the list
-heads an empty list reads as 65535.
+Both partitions stay below the architecture's 1,200 signal pins. The feed-through adds 524 pins to the engine, which
+would then have 1,266, so the stage-2 list heads leave it in two beats of 128 bits in place of one of 256. That saves
+128 pins at no cost in time, because the LLR unit feeds its minimum tree one layer a cycle anyway (Chain and LLR
+unit). The lane constants and the chain record are read or written every cycle of a stage, and halving either would
+stretch the stage.
+
+The chain record leaves the engine from the selection's last registers. The list heads leave from output registers
+that are loaded in two consecutive cycles once a detection: the heads of layer 1 (s2_metric[m*16 +: 16] for symbol m)
+with s2_valid and s2_par, and those of layer 2 in the next cycle with s2_valid low. The stage-2 lists take no merge
+until the next detection's first issue, so they hold the heads through both beats. In the list heads an empty list
+reads as 65535.
 
 Buses
 ~~~~~
@@ -277,12 +300,14 @@ field bits (lowest first)
 7     signed priors of layers 5 to 8 (180 bits)
 ===== ==========================================================================================================
 
-The transfer takes fields 0 to 7 in cycles 10 to 17 of its detection, with the detection's parity. The stream fields
-of the context are complete from cycle 9, so the words are formed from cycle 9 on. ``mdet_output`` writes field k at
-the edge that ends cycle 11+k, and the parity's copy is whole from cycle 19, two cycles before the detection's first
-path enters the chain. Each field of each parity has its own clock gate. The bus carries one transfer a period, and
-the next detection of the same parity writes the copy in its own cycles 11 to 18, 450 cycles or more later, after
-the older detection's LLR word.
+The transfer leaves the top in cycles 10 to 17 of its detection (fields 0 to 7), with the detection's parity. The stream
+fields of the context are complete from cycle 9, so the words are formed from cycle 9 on. The engine's west registers
+hold the beats in cycles 11 to 18, its east registers in cycles 12 to 19, and ``mdet_output``'s input registers in
+cycles 13 to 20. ``mdet_output`` writes field k at the edge that ends cycle 13+k. Fields 0 to 6 are whole from cycle 20,
+one cycle before the detection's first path enters the chain in cycle 21. Field 7 (signed priors of layers 5 to 8) is
+whole from cycle 21, and only the LLR unit reads it, from the finish in cycle 258. Each field of each parity has its own
+clock gate. The bus carries one transfer a period, and the next detection of the same parity writes the copy in its own
+cycles 13 to 20, 450 cycles or more later, after the older detection's LLR word.
 
 The following checks run in every simulation and are left out of synthesis:
 
@@ -297,6 +322,7 @@ mdet_select         the column table of a drain stage is whole at the drain's fi
                     are not written until the drain's last stage has read them
 mdet_distribute     no transfer starts while the bus carried a beat in the cycle before, and no detection starts
                     while a transfer runs
+mdet_output         no transfer starts at the input registers while they held a beat in the cycle before
 mdet_feed           a column table and a top-layer field never meet on the table bus, and every start had
                     start_allow in the cycle before
 =================== =======================================================================================
@@ -331,8 +357,8 @@ stage 7 both pickups take the layer-7 source paths from the top-layer lists.
 The drain reads the outgoing lists of stages 7 to 3, one path a cycle and 32 paths a stage. It completes each path's
 residuals of layers 1 to 6 from its source path and the broadcast products and hands the record to the chain three
 cycles after the read. Its first stage sends the 32 layer-8 paths from the top-layer lists. Stage 2 sends nothing to
-the chain. The heads of its lists are the node minima of layers 2 and 1, and they go to the output stage once the
-lists are complete.
+the chain. The heads of its lists are the node minima of layers 2 and 1, and they go to the output stage in two
+beats once the lists are complete (Levels).
 
 The sequencer keeps one timeline for each parity, counted from the engine's start, and takes every event of the
 engine from it. The per-symbol constants of the current layer (the products r(n,n) a(m) and the prior terms) arrive
@@ -360,13 +386,13 @@ stage    registered beside the path for the next stage
 =======  ==========================================================================================
 
 The LLR unit keeps, for each parity, the lowest metric of each label bit value of layers 3 to 8 as paths leave the
-chain, and takes the node minima of layers 1 and 2 from the stage-2 list heads. From the finish cycle it works through
-twelve slots, each one bit of a layer n and of layer n+4. It subtracts the signed prior, rescales by the reciprocal
-noise scale, rounds, saturates and writes the fields in stream order. llr_valid rises 15 cycles after the finish cycle.
-The capture register holds each path's entry group (parity and layer) already decoded, the first slot's read select
-and prior are decoded from the finish inputs apart from the later slots, and the read cycle forms the difference
-with one carry-save row and one subtraction. Its per-vector fields (signed priors, modulation, rcp, stream order and
-tag, for both parities) are registers of ``mdet_output`` that the distribution bus loads.
+chain, and takes the node minima of layers 1 and 2 from the stage-2 list heads, one layer a cycle as their beats arrive.
+From the finish cycle it works through twelve slots, each one bit of a layer n and of layer n+4. It subtracts the signed
+prior, rescales by the reciprocal noise scale, rounds, saturates and writes the fields in stream order. llr_valid rises
+15 cycles after the finish cycle. The capture register holds each path's entry group (parity and layer) already decoded,
+the first slot's read select and prior are decoded from the finish inputs apart from the later slots, and the read cycle
+forms the difference with one carry-save row and one subtraction. Its per-vector fields (signed priors, modulation, rcp,
+stream order and tag, for both parities) are registers of ``mdet_output`` that the distribution bus loads.
 
 Vector context
 ~~~~~~~~~~~~~~
@@ -416,7 +442,8 @@ buffer, and a second-pass vector reads its y from it.
 step                                                                          cycles    in cycles
 ============================================================================= ========= ===============
 context build                                                                 12        0 to 11
-distribution transfer on the bus (copy in mdet_output whole from cycle 19)    8         10 to 17
+distribution transfer leaving the top                                         8         10 to 17
+distribution transfer at mdet_output's input registers (copy whole from 21)   8         13 to 20
 top-layer fields on the table bus                                             2         12 and 13
 column table of drain stage k on the table bus                                2         14+36k, 15+36k
 lead to the first issue of stage 7                                            38        0 to 37
@@ -426,15 +453,16 @@ drain of the layer-8 paths                                                    32
 layer-8 paths into the chain, at mdet_output's input registers                32        21 to 52
 outgoing paths of stages 7 to 3 into the chain (19 cycles behind the lanes)   5 x 32    57 to 232
 chain, every path                                                             24        45 to 256 (exits)
-stage-2 list heads at mdet_output's input registers                                     256
+stage-2 list heads at mdet_output's input registers, layer 1 and layer 2      2         256 and 257
 finish                                                                        1         258
 LLR unit to llr_valid                                                         15        259 to 273
 latency, to the edge that samples the LLR word                                274       edge 274
 ============================================================================= ========= ===============
 
 The chain sets the latency. Its last path enters in cycle 232 and leaves in cycle 256, the LLR unit folds it into its
-minima two cycles later, and the finish follows in cycle 258. The stage-2 list heads reach ``mdet_output`` in cycle 256,
-one cycle earlier than the finish needs them. llr_valid rises 15 cycles after the finish, in cycle 273, which the
+minima two cycles later, and the finish follows in cycle 258. The heads of layer 1 reach ``mdet_output`` in cycle 256
+and those of layer 2 in cycle 257. The LLR unit writes their label minima at the edges that end cycles 258 and 259,
+and its slots read them from cycles 264 and 267. llr_valid rises 15 cycles after the finish, in cycle 273, which the
 testbench samples at edge 274. Every modulation and pass has this latency.
 
 Each level derives its events from its own copy of the timeline, with ISSUE = 256/LANES and PERIOD = ISSUE + 4:
@@ -453,17 +481,23 @@ mdet_engine    FULL_AGE       35      ISSUE + 3, first full pickup (cycle 36)
 mdet_engine    LANE_AGE       37      ISSUE + 5, first issue (cycle 38)
 mdet_engine    S2_AGE         253     LANE_AGE + 5 PERIOD + ISSUE + 4, list heads read (cycle 254)
 mdet_engine    END_AGE        255     S2_AGE + 2
-mdet_output    CHAIN_FIRST    20      first path at the input registers (cycle 21), DRAIN_AGE + 4
-mdet_output    CHAIN_AGE      255     CHAIN_FIRST + 5 PERIOD + ISSUE - 1 + 24, last exit (cycle 256)
-mdet_output    S2_AGE         255     the engine's S2_AGE + 2, list heads at the input registers (cycle 256)
-mdet_output    FINISH_AGE     257     CHAIN_AGE + 2 or S2_AGE + 1, whichever is later (cycle 258)
-mdet_output    END_AGE        272     FINISH_AGE + 15
+mdet_output    CONTEXT_AGE    10      chain and LLR unit clocks opened from age 9 (cycle 12)
+mdet_output    CHAIN_FIRST    18      first path at the input registers (cycle 21), DRAIN_AGE + 2
+mdet_output    CHAIN_AGE      253     CHAIN_FIRST + 5 PERIOD + ISSUE - 1 + 24, last exit (cycle 256)
+mdet_output    S2_AGE         253     the engine's S2_AGE, layer-1 heads at the input registers (cycle 256)
+mdet_output    FINISH_AGE     255     CHAIN_AGE + 2 or S2_AGE + 1, whichever is later (cycle 258)
+mdet_output    END_AGE        270     FINISH_AGE + 15
 ============== ============== ======= ========================================================================
 
 The drain starts two cycles later than in the flat implementation, in cycle 17, because the column table of its first
 stage comes over the table bus after the top-layer fields, which need top_list (cycle 12). With the engine's start one
 cycle behind the top's and one cycle for the chain record's crossing into ``mdet_output``, the chain's paths and the
 finish move by four cycles, and the latency grows from 270 to 274 cycles.
+
+Start and the distribution bus reach ``mdet_output`` through the engine's feed-through, two cycles later than a direct
+crossing would. Its ages are therefore two lower than the engine's for the same cycle, and its events keep their
+cycles. The chain constants are still whole one cycle before the first path, so the drain, the chain and the finish
+stay where they were, and the latency stays 274 cycles.
 
 A vector keeps the lanes busy for 6 x 36 = 216 cycles. The feed allows the next start when the larger of 6 x 36 + 1
 and 1,800/LANES - 1 cycles (``SPACING``, 224) have passed and the other parity's timeline has ended, and the registered
@@ -611,8 +645,8 @@ Library clock gates (ICGx1_ASAP7_75t_R behind ``mdet_clock_gate``) gate each lan
 lists and source store fields, each table bus field and the list-head output registers, the chain, each distribution
 field of each parity, the context build, and the LLR unit with its minimum registers. The west handshakes, readies,
 holding registers, beat assembly and SRAM clock pins, the start logic, the feed, the distribution unit, the sequencer,
-every partition's input registers and timeline, the LLR unit's finish sequence with llr_valid, the APB registers and
-the synchronizers are on the ungated clocks.
+every partition's input registers and timeline, the engine's feed-through registers, the LLR unit's finish sequence
+with llr_valid, the APB registers and the synchronizers are on the ungated clocks.
 
 Modes and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
