@@ -327,8 +327,8 @@ mdet_feed           a column table and a top-layer field never meet on the table
                     start_allow in the cycle before
 =================== =======================================================================================
 
-The planted faults ``tests/faults/ctx_incomplete.patch``, ``ctx_overwrite.patch``, ``ctx_table_late.patch`` and
-``bus_restart.patch`` each make the bench fail on one of these assertions.
+The planted faults ``tests/faults/ctx_incomplete.patch``, ``ctx_overwrite.patch``, ``ctx_table_late.patch``,
+``bus_restart.patch`` and ``bus_feedthrough_early.patch`` each make the bench fail on one of these assertions.
 
 Stage engine
 ~~~~~~~~~~~~
