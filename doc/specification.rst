@@ -196,7 +196,7 @@ over wire alone, and each level closes against its own port budgets. The partiti
 RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 
 ``mdet_engine`` routes on M2 to M6, because its global route on M2 to M5 overflowed in 11,840 gcells over the
-selection and the die leaves no room to widen it (run grt-5). The top therefore crosses the engine on M7 alone, and
+selection and the die leaves no room to widen it (run grt-5). The top may then cross the engine on M7 alone, and
 every east-west signal between the top's input region and ``mdet_output`` passes through the engine as a registered
 feed-through: start, start_par and the distribution bus. Each bit is registered beside its west pin and again beside
 its east pin, and the engine reads none of the bus. rst_core_n reaches ``mdet_output`` from the north edge and does not
