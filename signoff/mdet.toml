@@ -170,3 +170,8 @@ fails = "bench"
 name = "priors_early"
 patch = "tests/faults/priors_early.patch"
 fails = "bench"
+
+[[fault]]
+name = "bus_feedthrough_early"
+patch = "tests/faults/bus_feedthrough_early.patch"
+fails = "bench"
