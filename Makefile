@@ -1,90 +1,131 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 12
-# The router's memory grows with the routed wire to the machine's 47 GB, and is the same at
-# ten and twelve threads (route-1, route-2); four malloc arenas for all threads halved the
-# speed of pin access (route-3a). It routes at fourteen threads and leaves one core free.
-ROUTE_CORES ?= 14
+NUM_CORES ?= 4
+ROUTE_CORES ?= 7
+
+# Each level is its own ORFS design: the top mdet and the hardened partitions
+# mdet_engine and mdet_output. Per-level targets are LEVEL-STAGE (mdet_engine-place),
+# and plain stage targets work on $(LEVEL).
+LEVELS     := mdet_engine mdet_output mdet
+PARTITIONS := mdet_engine mdet_output
+LEVEL      ?= mdet
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+CONFIG   := $(if $(filter mdet,$(LEVEL)),flow/config.mk,flow/$(LEVEL).mk)
+SETTINGS := flow/common.mk $(if $(filter $(LEVEL),$(PARTITIONS)),flow/partition.mk) $(CONFIG)
+SDC      := constraints/$(if $(filter mdet,$(LEVEL)),func,$(LEVEL)).sdc
+SCAN_SDC := constraints/$(if $(filter mdet,$(LEVEL)),scan,$(LEVEL)_scan).sdc
 
 WORK    ?= $(CURDIR)/build/flow
-RESULTS := $(WORK)/results/asap7/mdet/base
-LOGS    := $(WORK)/logs/asap7/mdet/base
-STAMPS  := $(WORK)/stamps
+RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
+LOGS    := $(WORK)/logs/asap7/$(LEVEL)/base
+STAMPS  := $(WORK)/stamps/$(LEVEL)
+VIEWS   := $(CURDIR)/build/views/$(LEVEL)
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(CURDIR)/build/views/$(level)/$(level).lef)
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after
 # synthesis. The platform sets this list itself, so it can only be replaced here.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 RTL := $(sort $(wildcard rtl/mdet*.v))
 
-SYNTH_INPUTS     := $(RTL)
-FLOORPLAN_INPUTS := constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl \
-                    flow/grid_check.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
-CTS_INPUTS       := constraints/func.sdc flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS     := constraints/func.sdc flow/grt_layers.tcl
-DROUTE_INPUTS    := $(ROUTE_INPUTS) flow/drt_snapshots.tcl
-ECO_INPUTS       := constraints/func.sdc flow/eco_hold.tcl flow/eco_extract.tcl
+ifeq ($(LEVEL),mdet)
+FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
+else
+FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl flow/partition_pins.tcl \
+                    flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
+endif
+SYNTH_INPUTS := $(RTL)
+PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
+ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
+ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
-.PHONY: all synth floorplan place cts grt route route-resume final ci ci-function model early check-floorplan faults bench signoff clean FORCE
+STAGES := synth floorplan place cts grt route final views check-floorplan early
+
+.PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE \
+        $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: place
+
+$(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
+	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
 include mk/sim_checks.mk mk/layout_checks.mk
 
 # A stage is redone when the content of its inputs changes. Each stamp is rewritten only
-# then, so make sees a new time on it only then. A stage reads the lines of flow/config.mk
-# above the first section and the sections named for it.
+# then, so make sees a new time on it only then. A stage reads the lines of each settings
+# file above its first section and the sections named for it.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE flow/config.mk,$^); \
-   awk -v sections='$(SECTIONS)' '/^# [a-z][a-z ]*$$/ { section = substr($$0, 3) } \
-     section == "" || index(" " sections " ", " " section " ")' flow/config.mk; } > $@.new
+@{ sha256sum $(filter-out FORCE $(SETTINGS),$^); \
+   for file in $(SETTINGS); do \
+     awk -v sections='$(SECTIONS)' '/^# [a-z][a-z ]*$$/ { section = substr($$0, 3) } \
+       section == "" || index(" " sections " ", " " section " ")' $$file; \
+   done; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(STAMPS)/synth: SECTIONS = synthesis
-$(STAMPS)/synth: $(SYNTH_INPUTS) flow/config.mk FORCE
+$(STAMPS)/synth: $(SYNTH_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/floorplan: SECTIONS = corners floorplan
-$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) flow/config.mk FORCE
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/place: SECTIONS = corners placement
-$(STAMPS)/place: $(PLACE_INPUTS) flow/config.mk FORCE
+$(STAMPS)/place: $(PLACE_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts: SECTIONS = corners placement clock tree
-$(STAMPS)/cts: $(CTS_INPUTS) flow/config.mk FORCE
+$(STAMPS)/cts: $(CTS_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/route: SECTIONS = corners placement clock tree route
-$(STAMPS)/route: $(ROUTE_INPUTS) flow/config.mk FORCE
+$(STAMPS)/route: $(ROUTE_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/droute: SECTIONS = corners placement clock tree route detailed route
-$(STAMPS)/droute: $(DROUTE_INPUTS) flow/config.mk FORCE
+$(STAMPS)/droute: $(ROUTE_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/eco: SECTIONS = corners placement clock tree route detailed route routed eco
-$(STAMPS)/eco: $(ECO_INPUTS) flow/config.mk FORCE
+$(STAMPS)/eco: $(ECO_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 # synthesis
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+# The top's netlist holds the partitions as black boxes, so its database can only be
+# written once their abstracts exist, which the floorplan reads.
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
+	$(ORFS) MDET_SYNTHESIS=1 do-yosys-canonicalize do-yosys
 
-synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(if $(filter mdet,$(LEVEL)),$(PARTITION_LEFS))
+	$(ORFS) do-1_synth
+
+synth: $(if $(filter mdet,$(LEVEL)),$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_synth.odb)
 
 # floorplan, scan flops, taps and grid
-# Synthesis does not read the SDC, so a new one is taken into the synthesized database here.
+# Synthesis does not read the SDC, so a new one is taken into the synthesized database
+# here. A partition's outline follows its synthesized area and is written first, because
+# the floorplan reads it as a setting.
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+ifneq ($(LEVEL),mdet)
+	@mkdir -p $(WORK)/outline
+	OUTLINE_ODB=$< OUTLINE_CONFIG='$(SETTINGS)' OUTLINE_OUT=$(WORK)/outline/$(LEVEL).mk \
+	  $(OPENROAD) flow/partition_outline.tcl
+endif
+	$(ORFS) do-floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -100,30 +141,21 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 
 cts: $(RESULTS)/4_cts.odb
 
-# global route, then detailed route, the hold ECO and fill cells
+# global route
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-grt
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# The detailed router's database is kept as 5_2_route_pre_eco.odb, so that a change to the
-# hold ECO redoes only the ECO and fill. The ECO works on the routed wires and writes
-# 5_2_route.odb for fill.
-# The router writes its database after every iteration (flow/drt_snapshots.tcl).
-DROUTE = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_snapshots.tcl $(ORFS) NUM_CORES=$(ROUTE_CORES)
-
+# detailed route, kept as 5_2_route_pre_eco.odb so that a change to the routed ECO redoes
+# only the ECO and fill
 $(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
-	$(DROUTE) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# A routing run cut short goes on from its last iteration's database, then the ECO and fill.
-route-resume: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
-	$(DROUTE) run RUN_SCRIPT=$(CURDIR)/flow/drt_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
-	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
-	$(MAKE) --no-print-directory route
-
+# setup, hold and electrical repair on the routed wires, with its own incremental route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
@@ -134,19 +166,63 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
+# hand-off views of a partition: abstract LEF, Liberty per corner, GDS and netlist
+# write_timing_model takes the slow clock-to-output for every view when several corners
+# are loaded, so each corner has a session of its own.
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds flow/views.tcl $(SDC) constraints/partition.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+
+ifeq ($(LEVEL),mdet)
+views:
+	$(MAKE) --no-print-directory mdet_engine-views mdet_output-views
+else
+views: $(VIEWS)/$(LEVEL).lef
+endif
+
+# floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	  CHECK_CONFIG='$(SETTINGS)' openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+check-floorplan-all:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory $$level-check-floorplan || status=1; done; \
+	exit $$status
+
+# The fault moves a partition pin to the wrong edge and, at the top, mirrors an SRAM back
+# to R0. The check must fail on it with the pin side or orientation message.
+check-floorplan-fault: $(RESULTS)/3_place.odb
+	@mkdir -p $(WORK)/faults
+	cp $(RESULTS)/3_place.odb $(WORK)/faults/$(LEVEL)_floorplan.odb
+	FAULT_LEVEL=$(LEVEL) FAULT_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/floorplan_fault.tcl
+	$(call expect_failure,CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
+	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/mdet.toml --early $(RESULTS)/3_place.odb --out build/ci-early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.odb --out build/ci-early/$(LEVEL)
 
 bench:
 	signoff run signoff/mdet.toml --only lock,design,bench --out build/bench
 
-# continuous integration: the function checks and mutants, the model's own tests, and the
-# flow through placement with its checks, the early sign-off and the planted faults
-ci: ci-function model place early check-floorplan faults
+# continuous integration: the function checks and mutants, the model's own tests, and
+# mdet_engine through placement with its checks, the early sign-off and the planted faults
+ci: ci-function model ci-place faults
+
+ci-place:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=mdet_engine place check-floorplan check-floorplan-fault early || status=1; \
+	$(MAKE) --no-print-directory LEVEL=mdet_output synth || status=1; \
+	$(MAKE) --no-print-directory LEVEL=mdet synth || status=1; \
+	exit $$status
 
 ci-function:
 	signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/ci-function
@@ -154,7 +230,7 @@ ci-function:
 model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
-faults: $(RESULTS)/3_place.odb
+faults:
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
 # the whole sign-off run on the final database, which records its figures in

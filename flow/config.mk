@@ -1,103 +1,38 @@
-export DESIGN_NAME = mdet
-export PLATFORM    = asap7
+export DESIGN_NAME     = mdet
+export DESIGN_NICKNAME = mdet
+MDET_SDC_NAME          = func.sdc
 
-PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-RTL_DIR     ?= $(PROJECT_DIR)/rtl
-
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/mdet*.v))
-export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
-export MDET_SDC      = $(PROJECT_DIR)/constraints/func.sdc
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# corners
-# Placement and repair see both corners. The SRAMs have only a typical view, which
-# serves in both lists.
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Synthesis maps the top with the partitions as black boxes. Every later stage reads
+# their abstracts and slow-corner views from make views.
+ifneq ($(MDET_SYNTHESIS),1)
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+export ADDITIONAL_LEFS += $(VIEWS_DIR)/mdet_engine/mdet_engine.lef $(VIEWS_DIR)/mdet_output/mdet_output.lef
+export ADDITIONAL_LIBS += $(VIEWS_DIR)/mdet_engine/mdet_engine_SS.lib $(VIEWS_DIR)/mdet_output/mdet_output_SS.lib
+endif
 
 # synthesis
-# Synthesis maps at the slow corner. The first flavour gives the flops and the clock
-# buffers. SLVT is capped at 32% of the cells, and the speed script with these three
-# flavours gave 23%. Every module is kept, so that the cloned constant registers of the
-# lane groups and chain positions are not merged across modules and every register keeps
-# its module path.
-export CORNER                 = WC
-export ASAP7_USE_VT           = LVT RVT SLVT
-export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
-export ABC_AREA               = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-export SYNTH_HIERARCHICAL     = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The partitions are hardened on their own, so the top maps only its own logic.
+export SYNTH_BLACKBOXES = mdet_engine mdet_output
 
 # floorplan
 # The outline holds the synthesis at eight lanes (24,280 um2 of cells and SRAMs) at 54%,
 # twice as wide as tall, with 553 rows of 5,570 sites inside a 1.08 um margin.
-export DIE_AREA          = 0 0 302.94 151.47
-export CORE_AREA         = 1.08 1.08 301.86 150.39
+export DIE_AREA            = 0 0 302.94 151.47
+export CORE_AREA           = 1.08 1.08 301.86 150.39
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
-export PDN_TCL           = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL      = $(PROJECT_DIR)/flow/grid_check.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
 
 # placement
-export IO_PLACER_H            = M4 M6
-export IO_PLACER_V            = M5 M7
-export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
-export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/place_repair.tcl
-export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_checks.tcl
-export MDET_TIME_SHIFT        = 1
-
-# clock tree
-# BUFx12 on M5-class wires keeps the insertion delay near 300 ps at this size. The SRAM
-# clock pins leave the tree builder and join leaf nets after it (cts_prepare, cts_repair).
-# The builder's own clusters left the 3,334 chain registers behind one gate five and six
-# buffers deep, 120 ps apart; clusters of 12 within 40 um gave four and five, 86 ps.
-# The hold margin covers the difference between the flow's single-pass parasitics and
-# sign-off's per-corner extraction (about 6 ps), on top of the constraints' own 10 ps of
-# hold uncertainty. At 20 ps every shift link between two flops of one leaf net failed
-# (+11.5 ps without margin at FF), and the repair of all of them never ended (cts-1).
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 40
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
 
 # route
-# The stock metric reports take several minutes a stage at this size. Sign-off times the
-# final database, and each repair prints its own slack.
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
-export SKIP_REPORT_METRICS = 1
-
-# Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and
-# global routing would repeat it on every endpoint, so global routing repairs nothing.
-export SKIP_INCREMENTAL_REPAIR = 1
-# detailed route
-# Each of the router's first three iterations reroutes every net and takes 84 to 91
-# minutes here (route-2, route-3), with its memory at the machine's 47 GB from the second
-# on. This first full pass stops the router after its first iteration, so that fill, the
-# GDS and the whole sign-off run fit one working session; the violations that it leaves
-# are sign-off misses, listed in signoff/pending. The ECO's routing stops at the same
-# bound when it runs.
-export DETAILED_ROUTE_END_ITERATION = 1
-# routed eco
-# With the first iteration's violations all over the die, the ECO's own routing reworks
-# them all: on route-3's wires it was on course for as long as the router's first
-# iteration (20% in 6 minutes, 44 GB) and had stopped on pins without an access point
-# (DRT-1231) on nets that it had not touched (route-4). The ECO is therefore left out of
-# this pass, and the setup and hold misses of the routed wires stand at sign-off.
-export SKIP_ROUTED_ECO = 1
+export MAX_ROUTING_LAYER = M7

@@ -15,8 +15,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   lappend ::mdet_sram_clocks [$inst getName]
 }
-if {[llength $::mdet_sram_clocks] != 4} {
-  error "expected four SRAM clock pins, found [llength $::mdet_sram_clocks]"
+# The four SRAMs stay in the top, so a partition has none.
+set sram_count [expr {$::env(DESIGN_NAME) eq "mdet" ? 4 : 0}]
+if {[llength $::mdet_sram_clocks] != $sram_count} {
+  error "expected $sram_count SRAM clock pins, found [llength $::mdet_sram_clocks]"
 }
 puts "cts: SRAM clock pins taken off clk_core: $::mdet_sram_clocks"
 
@@ -66,6 +68,7 @@ foreach port [$block getBTerms] {
   incr buffered
 }
 global_connect
-if {$buffered != 32} {
-  error "expected 32 scan ports, buffered $buffered"
+set scan_ports [expr {2 * [llength [get_ports {scan_in[*]}]]}]
+if {$scan_ports == 0 || $buffered != $scan_ports} {
+  error "expected $scan_ports scan ports, buffered $buffered"
 }

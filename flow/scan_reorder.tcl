@@ -100,14 +100,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[dict size $heads] != 16} {
-  error "scan: expected 16 chain heads, found [dict size $heads]"
+set chain_count [llength [get_ports {scan_in[*]}]]
+if {[dict size $heads] != $chain_count} {
+  error "scan: expected $chain_count chain heads, found [dict size $heads]"
 }
 
 set links_before 0
 set links_after 0
 set moved_total 0
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [list [dict get $heads $chain]]
   while {[dict exists $next_of [[lindex $flops end] getName]]} {
     lappend flops [dict get $next_of [[lindex $flops end] getName]]

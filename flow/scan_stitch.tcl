@@ -197,7 +197,12 @@ if {[llength $unclocked] > 0} {
 }
 
 # chains 0 to 14
-# Slices hold equal numbers of flops, taken west to east, and end only between units.
+# Slices hold equal numbers of flops, taken west to east, and end only between units. A
+# partition holds one segment of each of these chains, and only the top has chain 15.
+set core_chains [expr {[llength [get_ports {scan_in[*]}]] - ([llength $apb_flops] > 0)}]
+if {$core_chains != 15} {
+  error "scan: expected 15 clk_core chains, found [llength [get_ports {scan_in[*]}]] scan_in ports"
+}
 set core_units {}
 foreach unit [units_of $core_flops] {
   if {[llength $unit] > 4} {
@@ -216,14 +221,14 @@ foreach unit $core_units {
 set keyed [lsort -integer -index 0 $keyed]
 
 set chains {}
-set target [expr {[llength $core_flops] / 15.0}]
+set target [expr {[llength $core_flops] / double($core_chains)}]
 set slice {}
 set placed 0
 foreach entry $keyed {
   set unit [lindex $entry 2]
   lappend slice $unit
   incr placed [llength $unit]
-  if {[llength $chains] < 14 && $placed >= round($target * ([llength $chains] + 1))} {
+  if {[llength $chains] < $core_chains - 1 && $placed >= round($target * ([llength $chains] + 1))} {
     lappend chains [list clk_core [route_chain $slice]]
     set slice {}
   }
@@ -231,7 +236,9 @@ foreach entry $keyed {
 lappend chains [list clk_core [route_chain $slice]]
 
 # chain 15
-lappend chains [list pclk [route_chain [units_of $apb_flops]]]
+if {[llength $apb_flops] > 0} {
+  lappend chains [list pclk [route_chain [units_of $apb_flops]]]
+}
 
 # stitching
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -258,4 +265,4 @@ foreach chain $chains {
   incr index
 }
 close $report
-puts "scan: [llength $core_flops] clk_core flops in chains 0 to 14, [llength $apb_flops] pclk flops in chain 15"
+puts "scan: [llength $core_flops] clk_core flops in chains 0 to 14, [llength $apb_flops] pclk flops in chain 15 ([llength $chains] chains)"

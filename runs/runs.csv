@@ -28,3 +28,6 @@ route-3r,detailed route resumed from route-3's first iteration (stopped at 20% o
 route-3 i0,timing on route-3's first-iteration wires (estimate; SS setup and FF hold),-0.111,-4.025,-0.0145,,56911,,
 route-4,detailed route bounded to its first iteration (route-3's database) then fill and GDS; routed ECO trial stopped in its routing,-0.111,-4.025,-0.0145,,56911,27152,150087
 signoff-1,whole sign-off run of route-4 (make signoff; FAIL: routing drc lvs slack clocks electrical),-0.111,-4.02,-0.0145,,1059,27152,150087
+synth-4 mdet_engine,synthesis (revision-1 RTL with a port wrapper),,,,,,8891,63323
+synth-4 mdet_output,synthesis (revision-1 chain constants chain and llr in a wrapper),,,,,,6840,54777
+synth-4 mdet,synthesis of the top's own logic (revision-1 RTL; partitions left out),,,,,,8673,31282

@@ -1,13 +1,24 @@
+set level $::env(CHECK_LEVEL)
 set placed_odb $::env(CHECK_ODB)
 set synth_odb $::env(CHECK_SYNTH_ODB)
-set config_file $::env(CHECK_CONFIG)
+set config_files $::env(CHECK_CONFIG)
+set partition [expr {$level ne "mdet"}]
 
-set start_utilization 54.0
-set start_tolerance 2.0
-set placed_ceiling 70.0
 set slvt_ceiling 32.0
 set chain_balance 1.0
-set top_layer M7
+set pin_ceiling 1200
+if {$partition} {
+  set start_tolerance 1.0
+  set placed_ceiling 60.0
+  set top_layer M5
+  set chain_count 15
+} else {
+  set start_utilization 54.0
+  set start_tolerance 2.0
+  set placed_ceiling 70.0
+  set top_layer M7
+  set chain_count 16
+}
 
 set failures 0
 proc fail {message} {
@@ -19,18 +30,27 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-# flow settings
+# flow settings, later files over earlier ones
 set settings {}
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $config_files {
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
-foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+set required {MAX_ROUTING_LAYER MIN_ROUTING_LAYER}
+if {$partition} {
+  lappend required MDET_OUTLINE_HEIGHT MDET_OUTLINE_INSET MDET_OUTLINE_GRID MDET_OUTLINE_UTILIZATION
+  set start_utilization [dict get $settings MDET_OUTLINE_UTILIZATION]
+} else {
+  lappend required MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+}
+foreach name $required {
   if {![dict exists $settings $name]} {
-    error "$config_file sets no $name"
+    error "$config_files set no $name"
   }
 }
 
@@ -41,6 +61,10 @@ set synth_block [[$synth_db getChip] getBlock]
 set synth_area 0.0
 foreach inst [$synth_block getInsts] {
   set master [$inst getMaster]
+  # the partition outline holds the scan twins that the floorplan swaps in
+  if {$partition && [regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
+    set master [$synth_db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  }
   set synth_area [expr {$synth_area + [$master getWidth] * double([$master getHeight])}]
 }
 set synth_dbu [$synth_block getDbUnitsPerMicron]
@@ -63,7 +87,24 @@ set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set ratio [expr {$die_w / $die_h}]
-if {abs($ratio - 2.0) > 0.01} {
+if {$partition} {
+  set height [dict get $settings MDET_OUTLINE_HEIGHT]
+  set inset [dict get $settings MDET_OUTLINE_INSET]
+  set grid [dict get $settings MDET_OUTLINE_GRID]
+  set steps [expr {$die_w / $grid}]
+  if {abs($die_h - $height) > 0.001 || abs($steps - round($steps)) > 1e-6 || [$die xMin] != 0 || [$die yMin] != 0} {
+    fail "outline [format %.3f $die_w] x [format %.3f $die_h] um is not $height um tall on a $grid um grid from the origin"
+  } else {
+    pass "outline [format %.3f $die_w] x [format %.3f $die_h] um"
+  }
+  set insets [list [um [$core xMin]] [um [$core yMin]] [expr {$die_w - [um [$core xMax]]}] [expr {$die_h - [um [$core yMax]]}]]
+  foreach value $insets {
+    if {abs($value - $inset) > 0.001} {
+      fail "core inset [format %.3f $value] um, expected $inset um on every side"
+      break
+    }
+  }
+} elseif {abs($ratio - 2.0) > 0.01} {
   fail "outline [format %.2f $die_w] x [format %.2f $die_h] um is not twice as wide as tall"
 } else {
   pass "outline [format %.2f $die_w] x [format %.2f $die_h] um, ratio [format %.3f $ratio]"
@@ -100,79 +141,7 @@ if {$slvt_share > $slvt_ceiling} {
   pass "SLVT is [format %.1f $slvt_share]% of $cells cells"
 }
 
-# macros
-# Every macro keeps its LEF pin edge vertical. The coefficient SRAMs face east from the
-# west corners, and the vector SRAMs face west from the north and south edges.
-set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
-set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-# Flush means closer to the core edge than one row, so that no row is left between.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set faces {fakeram7_64x256 {MY R180} fakeram_256x64 {R0 MX}}
-set counts {}
-foreach inst $macros {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set orient [$inst getOrient]
-  set box [$inst getBBox]
-  dict incr counts $master
-  if {$orient ni {R0 R180 MX MY}} {
-    fail "$name ($master) is turned to $orient"
-    continue
-  }
-  if {![dict exists $faces $master] || $orient ni [dict get $faces $master]} {
-    fail "$name ($master) in $orient has its pins on the wrong side"
-    continue
-  }
-  set north [expr {abs([$box yMax] - [$core yMax]) < $row_height}]
-  set south [expr {abs([$box yMin] - [$core yMin]) < $row_height}]
-  set west [expr {abs([$box xMin] - [$core xMin]) < $row_height}]
-  if {$master eq "fakeram7_64x256" && !($west && ($north || $south))} {
-    fail "$name is not in a west corner of the core"
-  } elseif {$master eq "fakeram_256x64" && !($north || $south)} {
-    fail "$name is not on the north or south edge of the core"
-  } else {
-    pass "$name ($master) in $orient"
-  }
-  set intruders 0
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] > [$box xMin] - $halo_x && [$other_box xMin] < [$box xMax] + $halo_x \
-        && [$other_box yMax] > [$box yMin] - $halo_y && [$other_box yMin] < [$box yMax] + $halo_y} {
-      incr intruders
-    }
-  }
-  if {$intruders > 0} {
-    fail "$intruders cells inside the halo of $name"
-  }
-}
-if {[dict get $counts fakeram7_64x256] != 2 || [dict get $counts fakeram_256x64] != 2} {
-  fail "expected two SRAMs of each kind, found $counts"
-}
-
-# hold buffer channels
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  }
-}
-if {$soft < 4} {
-  fail "$soft soft blockages, one for each SRAM pin side expected"
-} else {
-  pass "$soft hold buffer channels"
-}
-
-# pins
+# pin shapes and edges
 proc pin_of {bterm} {
   set bpin [lindex [$bterm getBPins] 0]
   if {$bpin eq ""} {
@@ -190,51 +159,210 @@ proc side_of {box} {
   if {$y0 == [$die yMin]} { return south }
   return inside
 }
-set groups {
-  ch  {west {M4 M6} {ch_*}}
-  pri {west {M4 M6} {pri_*}}
-  vec {west {M4 M6} {vec_*}}
-  llr {east {M4 M6} {llr_*}}
-  top {north {M5 M7} {clk_core rst_core_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}}
-}
-set spans {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+
+if {!$partition} {
+  # macros
+  # Every macro keeps its LEF pin edge vertical. The coefficient SRAMs face east from the
+  # west corners, and the vector SRAMs face west from the north and south edges.
+  set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+  set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
   }
-  set name [$bterm getName]
-  set group ""
-  dict for {key rule} $groups {
-    foreach pattern [lindex $rule 2] {
-      if {[string match $pattern $name]} {
-        set group $key
+  # Flush means closer to the core edge than one row, so that no row is left between.
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set faces {fakeram7_64x256 {MY R180} fakeram_256x64 {R0 MX}}
+  set counts {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    dict incr counts $master
+    if {$orient ni {R0 R180 MX MY}} {
+      fail "$name ($master) is turned to $orient"
+      continue
+    }
+    if {![dict exists $faces $master] || $orient ni [dict get $faces $master]} {
+      fail "$name ($master) in $orient has its pins on the wrong side"
+      continue
+    }
+    set north [expr {abs([$box yMax] - [$core yMax]) < $row_height}]
+    set south [expr {abs([$box yMin] - [$core yMin]) < $row_height}]
+    set west [expr {abs([$box xMin] - [$core xMin]) < $row_height}]
+    if {$master eq "fakeram7_64x256" && !($west && ($north || $south))} {
+      fail "$name is not in a west corner of the core"
+    } elseif {$master eq "fakeram_256x64" && !($north || $south)} {
+      fail "$name is not on the north or south edge of the core"
+    } else {
+      pass "$name ($master) in $orient"
+    }
+    set intruders 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] - $halo_x && [$other_box xMin] < [$box xMax] + $halo_x \
+          && [$other_box yMax] > [$box yMin] - $halo_y && [$other_box yMin] < [$box yMax] + $halo_y} {
+        incr intruders
       }
     }
-    if {$group ne ""} break
+    if {$intruders > 0} {
+      fail "$intruders cells inside the halo of $name"
+    }
   }
-  set box [pin_of $bterm]
-  if {$group eq "" || $box eq {}} {
-    fail "port $name is unplaced or belongs to no side"
-    continue
+  if {[dict get $counts fakeram7_64x256] != 2 || [dict get $counts fakeram_256x64] != 2} {
+    fail "expected two SRAMs of each kind, found $counts"
   }
-  lassign [dict get $groups $group] side layers
-  if {[side_of $box] ne $side || [lindex $box 0] ni $layers} {
-    fail "port $name is on the [side_of $box] edge on [lindex $box 0], expected $side on $layers"
-    continue
+
+  # hold buffer channels
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft
+    }
   }
-  set y [lindex $box 2]
-  if {[dict exists $spans $group]} {
-    lassign [dict get $spans $group] low high
-    dict set spans $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+  if {$soft < 4} {
+    fail "$soft soft blockages, one for each SRAM pin side expected"
   } else {
-    dict set spans $group [list $y $y]
+    pass "$soft hold buffer channels"
   }
-}
-if {[lindex [dict get $spans ch] 0] > [lindex [dict get $spans pri] 1] \
-    && [lindex [dict get $spans pri] 0] > [lindex [dict get $spans vec] 1]} {
-  pass "west ports in order: channel load, priors, vectors"
+
+  # pins
+  set groups {
+    ch  {west {M4 M6} {ch_*}}
+    pri {west {M4 M6} {pri_*}}
+    vec {west {M4 M6} {vec_*}}
+    llr {east {M4 M6} {llr_*}}
+    top {north {M5 M7} {clk_core rst_core_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}}
+  }
+  set spans {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set group ""
+    dict for {key rule} $groups {
+      foreach pattern [lindex $rule 2] {
+        if {[string match $pattern $name]} {
+          set group $key
+        }
+      }
+      if {$group ne ""} break
+    }
+    set box [pin_of $bterm]
+    if {$group eq "" || $box eq {}} {
+      fail "port $name is unplaced or belongs to no side"
+      continue
+    }
+    lassign [dict get $groups $group] side layers
+    if {[side_of $box] ne $side || [lindex $box 0] ni $layers} {
+      fail "port $name is on the [side_of $box] edge on [lindex $box 0], expected $side on $layers"
+      continue
+    }
+    set y [lindex $box 2]
+    if {[dict exists $spans $group]} {
+      lassign [dict get $spans $group] low high
+      dict set spans $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+    } else {
+      dict set spans $group [list $y $y]
+    }
+  }
+  if {[lindex [dict get $spans ch] 0] > [lindex [dict get $spans pri] 1] \
+      && [lindex [dict get $spans pri] 0] > [lindex [dict get $spans vec] 1]} {
+    pass "west ports in order: channel load, priors, vectors"
+  } else {
+    fail "west ports are not in the order channel load, priors, vectors from the north"
+  }
 } else {
-  fail "west ports are not in the order channel load, priors, vectors from the north"
+  # macros
+  # The SRAMs stay in the top, so a partition holds none.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      fail "partition holds the macro [$inst getName]"
+    }
+  }
+
+  # pins
+  # Every signal input faces its driver on the west edge and every signal output its
+  # reader on the east edge, on M2 or M4. The clock, scan_en and the scan segments sit on
+  # the north edge, on M3 or M5.
+  set north_names {clk_core scan_en scan_in* scan_out*}
+  set signal_pins 0
+  set sides {}
+  set east_y {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    set name [$bterm getName]
+    set expected [expr {[$bterm getIoType] eq "INPUT" ? "west" : "east"}]
+    foreach pattern $north_names {
+      if {[string match $pattern $name]} {
+        set expected north
+      }
+    }
+    set layers [expr {$expected eq "north" ? {M3 M5} : {M2 M4}}]
+    set box [pin_of $bterm]
+    if {$box eq {}} {
+      fail "port $name is unplaced"
+      continue
+    }
+    set side [side_of $box]
+    dict incr sides $side
+    if {$side ne $expected || [lindex $box 0] ni $layers} {
+      fail "port $name is on the $side edge on [lindex $box 0], expected $expected on $layers"
+    }
+    if {$side eq "east"} {
+      dict set east_y $name [lindex $box 2]
+    }
+  }
+  if {$signal_pins > $pin_ceiling} {
+    fail "$signal_pins signal pins, over $pin_ceiling"
+  } else {
+    pass "$signal_pins signal pins ([join [lmap {side count} $sides {format "%s %d" $side $count}] {, }])"
+  }
+
+  # east order
+  # Ordered east ports run north to south in the order of the top's ports.
+  if {[dict exists $settings MDET_EAST_ORDER]} {
+    set previous ""
+    set misplaced 0
+    foreach bus [dict get $settings MDET_EAST_ORDER] {
+      set bits {}
+      dict for {name y} $east_y {
+        set base $name
+        set index 0
+        regexp {^(.*)\[([0-9]+)\]$} $name -> base index
+        if {$base eq $bus} {
+          lappend bits [list $index $y $name]
+        }
+      }
+      if {[llength $bits] == 0} {
+        fail "no east port of $bus"
+        continue
+      }
+      foreach entry [lsort -integer -decreasing -index 0 $bits] {
+        set y [lindex $entry 1]
+        if {$previous ne "" && $y >= $previous} {
+          incr misplaced
+        }
+        set previous $y
+      }
+    }
+    if {$misplaced > 0} {
+      fail "$misplaced east ports out of the order [dict get $settings MDET_EAST_ORDER] from the north"
+    } else {
+      pass "east ports in order: [dict get $settings MDET_EAST_ORDER]"
+    }
+  }
 }
 
 # routing layers and supply
@@ -359,7 +487,7 @@ foreach inst [$block getInsts] {
 }
 set off_enable 0
 set lengths {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clocks {}
   set length 0
@@ -421,7 +549,7 @@ set spread [expr {100.0 * ([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfun
 if {$spread > $chain_balance} {
   fail "chains 0 to 14 differ by [format %.2f $spread]% of their mean length [format %.1f $mean]"
 } else {
-  pass "chains 0 to 14 of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops, chain 15 of [lindex $lengths 15]"
+  pass "chains 0 to 14 of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops[expr {$partition ? "" : ", chain 15 of [lindex $lengths 15]"}]"
 }
 if {$off_enable > 0} {
   fail "$off_enable scan flops have their scan enable off scan_en"

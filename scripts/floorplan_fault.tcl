@@ -1,20 +1,34 @@
-# deliberate test bug: the north-west coefficient SRAM is mirrored back to R0, so that its
-# pins face the die edge, and ch_valid moves to the east edge.
+# deliberate test bug: one west input moves to the east edge, and at the top the
+# north-west coefficient SRAM is also mirrored back to R0, so that its pins face the die
+# edge.
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
+set partition [expr {$::env(FAULT_LEVEL) ne "mdet"}]
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [$inst getOrient] eq "MY"} {
-    set location [$inst getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    $inst setLocation {*}$location
-    $inst setPlacementStatus FIRM
-    break
+if {!$partition} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [$inst getOrient] eq "MY"} {
+      set location [$inst getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      $inst setLocation {*}$location
+      $inst setPlacementStatus FIRM
+      break
+    }
   }
 }
 
-set pin [lindex [[$block findBTerm ch_valid] getBPins] 0]
+set moved [expr {$partition ? "" : "ch_valid"}]
+if {$partition} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"
+        && ![string match scan_* [$bterm getName]] && [$bterm getName] ne "clk_core"} {
+      set moved [$bterm getName]
+      break
+    }
+  }
+}
+set pin [lindex [[$block findBTerm $moved] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 set y0 [$box yMin]
@@ -23,5 +37,6 @@ set width [expr {[$box xMax] - [$box xMin]}]
 odb::dbBox_destroy $box
 set die [$block getDieArea]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $y0 [$die xMax] $y1
+puts "fault: $moved moved to the east edge"
 
 write_db $::env(FAULT_ODB)

@@ -1,24 +1,14 @@
 # timing ECO on the routed database
-# Runs between detailed routing and fill (make route). The tree stage repairs setup and
-# hold on placement parasitics; this stage reads the routed wires' own parasitics,
-# repairs setup where it is missed and then hold at FF, places only the new and resized
-# cells, and routes again only the nets whose pins changed or whose cells moved. It reads
-# the detailed router's database, 5_2_route_pre_eco.odb, and writes 5_2_route.odb for
-# fill; with nothing to repair that is a copy of the routed original.
+# Runs between detailed routing and fill. The tree stage repairs on placement parasitics.
+# This stage reads the routed wires' own parasitics and repairs setup, then hold with a
+# setup margin, then slew, capacitance and fanout. It places only the new and resized
+# cells and routes again only the nets whose pins changed or whose cells moved. It reads
+# 5_2_route_pre_eco.odb and writes 5_2_route.odb, a copy of the routed database when there
+# is nothing to repair.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
-set original $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-if {![file exists $original]} {
-  # a make run whose recipe kept the router's output under the stock name
-  file copy $routed $original
-}
-file copy -force $original $routed
-if {[env_var_equals SKIP_ROUTED_ECO 1]} {
-  # the router's result goes on to fill unchanged (flow/config.mk, detailed route)
-  puts "eco: left out (SKIP_ROUTED_ECO = 1), the routed database goes on unchanged"
-  exit
-}
+file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $routed
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
 # constraints as after the tree, with the same flow-only cut on scan_en's port paths
@@ -70,20 +60,31 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# setup first, only where the routed wires miss it: resizing and new buffers, no removal
+# setup, only where the routed wires miss it: resizing and new buffers, no removal
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
   report_worst_slack -max -digits 3
 }
 
+# hold, without taking setup below its margin
+# In signoff-1 the worst setup path ran behind a 140 ps hold buffer that the tree stage had
+# put on a launch register, so hold repair here may not spend the setup slack it finds.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 10 -max_buffer_percent 2} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "eco: hold repair stopped at its buffer cap"
 }
+
+# slew, capacitance and fanout on the routed wires
+# Repair after the tree saw only estimated wires, and 181 pins broke the slew limit at
+# sign-off (signoff-1).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # only new and resized cells move into legal places
 set locked {}
@@ -139,7 +140,7 @@ puts "eco: [dict size $changed] nets to route again, $moved existing cells moved
 global_route -end_incremental
 if {[dict size $changed] == 0} {
   # nothing to route: the routed database goes on unchanged
-  puts "eco: no hold repair needed"
+  puts "eco: nothing to repair"
   exit
 }
 

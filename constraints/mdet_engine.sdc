@@ -1,0 +1,2 @@
+set mode func
+source constraints/partition.sdc

@@ -1,0 +1,48 @@
+source /opt/signoff/sdc.tcl
+
+# clk_core
+# Shift runs at 10 ns, and every port then takes 40% of the period.
+set clock_period [expr {$mode eq "scan" ? 10000 : 1000}]
+create_clock -name clk_core -period $clock_period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk_core]
+}
+
+# scan enable
+# scan_en high selects every scan input and opens every clock gate. The flow leaves it
+# free in functional mode so that the shift paths get their hold repair, and every
+# sign-off session holds it low.
+if {$mode eq "scan"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(MDET_TIME_SHIFT)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers, loads and derates
+# The timing views are written without a driver on clk_core, because write_timing_model
+# would add that cell's delay to every arc of the view.
+set driven [expr {[info exists ::env(MDET_VIEWS)] ? [all_inputs -no_clocks] : [all_inputs]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+set_load 5 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set core_edge [at_mean_arrival clk_core]
+set boundary_in [all_inputs -no_clocks]
+set boundary_out [all_outputs]
+
+# registered boundary
+# Every path between levels runs from a register through pin buffers, the top's wire and
+# pin buffers to a register. Of the 970 ps that the period leaves after setup uncertainty,
+# each partition keeps 300 ps for its own register and buffers, and the top's wire between
+# the edges gets 370 ps, so a partition pin sees 670 ps outside it in both directions.
+# The scan segments, scan_en and the synchronized reset enter and leave the same way.
+set boundary_delay [expr {$mode eq "scan" ? 4000 : 670}]
+set_input_delay {*}$core_edge -max $boundary_delay $boundary_in
+set_input_delay {*}$core_edge -min 0 $boundary_in
+set_output_delay {*}$core_edge -max $boundary_delay $boundary_out
+set_output_delay {*}$core_edge -min 0 $boundary_out

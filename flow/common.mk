@@ -1,0 +1,71 @@
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RTL_DIR     ?= $(PROJECT_DIR)/rtl
+
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/mdet*.v))
+export MDET_SDC      = $(PROJECT_DIR)/constraints/$(MDET_SDC_NAME)
+export SDC_FILE      = $(MDET_SDC)
+
+# corners
+# Placement and repair see both corners. The SRAMs have only a typical view, which
+# serves in both lists.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# Synthesis maps at the slow corner. The first flavour gives the flops and the clock
+# buffers. SLVT is capped at 32% of the cells, and the speed script with these three
+# flavours gave 23%. Every module is kept, so that the cloned constant registers of the
+# lane groups and chain positions are not merged across modules and every register keeps
+# its module path.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export PDN_TCL            = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_DIR)/flow/grid_check.tcl
+
+# placement
+export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
+export MDET_TIME_SHIFT       = 1
+
+# clock tree
+# BUFx12 on M5-class wires keeps the insertion delay near 300 ps at the flat design's size
+# (cts-8). The builder's own clusters left the 3,334 chain registers behind one gate five
+# and six buffers deep, 120 ps apart; clusters of 12 within 40 um gave four and five,
+# 86 ps. The hold margin covers the difference between the flow's single-pass parasitics and
+# sign-off's per-corner extraction (about 6 ps), on top of the constraints' own 10 ps of
+# hold uncertainty. At 20 ps every shift link between two flops of one leaf net failed
+# (+11.5 ps without margin at FF), and the repair of all of them never ended (cts-1).
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# route
+# The stock metric reports take several minutes a stage at this size. Sign-off times the
+# final database, and each repair prints its own slack.
+export MIN_ROUTING_LAYER    = M2
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and
+# global routing would repeat it on every endpoint, so global routing repairs nothing.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,9 @@
+export DESIGN_NAME     = mdet_engine
+export DESIGN_NICKNAME = mdet_engine
+MDET_SDC_NAME          = mdet_engine.sdc
+
+include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
+
+# synthesis
+export VERILOG_TOP_PARAMS = LANES 8
+

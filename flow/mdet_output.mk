@@ -1,0 +1,10 @@
+export DESIGN_NAME     = mdet_output
+export DESIGN_NICKNAME = mdet_output
+MDET_SDC_NAME          = mdet_output.sdc
+
+include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
+
+# floorplan
+# The engine's outputs and the distribution bus arrive on the west edge, and the llr_*
+# outputs leave on the east edge in the order of the top's llr ports.
+export MDET_EAST_ORDER = llr_valid llr_data llr_tag

@@ -1,0 +1,26 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+# floorplan
+# The outline is derived from the synthesized netlist (flow/partition_outline.tcl) and
+# read from the work folder, where it is missing only before the first floorplan. A
+# partition is 146.88 um tall, 68 times the 2.16 um that is common to the row and the M4
+# pitch, so that placed at y = 2.16 um in the top it stays on the top's rows and tracks
+# and leaves 1.08 um and 1.35 um of the top's core above and below it. Its width is a
+# multiple of 0.432 um (sites, M3 and M5 pitches) and holds the synthesized cells, with
+# their scan twins, at 56%. Taps, port buffers and placement repair then bring it to
+# about 60%.
+export MDET_OUTLINE_HEIGHT      = 146.88
+export MDET_OUTLINE_INSET       = 1.08
+export MDET_OUTLINE_GRID        = 0.432
+export MDET_OUTLINE_UTILIZATION = 56
+-include $(WORK_HOME)/outline/$(DESIGN_NICKNAME).mk
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/partition_pins.tcl
+
+# placement
+# Signal pins sit on M4 on the west and east edges and on M5 on the north edge. M6 and M7
+# over a partition are left to the top.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# route
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set margin 2.0
+
+# north edge
+# The clock pin sits at the middle of the north edge, under the top's clock root, with
+# scan_en beside it. Each scan segment takes a slice of the partition from west to east,
+# its input and output pins at the top of that slice, since its chain runs south along
+# the slice and back north.
+set pin_y $die_y1
+set middle [expr {$die_x1 / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list $middle $pin_y] \
+  -pin_size {0.048 0.192} -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle - 1.2}] $pin_y] \
+  -pin_size {0.048 0.192} -force_to_die_boundary
+
+set segments [llength [get_ports {scan_in[*]}]]
+if {$segments == 0 || [llength [get_ports {scan_out[*]}]] != $segments} {
+  error "pins: expected equal numbers of scan_in and scan_out ports"
+}
+set slice [expr {($die_x1 - 2 * $margin) / $segments}]
+for {set segment 0} {$segment < $segments} {incr segment} {
+  set x [expr {$margin + ($segment + 0.5) * $slice}]
+  if {abs($x - $middle) < 2.4} {
+    set x [expr {$middle + ($x < $middle ? -2.4 : 2.4)}]
+  }
+  place_pin -pin_name "scan_in\[$segment\]" -layer M5 -location [list [expr {$x - 0.6}] $pin_y] \
+    -pin_size {0.048 0.192} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$segment\]" -layer M5 -location [list [expr {$x + 0.6}] $pin_y] \
+    -pin_size {0.048 0.192} -force_to_die_boundary
+}
+
+# west and east edges
+# Every other input faces the level that drives it on the west edge, and every other
+# output faces the level that reads it on the east edge.
+proc off_north {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![regexp {^(clk_core|scan_en|scan_in\[[0-9]+\]|scan_out\[[0-9]+\])$} [get_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+set west [off_north [all_inputs]]
+set east [off_north [all_outputs]]
+set span [format "%.3f-%.3f" $margin [expr {$die_y1 - $margin}]]
+set_io_pin_constraint -pin_names $west -region left:$span
+set_io_pin_constraint -pin_names $east -region right:$span
+
+# An ordered east group keeps its ports north to south in the order that the top gives
+# its own ports of the same names, so that the wires between them run straight.
+if {[info exists ::env(MDET_EAST_ORDER)] && $::env(MDET_EAST_ORDER) ne ""} {
+  set ordered {}
+  foreach bus $::env(MDET_EAST_ORDER) {
+    set bits [get_ports -quiet "$bus $bus\[*\]"]
+    if {[llength $bits] == 0} {
+      error "pins: no port matches $bus"
+    }
+    set keyed {}
+    foreach bit $bits {
+      set name [get_name $bit]
+      set index [expr {[regexp {\[([0-9]+)\]$} $name -> found] ? $found : 0}]
+      lappend keyed [list $index $name]
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $keyed] {
+      lappend ordered [lindex $entry 1]
+    }
+  }
+  set_io_pin_constraint -group -order -pin_names $ordered
+}
+puts "pins: [llength $west] west, [llength $east] east, [expr {2 * $segments + 2}] north"
