@@ -8,7 +8,6 @@ module mdet_select #(
   input                      lane_issue,
   input      [2:0]           lane_stage,
   input      [5:0]           lane_cycle,
-  input      [5:0]           lane_read_cycle,
   output     [LANES/4-1:0]   source_valid,
   output     [LANES*4-1:0]   source_metric,
   output     [LANES*9/2-1:0] source_residual,
@@ -27,25 +26,16 @@ module mdet_select #(
   input      [2:0]           full_stage,
   input      [5:0]           full_cycle,
   input                      s2_valid,
-  input                      top_par,
-  input      [959:0]         ctx_prod0,
-  input      [959:0]         ctx_prod1,
-  input      [71:0]          ctx_y0,
-  input      [71:0]          ctx_y1,
-  input      [255:0]         ctx_umet0,
-  input      [255:0]         ctx_umet1,
-  input      [31:0]          ctx_top0,
-  input      [31:0]          ctx_top1,
-  input      [1:0]           ctx_mod0,
-  input      [1:0]           ctx_mod1,
+  input                      table_valid,
+  input      [1:0]           table_field,
+  input      [185:0]         table_data,
   output reg [1:0]           chain_valid,
   output reg [1:0]           chain_par,
   output reg [7:0]           chain_layer,
   output reg [5:0]           chain_node,
   output reg [31:0]          chain_metric,
   output reg [215:0]         chain_res,
-  output     [255:0]         s2_metric,
-  output     [15:0]          s2_node_valid
+  output     [255:0]         s2_metric
 );
 
   localparam GROUPS = LANES / 4;
@@ -135,7 +125,6 @@ module mdet_select #(
   reg [9:0] stage1_batch;
   reg [9:0] stage2_batch;
   reg [9:0] stage3_batch;
-  reg [9:0] stage4_batch;
 
   always @(posedge select_clk) begin
     if (rst) begin
@@ -143,22 +132,20 @@ module mdet_select #(
       stage1_batch <= 10'd0;
       stage2_batch <= 10'd0;
       stage3_batch <= 10'd0;
-      stage4_batch <= 10'd0;
     end else begin
       stage0_issue <= lane_issue;
       stage1_batch <= {stage0_issue, stage0_stage, stage0_cycle};
       stage2_batch <= stage1_batch;
       stage3_batch <= stage2_batch;
-      stage4_batch <= stage3_batch;
     end
     stage0_stage <= lane_stage;
     stage0_cycle <= lane_cycle;
   end
 
-  wire       batch_issue = stage4_batch[9];
-  wire [5:0] batch_cycle = stage4_batch[5:0];
-  wire       next_issue = stage3_batch[9];
-  wire [5:0] next_cycle = stage3_batch[5:0];
+  wire       batch_issue = stage3_batch[9];
+  wire [5:0] batch_cycle = stage3_batch[5:0];
+  wire       next_issue = stage2_batch[9];
+  wire [5:0] next_cycle = stage2_batch[5:0];
 
   // source store, entry = 4 * node + rank
   //   narrow bank: valid, metric, tag (source node and rank), next residual
@@ -231,7 +218,8 @@ module mdet_select #(
     end
   endfunction
 
-  // source read for the lane groups, registered in the cycle before issue
+  // source read for the lane groups; the read select is registered and the
+  // read itself belongs to the first lane stage
   genvar g;
   genvar h;
   genvar e;
@@ -242,18 +230,15 @@ module mdet_select #(
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : sources
       localparam [1:0] GROUP = g;
-      wire [2:0]  node = (GROUPS == 4) ? {lane_read_cycle[3], GROUP} : {lane_read_cycle[4:3], GROUP[0]};
+      wire [2:0]  node = (GROUPS == 4) ? {lane_cycle[3], GROUP} : {lane_cycle[4:3], GROUP[0]};
       reg  [31:0] hot;
-      reg         valid;
-      reg [15:0]  metric;
-      reg [17:0]  residual;
       reg         read_valid;
       reg [15:0]  read_metric;
       reg [17:0]  read_residual;
       integer i;
 
       always @(posedge select_clk) begin
-        hot <= one_hot({node, lane_read_cycle[1:0]});
+        hot <= one_hot({node, lane_cycle[1:0]});
       end
 
       always @(*) begin
@@ -267,25 +252,19 @@ module mdet_select #(
         end
       end
 
-      always @(posedge select_clk) begin
-        valid <= read_valid;
-        metric <= read_metric;
-        residual <= read_residual;
-      end
-
-      assign source_valid[g] = valid;
-      assign source_metric[g*16 +: 16] = metric;
-      assign source_residual[g*18 +: 18] = residual;
+      assign source_valid[g] = read_valid;
+      assign source_metric[g*16 +: 16] = read_metric;
+      assign source_residual[g*18 +: 18] = read_residual;
     end
   endgenerate
 
   // sorted candidates
-  wire [LANES-1:0]            stage4_out_valid;
-  wire [LANES*16-1:0]         stage4_out_metric;
-  wire [LANES*2-1:0]          stage4_out_index;
-  wire [LANES-1:0]            stage4_in_valid;
-  wire [LANES*16-1:0]         stage4_in_metric;
-  wire [LANES*GROUP_BITS-1:0] stage4_in_index;
+  wire [LANES-1:0]            stage3_out_valid;
+  wire [LANES*16-1:0]         stage3_out_metric;
+  wire [LANES*2-1:0]          stage3_out_index;
+  wire [LANES-1:0]            stage3_in_valid;
+  wire [LANES*16-1:0]         stage3_in_metric;
+  wire [LANES*GROUP_BITS-1:0] stage3_in_index;
 
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : out_sorts
@@ -304,19 +283,19 @@ module mdet_select #(
         .out_index  (index)
       );
 
-      reg [3:0]  stage4_valid;
-      reg [63:0] stage4_metric;
-      reg [7:0]  stage4_index;
+      reg [3:0]  stage3_valid;
+      reg [63:0] stage3_metric;
+      reg [7:0]  stage3_index;
 
       always @(posedge select_clk) begin
-        stage4_valid <= valid;
-        stage4_metric <= metric;
-        stage4_index <= index;
+        stage3_valid <= valid;
+        stage3_metric <= metric;
+        stage3_index <= index;
       end
 
-      assign stage4_out_valid[g*4 +: 4] = stage4_valid;
-      assign stage4_out_metric[g*64 +: 64] = stage4_metric;
-      assign stage4_out_index[g*8 +: 8] = stage4_index;
+      assign stage3_out_valid[g*4 +: 4] = stage3_valid;
+      assign stage3_out_metric[g*64 +: 64] = stage3_metric;
+      assign stage3_out_index[g*8 +: 8] = stage3_index;
     end
 
     for (g = 0; g < 4; g = g + 1) begin : in_sorts
@@ -341,19 +320,19 @@ module mdet_select #(
         .out_index  (index)
       );
 
-      reg [GROUPS-1:0]            stage4_valid;
-      reg [GROUPS*16-1:0]         stage4_metric;
-      reg [GROUPS*GROUP_BITS-1:0] stage4_index;
+      reg [GROUPS-1:0]            stage3_valid;
+      reg [GROUPS*16-1:0]         stage3_metric;
+      reg [GROUPS*GROUP_BITS-1:0] stage3_index;
 
       always @(posedge select_clk) begin
-        stage4_valid <= valid;
-        stage4_metric <= metric;
-        stage4_index <= index;
+        stage3_valid <= valid;
+        stage3_metric <= metric;
+        stage3_index <= index;
       end
 
-      assign stage4_in_valid[g*GROUPS +: GROUPS] = stage4_valid;
-      assign stage4_in_metric[g*GROUPS*16 +: GROUPS*16] = stage4_metric;
-      assign stage4_in_index[g*GROUPS*GROUP_BITS +: GROUPS*GROUP_BITS] = stage4_index;
+      assign stage3_in_valid[g*GROUPS +: GROUPS] = stage3_valid;
+      assign stage3_in_metric[g*GROUPS*16 +: GROUPS*16] = stage3_metric;
+      assign stage3_in_index[g*GROUPS*GROUP_BITS +: GROUPS*GROUP_BITS] = stage3_index;
     end
   endgenerate
 
@@ -377,19 +356,19 @@ module mdet_select #(
       wire [PARTS*64-1:0] metric;
       wire [PARTS*20-1:0] tag;
       for (e = 0; e < 4; e = e + 1) begin : tag_fields
-        assign tags[e*5 +: 5] = {batch_cycle[2], stage4_out_index[g*8+e*2 +: 2], batch_cycle[1:0]};
+        assign tags[e*5 +: 5] = {batch_cycle[2], stage3_out_index[g*8+e*2 +: 2], batch_cycle[1:0]};
       end
-      reg [PARTS-1:0] stage4_enable;
-      reg             stage4_first;
+      reg [PARTS-1:0] stage3_enable;
+      reg             stage3_first;
 
       always @(posedge select_clk) begin
         for (i = 0; i < PARTS; i = i + 1) begin
-          stage4_enable[i] <= ~rst & next_issue & (next_cycle[5:3] == i);
+          stage3_enable[i] <= ~rst & next_issue & (next_cycle[5:3] == i);
         end
-        stage4_first <= next_cycle[2:0] == 3'd0;
+        stage3_first <= next_cycle[2:0] == 3'd0;
       end
 
-      assign enable = stage4_enable;
+      assign enable = stage3_enable;
 
       for (h = 0; h < PARTS; h = h + 1) begin : parts
         assign out_valid[(h*GROUPS+g)*4 +: 4] = valid[h*4 +: 4];
@@ -405,9 +384,9 @@ module mdet_select #(
         .rst         (rst),
         .scan_en     (scan_en),
         .enable      (enable),
-        .first       (stage4_first),
-        .new_valid   (stage4_out_valid[g*4 +: 4]),
-        .new_metric  (stage4_out_metric[g*64 +: 64]),
+        .first       (stage3_first),
+        .new_valid   (stage3_out_valid[g*4 +: 4]),
+        .new_metric  (stage3_out_metric[g*64 +: 64]),
         .new_tag     (tags),
         .list_valid  (valid),
         .list_metric (metric),
@@ -422,26 +401,26 @@ module mdet_select #(
       wire [127:0]        metric;
       wire [39:0]         tag;
       for (e = 0; e < GROUPS; e = e + 1) begin : tag_fields
-        wire [GROUP_BITS-1:0] index = stage4_in_index[(g*GROUPS+e)*GROUP_BITS +: GROUP_BITS];
+        wire [GROUP_BITS-1:0] index = stage3_in_index[(g*GROUPS+e)*GROUP_BITS +: GROUP_BITS];
         if (GROUPS == 4) begin : four
           assign tags[e*5 +: 5] = {batch_cycle[3], index, batch_cycle[1:0]};
         end else begin : two
           assign tags[e*5 +: 5] = {batch_cycle[4:3], index, batch_cycle[1:0]};
         end
       end
-      reg [1:0] stage4_enable;
-      reg       stage4_first;
+      reg [1:0] stage3_enable;
+      reg       stage3_first;
 
       always @(posedge select_clk) begin
         if (rst) begin
-          stage4_enable <= 2'b00;
+          stage3_enable <= 2'b00;
         end else begin
-          stage4_enable <= {next_issue & next_cycle[2], next_issue & ~next_cycle[2]};
+          stage3_enable <= {next_issue & next_cycle[2], next_issue & ~next_cycle[2]};
         end
-        stage4_first <= next_cycle < 6'd8 && next_cycle[1:0] == 2'd0;
+        stage3_first <= next_cycle < 6'd8 && next_cycle[1:0] == 2'd0;
       end
 
-      assign enable = stage4_enable;
+      assign enable = stage3_enable;
 
       for (h = 0; h < 2; h = h + 1) begin : blocks
         assign in_valid[(h*4+g)*4 +: 4] = valid[h*4 +: 4];
@@ -457,9 +436,9 @@ module mdet_select #(
         .rst         (rst),
         .scan_en     (scan_en),
         .enable      (enable),
-        .first       (stage4_first),
-        .new_valid   (stage4_in_valid[g*GROUPS +: GROUPS]),
-        .new_metric  (stage4_in_metric[g*GROUPS*16 +: GROUPS*16]),
+        .first       (stage3_first),
+        .new_valid   (stage3_in_valid[g*GROUPS +: GROUPS]),
+        .new_metric  (stage3_in_metric[g*GROUPS*16 +: GROUPS*16]),
         .new_tag     (tags),
         .list_valid  (valid),
         .list_metric (metric),
@@ -467,31 +446,61 @@ module mdet_select #(
       );
     end
 
+    // an empty list reads as the largest metric
     for (m = 0; m < 8; m = m + 1) begin : heads
-      assign s2_metric[m*16 +: 16] = in_metric[m*64 +: 16];
-      assign s2_metric[(8+m)*16 +: 16] = out_metric[m*64 +: 16];
-      assign s2_node_valid[m] = in_valid[m*4];
-      assign s2_node_valid[8+m] = out_valid[m*4];
+      assign s2_metric[m*16 +: 16] = in_metric[m*64 +: 16] | {16{~in_valid[m*4]}};
+      assign s2_metric[(8+m)*16 +: 16] = out_metric[m*64 +: 16] | {16{~out_valid[m*4]}};
     end
   endgenerate
 
-  // context copies for the top layers
+  // table bus: fields 0 and 1 are the halves of the column table, 2 and 3 the top-layer fields
+  wire [3:0] table_clk;
+
+  genvar t;
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : table_gates
+      mdet_clock_gate gate (
+        .clk         (clk),
+        .enable      ((table_valid && table_field == t) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk[t])
+      );
+    end
+  endgenerate
+
   (* keep *) reg [1:0]   top_modulation;
   (* keep *) reg [1:0]   drain_modulation;
   (* keep *) reg [1:0]   narrow_modulation;
   (* keep *) reg [1:0]   full_modulation;
-  (* keep *) reg [255:0] top_metric;
+  (* keep *) reg [185:0] top_metric_low;
+  (* keep *) reg [69:0]  top_metric_high;
   (* keep *) reg [31:0]  top_list;
   (* keep *) reg [71:0]  top_y;
+  reg [185:0] drain_table_low;
+  reg [185:0] drain_table_high;
+  wire [255:0] top_metric = {top_metric_high, top_metric_low};
+  wire [371:0] drain_table = {drain_table_high, drain_table_low};
 
-  always @(posedge select_clk) begin
-    drain_modulation <= drain_par ? ctx_mod1 : ctx_mod0;
-    narrow_modulation <= narrow_par ? ctx_mod1 : ctx_mod0;
-    full_modulation <= full_par ? ctx_mod1 : ctx_mod0;
-    top_modulation <= top_par ? ctx_mod1 : ctx_mod0;
-    top_metric <= top_par ? ctx_umet1 : ctx_umet0;
-    top_list <= top_par ? ctx_top1 : ctx_top0;
-    top_y <= top_par ? ctx_y1 : ctx_y0;
+  always @(posedge table_clk[0]) begin
+    drain_table_low <= table_data;
+  end
+
+  always @(posedge table_clk[1]) begin
+    drain_table_high <= table_data;
+  end
+
+  always @(posedge table_clk[2]) begin
+    top_metric_low <= table_data;
+  end
+
+  always @(posedge table_clk[3]) begin
+    top_metric_high <= table_data[69:0];
+    top_y <= table_data[141:70];
+    top_list <= table_data[173:142];
+    top_modulation <= table_data[175:174];
+    drain_modulation <= table_data[175:174];
+    narrow_modulation <= table_data[175:174];
+    full_modulation <= table_data[175:174];
   end
 
   // metrics and amplitudes of the top-layer ranks, one cycle after the copies
@@ -508,80 +517,23 @@ module mdet_select #(
     end
   end
 
-  // column table: slot j holds r(n-1-j, n) for n = 7 - stage; it follows the
-  // drain and switches one cycle before the drain window of the next stage
+  // the column table of a stage arrives in drain cycles 35 and 0, and the label follows it
   wire [2:0] drain_table_stage = (drain_cycle == PERIOD - 1) ? drain_stage + 3'd1 : drain_stage;
-
-  function [61:0] column_slot;
-    input [959:0] prod;
-    input [2:0] stage;
-    input [2:0] slot;
-    reg [4:0] coefficient;
-    reg negate;
-    reg [59:0] chunk;
-    begin
-      case ({stage, slot})
-        {3'd0, 3'd0}: {negate, coefficient} = {1'b1, 5'd15};
-        {3'd0, 3'd1}: {negate, coefficient} = {1'b0, 5'd14};
-        {3'd0, 3'd2}: {negate, coefficient} = {1'b1, 5'd13};
-        {3'd0, 3'd3}: {negate, coefficient} = {1'b0, 5'd12};
-        {3'd0, 3'd4}: {negate, coefficient} = {1'b1, 5'd9};
-        {3'd0, 3'd5}: {negate, coefficient} = {1'b0, 5'd8};
-        {3'd1, 3'd1}: {negate, coefficient} = {1'b0, 5'd10};
-        {3'd1, 3'd2}: {negate, coefficient} = {1'b0, 5'd11};
-        {3'd1, 3'd3}: {negate, coefficient} = {1'b0, 5'd6};
-        {3'd1, 3'd4}: {negate, coefficient} = {1'b0, 5'd7};
-        {3'd2, 3'd0}: {negate, coefficient} = {1'b1, 5'd11};
-        {3'd2, 3'd1}: {negate, coefficient} = {1'b0, 5'd10};
-        {3'd2, 3'd2}: {negate, coefficient} = {1'b1, 5'd7};
-        {3'd2, 3'd3}: {negate, coefficient} = {1'b0, 5'd6};
-        {3'd3, 3'd1}: {negate, coefficient} = {1'b0, 5'd4};
-        {3'd3, 3'd2}: {negate, coefficient} = {1'b0, 5'd5};
-        {3'd4, 3'd0}: {negate, coefficient} = {1'b1, 5'd5};
-        {3'd4, 3'd1}: {negate, coefficient} = {1'b0, 5'd4};
-        default: {negate, coefficient} = {1'b0, 5'd16};
-      endcase
-      case (coefficient)
-        5'd4: chunk = prod[4*60 +: 60];
-        5'd5: chunk = prod[5*60 +: 60];
-        5'd6: chunk = prod[6*60 +: 60];
-        5'd7: chunk = prod[7*60 +: 60];
-        5'd8: chunk = prod[8*60 +: 60];
-        5'd9: chunk = prod[9*60 +: 60];
-        5'd10: chunk = prod[10*60 +: 60];
-        5'd11: chunk = prod[11*60 +: 60];
-        5'd12: chunk = prod[12*60 +: 60];
-        5'd13: chunk = prod[13*60 +: 60];
-        5'd14: chunk = prod[14*60 +: 60];
-        5'd15: chunk = prod[15*60 +: 60];
-        default: chunk = 60'd0;
-      endcase
-      column_slot = {coefficient == 5'd16, negate, chunk};
-    end
-  endfunction
-
-  reg [2:0] drain_table_loaded;
-  reg [371:0] drain_table;
-
-  integer slot_index;
+  reg  [2:0] drain_table_loaded;
 
   always @(posedge select_clk) begin
     drain_table_loaded <= drain_table_stage;
-    for (slot_index = 0; slot_index < 6; slot_index = slot_index + 1) begin
-      drain_table[slot_index*62 +: 62] <= drain_par ? column_slot(ctx_prod1, drain_table_stage, slot_index)
-                                                    : column_slot(ctx_prod0, drain_table_stage, slot_index);
-    end
   end
 
   // the full pickup lags the drain, so it keeps its own copy, taken while the
-  // drain table holds the full pickup's stage
+  // drain table holds the full pickup's stage and before the next table arrives
   wire [2:0] full_table_stage = (full_cycle == PERIOD - 1) ? full_stage + 3'd1 : full_stage;
   wire full_table_clk;
   reg [371:0] full_table;
 
   mdet_clock_gate full_table_gate (
     .clk         (clk),
-    .enable      ((window && drain_table_loaded == full_table_stage) | rst),
+    .enable      ((window && drain_table_loaded == full_table_stage && drain_cycle != PERIOD - 1) | rst),
     .test_enable (scan_en),
     .gated_clk   (full_table_clk)
   );
@@ -1136,5 +1088,51 @@ module mdet_select #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a column table is whole before the drain reads it and stays until the full pickup has copied it;
+  // the top-layer fields are whole before the first drain read and stay until the last stage's drain
+  reg [1:0] table_fresh;
+  reg [1:0] top_fresh;
+  reg       top_reading;
+  reg       table_seen = 1'b0;
+  wire      table_reads = drain_run && drain_stage != 3'd7 && drain_cycle >= 6'd1 && drain_cycle < PERIOD - 2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      table_seen <= 1'b1;
+    end
+    if (rst || !table_seen) begin
+      table_fresh <= 2'b00;
+      top_fresh <= 2'b00;
+      top_reading <= 1'b0;
+    end else begin
+      if (table_valid && !table_field[1]) begin
+        assert (!table_reads)
+          else $error("%m: column table written during the reads of stage %0d", drain_stage);
+        table_fresh[table_field[0]] <= 1'b1;
+      end
+      if (table_valid && table_field[1]) begin
+        assert (!top_reading)
+          else $error("%m: top-layer fields written between the first and the last read of their detection");
+        top_fresh[table_field[0]] <= 1'b1;
+      end
+      if (drain_active && drain_cycle == 6'd1) begin
+        assert (table_fresh == 2'b11)
+          else $error("%m: column table of stage %0d read before it was complete", drain_stage);
+        table_fresh <= 2'b00;
+      end
+      if (drain_active && drain_top && drain_cycle == 6'd0) begin
+        assert (top_fresh == 2'b11)
+          else $error("%m: top-layer fields read before they were complete");
+        top_fresh <= 2'b00;
+        top_reading <= 1'b1;
+      end
+      if (drain_run && drain_stage == 3'd5 && drain_cycle == ISSUE + 1) begin
+        top_reading <= 1'b0;
+      end
+    end
+  end
+`endif
 
 endmodule
