@@ -4,6 +4,3 @@ MDET_SDC_NAME          = mdet_engine.sdc
 
 include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 
-# synthesis
-export VERILOG_TOP_PARAMS = LANES 8
-

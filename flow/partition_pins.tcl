@@ -56,15 +56,18 @@ set_io_pin_constraint -pin_names $east -region right:$span
 if {[info exists ::env(MDET_EAST_ORDER)] && $::env(MDET_EAST_ORDER) ne ""} {
   set ordered {}
   foreach bus $::env(MDET_EAST_ORDER) {
-    set bits [get_ports -quiet "$bus $bus\[*\]"]
-    if {[llength $bits] == 0} {
-      error "pins: no port matches $bus"
-    }
     set keyed {}
-    foreach bit $bits {
-      set name [get_name $bit]
-      set index [expr {[regexp {\[([0-9]+)\]$} $name -> found] ? $found : 0}]
-      lappend keyed [list $index $name]
+    foreach port $east {
+      set name [get_name $port]
+      set base $name
+      set index 0
+      regexp {^(.*)\[([0-9]+)\]$} $name -> base index
+      if {$base eq $bus} {
+        lappend keyed [list $index $name]
+      }
+    }
+    if {[llength $keyed] == 0} {
+      error "pins: no east port of $bus"
     }
     foreach entry [lsort -integer -decreasing -index 0 $keyed] {
       lappend ordered [lindex $entry 1]

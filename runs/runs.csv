@@ -31,3 +31,6 @@ signoff-1,whole sign-off run of route-4 (make signoff; FAIL: routing drc lvs sla
 synth-4 mdet_engine,synthesis (revision-1 RTL with a port wrapper),,,,,,8891,63323
 synth-4 mdet_output,synthesis (revision-1 chain constants chain and llr in a wrapper),,,,,,6840,54777
 synth-4 mdet,synthesis of the top's own logic (revision-1 RTL; partitions left out),,,,,,8673,31282
+synth-5 mdet_engine,synthesis (revision-2 RTL),,,,,,8539,59660
+synth-5 mdet_output,synthesis (revision-2 RTL),,,,,,7303,57141
+synth-5 mdet,synthesis of the top's own logic with the partitions as black boxes (revision-2 RTL),,,,,,9980,43505
