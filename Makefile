@@ -49,9 +49,10 @@ CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorde
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
-STAGES := synth floorplan place cts grt route final views check-floorplan early
+STAGES := synth floorplan place cts grt route final views check-floorplan check-floorplan-fault \
+          stage-slack early
 
-.PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE \
+.PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: place
@@ -207,8 +208,19 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
 
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.odb --out build/ci-early/$(LEVEL)
+# stage slack of the lanes and chain on the placed level, at the slow corner
+LEVEL_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+stage-slack: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-stage-slack LAYOUT_ODB=$(RESULTS)/3_place.odb \
+	  LAYOUT_LIBS='$(LEVEL_LIBS)' LAYOUT_SDC=$(SDC) LAYOUT_CONFIG=$(CONFIG)
+
+# CI places only mdet_engine, so the other levels are held to their limits on their
+# synthesized netlists.
+EARLY_INPUT := $(if $(filter mdet_engine,$(LEVEL)),$(RESULTS)/3_place.odb,$(RESULTS)/1_2_yosys.v)
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/ci-early/$(LEVEL)
 
 bench:
 	signoff run signoff/mdet.toml --only lock,design,bench --out build/bench
@@ -219,9 +231,9 @@ ci: ci-function model ci-place faults
 
 ci-place:
 	status=0; \
-	$(MAKE) --no-print-directory LEVEL=mdet_engine place check-floorplan check-floorplan-fault early || status=1; \
-	$(MAKE) --no-print-directory LEVEL=mdet_output synth || status=1; \
-	$(MAKE) --no-print-directory LEVEL=mdet synth || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=mdet_engine place check-floorplan check-floorplan-fault early || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=mdet_output early || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=mdet early || status=1; \
 	exit $$status
 
 ci-function:

@@ -32,17 +32,33 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 set core_edge [at_mean_arrival clk_core]
-set boundary_in [all_inputs -no_clocks]
+set boundary_in {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend boundary_in $port
+  }
+}
 set boundary_out [all_outputs]
+
+# scan_en
+# In functional mode scan_en keeps the 40% of the clock that the top's own port has.
+# Sign-off holds it low there, and the flow times it only so that the shift paths get
+# their repair.
+set enable_delay [expr {$mode eq "scan" ? 4000 : 400}]
+set_input_delay {*}$core_edge -max $enable_delay [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # registered boundary
 # Every path between levels runs from a register through pin buffers, the top's wire and
 # pin buffers to a register. Of the 970 ps that the period leaves after setup uncertainty,
 # each partition keeps 300 ps for its own register and buffers, and the top's wire between
 # the edges gets 370 ps, so a partition pin sees 670 ps outside it in both directions.
-# The scan segments, scan_en and the synchronized reset enter and leave the same way.
+# The scan segments and the synchronized reset enter and leave the same way.
+# At FF the launching level's register and its pin buffer take at least 40 ps to reach
+# the pin (clock to QN 28.7 ps, INVx1 6.5 ps and BUFx2 15.6 ps, less the 5% early derate),
+# so an input's minimum is 40 ps.
 set boundary_delay [expr {$mode eq "scan" ? 4000 : 670}]
 set_input_delay {*}$core_edge -max $boundary_delay $boundary_in
-set_input_delay {*}$core_edge -min 0 $boundary_in
+set_input_delay {*}$core_edge -min 40 $boundary_in
 set_output_delay {*}$core_edge -max $boundary_delay $boundary_out
 set_output_delay {*}$core_edge -min 0 $boundary_out

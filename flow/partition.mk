@@ -22,5 +22,6 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/partition_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# route
+# floorplan
+# The grid is built from the top routing layer, so it belongs to the floorplan.
 export MAX_ROUTING_LAYER = M5

@@ -73,6 +73,8 @@ if {[info exists ::env(MDET_EAST_ORDER)] && $::env(MDET_EAST_ORDER) ne ""} {
       lappend ordered [lindex $entry 1]
     }
   }
-  set_io_pin_constraint -group -order -pin_names $ordered
+  # The pin placer lays an ordered group out counter-clockwise, which runs south to north
+  # on the east edge, so the list goes in reversed.
+  set_io_pin_constraint -group -order -pin_names [lreverse $ordered]
 }
 puts "pins: [llength $west] west, [llength $east] east, [expr {2 * $segments + 2}] north"

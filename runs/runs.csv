@@ -34,3 +34,9 @@ synth-4 mdet,synthesis of the top's own logic (revision-1 RTL; partitions left o
 synth-5 mdet_engine,synthesis (revision-2 RTL),,,,,,8539,59660
 synth-5 mdet_output,synthesis (revision-2 RTL),,,,,,7303,57141
 synth-5 mdet,synthesis of the top's own logic with the partitions as black boxes (revision-2 RTL),,,,,,9980,43505
+place-7 mdet_engine,placement (revision-2 RTL),0.0347,0.0,,0.194,,9351,57696
+place-7 mdet_output,placement (revision-2 RTL),-0.0106,-0.160,,0.193,,7937,54578
+cts-10 mdet_engine,clock tree (input minimum 0 ps),-0.0086,-0.078,-0.038,,,9815,60940
+cts-10 mdet_output,clock tree (input minimum 0 ps),-0.0639,-5.393,-0.0267,,,8339,57603
+grt-5 mdet_output,global route of cts-10 on M2 to M5,-0.1528,,,0,,,
+grt-5 mdet_engine,global route of cts-10 on M2 to M5 (stopped; overflow in 11840 gcells),,,,159061,,,

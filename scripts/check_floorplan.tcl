@@ -10,7 +10,6 @@ set pin_ceiling 1200
 if {$partition} {
   set start_tolerance 1.0
   set placed_ceiling 60.0
-  set top_layer M5
   set chain_count 15
 } else {
   set start_utilization 54.0
@@ -42,6 +41,11 @@ foreach config_file $config_files {
   close $config
 }
 set required {MAX_ROUTING_LAYER MIN_ROUTING_LAYER}
+# A partition routes on M2 to M5, or takes M6 as well where M5 cannot close, with its
+# supply pins on its top layer.
+if {$partition} {
+  set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "M6" ? "M6" : "M5"}]
+}
 if {$partition} {
   lappend required MDET_OUTLINE_HEIGHT MDET_OUTLINE_INSET MDET_OUTLINE_GRID MDET_OUTLINE_UTILIZATION
   set start_utilization [dict get $settings MDET_OUTLINE_UTILIZATION]
