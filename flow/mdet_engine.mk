@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 
 # floorplan
 # On M2 to M5 the selection's sort and merge networks overflowed global routing in
-# 11,840 gcells over x = 40 to 90 um, in both directions, at 55.6% placed (route-5), and a
+# 11,840 gcells over x = 40 to 90 um, in both directions, at 55.6% placed (grt-5), and a
 # wider engine would leave the top too little room. The engine therefore takes M6 as
 # well, with M6 straps as its supply pins, so nothing of the top may cross it on M6. The
 # grid is built from this setting, so it belongs to the floorplan.

@@ -40,3 +40,9 @@ cts-10 mdet_engine,clock tree (input minimum 0 ps),-0.0086,-0.078,-0.038,,,9815,
 cts-10 mdet_output,clock tree (input minimum 0 ps),-0.0639,-5.393,-0.0267,,,8339,57603
 grt-5 mdet_output,global route of cts-10 on M2 to M5,-0.1528,,,0,,,
 grt-5 mdet_engine,global route of cts-10 on M2 to M5 (stopped; overflow in 11840 gcells),,,,159061,,,
+place-8 mdet_engine,placement with M6 and a 40 ps input minimum,0.0275,0.0,,0.194,,9351,57671
+cts-11 mdet_engine,clock tree with a 40 ps input minimum,-0.0065,-0.040,-0.0228,,,9788,60673
+grt-6 mdet_engine,global route of cts-11 on M2 to M6 (stopped; overflow in 1547 gcells),,,,56620,,,
+place-8 mdet_output,placement with a 40 ps input minimum,-0.0106,-0.160,,0.193,,7937,54578
+cts-11 mdet_output,clock tree with a 40 ps input minimum,-0.0073,-0.057,-0.0267,,,8287,57087
+grt-6 mdet_output,global route of cts-11 on M2 to M5,-0.0538,,,0,,,
