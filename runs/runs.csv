@@ -28,3 +28,21 @@ route-3r,detailed route resumed from route-3's first iteration (stopped at 20% o
 route-3 i0,timing on route-3's first-iteration wires (estimate; SS setup and FF hold),-0.111,-4.025,-0.0145,,56911,,
 route-4,detailed route bounded to its first iteration (route-3's database) then fill and GDS; routed ECO trial stopped in its routing,-0.111,-4.025,-0.0145,,56911,27152,150087
 signoff-1,whole sign-off run of route-4 (make signoff; FAIL: routing drc lvs slack clocks electrical),-0.111,-4.02,-0.0145,,1059,27152,150087
+synth-4 mdet_engine,synthesis (revision-1 RTL with a port wrapper),,,,,,8891,63323
+synth-4 mdet_output,synthesis (revision-1 chain constants chain and llr in a wrapper),,,,,,6840,54777
+synth-4 mdet,synthesis of the top's own logic (revision-1 RTL; partitions left out),,,,,,8673,31282
+synth-5 mdet_engine,synthesis (revision-2 RTL),,,,,,8539,59660
+synth-5 mdet_output,synthesis (revision-2 RTL),,,,,,7303,57141
+synth-5 mdet,synthesis of the top's own logic with the partitions as black boxes (revision-2 RTL),,,,,,9980,43505
+place-7 mdet_engine,placement (revision-2 RTL),0.0347,0.0,,0.194,,9351,57696
+place-7 mdet_output,placement (revision-2 RTL),-0.0106,-0.160,,0.193,,7937,54578
+cts-10 mdet_engine,clock tree (input minimum 0 ps),-0.0086,-0.078,-0.038,,,9815,60940
+cts-10 mdet_output,clock tree (input minimum 0 ps),-0.0639,-5.393,-0.0267,,,8339,57603
+grt-5 mdet_output,global route of cts-10 on M2 to M5,-0.1528,,,0,,,
+grt-5 mdet_engine,global route of cts-10 on M2 to M5 (stopped; overflow in 11840 gcells),,,,159061,,,
+place-8 mdet_engine,placement with M6 and a 40 ps input minimum,0.0275,0.0,,0.194,,9351,57671
+cts-11 mdet_engine,clock tree with a 40 ps input minimum,-0.0065,-0.040,-0.0228,,,9788,60673
+grt-6 mdet_engine,global route of cts-11 on M2 to M6 (stopped; overflow in 1547 gcells),,,,56620,,,
+place-8 mdet_output,placement with a 40 ps input minimum,-0.0106,-0.160,,0.193,,7937,54578
+cts-11 mdet_output,clock tree with a 40 ps input minimum,-0.0073,-0.057,-0.0267,,,8287,57087
+grt-6 mdet_output,global route of cts-11 on M2 to M5,-0.0538,,,0,,,
