@@ -76,12 +76,8 @@ one expected is dropped, the partial entry is discarded, and every later beat is
 dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the assembly
 expects beat 0.
 
-A core reset discards a partial entry. An entry whose beat 3 has been accepted is written even if a core reset follows.
-The one exception is a beat 3 accepted at the last edge before the readies fall (the third clk_core edge after
-rst_core_n falls, see Resets) together with a vector word of the same bank. The read goes first, and the reset then
-discards the waiting entry.
-
-ch_ready is low while an assembled entry waits for its SRAM write, and while CTRL.CH_EN is zero.
+ch_ready is low while an assembled entry waits for its SRAM write, and while the core's copy of CTRL.CH_EN is zero.
+What a core reset does to an entry is given under Requests that meet.
 
 A vector word reads the coefficient entry of its tone and bank in the cycle after it is accepted, and the detection
 uses the entry as it stood then, however long the vector waits for its priors. Because the read goes before a waiting
@@ -130,7 +126,7 @@ priors word (either, if both are accepted in one cycle). A detection starts a fi
 completing word is accepted and is never stalled, so the latency from the completing word to the LLR word is the same
 for every vector, modulation and pass.
 
-Both readies need the slice out of reset and CTRL.VEC_EN at one. vec_ready is then high in every cycle in which no
+Both readies need the slice out of reset and the core's copy of CTRL.VEC_EN at one (Resets). vec_ready is then high in every cycle in which no
 second-pass vector waits for its priors and a detection could start on its fixed lead if the word completed it.
 pri_ready is high in every cycle in which the priors holding register is free and, while a second-pass vector is held, a
 detection could start. Each ready stays high while its conditions hold (an idle slice keeps both high), and each falls
@@ -147,34 +143,6 @@ LLRs
 llr_valid is high for one cycle for each detected vector, in the order in which the detections started. llr_data holds
 24 six-bit fields in the layout of the priors word. Fields 2K to 5 of every stream are zero. llr_tag holds the tone in
 bits [5:0], the slot in [7:6] and the pass in [8].
-
-Requests that meet
-------------------
-
-Where two requests can meet on one resource, the outcome is fixed, or the order does not matter:
-
-=============================================== ==================================================================
-requests                                        outcome
-=============================================== ==================================================================
-a vector word and the write of a waiting entry  the vector's read goes first, and the entry is written in the next
-of the same bank, in one cycle                  cycle (Channel load)
-a second-pass vector word and its priors word   both are taken, and the detection starts from that cycle
-in one cycle
-a priors word and a first-pass vector word      both are taken; the priors word is held for the next second-pass
-                                                vector, and the order is free
-a vector word while the previous detection's    not taken: vec_ready stays low until a detection could start on its
-context is built, sent to the output stage or   fixed lead, at least one vector period after the previous start, so
-sent to the stage engine                        each detection's build and transfers run in its own lead and never
-                                                meet those of another
-a later vector word while a second-pass vector  not taken until the held vector's priors word arrives
-waits for its priors
-two detections of one parity                    at least two vector periods apart, so the younger one writes the
-                                                context and its copies after the older one's LLR word
-LLR words of two detections                     at least one vector period apart, in the order of their starts
-a core reset while a context is built or sent   the detection is discarded with the others in flight; the next
-                                                detection of that parity writes every copy whole before it reads it
-an APB access during a core reset               completes at once (Registers)
-=============================================== ==================================================================
 
 Registers
 ---------
@@ -213,28 +181,211 @@ Resets
 ------
 
 rst_core_n and presetn are synchronized to their own clocks with two flip-flops and then act as synchronous resets.
-Each can be asserted alone. Counted in rising edges of clk_core from the first edge that samples a new level of
-rst_core_n, the readies and llr_valid are low from the third edge after it falls, and a ready can be high again from
-the fourth edge after it rises. An APB transfer may start at the first pclk edge at which presetn is seen high. Both
-resets must be low at power-up, and presetn must stay low for at least four pclk cycles each time it is asserted.
+Each can be asserted alone. Edges are counted as rising edges of clk_core, and the first edge that samples a new level
+of rst_core_n is the first edge after it. The readies and llr_valid are low from the third edge after rst_core_n
+falls. After it rises, ch_ready and pri_ready can be high again from the fourth edge and vec_ready from the fifth,
+because the start permission behind it is registered as well. The first transfer after a core reset is thus at the
+fifth edge at the earliest, and the first vector word at the sixth. Both resets must be low at power-up, and presetn
+must stay low for at least four pclk cycles each time it is asserted.
 
-A core reset empties the pipeline and both holding registers, discards every detection in flight (no LLR word is sent
-for them), drops llr_valid, ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, clears the core's
-error flags and the counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents
-are kept. A first-pass vector word accepted at the third edge after rst_core_n falls is discarded with the detections in
-flight, but it still writes its y to the vector buffer. The APB registers keep their values. No west port accepts a word
-while the core is in reset or in the first cycle after the synchronized reset ends, because the readies are registered.
+A core reset empties the pipeline and both holding registers, discards every detection in flight, drops llr_valid,
+ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, clears the core's error flags and the
+counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents and the APB registers
+are kept. Words accepted up to the third edge after the fall are taken as usual and then meet the reset (Requests that
+meet). An LLR word that llr_valid presents up to the third edge after the fall is a valid word, and no LLR word follows
+it until a detection that started after the reset has run its full latency. No west port accepts a word while the
+core is in reset or in the first cycle after the synchronized reset ends, because the readies are registered.
 
 An APB reset clears CTRL to its reset value and the APB side of both handshakes, and leaves the core and its detections
 running. prdata and pslverr are zero while the synchronized APB reset is active, from the second pclk edge after
-presetn falls to the second edge after it rises (counted as for rst_core_n). presetn is also synchronized to clk_core,
-and while the core sees it low the core takes no control word. When both resets are asserted, as at power-up, the core
-therefore keeps the CTRL reset value from its own reset until the APB side sends the control word after the APB reset,
-whichever reset ends first.
+presetn falls to the second edge after it rises (counted as for rst_core_n). An APB transfer may start at the first
+pclk edge at which presetn is seen high, so its setup phase is sampled at the second edge, where the synchronized reset
+ends. presetn is also synchronized to clk_core, and while the core sees it low the core takes no control word. When
+both resets are asserted, as at power-up, the core therefore keeps the CTRL reset value from its own reset until the
+APB side sends the control word after the APB reset, whichever reset ends first.
 
 After either reset ends the control word is sent to the core again. The core sets a flag on its reset that only a
 newly received control word clears. The flag is synchronized to pclk, and the APB side sends the control word while the
 flag is set and no word is in flight, so a core reset too short for pclk to see still gets the programmed value back.
+
+Until that word arrives the core works with the CTRL reset value, so its readies follow VEC_EN and CH_EN at one
+whatever CTRL holds. When the core reset lasts long enough for pclk to send the word during it, the word is taken at
+the fourth edge after the rise, and ch_ready and pri_ready can be high for that one cycle with their enables at zero.
+After a shorter reset the word arrives within four pclk cycles and four clk_core cycles of the fourth edge after the
+fall, and all three readies follow the reset value until then. A sender whose port is disabled through CTRL must
+therefore keep its valid low across a core reset until the control word has arrived.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the tables give the outcome, or state that the order is free.
+Edge E is the clk_core edge that accepts the first word named. The last column names the runs of the testbench
+(Verification, Runs) in which the case occurs, and says where none reaches it.
+
+Memories
+~~~~~~~~
+
+Each coefficient bank and each vector buffer macro is a single-port SRAM, so it takes one read or one write a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - requests
+     - outcome
+     - runs
+   * - A vector word at edge E and beat 3 of an entry of the same bank at edge E, of the same tone or another
+     - The vector reads the bank in the cycle after E and gets the old entry. The entry is written one cycle later,
+       and ch_ready stays low until it has been written.
+     - bankswitch, gaps with bankswitch (beats marked ``same cycle``)
+   * - A vector word at edge E and beat 3 of an entry of the other bank at edge E
+     - Both banks are accessed in the cycle after E, one read and one write.
+     - none forces it. Bank 1 is loaded while bank 0 is read in bankswitch, in cycles that are not checked
+   * - A vector word at edge E and beat 3 of an entry of its tone and bank at edge E-1 or earlier
+     - The entry is written before the read, and the detection uses the new entry.
+     - bankswitch (with idle cycles between), not at edge E-1
+   * - A second-pass vector held for its priors and a new entry of its tone and bank, beat 0 accepted from edge E+1
+     - The detection uses the entry as read in the cycle after E, however long the priors take.
+     - bankswitch, gaps with bankswitch
+   * - Two accesses to a vector buffer entry
+     - Only a vector word accesses the buffer, once, in the cycle after its acceptance: a first pass writes its y and a
+       second pass reads y. Vector words are at least one vector period apart, so two accesses never meet, and a read
+       and a write of one entry never fall in one cycle. A second pass reads the y of the last first pass of its slot and
+       tone that was accepted before it, including one accepted at the third edge after rst_core_n falls.
+     - workload (four slots), pass2. The reset case at the third edge: none
+
+Ports and detections
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - requests
+     - outcome
+     - runs
+   * - A second-pass vector word and its priors word at one edge
+     - Both are taken, and the detection starts from that edge.
+     - pass2 (same-cycle pairs), gaps with pass2
+   * - A priors word before its second-pass vector
+     - The priors word is held, and the vector word completes the detection. vec_ready needs the start permission.
+     - pass2, gaps with pass2, workload
+   * - A second-pass vector word before its priors word
+     - The vector is held, vec_ready stays low, and pri_ready is high only in cycles in which the detection could start
+       at once.
+     - pass2, gaps with pass2
+   * - A priors word and a first-pass vector word at one edge, with no vector held
+     - Both are taken. The first pass starts, and the priors word is held for the next second-pass vector. The order is
+       free.
+     - pass2 (priors held over first passes)
+   * - A later vector word while a second-pass vector waits for its priors
+     - Not taken until the held vector's priors word has been accepted.
+     - pass2, reset
+   * - The next vector word while the previous detection's context is built (cycles 0 to 11), distributed to
+       ``mdet_output`` (cycles 10 to 20) or fed to ``mdet_engine`` (to cycle 246)
+     - Not taken. vec_ready stays low until a detection could start on its fixed lead, one vector period (225 cycles)
+       or more after the previous start. Each detection's build, transfer and table words run inside its own lead,
+       and never meet those of another.
+     - every run, by the assertions of the specification (Buses), workload (starts exactly 225 cycles apart), pass2
+   * - Two detections of one parity
+     - They start at least two vector periods (450 cycles) apart, so the younger one writes the context and its copies
+       after the older one's LLR word.
+     - every run, by the copy assertion in ``mdet_output``, workload, pass2 (neighbours unlike each other)
+   * - LLR words of two detections
+     - At least one vector period apart, in the order of their starts.
+     - every run
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - requests
+     - outcome
+     - runs
+   * - A CTRL write and a core reset at one time, or a CTRL write during a core reset
+     - The write completes in its first access cycle and CTRL takes the value. The core works with the reset value
+       until the control word sent after the reset arrives, and that word carries the written value.
+     - apb (each parity, the reset 0 to 24 clk_core cycles after the access phase starts, and writes during a
+       500-cycle reset)
+   * - A CTRL read during a core reset
+     - Completes at once with the APB side's value.
+     - apb (each parity)
+   * - A STATUS read during a core reset
+     - Completes at once. CORE_RESET is set and the other bits come from the last snapshot.
+     - apb
+   * - An ERROR write during a core reset
+     - Completes at once. The core's flags were cleared by the reset, and the clear reaches the core with the control
+       word sent after it.
+     - none
+   * - A CTRL access in the first pclk cycle after rst_core_n rises
+     - Completes normally, and a read returns the APB side's value. A write in the pclk cycle in which the control
+       word is sent again goes out as a further word, so the core ends with the written value.
+     - apb (two reads, 22 writes over reset lengths of 3 to 24 cycles)
+   * - A CTRL access while presetn falls
+     - An access whose access phase is sampled before the second pclk edge after the fall completes normally. From
+       that edge prdata and pslverr read zero and writes are lost, and CTRL reads 3 after the reset.
+     - apb (an APB reset with a CTRL write and with a CTRL read in flight, each parity)
+   * - An APB access in the first cycle after an APB reset
+     - The setup phase may lie between the first and the second pclk edge that sample presetn high, and the access
+       completes normally.
+     - apb starts its setup phase one pclk cycle later, after the second edge. The earliest cycle: none
+   * - A CTRL write in the pclk cycle in which a control word is launched
+     - The write is sent as a further control word.
+     - apb, and the planted fault ``ctrl_write_lost``
+   * - A framing or modulation event in the core cycle in which a clear arrives
+     - The flag is set.
+     - none
+   * - Both resets at power-up, released in either order
+     - Each side resets. The core keeps the CTRL reset value until the APB side sends the control word after its own
+       reset.
+     - every run (rst_core_n released first), the four-state check on the netlist
+
+Core reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - port
+     - outcome
+     - runs
+   * - channel load
+     - A partial entry is discarded, and the assembly expects beat 0. An entry whose beat 3 was accepted up to the
+       third edge after the fall is written, except when a vector word of the same bank was accepted at that third
+       edge too. The read then goes first, and the reset discards the waiting entry.
+     - framing (resets after beat 1 and after beat 3), gaps with framing. The third-edge cases: none
+   * - vectors
+     - A held second-pass vector is dropped and STATUS.VEC_HELD clears. Every detection in flight is discarded with no
+       LLR word. A first-pass vector word accepted at the third edge after the fall is discarded too, but it still
+       writes its y to the vector buffer.
+     - reset (a first pass in flight, a second-pass vector held, a second pass in flight), apb (words held over
+       resets). The third edge: none
+   * - priors
+     - A held priors word is dropped and STATUS.PRI_HELD clears.
+     - reset, apb
+   * - LLRs
+     - llr_valid is low from the third edge after the fall. A word presented before that edge is valid, and the next
+       word belongs to a detection that started after the reset.
+     - reset (no word after a reset). A word within three cycles of the fall: none
+   * - any west port, the first cycle after the reset
+     - A word offered from inside the reset is taken at the fifth edge after the rise (channel beats and priors words)
+       or the sixth (vector words), when the port is enabled.
+     - reset, framing, apb
+   * - any west port disabled through CTRL
+     - Its ready can be high after the reset until the control word arrives (Resets).
+     - none
+   * - a context being built or distributed
+     - The detection is discarded with the others in flight. The first detection after the reset has parity 0 and
+       writes every field of its copies before it reads them.
+     - reset (resets in the build, cycle 7 of the last detection). During the transfer: none
+
+An APB reset alone in mid-traffic leaves every detection running and every held word in place. The core keeps its
+last control word until the APB side sends the reset value of CTRL, at most 12 pclk cycles after the reset ends, and
+the readies follow that value from then on. The apb run makes such a reset with detections in flight.
 
 Scan
 ----
