@@ -7,6 +7,46 @@ reference model's generator writes together with the LLR words it expects, drive
 port, and compares every LLR word in order. The bench is built by Verilator (``--binary --timing``). A run prints
 ``BENCH PASS`` as its last line, or stops at the first ``BENCH FAIL`` with the reason, the cycle and the time.
 
+Reference model
+---------------
+
+The reference model (``model/mdet_model.py``) implements the number formats and arithmetic of the specification bit
+for bit, and the slice at the level of words: the entry assembly with its framing rules, the two coefficient banks, the
+vector buffer, the pairing of second-pass vectors with priors words, and the core reset, which drops held words and
+discards the detections in flight. It has no notion of cycles. Its class ``Slice`` takes channel beats, vector words
+and priors words in the order in which the slice accepts them and returns the LLR words of the detections that start.
+
+The model runs outside the testbench. Its generator writes the case files, the testbench reads them, and the model's
+own tests replay them, so a change to the model reaches the bench only through regenerated cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - command
+     - reads
+     - writes
+   * - ``python3 model/gen_cases.py [CASE ...] [--out DIR]``
+     - nothing: channels, vectors and priors are drawn from fixed seeds
+     - ``CASE.txt`` in ``tests/cases`` or in DIR, for each case named (all eight by default)
+   * - ``make model``
+     - ``model/test_model.py`` and every case file in ``tests/cases``
+     - nothing
+   * - ``make bench``
+     - the case file that ``+case`` names (the run's test name by default)
+     - the sign-off's build folder (``build/bench``)
+
+The generator replays every file that it writes through the model and stops if the replay differs from the words it
+recorded. It also decodes the first-pass LLRs of each case against the sent bits and stops when the bit error rate of
+a case other than outliers exceeds 5%, which catches a sign or mapping fault. ``make model`` (pytest) checks the model
+against small worked examples (labels, coefficient positions, prior terms, the neighbour rule, tie keys, LLR rounding
+and saturation, stream order and framing) and replays every case file, comparing each LLR word with its ``E`` line.
+It passes 25 tests on the model and cases of a8afe47. The case format and the stimulus of each case are described
+beside the cases (``tests/cases/README.rst``).
+
+Every test input is written by the project and lies in ``tests/cases``. The project takes no test file from
+elsewhere, so it has no ``tests/fixtures`` folder.
+
 Testbench
 ---------
 
@@ -64,24 +104,26 @@ Core resets
 rst_core_n is changed at a falling edge of clk_core. The two synchronizer stages and the registered readies give the
 following edges, counted in rising edges of clk_core after the pin changes.
 
-=============================================================== =======================
-event                                                           rising edge
-=============================================================== =======================
-readies and llr_valid are low                                   third after the fall
-synchronized reset ends                                         second after the rise
-no transfer yet (end of the first cycle after the reset)        third after the rise
-earliest transfer                                               fourth after the rise
-=============================================================== =======================
+================================================ ============================ ==============================
+event                                            interface                    bench
+================================================ ============================ ==============================
+readies and llr_valid are low                    from the third edge after    judged low from the third edge
+                                                 the fall                     after the fall
+ch_ready and pri_ready may be high again         from the fourth edge after   not required at any edge
+                                                 the rise (vec_ready fifth)
+earliest transfer                                fifth edge after the rise    fails a transfer up to the
+                                                 (vector words sixth)         third edge after the rise
+================================================ ============================ ==============================
 
-No ready or llr_valid may be high, and no port may accept a word, from the third edge after the fall up to and
-including the third edge after the rise.
+The bench thus accepts a transfer at the fourth edge after the rise, one edge earlier than the interface allows. It
+fails an LLR word at any edge after rst_core_n falls and before a new vector word is accepted, while the interface
+lets an LLR word be presented up to the third edge after the fall. No case puts an LLR word that close to a reset.
 
 The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
-pending makes an access in the first cycle after the reset. After an ``X`` reset no LLR word may appear until a new
-vector word has been accepted. The interface allows a transfer from the fourth edge after the rise but does not
-require one there, so the bench counts a word offered from inside a reset when it is taken, whenever that is. On the
-RTL of both revisions (b3e2762 and 41bc5a8) such a channel beat or priors word is taken at the fifth edge after the
-rise and a vector word at the sixth (``make bench``, the reset, framing and apb runs).
+pending makes an access in the first cycle after the reset. The bench counts a word offered from inside a reset when
+it is taken, whenever that is. On the RTL of a8afe47 such a channel beat or priors word is taken at the fifth edge after
+the rise and a vector word at the sixth, as on the RTL of both earlier revisions (b3e2762 and 41bc5a8), in the reset,
+framing and apb runs of ``make bench``.
 
 APB accesses
 ~~~~~~~~~~~~
@@ -90,7 +132,8 @@ An access has a setup and an access phase, with one idle cycle before the next a
 first access cycle. Because the control word reaches the core within 12 pclk cycles and the status snapshot is at
 most 12 pclk cycles old, the bench waits 30 pclk cycles before a read that depends on either, and 15 pclk cycles after
 a CTRL write before it requires the readies to stay low. An APB reset lasts at least four pclk cycles, and the first
-access after it starts its setup phase in the first cycle after the synchronized reset ends.
+access after it starts its setup phase in the first cycle after the synchronized reset ends. That is one pclk cycle
+after the earliest setup phase that the interface allows, which no run makes.
 
 The apb run resets each side alone while a CTRL access is in flight. CTRL is first written to 1 or 2 with an even or
 an odd number of writes since the last APB reset, and then a write of the other value, or a read, is started. An APB
@@ -99,7 +142,8 @@ meets the control handshake at different points, and lasts 3 to 30 cycles. After
 (core reset) or 3 (APB reset), and the readies must follow that value: a disabled port's ready stays low for 200
 cycles, and an enabled port's ready is seen high. A read across a core reset must return the old CTRL value, and a read
 across an APB reset the old value or zero. The short core reset (5 ns, between two pclk edges) is run at both parities
-and judged the same way.
+and judged the same way. The readies are judged from 30 pclk cycles after a reset, so the cycles in which the core
+still works with the CTRL reset value (Dulcimer-MDET interface, Resets) are not judged.
 
 The apb run also starts a CTRL access at the first falling edge of pclk after rst_core_n rises, while the core still
 asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
@@ -205,67 +249,83 @@ second-pass vector whose beat 0 was accepted in the cycle after that vector, and
 the cycle of its vector word. The chain errors of the outliers run are not seen at the ports, so its vectors are
 selected on the reference model by the case generator instead, as described beside the cases.
 
-Reset, four-state and scan tests
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Required tests
+~~~~~~~~~~~~~~
 
 The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset ends, a
-four-state run and a scan shift through every chain. The table gives the run that holds each and the run that
-measured its figure. The four-state and scan figures are those of the flat revision-1 netlist. The revision-2 levels
-have no netlist yet, so neither has been run on them.
+four-state run, a scan shift through every chain and a workload run that measures the vector period and the latency.
+The table gives the run that holds each and the last run that measured it. ``make bench`` was run on the RTL of
+a8afe47. The revision-2 levels have no netlist of a finished flow yet, so the three netlist checks have not run on
+them, and their last figures are those of the flat revision-1 netlist (signoff-1, route-4).
 
-=============================== ================================================= ===========================================
-test                            held by                                           figure, and the run that measured it
-=============================== ================================================= ===========================================
-rst_core_n alone in             reset (three ``X`` resets: a first pass in        11 detections, 9 LLR words, 2 discarded
-mid-traffic                     flight with a priors word held, a second-pass     and one held vector dropped; framing 3
-                                vector held, a second pass in flight), framing    core resets (``make bench`` at 41bc5a8)
-                                (resets after beat 1 and beat 3 of an entry)
-presetn alone in mid-traffic    apb (a 4-cycle APB reset with detections in       16 of 16 LLR words of the qam16 case
-                                flight, then CH_EN restored)                      (``make bench`` at 41bc5a8)
-channel beat in the first cycle framing (beats 2 and 3 after a reset after beat   taken at the fifth edge after the rise
-after a core reset              1, and a whole entry after the last reset), apb   (``make bench`` at 41bc5a8)
-                                (beat 0)
-vector word in the first cycle  reset (three), framing and apb (one each)         taken at the sixth edge after the rise
-after a core reset                                                                (``make bench`` at 41bc5a8)
-priors word in the first cycle  reset (three), apb (one)                          taken at the fifth edge after the rise
-after a core reset                                                                (``make bench`` at 41bc5a8)
-APB read and write in the first apb (a CTRL read after each APB reset, a CTRL     pass, ready in the first access cycle
-cycle after an APB reset        write after an APB reset during a write)          (``make bench`` at 41bc5a8)
-APB read and write in the first apb (two reads, 22 writes over reset lengths of   pass (``make bench`` at 41bc5a8)
-cycle after a core reset        3 to 24 cycles)
-four-state run                  ``check-xprop`` on the final netlist (Icarus)     no control output unknown in 400 clk_core
-                                                                                  and 40 pclk edges (signoff-1, route-4,
-                                                                                  revision 1)
-scan shift through every chain  ``check-scan`` on the final netlist               16 chains shift 3,782 cycles with the
-                                                                                  database's lengths and inversions
-                                                                                  (signoff-1, route-4, revision 1)
-=============================== ================================================= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - test
+     - held by
+     - result, and the run that measured it
+   * - rst_core_n alone in mid-traffic
+     - reset (three ``X`` resets: a first pass in flight with a priors word held, a second-pass vector held, a second
+       pass in flight), framing (resets after beat 1 and beat 3 of an entry)
+     - 11 detections, 9 LLR words, 2 discarded and one held vector dropped, and 3 core resets in framing (``make
+       bench`` at a8afe47)
+   * - presetn alone in mid-traffic
+     - apb (a 4-cycle APB reset with detections in flight, then CH_EN restored)
+     - 16 of 16 LLR words of the qam16 case (``make bench`` at a8afe47)
+   * - channel beat in the first cycle after a core reset
+     - framing (beats 2 and 3 after a reset after beat 1, and a whole entry after the last reset), apb (beat 0)
+     - taken at the fifth edge after the rise (``make bench`` at a8afe47)
+   * - vector word in the first cycle after a core reset
+     - reset (three), framing and apb (one each)
+     - taken at the sixth edge after the rise (``make bench`` at a8afe47)
+   * - priors word in the first cycle after a core reset
+     - reset (three), apb (one)
+     - taken at the fifth edge after the rise (``make bench`` at a8afe47)
+   * - APB read and write in the first cycle after an APB reset
+     - apb (a CTRL read after each APB reset, a CTRL write after an APB reset during a write), one pclk cycle after
+       the earliest setup phase allowed
+     - pass, ready in the first access cycle (``make bench`` at a8afe47)
+   * - APB read and write in the first cycle after a core reset
+     - apb (two reads, 22 writes over reset lengths of 3 to 24 cycles)
+     - pass (``make bench`` at a8afe47)
+   * - workload with its period and latency
+     - ``+test=workload`` on the RTL, and ``check-netlist-bench`` on the netlist of the three levels
+     - period 225 and latency 274 cycles on the RTL (``make bench`` at a8afe47). On a revision-2 netlist: not run.
+       Flat revision 1: 225 and 270 (signoff-1)
+   * - four-state run
+     - ``check-xprop`` on the netlist of the three levels (Icarus)
+     - revision 2: not run. Flat revision 1: no control output unknown in 400 clk_core and 40 pclk edges (signoff-1)
+   * - scan shift through every chain
+     - ``check-scan`` on the netlist of the three levels
+     - revision 2: not run. Flat revision 1: 16 chains shift 3,782 cycles with the database's lengths and inversions
+       (signoff-1)
 
 Results
 -------
 
-The sign-off bench check (``make bench``) gives the following results on the revision-2 RTL (41bc5a8, the RTL of
-5bf6819 and its lane re-cut d496f93), with clk_core at 1.0 ns. The twelve runs take 4.9 s of simulation together,
-against 40 s allowed, and the check takes 42 s, most of it for the Verilator build. The column "at once" counts the
-starts whose completing word was offered from the cycle after the start before it. Each of them came exactly 225 cycles
-after that start.
+The sign-off bench check (``make bench``) gives the following results on the revision-2 RTL of a8afe47, in which the
+engine carries start and the distribution bus as registered feed-throughs, with clk_core at 1.0 ns. The check took
+48 s, most of it for the Verilator build, and every count equals that of the earlier revision-2 RTL (41bc5a8, whose
+twelve runs took 4.9 s of simulation against 40 s allowed). The column "at once" counts the starts whose completing word
+was offered from the cycle after the start before it. Each of them came exactly 225 cycles after that start.
 
-================================ =========== ========= =========== ======= ======== ========== ==========
-run                              detections  LLR words core resets at once latency  time (s)   result
-================================ =========== ========= =========== ======= ======== ========== ==========
-workload                         96          96        0           95      274      1.46       pass
-qpsk                             16          16        0           15      274      0.14       pass
-qam16                            16          16        0           15      274      0.15       pass
-outliers                         40          40        0           38      274      0.33       pass
-pass2                            27          27        0           14      274      0.22       pass
-bankswitch                       16          16        0           8       274      0.19       pass
-framing                          10          10        3           2       274      0.22       pass
-reset                            11          9         3           5       274      0.08       pass
-apb                              16          16        36          15      274      1.25       pass
-gaps, pass2                      27          27        0           0       274      0.39       pass
-gaps, bankswitch                 16          16        0           0       274      0.20       pass
-gaps, framing                    10          10        3           0       274      0.25       pass
-================================ =========== ========= =========== ======= ======== ========== ==========
+================================ =========== ========= =========== ======= ======== ==========
+run                              detections  LLR words core resets at once latency  result
+================================ =========== ========= =========== ======= ======== ==========
+workload                         96          96        0           95      274      pass
+qpsk                             16          16        0           15      274      pass
+qam16                            16          16        0           15      274      pass
+outliers                         40          40        0           38      274      pass
+pass2                            27          27        0           14      274      pass
+bankswitch                       16          16        0           8       274      pass
+framing                          10          10        3           2       274      pass
+reset                            11          9         3           5       274      pass
+apb                              16          16        36          15      274      pass
+gaps, pass2                      27          27        0           0       274      pass
+gaps, bankswitch                 16          16        0           0       274      pass
+gaps, framing                    10          10        3           0       274      pass
+================================ =========== ========= =========== ======= ======== ==========
 
 The latency is 274 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
 225 and 323 cycles at eight lanes. The two detections of the reset run without an LLR word are those discarded by its
@@ -365,12 +425,14 @@ eight. The separate terms of a condition and the toggling of data bits are not m
 Netlist simulations
 -------------------
 
-Three simulations on the final netlist cover what the sign-off command does not: a scan shift through every chain, a
+Three simulations on the netlists cover what the sign-off command does not: a scan shift through every chain, a
 four-state run from reset, and the workload run of the testbench with its two figures. Each is a make target in
-``mk/sim_checks.mk`` and ends with a ``PASS:`` or ``FAIL:`` line. A check that cannot run (a missing netlist, database,
-report or tool, a failed build, a time-out or an unread line) fails. The netlist and database default to
-``6_final.v`` and ``6_final.odb``. ``make sim-netlist check-scan SIM_STAGE=3_place`` writes a netlist from the placed
-database first and checks that.
+``mk/sim_checks.mk`` and ends with a ``PASS:`` or ``FAIL:`` line. Each simulates the slice assembled from the netlists
+of its three levels (``mdet`` with ``mdet_engine`` and ``mdet_output``), and the scan check also reads each level's
+database and scan report. A check that cannot run (a missing netlist, database, report or tool, a failed build, a
+time-out or an unread line) fails. The netlists and databases default to each level's ``6_final.v`` and
+``6_final.odb``. ``make sim-netlist check-scan SIM_STAGE=3_place`` writes a netlist from each level's placed database
+first and checks that, and ``LEVELS`` names the levels to assemble.
 
 =========================== ========== =================================================================================
 target                      simulator  fails when
@@ -402,8 +464,9 @@ Scan shift
 scan_en is held high and both resets inactive, and both clocks run at 10 ns. Every chain shifts its own pseudo-random
 stream for twice the longest chain plus 272 cycles, so that the stream is longer than the chain. The measured length of
 a chain is the shortest delay at which scan_out equals scan_in, or its inverse, in every cycle after the first bits
-arrive. Each chain is traced in the database from scan_in to scan_out through buffers and inverters, which gives its
-length, its inversion count and the clock port behind each flop.
+arrive. Each chain is traced from scan_in to scan_out through buffers and inverters across the databases of the three
+levels, which gives its length in each level, its inversion count and the clock port behind each flop. Chains 0 to 14
+must pass a segment in every level, and each level's segment must have the length that its scan report gives.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -422,7 +485,8 @@ start. It holds scan_en and scan_in at 0.
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each check has a target that plants a fault in a copy of the netlist and passes only if the check fails for it.
+Each check has a target that plants a fault in a copy of one level's netlist and passes only if the check fails for it.
+The scan faults are planted in ``mdet_engine`` and the others in ``mdet_output``, which drives the llr_* ports.
 
 =============================== ================================================ ==========================================
 target                          fault                                            expected failure
@@ -438,10 +502,11 @@ target                          fault                                           
                                 (``bench_llr_inverted.py``)
 =============================== ================================================ ==========================================
 
-Results on the placed design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the flat placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks were run on a netlist written from the placed database (``SIM_STAGE=3_place``), at two threads.
+Before the split into three levels the checks were run on a netlist written from the flat slice's placed database
+(``SIM_STAGE=3_place``), at two threads.
 
 ======================== ======================================================================== ========
 check                    result                                                                   time (s)
@@ -512,7 +577,17 @@ Not tested
 The bench does not check scan shift, four-state behaviour, equivalence or timing, which have their own checks. It does
 not check the LLR arithmetic beyond the values that the generated channels reach at their fixed signal-to-noise ratios.
 CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. The bench does not
-require a ready to rise at a given edge after a core reset, because the interface gives only the earliest transfer. A flag set again by an
-event between the write that clears it and the clear itself is not timed. Metastability is not modelled, and pclk runs
-at one ratio to clk_core.
+require a ready to rise at a given edge after a core reset, because the interface gives only the earliest transfer.
+Metastability is not modelled, and pclk runs at one ratio to clk_core.
 
+No run reaches the following cases of the interface (Dulcimer-MDET interface, Requests that meet):
+
+- beat 3 of an entry accepted together with a vector word of the other bank, or at the edge before a vector word of
+  its own tone and bank
+- a word accepted at the third edge after rst_core_n falls: a first-pass vector that still writes the vector buffer,
+  and beat 3 of an entry together with a vector word of the same bank, whose entry the reset discards
+- an LLR word presented within three cycles of the fall of rst_core_n
+- a core reset during the distribution transfer (the ``X`` resets fall in the context build)
+- the readies after a core reset while CTRL disables a port, before the control word arrives
+- an APB access whose setup phase is the earliest that the interface allows after an APB reset
+- an ERROR write during a core reset, and a framing or modulation event in the cycle in which a clear reaches the core
