@@ -1,19 +1,20 @@
 Dulcimer-MDET integration
 =========================
 
-The slice is handed to the chip as the hard macro ``mdet``, one flat level that contains its four SRAM macros. It sits
-in the slice row of the baseband floorplan with its data flowing from west to east. The channel processor abuts the west
-edge, the LLRs leave on the east edge, and the APB port, the clocks, the core reset and the scan ports are on the north
-edge. The south edge has no pins. The function, the ports and the registers are given in the specification
-(Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
+The slice is handed to the chip as the hard macro ``mdet``. It is built in three levels: the top ``mdet``, which holds
+the input stage, the four SRAM macros, the registers and the synchronizers, and the hardened blocks ``mdet_engine``
+and ``mdet_output``, which the top places east of its input region in that order. The chip sees only the top's outline,
+pins and supply straps. The slice sits in the slice row of the baseband floorplan with its data flowing from west to
+east. The channel processor abuts the west edge, the LLRs leave on the east edge, and the APB port, the clocks, the
+core reset and the scan ports are on the north edge. The function, the ports and the registers are given in the
+specification (Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
 
-The slice has been taken once through routing to a GDS, with the detailed router stopped after its first iteration,
-and it is not signed off: that layout still breaks the routing, DRC and LVS checks (README). The sizes, pins and
-budgets below are those of the flow's settings and the sign-off limits. What is not delivered yet is listed under Open
-items.
+The slice is not signed off. In three levels both partitions have been placed, given a clock tree and globally routed
+(runs place-8, cts-11 and grt-6), and the top has no database of its own yet. The sizes, pins and budgets below are those of the flow's settings, the constraints and the sign-off
+configuration. What is still missing is listed under Open items.
 
-Macro
------
+Outline and orientation
+-----------------------
 
 =================== =====================================================================
 item                value
@@ -29,45 +30,89 @@ orientations        R0, R180, MX, MY
 
 Every coordinate in this note is measured from the origin with the macro in R0.
 
-The slice may use every layer up to M7 anywhere in its outline, for its cells, its SRAMs, its own power grid and its
-signal routes. The chip must keep its cells out of the outline and its wires on M1 to M7 off it. M8 and M9 are left
-to the chip, which runs its power grid over the slice on them (see Power). The placement halos and the hold-buffer
-channels beside the SRAMs lie inside the core and do not concern the chip.
+The slice may use every layer up to M7 anywhere in its outline, for its cells, its SRAMs, its partitions, its own power
+grid and its signal routes. The chip must keep its cells out of the outline and its wires on M1 to M7 off it. M8 and
+M9 are left to the chip, which runs its power grid over the slice on them (Power).
 
 The macro may be placed in R0, R180, MX or MY. It must not be turned by 90 degrees, because the devices inside it, the
 SRAMs included, cannot be turned in this FinFET process. A mirrored instance takes its pin edges and supply straps with
-it, so in MY the west ports face east. The chip grid positions given under Power are then mirrored with it.
+it, so in MY the west ports face east, and the chip grid positions under Power are mirrored with it.
+
+The two partitions are blocks of the top and do not concern the chip, but their sizes set the top's floorplan.
+
+=============== ============================== ============= ===================
+level           outline                        signal layers supply pins
+=============== ============================== ============= ===================
+``mdet``        302.94 x 151.47 um             M2 to M7      M7 straps
+``mdet_engine`` its pin table below, 146.88 um M2 to M6      M6 straps
+                high
+``mdet_output`` its pin table below, 146.88 um M2 to M5      M5 straps
+                high
+=============== ============================== ============= ===================
+
+A partition is 146.88 um high, 68 times the 2.16 um that is common to the 0.27 um row and the M4 pitch, so that placed
+at y = 2.16 um in the top it stays on the top's rows and tracks and leaves 1.08 um and 1.35 um of the top's core below
+and above it. Its width is the smallest multiple of 0.432 um (sites, M3 and M5 pitches) whose core, 1.08 um inside
+the outline, holds the synthesized cells with their scan twins at ``MDET_OUTLINE_UTILIZATION`` (``flow/partition.mk``),
+as ``flow/partition_outline.tcl`` computes it. The engine takes M6 as well because its global route on M2 to M5
+overflowed over the selection (grt-5), so nothing of the top crosses it on M6 (Dulcimer-MDET detector slice, Levels).
 
 Pins
 ----
 
-The pins lie on the die edge. The west and east pins are on M4 and M6, and the north pins on M5 and M7.
+The chip connects to the top's pins only. Every signal pin lies on the die edge, and the south edge has none.
 
-=================== ============================================ ===== ====== ===== ==========================
-group               ports                                        edge  layers count position (um)
-=================== ============================================ ===== ====== ===== ==========================
-channel load        ch_valid, ch_ready, ch_data[63:0]            west  M4, M6 66    y = 92.51 to 103.05
-priors              pri_valid, pri_ready, pri_data[143:0]        west  M4, M6 146   y = 69.19 to 92.51
-vectors             vec_valid, vec_ready, vec_data[127:0]        west  M4, M6 130   y = 48.42 to 69.19
-LLRs                llr_valid, llr_data[143:0], llr_tag[8:0]     east  M4, M6 154   y = 30.29 to 121.18
-core clock          clk_core                                     north M7     1     x = 151.44
-core reset          rst_core_n                                   north M5     1     x = 152.65
-scan enable         scan_en                                      north M5     1     x = 150.25
-APB and chain 15    pclk, presetn, psel, penable, pwrite,        north M5, M7 85    x = 68.33 to 138.11
+=================== ============================================ ===== ====== =====
+group               ports                                        edge  layers count
+=================== ============================================ ===== ====== =====
+channel load        ch_valid, ch_ready, ch_data[63:0]            west  M4, M6 66
+priors              pri_valid, pri_ready, pri_data[143:0]        west  M4, M6 146
+vectors             vec_valid, vec_ready, vec_data[127:0]        west  M4, M6 130
+LLRs                llr_valid, llr_data[143:0], llr_tag[8:0]     east  M4, M6 154
+core clock          clk_core                                     north M7     1
+core reset          rst_core_n                                   north M5     1
+scan enable         scan_en                                      north M5     1
+APB and chain 15    pclk, presetn, psel, penable, pwrite,        north M5, M7 85
                     paddr[11:0], pwdata[31:0], prdata[31:0],
                     pready, pslverr, scan_in[15], scan_out[15]
-scan chains 0 to 14 scan_in[14:0], scan_out[14:0]                north M5     30    x = 75.47 to 293.77
-supply              VDD, VSS                                     top   M7     56    see Power
-=================== ============================================ ===== ====== ===== ==========================
+scan chains 0 to 14 scan_in[14:0], scan_out[14:0]                north M5     30
+=================== ============================================ ===== ====== =====
 
-The 614 signal pins are placed by the flow. clk_core, rst_core_n, scan_en and the heads and tails of chains 0 to 14
-have fixed positions, given above at their centres. The other groups are placed by the pin placer inside the ranges
-given, so their exact positions follow the final run and will be given by the LEF abstract.
+The top's floorplan script (``flow/floorplan.tcl``) places the west ports between the two coefficient SRAMs, shared out
+by pin count from north to south in the order of the table, and the LLR ports in the middle 60% of the east edge.
+clk_core enters at the middle of the north edge on M7, with rst_core_n 1.2 um east and scan_en 1.2 um west of it. The
+heads and tails of chains 0 to 14 sit in order in fifteen equal slices of the north edge east of the vector SRAMs, at
+least 3.6 um from clk_core, and the APB ports and chain 15 take the western 30% of that span.
 
-The west ranges lie between the two coefficient SRAMs and are shared out by pin count. The LLR range is the middle 60%
-of the east edge. Chain k (0 to 14) has scan_in[k] 0.6 um west and scan_out[k] 0.6 um east of the middle of the k-th of
-fifteen equal slices of x = 68.33 to 300.94 um. Chain 5 is moved east to keep 3.6 um from clk_core, which puts its
-head at x = 154.45 um.
+The exact positions are written from each level's placed database by ``scripts/pin_table.tcl``, which lists the signal
+pins of a level by side, with their layers and the range of their centres. For a level LEVEL::
+
+    PIN_ODB=build/flow/results/asap7/LEVEL/base/3_place.odb PIN_OUT=doc/pins/LEVEL.rst \
+      openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+The script stops with an error on a database in which a signal pin is not placed or lies off every edge.
+
+Top
+~~~
+
+*Not generated yet: the top has no placed database. The table is written to* ``doc/pins/mdet.rst`` *by the command
+above with LEVEL = mdet and included here.*
+
+mdet_engine
+~~~~~~~~~~~
+
+.. include:: pins/mdet_engine.rst
+
+mdet_output
+~~~~~~~~~~~
+
+.. include:: pins/mdet_output.rst
+
+The partition tables were written from the databases of the placement stage after pin placement
+(``3_2_place_iop.odb``), whose outlines were sized at 60% utilization. The pins do not move after that step. Each
+partition's west inputs and east outputs are placed by the pin placer along the whole edge, so the two facing edges do
+not list their buses in the same order, and the top routes the chain record, the list heads and the feed-through
+between them. ``mdet_output`` takes rst_core_n from the top on its west edge.
 
 Clocks and resets
 -----------------
@@ -80,15 +125,24 @@ clk_core every unit except the APB   1.0 ns       10 ns
 pclk     APB registers, chain 15     10 ns        10 ns
 ======== =========================== ============ ============
 
-clk_core enters at the middle of the north edge, where the slice's clock tree will have its root. pclk is asynchronous
-to clk_core. Every path between the two clocks inside the slice is bounded to 1 ns and passes a two-flop synchronizer,
-as the specification (Dulcimer-MDET detector slice, Crossings) describes, so the chip may run the two clocks from
-unrelated sources.
+clk_core enters at the middle of the north edge, where the top's clock tree has its root. That tree drives the top's
+registers and the clk_core pin of each partition, which sits at the middle of the partition's north edge (pin tables),
+and each partition has a tree of its own behind that pin. pclk exists in the top alone. It is asynchronous to clk_core,
+and every path between the two clocks is bounded to 1 ns and passes a two-flop synchronizer (Dulcimer-MDET detector
+slice, Crossings), so the chip may run the two clocks from unrelated sources.
 
-rst_core_n and presetn are active low and may be asserted and released at any time. Each is synchronized by two
-flip-flops in its own clock domain and then acts as a synchronous reset, so the clock of its domain must run for a
-reset to take effect. rst_core_n is also synchronized to pclk for the STATUS register. What each reset does at the
-ports is given in the interface description (Dulcimer-MDET interface, Resets).
+The insertion delay from clk_core and pclk to the slice's registers at each corner is given by the slice's timing
+views, and none has been written yet. The numbers are therefore left out here. The only measurement so far is the
+engine's tree of cts-10 on placement parasitics, whose registers are clocked 208 ps after the pin at FF on average, an
+estimate that the rebuilt tree will replace.
+
+rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
+released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
+reset, so the clock of its domain must run while it is asserted. presetn must stay low for at least four pclk cycles
+each time it is asserted. rst_core_n is synchronized once in the top, whose output the engine registers at its pin,
+and once more inside ``mdet_output`` beside the LLR unit. What each reset does at the ports, and the order of events
+after it ends, is given in the interface description (Dulcimer-MDET interface, Resets). Note that after a core reset
+the readies follow the CTRL reset value until the control word has been sent again.
 
 Scan
 ----
@@ -101,74 +155,30 @@ scan   1       clk_core and pclk at 100 MHz at most  held high (inactive)
 ====== ======= ===================================== ===========================
 
 The slice has sixteen chains, each from scan_in[k] to scan_out[k] and shifting on the rising edge. Chain 15 holds the
-pclk flip-flops and chains 0 to 14 the clk_core flip-flops. scan_en high selects every scan input and opens every clock
-gate. Capture runs in functional mode. The chains invert, because the scan flip-flops have only an inverted output, and
-the flow writes the length and inversion count of every chain to ``scan_chains.txt`` among its results.
+pclk flip-flops and stays in the top. Chains 0 to 14 hold the clk_core flip-flops, balanced within 1%, and each passes
+through a segment in each of the three levels on its way from the top's scan_in[k] to its scan_out[k]. scan_en high selects every scan input and opens every clock gate. Capture
+runs in functional mode. The chains invert, because the scan flip-flops have only an inverted output.
+
+In place-7 the engine's segments held 785 to 786 flops and the output stage's 651 to 655. The top's segments, and
+with them the full lengths, are known once the top is stitched. Each level's flow writes the length and inversion count
+of each of its segments to ``scan_chains.txt`` among its results.
 
 In shift the synchronizer flip-flops are links of their chains, so both resets must be held inactive while scan_en is
 high. scan_en must be low in functional operation.
-
-Power
------
-
-The slice's grid has M1 and M2 rails along the rows and straps on M5, M6 and M7, as the specification
-(Dulcimer-MDET detector slice, Floorplan) describes. The M7 straps are the slice's supply pins.
-
-=================== ============================================================
-M7 straps           value
-=================== ============================================================
-direction           vertical
-width               0.544 um
-pair                VSS, then VDD 0.128 um to its east (edge to edge)
-pitch of the pairs  10.8 um
-first VSS centre    x = 3.08 um (2.0 um from the core edge)
-first VDD centre    x = 3.752 um
-count               28 VDD and 28 VSS
-length              y = 1.071 to 150.399 um
-=================== ============================================================
-
-The VSS strap of each pair is the western one. The coordinates are those of the floorplan database.
-
-The IR analysis of the slice assumes the chip grid below. M8 and M9 are the chip's, and only its M8 straps over the
-slice enter the analysis.
-
-=================== ============================================================
-chip M8 straps      value
-=================== ============================================================
-direction           horizontal
-width               1.6 um
-order               VDD and VSS alternating, one pair every 21.6 um
-VDD centres         y = 5.4 + 21.6k um, k = 0 to 6
-VSS centres         y = 16.2 + 21.6k um, k = 0 to 6
-connection          V7 at every crossing with a slice M7 strap of the same net
-=================== ============================================================
-
-The analysis feeds each rail only at these crossings, 7 x 28 = 196 for each net, and takes every crossing at the full
-supply voltage. The drops of the levels of a hierarchy add, so the slice's limit below is its share of the IR budget.
-The chip's own drop, from its bumps through M9 and M8 to the V7 cuts on the slice's straps, comes on top and must fit
-in the chip's share. A chip grid with fewer M8 straps over the slice, or with straps at other positions, is not
-covered by the analysis, which must then be run again with the chip's crossings.
-
-=========================================== =====================================
-IR drop                                     value
-=========================================== =====================================
-limit, static, on each of VDD and VSS       3% of the supply
-power counted for each SRAM macro           3 mW
-measured                                    see the README
-=========================================== =====================================
 
 Boundary timing
 ---------------
 
 Both clocks are timed with 30 ps setup and 10 ps hold uncertainty and 5% on-chip variation on cells and nets, early and
-late. The SRAMs have only a typical timing view and are derated 10%. Setup and hold are checked at SS (0.63 V, 100 C),
-and hold also at FF.
+late. Setup and hold are checked at SS (0.63 V, 100 C), and hold also at FF. The SRAMs have only a typical timing view,
+which is derated 10% at every corner, so every timing figure of a path through an SRAM is an estimate.
 
 Each port's input or output delay is the share of the cycle that lies outside the slice. The minimum delay is 0 on
-every port.
+every top-level port. The budgets come from ``constraints/func.sdc`` and ``constraints/scan.sdc`` and are held by the
+sign-off limits of the top.
 
 ================================================== ======== =============== ===============
-ports                                              clock    func, max (ns)  scan, max (ns)
+ports of ``mdet``                                  clock    func, max (ns)  scan, max (ns)
 ================================================== ======== =============== ===============
 ch_valid, ch_data, vec_valid, vec_data (in)        clk_core 0.40            4.0
 ch_ready, vec_ready (out)                          clk_core 0.40            4.0
@@ -183,19 +193,105 @@ scan_in[15] (in), scan_out[15] (out)               pclk     4.0             4.0
 
 Ports without a budget of their own get 40% of their clock's period, which gives the rows of rst_core_n and the scan
 ports. The priors have 150 ps more than the other west ports, because they come across the baseband from the
-decoder's feedback buffer.
+decoder's feedback buffer. scan_en is held at 0 in func and at 1 in scan, so its change between shift and capture is
+not timed at sign-off.
 
 Every delay counts from the mean arrival of its clock at the slice's registers, not from the clock pin. An input with
-0.40 ns must thus settle no later than 0.40 ns after the slice's registers see the launching edge. The chip's paths to
-and from the slice are therefore timed with the slice's clock insertion delay from clk_core and pclk to its registers.
-That latency will be given by the slice's timing views, which are not written yet, since the clock tree has not been
-built.
+0.40 ns must thus settle no later than 0.40 ns after the slice's registers see the launching edge, and the chip's paths
+to and from the slice are timed with the slice's insertion delay. Every input, the clock pins included, is timed as
+driven by BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF. A weaker driver or a larger load at the chip must be
+timed with the views.
 
-Every input, the clock pins included, is timed as driven by BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF.
-A weaker driver or a larger load at the chip must be timed with the views.
+The partitions' pins face other levels of the slice alone. Every path between levels runs from a register through
+pin buffers and the top's wire to a register. Of the 970 ps that the period leaves after setup uncertainty, each
+partition keeps 300 ps for its own register and buffers, so a partition pin sees 670 ps outside it
+(``constraints/partition.sdc``).
 
-scan_en is held at 0 in func and at 1 in scan, so its change between shift and capture is not timed at sign-off. The
-flow's 0.40 ns on clk_core is the only budget that it has.
+=================================== ======== ====================== ====================== ===============
+ports                               clock    func, input max / min  func, output max / min scan, max
+=================================== ======== ====================== ====================== ===============
+every signal pin of either          clk_core 0.67 / 0.04 ns         0.67 / 0 ns            4.0 ns
+partition, unless below
+scan_en of either partition         clk_core 0.40 / 0 ns                                   4.0 ns
+llr_* of ``mdet_output``            clk_core                        0.50 / 0 ns            4.0 ns
+=================================== ======== ====================== ====================== ===============
+
+The llr_* pins of ``mdet_output`` face the top's east ports across about a micron, so they keep the top's 450 ps plus
+50 ps for its port buffers. The 40 ps input minimum is the launching level's register and pin buffer at FF (clock to
+QN 28.7 ps, INVx1 6.5 ps and BUFx2 15.6 ps, less the 5% early derate). The partitions' sign-off configurations
+(``signoff/mdet_engine.toml``, ``signoff/mdet_output.toml``) judge the inputs with a minimum of 0, not 40 ps.
+
+Power
+-----
+
+The top's grid has M1 and M2 rails along the rows and straps on M5, M6 and M7 (``flow/pdn.tcl``). The M7 straps are
+the slice's supply pins. A partition's grid ends on the straps of its top routing layer, which are its supply pins and
+on which the top's grid lands: M6 straps (0.288 um wide, 5.4 um pitch) in the engine and M5 straps (0.12 um wide,
+5.4 um pitch) in the output stage.
+
+=================== ============================================================
+M7 straps           value
+=================== ============================================================
+direction           vertical
+width               0.544 um
+pair                VSS, then VDD 0.128 um to its east (edge to edge)
+pitch of the pairs  10.8 um
+first VSS centre    x = 3.08 um (2.0 um from the core edge)
+first VDD centre    x = 3.752 um
+count               28 VDD and 28 VSS
+length              y = 1.071 to 150.399 um
+=================== ============================================================
+
+The centres and the length are those of the flat slice's final database (route-4). The top's grid script builds its
+M7 straps with the same width, pitch and offset, so the three-level top is expected to have the same straps, which its
+own database will confirm. The VSS strap of each pair is the western one.
+
+The IR analysis of the slice assumes the chip grid below. M8 and M9 are the chip's, and only its M8 straps over the
+slice enter the analysis. ``scripts/layout/power_sources.tcl`` writes the crossings from the top's final database into
+``signoff/power_sources.toml``, which the top's sign-off configuration includes.
+
+=================== ============================================================
+chip M8 straps      value
+=================== ============================================================
+direction           horizontal
+order               VDD and VSS alternating, one pair every 21.6 um
+VDD centres         y = 5.4 + 21.6k um, k = 0 to 6
+VSS centres         y = 16.2 + 21.6k um, k = 0 to 6
+connection          V7 at every crossing with a slice M7 strap of the same net
+=================== ============================================================
+
+The analysis feeds each rail only at these crossings, 7 x 28 = 196 for each net, and takes every crossing at the full
+supply voltage. A chip grid with fewer M8 straps over the slice, or with straps at other positions, is not covered by
+the analysis, which must then be run again with the chip's crossings.
+
+The static drops of the levels add, so the 3% limit on each rail is shared out. The top may drop at most 1.5% from its
+M7 pins to its own cells and to the partitions' supply pins, and each partition at most 1.5% from its pins to its
+cells (``ir_drop_pct`` in each level's limits). Each SRAM counts as 3 mW. The chip's own drop, from its bumps through M9
+and M8 to the V7 cuts on the slice's straps, comes on top of the slice's 3% and must fit in the chip's share.
+
+=========================================== =====================================
+IR drop                                     value
+=========================================== =====================================
+limit, static, on each of VDD and VSS       3% of the supply, 1.5% in the top and
+                                            1.5% in each partition
+power counted for each SRAM macro           3 mW
+measured on three levels                    not yet
+measured on the flat slice                  0.82% on VDD, 0.81% on VSS (signoff-1)
+=========================================== =====================================
+
+What the chip provides
+----------------------
+
+- The M8 and M9 grid, with M8 straps over the slice at the positions above, or a new IR analysis of the slice with the
+  chip's own crossings.
+- Decoupling. The slice has no decoupling of its own beyond the DECAP cells that the flow's fill puts into free row
+  space, and its dynamic drop has not been analysed.
+- A keep-out over the outline for cells and for wires on M1 to M7, and routing to the pins on their edges and layers.
+- clk_core at 1.0 GHz and pclk at 100 MHz from unrelated sources, both at 100 MHz at most in scan, running while their
+  reset is asserted.
+- rst_core_n and presetn low at power-up, presetn for at least four pclk cycles, and both inactive while scan_en is
+  high.
+- Drivers and loads no weaker or larger than those of the budgets, or a timing run of the chip with the slice's views.
 
 Open items
 ----------
@@ -203,15 +299,15 @@ Open items
 =============================================== ========================================================
 item                                            state
 =============================================== ========================================================
-LEF abstract and GDS                            a GDS of the first full pass exists (route-4), with
-                                                routing violations and shorts; no LEF abstract yet
-Liberty timing views at SS, TT and FF           not written, so the clock latency is not given yet
-netlist, SPEF and the hand-off SDC              written by the first full pass, not for hand-off until
-                                                the layout is clean
-exact positions of the placed pin groups        follow the final run, and come with the LEF abstract
-timing, power and IR drop of the routed slice   measured on the first full pass (signoff-1): IR drop
-                                                0.82%, 66.05 mW at TT, timing misses listed in the README
+LEF abstract, GDS and netlist of each level     not written: no level has been routed in three levels
+Liberty timing views at SS, TT and FF           not written, so the insertion delay is not given
+the top's pin table                             waits for the top's placed database
+the top's scan segments and the full chain      wait for the top's scan stitching
+lengths
+IR drop of the three levels                     not analysed
+timing, power and IR drop of the flat slice     measured on its first full pass (signoff-1), see the
+                                                README
 =============================================== ========================================================
 
-The Makefile has no target for the LEF abstract and the Liberty views yet. Every timing figure rests on the SRAMs'
-typical-only timing view, derated 10%, and is an estimate.
+``make views`` writes each partition's abstract LEF, its Liberty view at each corner, its GDS and its netlist into
+``build/views`` once the partition has a final database.
