@@ -210,7 +210,8 @@ flag is set and no word is in flight, so a core reset too short for pclk to see 
 
 Until that word arrives the core works with the CTRL reset value, so its readies follow VEC_EN and CH_EN at one
 whatever CTRL holds. When the core reset lasts long enough for pclk to send the word during it, the word is taken at
-the fourth edge after the rise, and ch_ready and pri_ready can be high for that one cycle with their enables at zero.
+the fourth edge after the rise, and ch_ready and pri_ready can be high in the cycle after that edge with their
+enables at zero.
 After a shorter reset the word arrives within four pclk cycles and four clk_core cycles of the fourth edge after the
 fall, and all three readies follow the reset value until then. A sender whose port is disabled through CTRL must
 therefore keep its valid low across a core reset until the control word has arrived.
