@@ -35,7 +35,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-RTL := $(sort $(wildcard rtl/mdet*.v))
 
 ifeq ($(LEVEL),mdet)
 FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
@@ -43,9 +42,10 @@ else
 FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl flow/partition_pins.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
 endif
-SYNTH_INPUTS := $(RTL)
+SYNTH_INPUTS := $(shell python3 scripts/level_rtl.py $(LEVEL)) scripts/level_rtl.py
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
-CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
+CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
+                flow/scan_reorder.tcl
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 

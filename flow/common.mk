@@ -1,9 +1,10 @@
 export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-RTL_DIR     ?= $(PROJECT_DIR)/rtl
 
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/mdet*.v))
+# A partition reads only the files of its own hierarchy, so that a change elsewhere in the
+# RTL leaves its synthesis and every later stage alone.
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 $(PROJECT_DIR)/scripts/level_rtl.py $(DESIGN_NAME)))
 export MDET_SDC      = $(PROJECT_DIR)/constraints/$(MDET_SDC_NAME)
 export SDC_FILE      = $(MDET_SDC)
 
@@ -57,6 +58,10 @@ export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
+# A clock gate whose registers spread over more than 40 um, the cluster diameter, gets a
+# copy for each 40 um square that holds at least six of them (flow/clock_gate_split.tcl).
+export MDET_GATE_SPLIT_SPAN   = 40
+export MDET_GATE_SPLIT_MIN    = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # route

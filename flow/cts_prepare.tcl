@@ -27,6 +27,8 @@ puts "cts: SRAM clock pins taken off clk_core: $::mdet_sram_clocks"
 # so the builder sizes it with M5's resistance.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+
 # scan port buffers
 # The chains are stitched after the flow has buffered its ports, so scan_in drives a
 # head flop's SI directly and scan_out hangs on a tail flop's functional net. Each gets

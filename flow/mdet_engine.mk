@@ -12,3 +12,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 # well, with M6 straps as its supply pins, so nothing of the top may cross it on M6. The
 # grid is built from this setting, so it belongs to the floorplan.
 export MAX_ROUTING_LAYER = M6
+
+# The buses between the two partitions face each other in one order (flow/partition_pins.tcl).
+export MDET_FACING_EDGE = east

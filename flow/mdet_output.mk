@@ -8,3 +8,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 # The engine's outputs and the distribution bus arrive on the west edge, and the llr_*
 # outputs leave on the east edge in the order of the top's llr ports.
 export MDET_EAST_ORDER = llr_valid llr_data llr_tag
+
+# The buses between the two partitions face each other in one order (flow/partition_pins.tcl).
+export MDET_FACING_EDGE = west

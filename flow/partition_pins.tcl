@@ -47,9 +47,78 @@ proc off_north {ports} {
 }
 set west [off_north [all_inputs]]
 set east [off_north [all_outputs]]
+
+# facing edges
+# The engine's east outputs and mdet_output's west inputs meet across a channel of a
+# couple of microns, so each pair must sit at the same height. Both partitions are
+# 146.88 um tall with the same M4 tracks, and both take the facing buses in the order of
+# MDET_FACING_ORDER, most significant bit north, spread evenly over the same tracks. The
+# engine's names of the feed-through outputs end in _out.
+if {[info exists ::env(MDET_FACING_EDGE)]} {
+  set facing_edge $::env(MDET_FACING_EDGE)
+  set facing_ports [expr {$facing_edge eq "east" ? $east : $west}]
+  set facing {}
+  foreach bus $::env(MDET_FACING_ORDER) {
+    set keyed {}
+    foreach port $facing_ports {
+      set name [get_name $port]
+      set base $name
+      set index 0
+      regexp {^(.*)\[([0-9]+)\]$} $name -> base index
+      if {$base eq $bus || $base eq "${bus}_out"} {
+        lappend keyed [list $index $name]
+      }
+    }
+    if {[llength $keyed] == 0} {
+      error "pins: no $facing_edge port of $bus"
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $keyed] {
+      lappend facing [lindex $entry 1]
+    }
+  }
+
+  set tracks {}
+  set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  foreach y [$track_grid getGridY] {
+    if {$y >= $margin * $dbu && $y <= ($die_y1 - $margin) * $dbu} {
+      lappend tracks $y
+    }
+  }
+  set count [llength $facing]
+  if {$count > [llength $tracks]} {
+    error "pins: $count facing pins for [llength $tracks] M4 tracks"
+  }
+  set pin_x [expr {$facing_edge eq "east" ? $die_x1 : 0}]
+  set step [expr {double([llength $tracks]) / $count}]
+  for {set position 0} {$position < $count} {incr position} {
+    set track [lindex $tracks end-[expr {int($position * $step)}]]
+    place_pin -pin_name [lindex $facing $position] -layer M4 \
+      -location [list $pin_x [expr {$track / double($dbu)}]] -pin_size {0.192 0.048} \
+      -force_to_die_boundary
+  }
+  set others {}
+  foreach port $facing_ports {
+    if {[get_name $port] ni $facing} {
+      lappend others $port
+    }
+  }
+  if {$facing_edge eq "east"} {
+    set east $others
+  } else {
+    set west $others
+  }
+  set pitch [expr {([lindex $tracks end] - [lindex $tracks 0]) / double($dbu) / ([llength $tracks] - 1)}]
+  puts [format "pins: %d facing pins on the %s edge, %.3f um apart on average" $count $facing_edge \
+    [expr {$step * $pitch}]]
+}
+
 set span [format "%.3f-%.3f" $margin [expr {$die_y1 - $margin}]]
-set_io_pin_constraint -pin_names $west -region left:$span
-set_io_pin_constraint -pin_names $east -region right:$span
+if {[llength $west] > 0} {
+  set_io_pin_constraint -pin_names $west -region left:$span
+}
+if {[llength $east] > 0} {
+  set_io_pin_constraint -pin_names $east -region right:$span
+}
 
 # An ordered east group keeps its ports north to south in the order that the top gives
 # its own ports of the same names, so that the wires between them run straight.
