@@ -199,8 +199,8 @@ RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 selection and the die leaves no room to widen it (run grt-5). The top may then cross the engine on M7 alone, and
 every east-west signal between the top's input region and ``mdet_output`` passes through the engine as a registered
 feed-through: start, start_par and the distribution bus. Each bit is registered beside its west pin and again beside
-its east pin, and the engine reads none of the bus. rst_core_n reaches ``mdet_output`` from the north edge and does not
-cross the engine.
+its east pin, and the engine reads none of the bus. rst_core_n enters ``mdet_output`` at its west edge, reached from
+the top's north port through the channel between the partitions, so it does not cross the engine.
 
 The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
 pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its

@@ -19,17 +19,19 @@ sdc = ["constraints/mdet_engine_scan.sdc"]
 # Every path between levels runs from a register, through the pin buffers and the top's
 # wire, to a register. Each level keeps 300 ps of the 970 ps that setup uncertainty leaves,
 # so a partition pin sees 670 ps outside it; in scan mode 40% of the shift period.
+# An input changes no sooner than 40 ps after the mean clock edge, the launching level's
+# register and pin buffer at FF (constraints/partition.sdc).
 [[timing.port]]
 name = "*"
 modes = ["scan"]
-input_ns = [0.0, 4.0]
+input_ns = [0.04, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.67]
+input_ns = [0.04, 0.67]
 output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
