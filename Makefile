@@ -49,8 +49,7 @@ CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorde
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
-STAGES := synth floorplan place cts grt route final views check-floorplan check-floorplan-fault \
-          stage-slack early
+STAGES := synth floorplan place cts grt route final views check-floorplan check-floorplan-fault early
 
 .PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -208,12 +207,11 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
 
-# stage slack of the lanes and chain on the placed level, at the slow corner
-LEVEL_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
-
-stage-slack: $(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory check-stage-slack LAYOUT_ODB=$(RESULTS)/3_place.odb \
-	  LAYOUT_LIBS='$(LEVEL_LIBS)' LAYOUT_SDC=$(SDC) LAYOUT_CONFIG=$(CONFIG)
+# stage slack of the lanes and chain on the placed partitions, which are placed first unless
+# LEVEL_RESULTS points elsewhere
+ifeq ($(origin LEVEL_RESULTS),file)
+$(addprefix placed-stages-,$(PLACED_LEVELS)): placed-stages-%: %-place
+endif
 
 # CI places only mdet_engine, so the other levels are held to their limits on their
 # synthesized netlists.

@@ -25,9 +25,9 @@ LAYOUT_ODBS       = $(call level_odbs,$(LAYOUT_STAGE).odb)
 LAYOUT_SYNTH_ODBS = $(call level_odbs,1_synth.odb)
 LAYOUT_LEVELS     = $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_signoff,$(level)))
 
-# Liberty of each corner as the top's flow settings give it
+# Liberty of each corner as the top's flow settings give it, or those named by the second argument
 corner_libraries = $(shell $(MAKE) -s --no-print-directory -f scripts/layout/libraries.mk \
-  FLOW_HOME=$(FLOW_HOME) LAYOUT_CONFIG=$(LAYOUT_CONFIG) LEVELS='$(LEVELS)' $(if $(filter FF,$(1)),fast,slow)-libraries)
+  FLOW_HOME=$(FLOW_HOME) LAYOUT_CONFIG=$(or $(2),$(LAYOUT_CONFIG)) LEVELS='$(LEVELS)' $(if $(filter FF,$(1)),fast,slow)-libraries)
 
 LAYOUT_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 LAYOUT_STA = sta -no_init -no_splash -threads 1 -exit
@@ -44,7 +44,8 @@ FLAT_RUNS = func-SS func-FF scan-SS scan-FF
 
 .PHONY: layout-checks check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS)) check-slvt \
         check-outline check-fanout check-stage-slack power-sources layout-faults check-flat-timing-fault \
-        check-slvt-fault check-outline-fault check-fanout-fault check-stage-slack-fault power-sources-fault
+        check-slvt-fault check-outline-fault check-fanout-fault check-stage-slack-fault power-sources-fault \
+        stage-slack-placed stage-slack-placed-fault $(addprefix placed-stages-,$(PLACED_LEVELS))
 
 layout-checks: check-flat-timing check-slvt check-outline check-fanout check-stage-slack
 
@@ -66,6 +67,28 @@ check-fanout:
 
 check-stage-slack:
 	$(call flat_session,func,SS,stage_slack,$(TOP_FUNC_SDC),$(LAYOUT_LEVELS))
+
+# stage slack at placement
+# The lanes and the chain are placed in different partitions, so each is timed in its own
+# session on its placed database and the spread is judged over both.
+PLACED_LEVELS ?= mdet_engine mdet_output
+PLACED_WORK    = $(LAYOUT_WORK)/placed
+placed_table   = $(PLACED_WORK)/$(1).stages
+
+# one session of a placed level: level, database, stage table
+placed_session = FLOW_HOME=$(FLOW_HOME) STAGE_LEVEL=$(1) STAGE_ODB=$(2) STAGE_TABLE=$(3) \
+  STAGE_SDC=constraints/$(1).sdc STAGE_LIBS='$(call corner_libraries,SS,flow/$(1).mk)' \
+  $(LAYOUT_OPENROAD) scripts/layout/placed_stages.tcl
+
+# stage tables of the placed levels, one of them replaced: level, new table
+placed_tables = $(foreach level,$(PLACED_LEVELS),$(level)=$(if $(filter $(1),$(level)),$(2),$(call placed_table,$(level))))
+
+stage-slack-placed: $(addprefix placed-stages-,$(PLACED_LEVELS))
+	STAGE_TABLES='$(placed_tables)' $(LAYOUT_STA) scripts/layout/stage_slack_placed.tcl
+
+$(addprefix placed-stages-,$(PLACED_LEVELS)): placed-stages-%:
+	@mkdir -p $(PLACED_WORK)
+	$(call placed_session,$*,$(call level_results,$*)/3_place.odb,$(call placed_table,$*))
 
 # IR feed points, rewritten from the grid of the top's database
 TOP_ODB = $(call level_results,$(TOP_LEVEL))/$(LAYOUT_STAGE).odb
@@ -138,6 +161,17 @@ check-stage-slack-fault:
 	ln -sfn $(abspath $(call level_signoff,$(STAGE_FAULT_LEVEL))/parasitics) $(STAGE_FAULT)/parasitics
 	python3 tests/faults/stage_delay.py $(call level_signoff,$(STAGE_FAULT_LEVEL))/layout/final.v $(STAGE_FAULT)/layout/final.v
 	$(call expect_failure,$(call flat_session,func,SS,stage_slack,$(TOP_FUNC_SDC),$(call replaced_levels,$(STAGE_FAULT_LEVEL),$(STAGE_FAULT))),^FAIL check-stage-slack: stage slacks spread .* (chain pos3 stage3) to,$(LAYOUT_FAULTS)/stage.log)
+
+# The placed fault slows the same chain stage as the netlist fault, with the buffers placed on
+# the register.
+PLACED_FAULT = $(PLACED_WORK)/faults/$(STAGE_FAULT_LEVEL)
+
+stage-slack-placed-fault: $(addprefix placed-stages-,$(filter-out $(STAGE_FAULT_LEVEL),$(PLACED_LEVELS)))
+	@mkdir -p $(PLACED_FAULT)
+	FAULT_IN=$(call level_results,$(STAGE_FAULT_LEVEL))/3_place.odb FAULT_OUT=$(PLACED_FAULT)/3_place.odb \
+	  FAULT_LIBS='$(call corner_libraries,SS,flow/$(STAGE_FAULT_LEVEL).mk)' $(LAYOUT_OPENROAD) tests/faults/stage_delay_placed.tcl
+	$(call placed_session,$(STAGE_FAULT_LEVEL),$(PLACED_FAULT)/3_place.odb,$(PLACED_FAULT)/table.stages)
+	$(call expect_failure,STAGE_TABLES='$(call placed_tables,$(STAGE_FAULT_LEVEL),$(PLACED_FAULT)/table.stages)' $(LAYOUT_STA) scripts/layout/stage_slack_placed.tcl,^FAIL stage-slack-placed: stage slacks spread .* (chain pos3 stage3) to,$(PLACED_FAULT)/stage.log)
 
 power-sources-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
