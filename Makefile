@@ -49,7 +49,8 @@ CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorde
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
-STAGES := synth floorplan place cts grt route final views check-floorplan check-floorplan-fault early
+STAGES := synth floorplan place cts grt route final views check-views check-views-fault check-floorplan \
+          check-floorplan-fault early
 
 .PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -166,25 +167,64 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
-# hand-off views of a partition: abstract LEF, Liberty per corner, GDS and netlist
-# write_timing_model takes the slow clock-to-output for every view when several corners
-# are loaded, so each corner has a session of its own.
+# hand-off views: abstract LEF, Liberty per corner, GDS, netlist and SPEF of every level, and
+# the top's constraints of both modes
+# write_timing_model takes the slow clock-to-output for every view when several corners are
+# loaded, so each corner has a session of its own. The top's GDS is the merged slice.
 VIEW_CORNERS := SS TT FF
+VIEW_ROOT    ?= $(CURDIR)/build/views
+VIEW_LEVELS  := $(if $(filter mdet,$(LEVEL)),$(LEVELS),$(LEVEL))
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds flow/views.tcl $(SDC) constraints/partition.sdc
+# views of a level under a folder: level, folder
+view_files = $(addprefix $(2)/$(1)/$(1),.lef .gds .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
+  $(if $(filter mdet,$(1)),$(2)/mdet/mdet_func.sdc $(2)/mdet/mdet_scan.sdc)
+ALL_VIEWS = $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level),$(VIEW_ROOT)))
+
+ifeq ($(LEVEL),mdet)
+VIEW_SCRIPT := scripts/views/top_views.tcl
+VIEW_INPUTS := flow/views.tcl $(foreach level,$(PARTITIONS),$(call view_files,$(level),$(CURDIR)/build/views))
+else
+VIEW_SCRIPT := flow/views.tcl
+VIEW_INPUTS := constraints/partition.sdc
+endif
+
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds $(VIEW_SCRIPT) $(SDC) $(VIEW_INPUTS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
 
+$(VIEWS)/$(LEVEL).spef: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
 ifeq ($(LEVEL),mdet)
-views:
-	$(MAKE) --no-print-directory mdet_engine-views mdet_output-views
+$(VIEWS)/mdet_%.sdc: $(RESULTS)/6_final.gds constraints/%.sdc scripts/views/top_sdc.tcl
+	@mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/top_sdc.tcl RUN_LOG_NAME_STEM=7_views_$* \
+	  VIEW_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@
+
+views: mdet_engine-views mdet_output-views $(VIEWS)/mdet.lef $(VIEWS)/mdet.spef $(VIEWS)/mdet_func.sdc \
+       $(VIEWS)/mdet_scan.sdc check-views
 else
-views: $(VIEWS)/$(LEVEL).lef
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).spef check-views
 endif
+
+check-views:
+	VIEW_FILES='$(ALL_VIEWS)' $(LAYOUT_STA) scripts/views/check_views.tcl
+
+# The fault empties the level's typical view and leaves out its fast one.
+VIEW_FAULTS = $(WORK)/faults/views
+FAULT_VIEWS = $(foreach file,$(ALL_VIEWS),$(if $(filter %/$(LEVEL)_TT.lib %/$(LEVEL)_FF.lib,$(file)),$(VIEW_FAULTS)/$(notdir $(file)),$(file)))
+
+check-views-fault:
+	@mkdir -p $(VIEW_FAULTS)
+	: > $(VIEW_FAULTS)/$(LEVEL)_TT.lib
+	rm -f $(VIEW_FAULTS)/$(LEVEL)_FF.lib
+	$(call expect_failure,VIEW_FILES='$(FAULT_VIEWS)' $(LAYOUT_STA) scripts/views/check_views.tcl,^FAIL check-views: .*/$(LEVEL)_TT.lib is empty,$(VIEW_FAULTS)/check.log)
+	$(call expect_also,^FAIL check-views: .*/$(LEVEL)_FF.lib is missing,$(VIEW_FAULTS)/check.log)
 
 # floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
@@ -244,13 +284,14 @@ faults:
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
 # the whole sign-off run on the final database, which records its figures in
-# runs/signoff.csv, then the project's own checks and their planted faults; every step
-# runs, and any failure fails the target
+# runs/signoff.csv, then the hand-off views, the project's own checks and their planted
+# faults; every step runs, and any failure fails the target
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/mdet.toml --record --out build/signoff/mdet || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k sim-checks layout-checks || status=1; \
-	$(MAKE) --no-print-directory -k sim-faults layout-faults || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults layout-faults check-views-fault || status=1; \
 	exit $$status
 
 clean:

@@ -213,5 +213,6 @@ timing, power and IR drop of the routed slice   measured on the first full pass 
                                                 0.82%, 66.05 mW at TT, timing misses listed in the README
 =============================================== ========================================================
 
-The Makefile has no target for the LEF abstract and the Liberty views yet. Every timing figure rests on the SRAMs'
+``make views`` writes these views from the final databases into ``build/views``, one folder a level, and fails when
+one of them is missing or empty. None has been written from a clean routed database yet. Every timing figure rests on the SRAMs'
 typical-only timing view, derated 10%, and is an estimate.

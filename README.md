@@ -163,6 +163,7 @@ and NumPy.
 | `make route-resume` | detailed routing from the last iteration's database of a routing run cut short (taken as it stands when it already holds the last iteration allowed), then the ECO and fill |
 | `make signoff` | the whole flow to GDS, the whole sign-off run (which writes its figures to `runs/signoff.csv`), then the project's own checks and their planted faults; it takes hours and stays out of CI |
 | `make sim-checks`, `make layout-checks` | the project's own checks on the final netlist and database (`SIM_STAGE=3_place` or `LAYOUT_ODB=...` for an earlier stage) |
+| `make views` | the hand-off views in `build/views/LEVEL`: each level's abstract LEF, Liberty at SS, TT and FF (a session each), GDS (the top's is the merged slice), netlist and SPEF, and the top's func and scan SDC; then `make check-views`, which fails on a missing or empty view, and `make check-views-fault` plants one of each |
 | `make stage-slack-placed` | the spread of the lane and chain stage slacks before routing, each partition timed on its placed database with placement parasitics at SS; `LEVEL_RESULTS=...` reads the databases from another results folder, and `make stage-slack-placed-fault` plants a slow chain stage |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
