@@ -23,7 +23,7 @@ file delete $written
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
     set name [get_full_name $port]
-    if {[regexp -line "^set_driving_cell .*\\{$name\\}" $constraints]} {
+    if {[regexp -line "^set_driving_cell .*\[{ \]$name\[} \]" $constraints]} {
       file delete -force $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
       error "views: $::env(MDET_SDC) gives clock port $name a driving cell with MDET_VIEWS set"
     }
