@@ -309,5 +309,6 @@ timing, power and IR drop of the flat slice     measured on its first full pass 
                                                 README
 =============================================== ========================================================
 
-``make views`` writes each partition's abstract LEF, its Liberty view at each corner, its GDS and its netlist into
-``build/views`` once the partition has a final database.
+``make views`` writes these views from the final databases into ``build/views``, one folder a level, and fails when
+one of them is missing or empty. None has been written from a clean routed database yet. Every timing figure rests on the SRAMs'
+typical-only timing view, derated 10%, and is an estimate.
