@@ -109,21 +109,26 @@ event                                            interface                    be
 ================================================ ============================ ==============================
 readies and llr_valid are low                    from the third edge after    judged low from the third edge
                                                  the fall                     after the fall
-ch_ready and pri_ready may be high again         from the fourth edge after   not required at any edge
-                                                 the rise (vec_ready fifth)
+ch_ready and pri_ready may be high again         from the fourth edge after   judged low up to the third
+                                                 the rise (vec_ready fifth)   edge after the rise (vec_ready
+                                                                              fourth), not required later
 earliest transfer                                fifth edge after the rise    fails a transfer up to the
-                                                 (vector words sixth)         third edge after the rise
+                                                 (vector words sixth)         fourth edge after the rise
+                                                                              (vector words fifth)
+last valid LLR word                              presented up to the third    compared as usual up to the
+                                                 edge after the fall          third edge after the fall
 ================================================ ============================ ==============================
 
-The bench thus accepts a transfer at the fourth edge after the rise, one edge earlier than the interface allows. It
-fails an LLR word at any edge after rst_core_n falls and before a new vector word is accepted, while the interface
-lets an LLR word be presented up to the third edge after the fall. No case puts an LLR word that close to a reset.
+The bench keeps its record of held words and detections in flight until the third edge after the fall, so that a word
+taken or an LLR word sampled up to that edge is booked as usual, and drops the record at that edge. From then until
+the next accepted vector word an LLR word fails the run. An ``X`` reset also fails the run if an LLR word that the case
+expects before it has not arrived by the third edge.
 
 The next word of each port is offered from the third edge after the fall, without gaps, so that every port with a word
 pending makes an access in the first cycle after the reset. The bench counts a word offered from inside a reset when
-it is taken, whenever that is. On the RTL of a8afe47 such a channel beat or priors word is taken at the fifth edge after
-the rise and a vector word at the sixth, as on the RTL of both earlier revisions (b3e2762 and 41bc5a8), in the reset,
-framing and apb runs of ``make bench``.
+it is taken, whenever that is. On the RTL of 8f10b99 such a channel beat or priors word is taken at the fifth edge after
+the rise and a vector word at the sixth, as on the RTL of a8afe47, b3e2762 and 41bc5a8, in the reset, framing and apb
+runs of ``make bench``. These are the interface's earliest edges, so the window is met with no cycle to spare.
 
 APB accesses
 ~~~~~~~~~~~~
@@ -131,9 +136,10 @@ APB accesses
 An access has a setup and an access phase, with one idle cycle before the next access. pready must be high in the
 first access cycle. Because the control word reaches the core within 12 pclk cycles and the status snapshot is at
 most 12 pclk cycles old, the bench waits 30 pclk cycles before a read that depends on either, and 15 pclk cycles after
-a CTRL write before it requires the readies to stay low. An APB reset lasts at least four pclk cycles, and the first
-access after it starts its setup phase in the first cycle after the synchronized reset ends. That is one pclk cycle
-after the earliest setup phase that the interface allows, which no run makes.
+a CTRL write before it requires the readies to stay low. An APB reset lasts at least four pclk cycles. The first access
+after it has its setup phase sampled at the second pclk edge after presetn rises, the earliest that the interface
+allows, after each APB reset alone (a CTRL read) and after the APB reset during a CTRL write (a CTRL write). After the
+other APB resets it starts one pclk cycle later.
 
 The apb run resets each side alone while a CTRL access is in flight. CTRL is first written to 1 or 2 with an even or
 an odd number of writes since the last APB reset, and then a write of the other value, or a read, is started. An APB
@@ -149,6 +155,18 @@ The apb run also starts a CTRL access at the first falling edge of pclk after rs
 asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
 clk_core cycles, so that one of the writes meets the resent word in the cycle in which it is launched. CTRL and the
 readies are then judged as above.
+
+An ERROR write falls in a 500-cycle core reset, after a stray beat 2 has set the framing flag. ERROR must read zero
+after the reset. A second stray beat must then set the flag again, and the flag must survive a further CTRL write,
+since the clear goes out with one control word only.
+
+At the end of the apb run, CTRL disables a port (2, then 1), and each disabled port offers a word in every cycle. A
+core reset of 4 clk_core cycles, shorter than a pclk cycle, and one of 300 cycles follow, 30 pclk cycles apart. The
+run fails if a ready of a disabled port is high, or a word is taken there, from 30 pclk cycles after the CTRL write
+until CTRL is written to 3. After that write every offered word must be taken within 30 pclk cycles, and a core reset
+then drops the detection that the vector and priors words start. This follows the change of the slice in which a core
+reset alone keeps the core's copy of the port enables. On the RTL of 8f10b99 the core still takes the CTRL reset value
+until the control word arrives, and the run fails at the first reset (Results).
 
 Checks
 ------
@@ -166,9 +184,10 @@ acceptance              vec_ready is high while a second-pass vector waits for i
 period                  a completing word that was offered from the cycle after the last start, with valid held
                         and CTRL unchanged for 200 ns before that start, is taken other than exactly 225 cycles
                         after it
-core reset              a ready or llr_valid is high in the window above, or an LLR word appears after the reset
-                        and before the next accepted vector
-enables                 vec_ready or pri_ready is high with VEC_EN at 0, or ch_ready with CH_EN at 0
+core reset              a ready or llr_valid is high in the window above, a word is taken in it, or an LLR word
+                        appears after the third edge after the fall and before the next accepted vector
+enables                 vec_ready or pri_ready is high with VEC_EN at 0, or ch_ready with CH_EN at 0, also
+                        across a core reset alone at the end of the apb run
 unknown values          a ready, llr_valid, pready or pslverr is unknown after reset, or prdata in a read
 error flags             ERROR differs from an ``expect`` comment, or a write of zeros or of one flag's bit clears
                         the wrong flags
@@ -224,15 +243,19 @@ run                                              what it checks                 
                                                  and a whole entry and a vector word offered from inside a core
                                                  reset
 ``+test=reset``                                  core resets in mid-traffic with a first pass in flight, a priors   R1, R4
-                                                 word held, a second-pass vector held and a second pass in flight,
-                                                 and accesses in the first cycle after each reset
+                                                 word held, a second-pass vector held, a second pass in flight and
+                                                 a context in its transfer to ``mdet_output`` (the reset acts 15
+                                                 cycles after the completing word), and accesses in the first
+                                                 cycle after each reset
 ``+test=apb +case=qam16``                        register map, unmapped addresses, enables, the control word after  R6, S6
                                                  each reset alone at both write parities, each reset alone with a
                                                  CTRL write and with a CTRL read in flight at both parities, a 5 ns
-                                                 core reset between pclk edges at both parities, STATUS and CTRL
-                                                 writes during a core reset, words held over core resets, an APB
-                                                 reset during a write and during traffic, and CTRL reads and writes
-                                                 in the first pclk cycle after a core reset
+                                                 core reset between pclk edges at both parities, STATUS, CTRL and
+                                                 ERROR writes during a core reset, words held over core resets, an
+                                                 APB reset during a write and during traffic, CTRL reads and writes
+                                                 in the first pclk cycle after a core reset, the earliest access
+                                                 after an APB reset, and ports disabled through CTRL across a short
+                                                 and a long core reset
 ``+test=gaps +case=pass2 +gaps=30 +seed=1``      the pass2 case with random gaps and CTRL stalls on every port      R1
 ``+test=gaps +case=bankswitch +gaps=20 +seed=2`` the bankswitch case with random gaps and CTRL stalls               S1
 ``+test=gaps +case=framing +gaps=25 +seed=3``    the framing case with random gaps and CTRL stalls                  R5
@@ -240,11 +263,13 @@ run                                              what it checks                 
 
 A run also fails when its stimulus missed its purpose: the pass2 run must have pairs of all four orders, a priors word
 held over a first pass, back-to-back second passes, and three first passes of parities 0, 1 and 0, of three tones and
-three modulations, each taken exactly one period after the one before. The workload must offer every completing word
-at once. The reset run must make an access right after a reset on the vector and priors ports, see those words
-taken, and reset the core with a word held. The framing run must see two channel beats taken that were offered from
-inside a reset, the apb run must do so on all three ports, make all eight resets with an access in flight and all 24
-accesses right after a core reset, and a run with stalls must make at least one stall. The bankswitch run must complete an entry for the tone and bank of a held
+three modulations, each taken exactly one period after the one before. The workload must offer every completing word at
+once. The reset run must make an access right after a reset on the vector and priors ports, see those words taken, reset
+the core with a word held, and reset it while a context is sent to ``mdet_output`` (10 to 20 cycles after the completing
+word). The framing run must see two channel beats taken that were offered from inside a reset, the apb run must do so on
+all three ports, make all eight resets with an access in flight, all 24 accesses right after a core reset, three
+earliest accesses after an APB reset, the ERROR write during a core reset and both rounds with a port disabled, and a
+run with stalls must make at least one stall. The bankswitch run must complete an entry for the tone and bank of a held
 second-pass vector whose beat 0 was accepted in the cycle after that vector, and take a beat marked ``same cycle:`` in
 the cycle of its vector word. The chain errors of the outliers run are not seen at the ports, so its vectors are
 selected on the reference model by the case generator instead, as described beside the cases.
@@ -254,8 +279,8 @@ Required tests
 
 The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset ends, a
 four-state run, a scan shift through every chain and a workload run that measures the vector period and the latency.
-The table gives the run that holds each and the last run that measured it. ``make bench`` was run on the RTL of
-a8afe47. The revision-2 levels have no netlist of a finished flow yet, so the three netlist checks have not run on
+The table gives the run that holds each and the last run that measured it. ``make bench`` was last run on the RTL of
+8f10b99. The revision-2 levels have no netlist of a finished flow yet, so the three netlist checks have not run on
 them, and their last figures are those of the flat revision-1 netlist (signoff-1, route-4).
 
 .. list-table::
@@ -266,10 +291,11 @@ them, and their last figures are those of the flat revision-1 netlist (signoff-1
      - held by
      - result, and the run that measured it
    * - rst_core_n alone in mid-traffic
-     - reset (three ``X`` resets: a first pass in flight with a priors word held, a second-pass vector held, a second
-       pass in flight), framing (resets after beat 1 and beat 3 of an entry)
-     - 11 detections, 9 LLR words, 2 discarded and one held vector dropped, and 3 core resets in framing (``make
-       bench`` at a8afe47)
+     - reset (four ``X`` resets: a first pass in flight with a priors word held, a second-pass vector held, a second
+       pass in flight, a context in its transfer to ``mdet_output``), framing (resets after beat 1 and beat 3 of an
+       entry)
+     - 13 detections, 10 LLR words, 3 discarded and one held vector dropped, and 3 core resets in framing (``make
+       bench`` at 8f10b99)
    * - presetn alone in mid-traffic
      - apb (a 4-cycle APB reset with detections in flight, then CH_EN restored)
      - 16 of 16 LLR words of the qam16 case (``make bench`` at a8afe47)
@@ -283,9 +309,10 @@ them, and their last figures are those of the flat revision-1 netlist (signoff-1
      - reset (three), apb (one)
      - taken at the fifth edge after the rise (``make bench`` at a8afe47)
    * - APB read and write in the first cycle after an APB reset
-     - apb (a CTRL read after each APB reset, a CTRL write after an APB reset during a write), one pclk cycle after
-       the earliest setup phase allowed
-     - pass, ready in the first access cycle (``make bench`` at a8afe47)
+     - apb (a CTRL read after each APB reset alone and a CTRL write after an APB reset during a write, with the
+       setup phase sampled at the second pclk edge after presetn rises)
+     - pass, ready in the first access cycle and CTRL as written, before the run's failure at its end (``make bench``
+       at 8f10b99)
    * - APB read and write in the first cycle after a core reset
      - apb (two reads, 22 writes over reset lengths of 3 to 24 cycles)
      - pass (``make bench`` at a8afe47)
@@ -320,16 +347,26 @@ outliers                         40          40        0           38      274  
 pass2                            27          27        0           14      274      pass
 bankswitch                       16          16        0           8       274      pass
 framing                          10          10        3           2       274      pass
-reset                            11          9         3           5       274      pass
-apb                              16          16        36          15      274      pass
+reset                            13          10        4           5       274      pass
+apb                              16          16        37          15      274      fail
 gaps, pass2                      27          27        0           0       274      pass
 gaps, bankswitch                 16          16        0           0       274      pass
 gaps, framing                    10          10        3           0       274      pass
 ================================ =========== ========= =========== ======= ======== ==========
 
 The latency is 274 cycles in every run, and the vector period is 225 cycles, against the specification's bounds of
-225 and 323 cycles at eight lanes. The two detections of the reset run without an LLR word are those discarded by its
-resets. The same bench on the revision-1 RTL (b3e2762), before the outliers case gained its tie vectors, passed every
+225 and 323 cycles at eight lanes. The three detections of the reset run without an LLR word are those discarded by its
+resets.
+
+The table was last measured with the bench of this revision on the RTL of 8f10b99 (``signoff run signoff/mdet.toml
+--only lock,design,bench``, 47 s). The apb run passes every check up to its end and then fails at the short core reset
+with VEC_EN at 0, where the core takes the CTRL reset value until the control word arrives::
+
+    BENCH FAIL: port 2 accepted a word with its enable at 0 across a core reset alone, at edge 5 after rst_core_n rose
+
+Without the short reset the run fails the same way at the long one (cycle 52233 instead of 51937). The failure is
+listed in ``signoff/pending`` and clears with the slice change in which a core reset alone keeps the port enables.
+Its counts in the table are those before the end of the run. The same bench on the revision-1 RTL (b3e2762), before the outliers case gained its tie vectors, passed every
 run at 270 cycles of latency and the same period.
 
 For the latency check the sign-off configuration plants a fault in a copy of the project (``qpsk_latency``, the patch
@@ -370,9 +407,25 @@ patch                           fault                                           
                                                                                  run of the framing case
 =============================== ================================================ ===========================================
 
+Two later patches were applied to the RTL of 8f10b99. The bench of a8afe47 passes all twelve runs on either of them.
+
+=============================== ================================================ ===========================================
+patch                           fault                                            first failure, runs that fail
+=============================== ================================================ ===========================================
+``ready_early``                 the west readies leave a core reset one edge     ``ch_ready, pri_ready or llr_valid high at
+                                early, so a word is taken at the fourth edge     edge 3 after rst_core_n rose``, all 12, at
+                                after the rise                                   the power-up reset
+``apb_read_reset``              the read data register is held in the            ``CTRL in the first access after an APB
+                                synchronized APB reset                           reset: read 00000000``, apb
+=============================== ================================================ ===========================================
+
+The ERROR write during a core reset was checked with a patch that keeps an ERROR clear in every later control word.
+The apb run then fails with ``ERROR after a further control word: read 00000000``, and the framing run fails as well.
+
 The stimulus checks were seen to fail on bad stimulus: ``+test=pass2 +gaps=10`` finds no first passes of parities 0,
-1 and 0 one period apart, ``+test=workload +gaps=5`` finds a completing word not offered at once, and the framing and
-reset runs on the qpsk case find no word offered from inside a reset.
+1 and 0 one period apart, ``+test=workload +gaps=5`` finds a completing word not offered at once, the framing and
+reset runs on the qpsk case find no word offered from inside a reset, and the reset run on the reset case of 8f10b99
+finds no core reset during the transfer to ``mdet_output``.
 
 The runs were repeated on the RTL and bench of 976b779 with a local Verilator build (``--x-initial unique``) from all
 ones (``+verilator+rand+reset+1``) and from three random starts (``+verilator+rand+reset+2`` with seeds 11, 12 and 13).
@@ -586,8 +639,5 @@ No run reaches the following cases of the interface (Dulcimer-MDET interface, Re
   its own tone and bank
 - a word accepted at the third edge after rst_core_n falls: a first-pass vector that still writes the vector buffer,
   and beat 3 of an entry together with a vector word of the same bank, whose entry the reset discards
-- an LLR word presented within three cycles of the fall of rst_core_n
-- a core reset during the distribution transfer (the ``X`` resets fall in the context build)
-- the readies after a core reset while CTRL disables a port, before the control word arrives
-- an APB access whose setup phase is the earliest that the interface allows after an APB reset
-- an ERROR write during a core reset, and a framing or modulation event in the cycle in which a clear reaches the core
+- an LLR word presented within three cycles of the fall of rst_core_n, which the bench would compare as usual
+- a framing or modulation event in the cycle in which a clear reaches the core

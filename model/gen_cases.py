@@ -693,6 +693,13 @@ def case_reset():
     case.priors(case.priors_for(d))
     case.second(d, 0, 0)
     case.first(d, 1, 0, 1)
+
+    # the reset acts 15 cycles after the completing word, while the context is sent to mdet_output
+    case.comment("reset during the distribution transfer")
+    case.wait()
+    case.first(b, 1, 0, 1)
+    case.abort(12)
+    case.first(b, 2, 0, 2)
     return case
 
 

@@ -175,3 +175,13 @@ fails = "bench"
 name = "bus_feedthrough_early"
 patch = "tests/faults/bus_feedthrough_early.patch"
 fails = "bench"
+
+[[fault]]
+name = "ready_early"
+patch = "tests/faults/ready_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "apb_read_reset"
+patch = "tests/faults/apb_read_reset.patch"
+fails = "bench"

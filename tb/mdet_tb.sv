@@ -161,7 +161,10 @@ module mdet_tb;
   int last_progress = 0;
   int closed_from = -1;
   int closed_until = -2;
+  int reset_rise = -1;
+  int expected_by_reset = -1;
   bit llr_quiet = 0;
+  logic [1:0] closed_enables = 2'b00;
   int join_go = -1;
   int priors_join_wait = -1;
   int beat_join_go = -1;
@@ -225,6 +228,10 @@ module mdet_tb;
   int first_pass_triples = 0;
   int probes_taken[3] = '{0, 0, 0};
   int probe_delay[3] = '{0, 0, 0};
+  int disabled_resets = 0;
+  int resets_in_transfer = 0;
+  int earliest_accesses = 0;
+  int error_clears_in_reset = 0;
 
   // entry assembly as the bench sees it
   logic [5:0] beat_tone = '0;
@@ -520,6 +527,23 @@ module mdet_tb;
     hold_channel = 0;
   endfunction
 
+  // a ready set by the fourth edge after rst_core_n rises gives the first transfer at the fifth, and vec_ready
+  // follows one edge later
+  function automatic int closed_end(input int port);
+    return port == PORT_VECTOR ? closed_until + 1 : closed_until;
+  endfunction
+
+  function automatic bit in_reset_window(input int port);
+    return cycle >= closed_from && cycle <= closed_end(port);
+  endfunction
+
+  // a value seen at a falling edge was set by the rising edge before it, and a transfer seen there happens at the next
+  function automatic string reset_edges(input int ahead);
+    if (rst_core_n === 1'b1 && reset_rise >= 0)
+      return $sformatf("edge %0d after rst_core_n rose", cycle + ahead - reset_rise);
+    return $sformatf("edge %0d after rst_core_n fell", cycle + ahead - closed_from + 3);
+  endfunction
+
   function automatic void receive_word();
     int latency;
     int index;
@@ -557,8 +581,14 @@ module mdet_tb;
     if (checking && !finished) begin
       if ($isunknown({ch_ready, vec_ready, pri_ready, llr_valid}))
         fail("unknown value on a ready or on llr_valid");
-      if (cycle >= closed_from && cycle <= closed_until && (ch_ready || vec_ready || pri_ready || llr_valid))
-        fail("ready or llr_valid high during a core reset or in the cycle after it");
+      if (in_reset_window(PORT_CHANNEL) && (ch_ready || pri_ready || llr_valid))
+        fail({"ch_ready, pri_ready or llr_valid high at ", reset_edges(0), ", before the fourth edge after the rise"});
+      if (in_reset_window(PORT_VECTOR) && vec_ready)
+        fail({"vec_ready high at ", reset_edges(0), ", before the fifth edge after the rise"});
+      if (closed_enables[0] && (vec_ready || pri_ready))
+        fail({"vec_ready or pri_ready high with CTRL.VEC_EN at 0 across a core reset alone, at ", reset_edges(0)});
+      if (closed_enables[1] && ch_ready)
+        fail({"ch_ready high with CTRL.CH_EN at 0 across a core reset alone, at ", reset_edges(0)});
       if (hold_vector && (vec_ready || pri_ready))
         fail("vec_ready or pri_ready high with CTRL.VEC_EN = 0");
       if (hold_channel && ch_ready)
@@ -660,7 +690,7 @@ module mdet_tb;
     offered = -1;
     taken = 0;
     while (!taken) begin
-      window = cycle >= closed_from && cycle <= closed_until + 1;
+      window = cycle >= closed_from && cycle <= closed_end(port) + 1;
       if (!steady && !window && gap_now(port)) begin
         drive(port, 0, gap_percent > 0 ? noise() : word);
         offered = -1;
@@ -668,17 +698,20 @@ module mdet_tb;
         drive(port, 1, word);
         if (offered < 0)
           offered = cycle;
-        if (cycle == closed_until)
+        if (cycle == closed_end(port))
           probed[port]++;
         taken = ready_of(port);
-        if (taken && cycle >= closed_from && cycle <= closed_until)
-          fail($sformatf("port %0d accepted a word during a core reset or in the cycle after it", port));
+        if (taken && in_reset_window(port))
+          fail($sformatf("port %0d accepted a word at %s", port, reset_edges(1)));
+        if (taken && closed_enables[port == PORT_CHANNEL])
+          fail($sformatf("port %0d accepted a word with its enable at 0 across a core reset alone, at %s",
+                         port, reset_edges(1)));
 
         // a word offered from inside a core reset, so in the first cycle after it
-        if (taken && closed_until >= 0 && offered <= closed_until && cycle > closed_until) begin
+        if (taken && closed_until >= 0 && offered <= closed_end(port) && cycle > closed_end(port)) begin
           probes_taken[port]++;
-          if (cycle - closed_until > probe_delay[port])
-            probe_delay[port] = cycle - closed_until;
+          if (cycle - closed_end(port) > probe_delay[port])
+            probe_delay[port] = cycle - closed_end(port);
         end
       end
       if (taken) begin
@@ -789,26 +822,35 @@ module mdet_tb;
 
   // core reset
 
-  // called at a clk_core negedge. the reset acts three edges after the pin falls (two synchronizer
-  // stages, then the registered readies), and the readies stay low up to the third edge after release
+  // called at a clk_core negedge. the reset acts at the third edge after the pin falls, so words taken and LLR words
+  // sampled up to that edge still count, and the detections are dropped only then
   task automatic core_reset(input int cycles, input int release_segment);
     if (held_vector_cycle.size() + held_priors_cycle.size() > 0)
       resets_with_word_held++;
+
+    // the context goes to mdet_output in cycles 10 to 20 after the completing word
+    if (inflight_cycle.size() > 0 && cycle + 2 - previous_start >= 10 && cycle + 2 - previous_start <= 20)
+      resets_in_transfer++;
     rst_core_n = 0;
     closed_from = cycle + 3;
-    closed_until = cycle + cycles + 2;
-    discard_detections();
-    llr_quiet = 1;
+    closed_until = cycle + cycles + 3;
     core_resets++;
-    for (int i = 0; i < cycles; i++) begin
-      if (i == 3 && release_segment >= 0)
-        released = release_segment;
+    for (int i = 0; i <= cycles + 3; i++) begin
+      if (i == 3) begin
+        if (expected_by_reset >= 0 && expected_seen < expected_by_reset)
+          fail($sformatf("LLR word %0d not received by the third edge after a mid-traffic reset", expected_seen));
+        expected_by_reset = -1;
+        discard_detections();
+        llr_quiet = 1;
+        if (release_segment >= 0)
+          released = release_segment;
+      end
+      if (i == cycles) begin
+        rst_core_n = 1;
+        reset_rise = cycle;
+      end
       @(negedge clk_core);
     end
-    rst_core_n = 1;
-    if (release_segment >= 0)
-      released = release_segment;
-    repeat (3) @(negedge clk_core);
     last_progress = cycle;
   endtask
 
@@ -897,9 +939,9 @@ module mdet_tb;
       fail($sformatf("unmapped address %03x read %08x", address, read_value));
   endtask
 
-  // called at a pclk negedge. the registers leave reset on the second edge after release, so
-  // the access below starts its setup phase in the first cycle after that
-  task automatic apb_reset(input int cycles, input bit first_write, input logic [31:0] first_value);
+  // called at a pclk negedge. the synchronized reset ends at the second edge after release, and the earliest access
+  // has its setup phase sampled at that edge, one cycle ahead of the later one
+  task automatic apb_reset(input int cycles, input bit earliest, input bit first_write, input logic [31:0] first_value);
     presetn = 0;
     ctrl_writes = 0;
     for (int i = 0; i < cycles; i++) begin
@@ -909,7 +951,10 @@ module mdet_tb;
     end
     presetn = 1;
     enables_changed = cycle;
-    @(negedge pclk);
+    if (earliest)
+      earliest_accesses++;
+    else
+      @(negedge pclk);
     if (first_write)
       apb_write(ADDR_CTRL, first_value);
     else
@@ -985,7 +1030,7 @@ module mdet_tb;
           @(negedge clk_core);
           core_reset($urandom_range(30, 3), -1);
         end else begin
-          apb_reset(4, 0, 32'h0);
+          apb_reset(4, 0, 0, 32'h0);
         end
       end
     join
@@ -1130,7 +1175,12 @@ module mdet_tb;
       expect_enables(2'b10, 300, "CTRL = 2 after a short core reset");
     end
 
-    // status and control writes while the core is held in reset
+    // a beat 2 with no entry open is dropped and sets the framing flag
+    send_word(PORT_CHANNEL, {80'b0, 6'd0, 2'd2, 56'b0}, 1, -1, offered_channel);
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_ERROR, 32'hFFFF_FFFF, 32'h1, "ERROR after a stray beat 2");
+
+    // status, control and error writes while the core is held in reset
     @(negedge clk_core);
     fork
       core_reset(500, -1);
@@ -1141,14 +1191,28 @@ module mdet_tb;
         expect_register(ADDR_STATUS, 32'h5, 32'h5, "STATUS after a CTRL write during a core reset");
         apb_write(ADDR_CTRL, 32'h2);
         expect_register(ADDR_STATUS, 32'h5, 32'h5, "STATUS after a second CTRL write during a core reset");
+        apb_write(ADDR_ERROR, 32'h3);
         if (rst_core_n !== 1'b0)
-          fail("core reset ended before the status reads");
+          fail("core reset ended before the status reads and the ERROR write");
+        error_clears_in_reset++;
       end
     join
     wait_pclk(SETTLE_PCLK);
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the core reset");
     expect_register(ADDR_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL written during a core reset");
+    expect_register(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after a clear written during a core reset");
     hold_readies(1, 0, 300);
+
+    // the clear went out with the control word after the reset, and no later word may carry it again
+    send_word(PORT_CHANNEL, {80'b0, 6'd0, 2'd2, 56'b0}, 1, -1, offered_channel);
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_ERROR, 32'hFFFF_FFFF, 32'h1, "ERROR after a stray beat 2 that follows the clear");
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_ERROR, 32'hFFFF_FFFF, 32'h1, "ERROR after a further control word");
+    apb_write(ADDR_ERROR, 32'h1);
+    wait_pclk(SETTLE_PCLK);
+    expect_register(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR cleared after a core reset");
 
     // APB reset alone after an even and an odd number of CTRL writes
     for (int parity = 0; parity < 2; parity++) begin
@@ -1156,7 +1220,7 @@ module mdet_tb;
       wait_pclk(SETTLE_PCLK);
       hold_readies(1, 0, 100);
       @(negedge pclk);
-      apb_reset(4, 0, 32'h0);
+      apb_reset(4, 1, 0, 32'h0);
       wait_pclk(SETTLE_PCLK);
       expect_register(ADDR_STATUS, 32'h7, 32'h0, "STATUS after an APB reset");
       expect_ready(PORT_VECTOR, 200, "after an APB reset");
@@ -1186,7 +1250,7 @@ module mdet_tb;
       end
     join
     wait_pclk(2);
-    apb_reset(3, 1, 32'h1);
+    apb_reset(3, 1, 1, 32'h1);
     wait_pclk(SETTLE_PCLK);
     expect_register(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL written first after an APB reset");
     fork
@@ -1233,6 +1297,56 @@ module mdet_tb;
     expect_register(ADDR_LLR_COUNT, 32'hFFFF_FFFF, 32'h0, "LLR_COUNT with no detection");
   endtask
 
+  // a port disabled through CTRL offers a word across a short and a long core reset, and must take it only after
+  // CTRL enables it again. a pair of vector and priors words then starts a detection, which a reset drops
+  task automatic disabled_across_resets(input logic [1:0] enables);
+    int vector_taken_at;
+    int priors_taken_at;
+    int channel_taken_at;
+    int offered;
+    int deadline;
+    vector_taken_at = enables[0] ? 0 : -1;
+    priors_taken_at = enables[0] ? 0 : -1;
+    channel_taken_at = enables[1] ? 0 : -1;
+    apb_write(ADDR_CTRL, {30'b0, enables});
+    wait_pclk(SETTLE_PCLK);
+    @(negedge clk_core);
+    closed_enables = ~enables;
+    fork
+      if (!enables[0]) begin
+        send_word(PORT_VECTOR, {16'b0, 20'b0, 2'd2, 1'b0, 1'b1, 2'd1, 6'd61, 96'b0}, 1, -1, offered);
+        vector_taken_at = cycle;
+      end
+      if (!enables[0]) begin
+        send_word(PORT_PRIORS, noise(), 1, -1, offered);
+        priors_taken_at = cycle;
+      end
+      if (!enables[1]) begin
+        send_word(PORT_CHANNEL, {80'b0, 6'd61, 2'd0, 56'b0}, 1, -1, offered);
+        channel_taken_at = cycle;
+      end
+      begin
+        repeat (20) @(negedge clk_core);
+        core_reset(4, -1);
+        wait_pclk(SETTLE_PCLK);
+        @(negedge clk_core);
+        core_reset(300, -1);
+        wait_pclk(SETTLE_PCLK);
+        closed_enables = 2'b00;
+        apb_write(ADDR_CTRL, 32'h3);
+        deadline = cycle + int'(real'(SETTLE_PCLK) * 10.0 / core_period);
+        while ((vector_taken_at < 0 || priors_taken_at < 0 || channel_taken_at < 0) && cycle < deadline)
+          @(negedge clk_core);
+        if (vector_taken_at < 0 || priors_taken_at < 0 || channel_taken_at < 0)
+          fail($sformatf("a word offered with CTRL = %0d not taken within %0d pclk cycles of CTRL = 3",
+                         enables, SETTLE_PCLK));
+        @(negedge clk_core);
+        core_reset(20, -1);
+      end
+    join
+    disabled_resets++;
+  endtask
+
   // register checks during the traffic
   task automatic apb_traffic_checks();
     logic [31:0] value;
@@ -1262,7 +1376,7 @@ module mdet_tb;
     if (inflight_cycle.size() == 0)
       fail("no detection in flight at the APB reset");
     @(negedge pclk);
-    apb_reset(4, 0, 32'h0);
+    apb_reset(4, 0, 0, 32'h0);
     wait_pclk(15);
     expect_ready(PORT_CHANNEL, 100, "CH_EN restored by an APB reset");
 
@@ -1323,8 +1437,7 @@ module mdet_tb;
       core_reset(barrier_count[index], index + 1);
     end else if (kind == "X") begin
       repeat (barrier_count[index]) @(negedge clk_core);
-      if (expected_seen < barrier_expected[index])
-        fail($sformatf("LLR word %0d not received before the mid-traffic reset", expected_seen));
+      expected_by_reset = barrier_expected[index];
       core_reset(4, index + 1);
     end else begin
       check_error_flags(barrier_errors[index]);
@@ -1370,12 +1483,13 @@ module mdet_tb;
 
     // outputs are judged only once the core reset has acted, because gate-level runs start from random states
     closed_from = 6;
-    closed_until = 22;
+    closed_until = 23;
     repeat (6) @(negedge clk_core);
     checking = 1;
     while (cycle < 20)
       @(negedge clk_core);
     rst_core_n = 1;
+    reset_rise = cycle;
     while ($realtime < 60.0)
       @(negedge pclk);
     presetn = 1;
@@ -1408,6 +1522,12 @@ module mdet_tb;
     while (!apb_program_done || stall_busy)
       @(negedge clk_core);
     final_checks();
+    if (test_name == "apb") begin
+      apb_lock();
+      disabled_across_resets(2'b10);
+      disabled_across_resets(2'b01);
+      apb_unlock();
+    end
     finished = 1;
 
     if (test_name == "pass2") begin
@@ -1423,6 +1543,7 @@ module mdet_tb;
       require(probes_taken[PORT_VECTOR] > 0 && probes_taken[PORT_PRIORS] > 0,
               "no vector or priors word offered from the first cycle after a core reset taken");
       require(resets_with_word_held > 0, "no core reset with a word held");
+      require(resets_in_transfer > 0, "no core reset during the transfer to mdet_output");
     end
     if (test_name == "framing")
       require(probes_taken[PORT_CHANNEL] > 1, "fewer than two channel beats offered from the first cycle after a core reset");
@@ -1433,6 +1554,9 @@ module mdet_tb;
       require(accesses_after_reset == 24, "an access right after a core reset missing");
       require(probes_taken[PORT_CHANNEL] > 0 && probes_taken[PORT_VECTOR] > 0 && probes_taken[PORT_PRIORS] > 0,
               "a port without a word offered from the first cycle after a core reset");
+      require(disabled_resets == 2, "a port not disabled through CTRL across core resets");
+      require(earliest_accesses == 3, "an earliest access after an APB reset missing");
+      require(error_clears_in_reset == 1, "no ERROR write during a core reset");
     end
     foreach (joined_beat_cycle[index])
       if (vector_accept_cycle.size() > channel_with_vector[index] &&
@@ -1457,6 +1581,8 @@ module mdet_tb;
              probe_delay[PORT_PRIORS], stalls);
     $display("starts one period apart %0d, first passes of parities 0, 1, 0 back to back %0d", period_count,
              first_pass_triples);
+    $display("core resets in the transfer %0d, with ports disabled %0d, earliest accesses after an APB reset %0d, ERROR clears in a core reset %0d",
+             resets_in_transfer, disabled_resets, earliest_accesses, error_clears_in_reset);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (test_name == "workload") begin
       if (period_sum == longint'(period_count) * period_max)
