@@ -53,6 +53,7 @@ STAGES := synth floorplan place cts grt route final views check-views check-view
           check-floorplan-fault early
 
 .PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
+        check-floorplan-sync-fault \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: place
@@ -247,6 +248,17 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
 
+# The fault ends a chain of mdet_output on its reset synchronizer's first stage. The check
+# must name that stage.
+check-floorplan-sync-fault: build/flow/results/asap7/mdet_output/base/3_place.odb
+	@mkdir -p $(WORK)/faults
+	FAULT_IN=$< FAULT_OUT=$(WORK)/faults/sync_tail.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_sync_tail.tcl
+	$(call expect_failure,CHECK_LEVEL=mdet_output CHECK_ODB=$(WORK)/faults/sync_tail.odb \
+	  CHECK_SYNTH_ODB=build/flow/results/asap7/mdet_output/base/1_synth.odb \
+	  CHECK_CONFIG='flow/common.mk flow/partition.mk flow/mdet_output.mk' \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,the first stage of a synchronizer,$(WORK)/faults/sync_tail.log)
+
 # stage slack of the lanes and chain on the placed partitions, which are placed first unless
 # LEVEL_RESULTS points elsewhere
 ifeq ($(origin LEVEL_RESULTS),file)
@@ -283,15 +295,20 @@ model:
 faults:
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
-# the whole sign-off run on the final database, which records its figures in
-# runs/signoff.csv, then the hand-off views, the project's own checks and their planted
-# faults; every step runs, and any failure fails the target
-signoff: $(RESULTS)/6_final.gds
+# every level to its views and its whole sign-off run, the partitions first, since the top
+# reads their views; then the project's own checks and their planted faults. Every step
+# runs, and any failure fails the target.
+signoff:
 	status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level views || status=1; \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory LEVEL=mdet views || status=1; \
 	signoff run signoff/mdet.toml --record --out build/signoff/mdet || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k sim-checks layout-checks || status=1; \
-	$(MAKE) --no-print-directory -k sim-faults layout-faults check-views-fault || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-all stage-slack-placed sim-checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults layout-faults check-views-fault check-floorplan-sync-fault \
+	  stage-slack-placed-fault || status=1; \
 	exit $$status
 
 clean:

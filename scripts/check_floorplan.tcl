@@ -525,15 +525,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     fail "chain $chain has flops on [dict keys $clocks], expected $expected only"
   }
   if {$tail ne ""} {
-    set qn [[$tail findITerm QN] getNet]
-    set others {}
-    foreach load [loads_of $qn] {
-      if {[[$load getMTerm] getName] ne "SI"} {
-        lappend others $load
+    # A synchronizer is an mdet_sync wrapper, whose first stage feeds its second alone,
+    # directly or through one inverter or buffer. Long pipelines of flops that each feed the
+    # next alone may end a chain.
+    set tail_path [split [$tail getName] /]
+    set net [[$tail findITerm QN] getNet]
+    set successor ""
+    for {set hop 0} {$hop < 2 && $successor eq ""} {incr hop} {
+      set others {}
+      foreach load [loads_of $net] {
+        if {[[$load getMTerm] getName] ne "SI"} {
+          lappend others $load
+        }
+      }
+      if {[llength $others] != 1} {
+        break
+      }
+      set inst [[lindex $others 0] getInst]
+      if {[[[lindex $others 0] getMTerm] getName] eq "D"} {
+        set successor $inst
+      } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm Y] getNet]
+      } else {
+        break
       }
     }
-    if {[llength $others] == 1 && [[[lindex $others 0] getMTerm] getName] eq "D"} {
-      fail "chain $chain ends on [$tail getName], which feeds only the next stage of a synchronizer"
+    if {$successor ne "" && [regexp {^stage1(\[[0-9]+\])?\$} [lindex $tail_path end]]} {
+      set next_path [split [$successor getName] /]
+      if {[lrange $next_path 0 end-1] eq [lrange $tail_path 0 end-1]
+          && [regexp {^stage2(\[[0-9]+\])?\$} [lindex $next_path end]]} {
+        fail "chain $chain ends on [$tail getName], the first stage of a synchronizer"
+      }
     }
   }
   lappend lengths $length
