@@ -46,3 +46,9 @@ grt-6 mdet_engine,global route of cts-11 on M2 to M6 (stopped; overflow in 1547 
 place-8 mdet_output,placement with a 40 ps input minimum,-0.0106,-0.160,,0.193,,7937,54578
 cts-11 mdet_output,clock tree with a 40 ps input minimum,-0.0073,-0.057,-0.0267,,,8287,57087
 grt-6 mdet_output,global route of cts-11 on M2 to M5,-0.0538,,,0,,,
+place-9 mdet_engine,placement at 60% (second lane cut),0.0016,0.0,,,,,
+place-9 mdet_output,placement at 60%,-0.0157,-0.742,,,,,
+place-10 mdet_engine,placement at 60% with facing pins,0.0009,0.0,,,,9521,59711
+place-10 mdet_output,placement at 60% with facing pins,0.0006,0.0,,,,7704,53281
+cts-12 mdet_engine,clock tree with region copies of the clock gates,0.0009,0.0,0.0100,,,10190,63822
+cts-12 mdet_output,clock tree with region copies of the clock gates,0.00005,0.0,0.0100,,,8169,56121
