@@ -73,8 +73,8 @@ First review
      - medium
      - An APB reset after an even number of CTRL writes leaves the toggles equal, so the core keeps the old value. A
        core reset mid-handshake can hang a status read.
-     - Control word sent again after either reset, the core's copy reset to the CTRL reset value, status reads that
-       never wait.
+     - Control word sent again after either reset, the core's copy of the port enables reset to the CTRL reset value
+       by an APB reset (R15), status reads that never wait.
      - apb (each reset alone at both write parities, an access in the first cycle after each reset)
      - pass
    * - R7
@@ -248,3 +248,32 @@ copies and the first access after a registered reset, and found them sound.
      - the revision-2 synthesis of each level (cells, flops, area) and the density figures of the floorplan check
        in ``runs/``
      - not run yet
+
+Later findings
+--------------
+
+The finding below came from a simulation of the RTL after the reviews. It is kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 30 30 18 11
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R15
+     - medium
+     - CTRL disables a port, and the core is reset. The core reset sets the core's copy of the port enables to the CTRL
+       reset value until the control word sent after the reset arrives, so the disabled port's ready is high for up to
+       about 18 clk_core cycles after a short reset, and ch_ready and pri_ready at the fourth edge after a long one. A
+       word offered then is accepted on a disabled port.
+     - A core reset keeps the core's copy of the port enables. Only the core's synchronized presetn sets it to the
+       CTRL reset value, and a received control word sets it as before. The control word is still sent again after a
+       core reset.
+     - apb (core resets with a port disabled through CTRL, the readies judged in every cycle after the reset), the
+       four-state simulation after reset (``check-xprop``)
+     - ``check-xprop`` run on the RTL passes with rst_core_n released at clk_core edges 3, 5, 20, 60 and 80 (presetn
+       at 60 ns). The apb case has not been run yet

@@ -139,10 +139,12 @@ estimate that the rebuilt tree will replace.
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
 reset, so the clock of its domain must run while it is asserted. presetn must stay low for at least four pclk cycles
-each time it is asserted. rst_core_n is synchronized once in the top, whose output the engine registers at its pin,
-and once more inside ``mdet_output`` beside the LLR unit. What each reset does at the ports, and the order of events
-after it ends, is given in the interface description (Dulcimer-MDET interface, Resets). Note that after a core reset
-the readies follow the CTRL reset value until the control word has been sent again.
+each time it is asserted, and clk_core must also run while presetn is low at power-up, because the core's copy of the
+port enables takes its reset from presetn. rst_core_n is synchronized once in the top, whose output the engine
+registers at its pin, and once more inside ``mdet_output`` beside the LLR unit. What each reset does at the ports, and
+the order of events after it ends, is given in the interface description (Dulcimer-MDET interface, Resets). A core
+reset keeps the port enables that the core last received, so a port disabled through CTRL stays disabled across it.
+Only an APB reset returns them to the CTRL reset value.
 
 Scan
 ----

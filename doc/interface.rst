@@ -186,35 +186,38 @@ of rst_core_n is the first edge after it. The readies and llr_valid are low from
 falls. After it rises, ch_ready and pri_ready can be high again from the fourth edge and vec_ready from the fifth,
 because the start permission behind it is registered as well. The first transfer after a core reset is thus at the
 fifth edge at the earliest, and the first vector word at the sixth. Both resets must be low at power-up, and presetn
-must stay low for at least four pclk cycles each time it is asserted.
+must stay low for at least four pclk cycles each time it is asserted. clk_core must run while presetn is low at
+power-up, because the core's copy of the port enables takes its reset value from presetn and not from rst_core_n.
 
 A core reset empties the pipeline and both holding registers, discards every detection in flight, drops llr_valid,
-ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, clears the core's error flags and the
-counters, and sets the core's copy of the control word to the CTRL reset value. The SRAM contents and the APB registers
-are kept. Words accepted up to the third edge after the fall are taken as usual and then meet the reset (Requests that
-meet). An LLR word that llr_valid presents up to the third edge after the fall is a valid word, and no LLR word follows
-it until a detection that started after the reset has run its full latency. No west port accepts a word while the
-core is in reset or in the first cycle after the synchronized reset ends, because the readies are registered.
+ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, and clears the core's error flags and the
+counters. The SRAM contents, the APB registers and the core's copy of the port enables (VEC_EN and CH_EN of the last
+control word that the core received) are kept. Words accepted up to the third edge after the fall are taken as usual
+and then meet the reset (Requests that meet). An LLR word that llr_valid presents up to the third edge after the fall
+is a valid word, and no LLR word follows it until a detection that started after the reset has run its full latency.
+No west port accepts a word while the core is in reset or in the first cycle after the synchronized reset ends,
+because the readies are registered.
 
 An APB reset clears CTRL to its reset value and the APB side of both handshakes, and leaves the core and its detections
 running. prdata and pslverr are zero while the synchronized APB reset is active, from the second pclk edge after
 presetn falls to the second edge after it rises (counted as for rst_core_n). An APB transfer may start at the first
 pclk edge at which presetn is seen high, so its setup phase is sampled at the second edge, where the synchronized reset
-ends. presetn is also synchronized to clk_core, and while the core sees it low the core takes no control word. When
-both resets are asserted, as at power-up, the core therefore keeps the CTRL reset value from its own reset until the
-APB side sends the control word after the APB reset, whichever reset ends first.
+ends. presetn is also synchronized to clk_core. From the third clk_core edge after presetn falls until the core sees it
+high again, the core's copy of the port enables holds the CTRL reset value, and the core takes no control word. The
+readies follow the enables at one from the fourth edge. When both resets are asserted, as at power-up, the core's copy
+therefore holds the CTRL reset value when either reset ends.
 
-After either reset ends the control word is sent to the core again. The core sets a flag on its reset that only a
-newly received control word clears. The flag is synchronized to pclk, and the APB side sends the control word while the
-flag is set and no word is in flight, so a core reset too short for pclk to see still gets the programmed value back.
+The core takes no control word while it is in reset. A word launched during a core reset, or still in flight when it
+starts, is taken after the reset ends, at the fourth edge after the rise at the earliest. Until then the readies follow
+the enables that the core held before the reset. A word taken at the fourth edge acts on the readies from the fifth,
+so ch_ready and pri_ready at the fourth edge still follow the earlier enables. A port whose disabling control word
+reached the core before a core reset therefore stays disabled across it, unless CTRL is written in the meantime.
 
-Until that word arrives the core works with the CTRL reset value, so its readies follow VEC_EN and CH_EN at one
-whatever CTRL holds. When the core reset lasts long enough for pclk to send the word during it, the word is taken at
-the fourth edge after the rise, and ch_ready and pri_ready can be high in the cycle after that edge with their
-enables at zero.
-After a shorter reset the word arrives within four pclk cycles and four clk_core cycles of the fourth edge after the
-fall, and all three readies follow the reset value until then. A sender whose port is disabled through CTRL must
-therefore keep its valid low across a core reset until the control word has arrived.
+After either reset ends the control word is sent to the core again, and STATUS.CTRL_PENDING is set until it has
+arrived. On a core reset the core sets a flag that only a newly received control word clears. The flag is synchronized
+to pclk, and the APB side sends the control word while the flag is set and no word is in flight, so a core reset too
+short for pclk to see is followed by a word as well. The word carries CTRL as it stands when it is launched, which is
+the value that the core already holds unless CTRL was written after the last word was launched.
 
 Requests that meet
 ------------------
@@ -307,8 +310,9 @@ Registers and resets
      - outcome
      - runs
    * - A CTRL write and a core reset at one time, or a CTRL write during a core reset
-     - The write completes in its first access cycle and CTRL takes the value. The core works with the reset value
-       until the control word sent after the reset arrives, and that word carries the written value.
+     - The write completes in its first access cycle and CTRL takes the value. Its control word reaches the core
+       before the reset or after it, at the fourth edge after the rise at the earliest, and the core keeps its earlier
+       enables until then.
      - apb (each parity, the reset 0 to 24 clk_core cycles after the access phase starts, and writes during a
        500-cycle reset)
    * - A CTRL read during a core reset
@@ -340,8 +344,8 @@ Registers and resets
      - The flag is set.
      - none
    * - Both resets at power-up, released in either order
-     - Each side resets. The core keeps the CTRL reset value until the APB side sends the control word after its own
-       reset.
+     - Each side resets. The core's copy of the port enables holds the CTRL reset value from the third clk_core edge
+       with presetn low, so it is known when either reset ends.
      - every run (rst_core_n released first), the four-state check on the netlist
 
 Core reset in mid-traffic
@@ -377,16 +381,16 @@ Core reset in mid-traffic
        or the sixth (vector words), when the port is enabled.
      - reset, framing, apb
    * - any west port disabled through CTRL
-     - Its ready can be high after the reset until the control word arrives (Resets).
-     - none
+     - Its ready stays low through the reset and after it while CTRL keeps the port disabled (Resets).
+     - apb, from 30 pclk cycles after the reset. The cycles before: none
    * - a context being built or distributed
      - The detection is discarded with the others in flight. The first detection after the reset has parity 0 and
        writes every field of its copies before it reads them.
      - reset (resets in the build, cycle 7 of the last detection). During the transfer: none
 
-An APB reset alone in mid-traffic leaves every detection running and every held word in place. The core keeps its
-last control word until the APB side sends the reset value of CTRL, at most 12 pclk cycles after the reset ends, and
-the readies follow that value from then on. The apb run makes such a reset with detections in flight.
+An APB reset alone in mid-traffic leaves every detection running and every held word in place. The core's copy of the
+port enables takes the CTRL reset value at the third clk_core edge after presetn falls, so a port disabled through CTRL
+can take words from the fourth edge. The apb run makes such a reset with detections in flight.
 
 Scan
 ----

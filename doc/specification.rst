@@ -618,7 +618,7 @@ synchronized    from       to         use
 rst_core_n      pin        clk_core   core reset
 rst_core_n      pin        pclk       STATUS.CORE_RESET
 presetn         pin        pclk       APB reset
-presetn         pin        clk_core   core side of both handshakes held in an APB reset
+presetn         pin        clk_core   core handshakes held, port enables reset
 ctrl_req        pclk       clk_core   request of the control word
 ctrl_ack        clk_core   pclk       acknowledge of the control word
 ctrl_wanted     clk_core   pclk       the core asks for the control word after its reset
@@ -642,6 +642,12 @@ power-up until its own reset has acted. While the core sees presetn low it takes
 snapshot and holds its acknowledge. The APB side clears its request at the third pclk edge after presetn falls. A
 presetn pulse of four pclk cycles thus leaves the cleared request at least one pclk cycle to reach the core before the
 core sees the reset end, and the core never takes a request left over from power-up or from before the reset.
+
+The core's copy of the port enables (``ctrl_vec_en``, ``ctrl_ch_en``) is reset by that synchronized presetn and not by
+the core reset, so that a port disabled through CTRL stays disabled across a core reset. Both resets are low at
+power-up while clk_core runs, so the copy is known when either ends. The control word is still sent again after a core
+reset (the ``ctrl_wanted`` flag), and it then carries the enables that the core already holds unless CTRL has been
+written since.
 
 Clock gates
 ~~~~~~~~~~~

@@ -142,8 +142,8 @@ meets the control handshake at different points, and lasts 3 to 30 cycles. After
 (core reset) or 3 (APB reset), and the readies must follow that value: a disabled port's ready stays low for 200
 cycles, and an enabled port's ready is seen high. A read across a core reset must return the old CTRL value, and a read
 across an APB reset the old value or zero. The short core reset (5 ns, between two pclk edges) is run at both parities
-and judged the same way. The readies are judged from 30 pclk cycles after a reset, so the cycles in which the core
-still works with the CTRL reset value (Dulcimer-MDET interface, Resets) are not judged.
+and judged the same way. The readies are judged from 30 pclk cycles after a reset, so the cycles before a control word
+written across the reset arrives (Dulcimer-MDET interface, Resets) are not judged.
 
 The apb run also starts a CTRL access at the first falling edge of pclk after rst_core_n rises, while the core still
 asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
@@ -588,6 +588,6 @@ No run reaches the following cases of the interface (Dulcimer-MDET interface, Re
   and beat 3 of an entry together with a vector word of the same bank, whose entry the reset discards
 - an LLR word presented within three cycles of the fall of rst_core_n
 - a core reset during the distribution transfer (the ``X`` resets fall in the context build)
-- the readies after a core reset while CTRL disables a port, before the control word arrives
+- the readies in the first 30 pclk cycles after a core reset while CTRL disables a port
 - an APB access whose setup phase is the earliest that the interface allows after an APB reset
 - an ERROR write during a core reset, and a framing or modulation event in the cycle in which a clear reaches the core

@@ -154,15 +154,21 @@ module mdet_regs (
     if (rst) begin
       ctrl_ack    <= 1'b0;
       ctrl_wanted <= 1'b1;
-      ctrl_vec_en <= 1'b1;
-      ctrl_ch_en  <= 1'b1;
     end else if (~apb_in_reset) begin
       ctrl_ack <= ctrl_req_core;
-      if (ctrl_arrival) begin
+      if (ctrl_arrival)
         ctrl_wanted <= 1'b0;
-        ctrl_vec_en <= ctrl_word[0];
-        ctrl_ch_en  <= ctrl_word[1];
-      end
+    end
+  end
+
+  // the port enables take the apb reset only, so that a port disabled through ctrl stays disabled across a core reset
+  always @(posedge clk) begin
+    if (apb_in_reset) begin
+      ctrl_vec_en <= 1'b1;
+      ctrl_ch_en  <= 1'b1;
+    end else if (~rst & ctrl_arrival) begin
+      ctrl_vec_en <= ctrl_word[0];
+      ctrl_ch_en  <= ctrl_word[1];
     end
   end
 
