@@ -148,8 +148,8 @@ meets the control handshake at different points, and lasts 3 to 30 cycles. After
 (core reset) or 3 (APB reset), and the readies must follow that value: a disabled port's ready stays low for 200
 cycles, and an enabled port's ready is seen high. A read across a core reset must return the old CTRL value, and a read
 across an APB reset the old value or zero. The short core reset (5 ns, between two pclk edges) is run at both parities
-and judged the same way. The readies are judged from 30 pclk cycles after a reset, so the cycles in which the core
-still works with the CTRL reset value (Dulcimer-MDET interface, Resets) are not judged.
+and judged the same way. The readies are judged from 30 pclk cycles after a reset, so the cycles before a control word
+written across the reset arrives (Dulcimer-MDET interface, Resets) are not judged.
 
 The apb run also starts a CTRL access at the first falling edge of pclk after rst_core_n rises, while the core still
 asks for the control word to be sent again: a read at each parity, and a write for every reset length from 3 to 24
