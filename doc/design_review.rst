@@ -247,7 +247,8 @@ copies and the first access after a registered reset, and found them sound.
        derived from a synthesis of the revision-2 RTL at no more than 60% placed density.
      - the revision-2 synthesis of each level (cells, flops, area) and the density figures of the floorplan check
        in ``runs/``
-     - not run yet
+     - pass at placement: outlines at 60% from the synthesis of 81c7330, 59.3% and 58.7% placed, the floorplan
+       check passing on both (place-10); the top's region is not yet placed
 
 Later findings
 --------------
@@ -275,5 +276,6 @@ The finding below came from a simulation of the RTL after the reviews. It is kep
        core reset.
      - apb (core resets with a port disabled through CTRL, the readies judged in every cycle after the reset), the
        four-state simulation after reset (``check-xprop``)
-     - ``check-xprop`` run on the RTL passes with rst_core_n released at clk_core edges 3, 5, 20, 60 and 80 (presetn
-       at 60 ns). The apb case has not been run yet
+     - pass: the apb run at 2b19960, which failed on the earlier RTL at the fifth edge after a short reset
+       (``port 2 accepted a word with its enable at 0``), and ``check-xprop`` on the RTL with rst_core_n released at
+       clk_core edges 3, 5, 20, 60 and 80 (presetn at 60 ns)
