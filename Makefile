@@ -124,7 +124,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-1_synth
 ifneq ($(LEVEL),mdet)
 	@mkdir -p $(WORK)/outline
-	OUTLINE_ODB=$< OUTLINE_CONFIG='$(SETTINGS)' OUTLINE_OUT=$(WORK)/outline/$(LEVEL).mk \
+	# The outline script takes a setting's first value, so the level's own file comes first.
+	OUTLINE_ODB=$< OUTLINE_CONFIG='$(CONFIG) $(filter-out $(CONFIG),$(SETTINGS))' OUTLINE_OUT=$(WORK)/outline/$(LEVEL).mk \
 	  $(OPENROAD) flow/partition_outline.tcl
 endif
 	$(ORFS) do-floorplan
