@@ -29,7 +29,9 @@ PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(CURDIR)/build/views/$(level)/$
 # synthesis. The platform sets this list itself, so it can only be replaced here.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs its steps as several goals of one make, in order, so its make is held to one
+# job even when this one runs side by side (make -j ci).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -52,8 +54,8 @@ ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 STAGES := synth floorplan place cts grt route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early
 
-.PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
-        check-floorplan-sync-fault \
+.PHONY: all $(STAGES) ci ci-function ci-place ci-side ci-early-output ci-early-top model faults bench signoff clean \
+        FORCE check-floorplan-all check-floorplan-sync-fault \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: place
@@ -270,30 +272,49 @@ endif
 EARLY_INPUT := $(if $(filter mdet_engine,$(LEVEL)),$(RESULTS)/3_place.odb,$(RESULTS)/1_2_yosys.v)
 
 early: $(EARLY_INPUT)
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/ci-early/$(LEVEL)
+	signoff run -j $(EARLY_CORES) signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/ci-early/$(LEVEL)
 
 bench:
 	signoff run signoff/mdet.toml --only lock,design,bench --out build/bench
 
 # continuous integration: the function checks and mutants, the model's own tests, and
-# mdet_engine through placement with its checks, the early sign-off and the planted faults
-ci: ci-function model ci-place faults
+# mdet_engine through placement with its checks, the early sign-off of every level and the
+# planted faults. Four parts run side by side (make -k -j6 ci), 8 threads in all: the
+# engine's flow at NUM_CORES (3), its checks and early sign-off at one thread each; the
+# function checks and the planted faults at CI_SIGNOFF_CORES (2) each; and at one thread,
+# one after another, the model's tests and the synthesis and early sign-off of mdet_output
+# and mdet. A sign-off run takes every core of the machine unless told.
+CI_SIGNOFF_CORES ?= 2
+EARLY_CORES      ?= 1
+FUNCTION_CHECKS  := lock,design,bench,mutants,coverage
+
+# Each part says when it starts and ends, after how long, and whether it passed.
+ci_part = start=$$(date +%s); echo "CI $@: starts at $$(date +%T)"; status=0; $(1) || status=1; \
+  echo "CI $@: $$(if [ $$status = 0 ]; then echo passed; else echo FAILED; fi) after $$(( $$(date +%s) - start )) s"; \
+  exit $$status
+
+ci: ci-function faults ci-place ci-side
 
 ci-place:
-	status=0; \
-	$(MAKE) --no-print-directory -k LEVEL=mdet_engine place check-floorplan check-floorplan-fault early || status=1; \
-	$(MAKE) --no-print-directory -k LEVEL=mdet_output early || status=1; \
-	$(MAKE) --no-print-directory -k LEVEL=mdet early || status=1; \
-	exit $$status
+	@$(call ci_part,$(MAKE) --no-print-directory -k LEVEL=mdet_engine place check-floorplan check-floorplan-fault early)
+
+ci-side:
+	$(MAKE) --no-print-directory -j1 -k model ci-early-output ci-early-top
+
+ci-early-output:
+	@$(call ci_part,$(MAKE) --no-print-directory -k LEVEL=mdet_output early)
+
+ci-early-top:
+	@$(call ci_part,$(MAKE) --no-print-directory -k LEVEL=mdet early)
 
 ci-function:
-	signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/ci-function
+	@$(call ci_part,signoff run -j $(CI_SIGNOFF_CORES) signoff/mdet.toml --only $(FUNCTION_CHECKS) --out build/ci-function)
 
 model:
-	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+	@$(call ci_part,/usr/bin/python3 -m pytest -q -p no:cacheprovider model)
 
 faults:
-	signoff run signoff/mdet.toml --only faults --out build/ci-faults
+	@$(call ci_part,signoff run -j $(CI_SIGNOFF_CORES) signoff/mdet.toml --only faults --out build/ci-faults)
 
 # every level to its views and its whole sign-off run, the partitions first, since the top
 # reads their views; then the project's own checks and their planted faults. Every step

@@ -86,7 +86,7 @@ its commit.
 Closed: the specification, interface and review table; the reference model and its cases; the full RTL at eight
 lanes, which passes all twelve bench runs, the mutant bars and coverage; constraints for both modes; synthesis,
 floorplan, scan flops and placement within 5% of the period at SS; the early sign-off and the floorplan check on the
-placed design; `make ci` from a clean checkout; the project's own checks (scan shift, four-state run, workload on the
+placed design; the project's own checks (scan shift, four-state run, workload on the
 netlist, SLVT share, outline, flop fanout, stage slack spread), each seen failing on a planted fault; the clock tree
 with setup and hold met at the flow's margins (cts-9), and its netlist, with the chains in clock order, through the
 scan shift, the four-state run, the workload and the sign-off's gate-level runs. The scan port buffers of cts-7 and
@@ -99,6 +99,13 @@ and layout the logic checks, port timing in both modes, IR drop, power, grid, pl
 
 Open:
 
+- CI fails from a clean checkout of 22eb010. The bench's run test=apb,case=qam16 fails on the RTL (`port 2 accepted a
+  word with its enable at 0 across a core reset alone`, listed in signoff/pending), and coverage and mutants need every
+  run to pass with nothing changed, so neither runs. For the same reason the planted faults ctrl_write_lost and
+  apb_read_reset are not caught (no item of bench goes from pass to fail). The sign-off configuration's planted fault
+  floorplan_rules still names the top's placed database, which CI does not build, and sets no CHECK_LEVEL or
+  FAULT_LEVEL, so its command fails without the fault (`can't read "::env(CHECK_LEVEL)"`); `make check-floorplan-fault`
+  plants the same fault in mdet_engine's placed database in CI and is caught there.
 - Detailed routing does not converge within a working session. Each of the router's first three iterations reroutes
   every net, and at this size each takes 84 to 91 minutes; the router's memory grows with the routed wire to the
   machine's 47 GB at any thread count, so its second iteration runs on swap (route-1, route-2). The layer adjustments
@@ -155,7 +162,7 @@ and NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the model's tests, the flow through placement with its checks, the early sign-off on the placed design, the floorplan check and the planted faults |
+| `make -k -j6 ci NUM_CORES=3` | the test command (`.ci/run`): bench, mutants and coverage, the model's tests, mdet_engine through placement with its checks, the early sign-off of every level (mdet_engine's placed database, the others' synthesized netlists), the engine's floorplan check and the planted faults, in four parts side by side within 8 threads |
 | `make bench` | `signoff run signoff/mdet.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flops, grid and placement in `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
@@ -167,6 +174,12 @@ and NumPy.
 | `make stage-slack-placed` | the spread of the lane and chain stage slacks before routing, each partition timed on its placed database with placement parasitics at SS; `LEVEL_RESULTS=...` reads the databases from another results folder, and `make stage-slack-placed-fault` plants a slow chain stage |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
-`.ci/run` installs what CI needs and runs `make -k ci`. A stage of the flow is redone when the content of its inputs
-changes. From a clean checkout `make ci` took 79 minutes at six threads (place-4), well over the 20 minutes aimed at,
-most of it in global placement.
+`.ci/run` installs what CI needs, sets `FLOW_HOME` and `PDK_ROOT` (which `signoff` reads) where the environment
+lacks them, and runs `make -k -j6 ci NUM_CORES=3`. Its four parts run side by side, 8 threads in all: the function
+checks and the planted faults at two threads each, mdet_engine's flow at three with its checks and early sign-off, and
+at one thread the model's tests, then the synthesis and early sign-off of mdet_output and then of mdet. A stage of the
+flow is redone when the content of its inputs changes. From a clean checkout of 22eb010 with an empty `HOME` it took
+23 minutes: mdet_engine 22.9 (synthesis 4.0, floorplan 1.8, placement 11.4 of which global placement 6.5, then its
+checks and early sign-off 5.8), the planted faults 16.0, and the model's tests and the two early sign-off runs 13.1 one
+after another; the function checks stopped after 4.2 minutes (on 578b85e they ran whole in 16.4, and all of CI took
+19). It fails on the function checks and the planted faults (see Open).
