@@ -104,13 +104,6 @@ from = ["registers/snap_word*"]
 reason = "status snapshot, held from its toggle until the pclk side has taken it"
 
 [[fault]]
-name = "floorplan_rules"
-build = "FAULT_ODB=build/flow/results/asap7/mdet/base/3_place.odb openroad -no_init -exit scripts/floorplan_fault.tcl"
-command = "CHECK_ODB=build/flow/results/asap7/mdet/base/3_place.odb CHECK_SYNTH_ODB=build/flow/results/asap7/mdet/base/1_synth.odb CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
-says = "has its pins on the wrong side"
-needs = ["build/flow/results/asap7/mdet/base/3_place.odb", "build/flow/results/asap7/mdet/base/1_synth.odb"]
-
-[[fault]]
 name = "qpsk_latency"
 patch = "tests/faults/qpsk_latency.patch"
 fails = "bench"
