@@ -48,7 +48,7 @@ SYNTH_INPUTS := $(shell python3 scripts/level_rtl.py $(LEVEL)) scripts/level_rtl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
                 flow/scan_reorder.tcl
-ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
+ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl)
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
 STAGES := synth floorplan place cts grt route final views check-views check-views-fault check-floorplan \

@@ -15,3 +15,8 @@ export MAX_ROUTING_LAYER = M6
 
 # The buses between the two partitions face each other in one order (flow/partition_pins.tcl).
 export MDET_FACING_EDGE = east
+
+# route
+# The selection needs more of M3 and M5 than the partitions' layer adjustments leave, and
+# its gated clock trees lose their double spacing (flow/mdet_engine_grt.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/mdet_engine_grt.tcl
