@@ -52,5 +52,6 @@ place-10 mdet_engine,placement at 60% with facing pins,0.0009,0.0,,,,9521,59711
 place-10 mdet_output,placement at 60% with facing pins,0.0006,0.0,,,,7704,53281
 cts-12 mdet_engine,clock tree with region copies of the clock gates,0.0009,0.0,0.0100,,,10190,63822
 cts-12 mdet_output,clock tree with region copies of the clock gates,0.00005,0.0,0.0100,,,8169,56121
-grt-7 mdet_output,global route of cts-12 on M2 to M5,,,,0,,,
+grt-7 mdet_output,global route of cts-12 on M2 to M5,-0.1063,,,0,,,
 grt-7 mdet_engine,global route of cts-12 on M2 to M6 (stopped; overflow in 6364 gcells),,,,159740,,,
+grt-8 mdet_engine,global route of cts-12 with the engine's layer adjustments,-0.0815,,,0,,,
