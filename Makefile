@@ -24,6 +24,7 @@ LOGS    := $(WORK)/logs/asap7/$(LEVEL)/base
 STAMPS  := $(WORK)/stamps/$(LEVEL)
 VIEWS   := $(CURDIR)/build/views/$(LEVEL)
 PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(CURDIR)/build/views/$(level)/$(level).lef)
+SCAN_SEGMENTS  := $(foreach level,$(PARTITIONS),$(level)=$(CURDIR)/build/views/$(level)/$(level)_scan_chains.txt)
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after
 # synthesis. The platform sets this list itself, so it can only be replaced here.
@@ -38,13 +39,16 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RTL := $(sort $(wildcard rtl/mdet*.v))
 
 ifeq ($(LEVEL),mdet)
-FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
+FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/top_pdn.tcl flow/grid_check.tcl
 else
 FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl flow/partition_pins.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
 endif
 SYNTH_INPUTS := $(RTL)
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+ifeq ($(LEVEL),mdet)
+PLACE_INPUTS += flow/top_scan_stitch.tcl
+endif
 CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
@@ -179,6 +183,7 @@ $(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds flow/views.tcl $(SDC) constraints/
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(LEVEL)_scan_chains.txt
 
 ifeq ($(LEVEL),mdet)
 views:
@@ -190,7 +195,8 @@ endif
 # floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb \
-	  CHECK_CONFIG='$(SETTINGS)' openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+	  CHECK_CONFIG='$(SETTINGS)' CHECK_SEGMENTS='$(SCAN_SEGMENTS)' \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 check-floorplan-all:
 	status=0; \
@@ -198,15 +204,22 @@ check-floorplan-all:
 	exit $$status
 
 # The fault moves a partition pin to the wrong edge and, at the top, mirrors an SRAM back
-# to R0. The check must fail on it with the pin side or orientation message.
+# to R0, moves mdet_output off the east edge, lays a VDD strap over mdet_engine on M5 and
+# swaps two chains' mdet_engine pins. The check must fail on each.
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	@mkdir -p $(WORK)/faults
 	cp $(RESULTS)/3_place.odb $(WORK)/faults/$(LEVEL)_floorplan.odb
 	FAULT_LEVEL=$(LEVEL) FAULT_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/floorplan_fault.tcl
 	$(call expect_failure,CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
-	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
+	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' CHECK_SEGMENTS='$(SCAN_SEGMENTS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
+ifeq ($(LEVEL),mdet)
+	$(call expect_also,ends .* short of the core,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,off the x of mdet_output/scan_out,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,VDD has straps over mdet_engine on its own layers,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,chain 0 enters mdet_engine at scan_in\[1\],$(WORK)/faults/$(LEVEL)_floorplan.log)
+endif
 
 # stage slack of the lanes and chain on the placed level, at the slow corner
 LEVEL_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')

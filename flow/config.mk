@@ -29,10 +29,30 @@ export CORE_AREA           = 1.08 1.08 301.86 150.39
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(PROJECT_DIR)/flow/top_pdn.tcl
+
+# The partitions stand on the grid of their own outlines (flow/partition.mk), 2.16 um
+# above the die's origin. The channel between them holds a pair of M5 straps for its
+# rows and the wires that the two partitions' pin orders cross.
+export MDET_PARTITION_GRID    = 0.432
+export MDET_PARTITION_Y       = 2.16
+export MDET_PARTITION_CHANNEL = 3.888
 
 # placement
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
+# The top's own cells take 76% of the area that the global placer may use once the
+# SRAMs, partitions, hold channels and blocked rows are left out. Routability-driven
+# placement inflated them by another 27%, and the overflow landed on the partitions, up
+# to 40 um from its logic.
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PLACE_DENSITY          = 0.80
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top_scan_stitch.tcl
+
+# Each chain's length counts the partition segments that it passes, as their own
+# stitching reported them.
+export MDET_ENGINE_SCAN_REPORT = $(VIEWS_DIR)/mdet_engine/mdet_engine_scan_chains.txt
+export MDET_OUTPUT_SCAN_REPORT = $(VIEWS_DIR)/mdet_output/mdet_output_scan_chains.txt
 
 # route
 export MAX_ROUTING_LAYER = M7

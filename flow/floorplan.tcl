@@ -35,6 +35,19 @@ proc input_count {master} {
   return $count
 }
 
+# The centre of a partition pin in the top's coordinates.
+proc pin_centre {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin_name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "[$inst getName]/$pin_name has no shape"
+  }
+  return [list [microns $x] [microns $y]]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -45,6 +58,47 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+# partitions
+# mdet_output takes the core's east edge and mdet_engine stands one channel west of it.
+# Both sit on the common grid of sites and M3 and M5 tracks, and at the height where
+# their rows and M4 tracks continue the top's.
+set engine [instances_of $block mdet_engine]
+set output [instances_of $block mdet_output]
+if {[llength $engine] != 1 || [llength $output] != 1} {
+  error "expected one mdet_engine and one mdet_output, found [llength $engine] and [llength $output]"
+}
+set partition_grid $::env(MDET_PARTITION_GRID)
+set partition_y $::env(MDET_PARTITION_Y)
+set channel $::env(MDET_PARTITION_CHANNEL)
+set engine_w [microns [[$engine getMaster] getWidth]]
+set output_w [microns [[$output getMaster] getWidth]]
+foreach inst [list $engine $output] {
+  set top [expr {$partition_y + [microns [[$inst getMaster] getHeight]]}]
+  if {$top > $core_y1} {
+    error "[$inst getName] reaches y = $top um, above the core"
+  }
+}
+set output_x [expr {floor(($core_x1 - $output_w) / $partition_grid + 1e-6) * $partition_grid}]
+set engine_x [expr {$output_x - $channel - $engine_w}]
+if {abs($engine_x / $partition_grid - round($engine_x / $partition_grid)) > 1e-6} {
+  error "mdet_engine at x = $engine_x um is off the $partition_grid um grid"
+}
+place_macro -macro_name [$engine getName] -location [list $engine_x $partition_y] -orientation R0 -exact
+place_macro -macro_name [$output getName] -location [list $output_x $partition_y] -orientation R0 -exact
+set region_x1 [expr {$engine_x - $halo_x}]
+puts [format "partitions: mdet_engine at x = %.3f um, mdet_output at x = %.3f um, top region to x = %.3f um" \
+  $engine_x $output_x $region_x1]
+
+# The few rows above and below the partitions lie far from the top's logic. A soft
+# blockage keeps the global placer out of them and leaves them to the legalizer for the
+# port and clock buffers of the north pins over mdet_engine. A hard one would also reject
+# the tap cells in them.
+set partition_y1 [expr {$partition_y + [microns [[$engine getMaster] getHeight]]}]
+soft_blockage $block $region_x1 $core_y0 $core_x1 $partition_y
+soft_blockage $block $region_x1 $partition_y1 $core_x1 $core_y1
 
 # macros
 set coef_master [$db findMaster fakeram7_64x256]
@@ -58,8 +112,6 @@ set coef_w [microns [$coef_master getWidth]]
 set coef_h [microns [$coef_master getHeight]]
 set vec_w [microns [$vec_master getWidth]]
 set vec_h [microns [$vec_master getHeight]]
-set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
 
 # Rows shorter than 14 um between two macros get no tap cell, so the channel between the
 # coefficient and vector columns is held at 16.2 um whatever the hold channels need.
@@ -115,36 +167,44 @@ foreach group {ch pri vec} {
 }
 
 # east ports
-set_io_pin_constraint -pin_names [get_ports {llr_*}] \
-  -region right:[format %.3f [expr {0.2 * $die_y1}]]-[format %.3f [expr {0.8 * $die_y1}]]
+# Each llr port sits straight east of the mdet_output pin that drives it, on the same M4
+# track, so that the wire between them is a straight stub.
+set east_count 0
+foreach port [get_ports {llr_*}] {
+  set name [get_name $port]
+  lassign [pin_centre $output $name] x y
+  place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.192 0.048} \
+    -force_to_die_boundary
+  incr east_count
+}
 
 # north ports
-# The clock enters at the middle of the north edge, where the tree root is. Each scan chain
-# takes a slice of the core from west to east, so its head and tail pins sit in order.
-set north_x0 [expr {$vec_x + $vec_w + $halo_x}]
-set north_x1 [expr {$die_x1 - 2.0}]
+# The clock enters at the middle of the north edge, where the tree has its root. Each
+# scan chain starts in the top, over the column channel between the SRAMs, and ends
+# straight north of the mdet_output segment that closes it.
 set pin_y $die_y1
-place_pin -pin_name clk_core -layer M7 -location [list [expr {$die_x1 / 2}] $pin_y] \
+set middle [expr {$die_x1 / 2}]
+place_pin -pin_name clk_core -layer M7 -location [list $middle $pin_y] \
   -pin_size {0.064 0.256} -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$die_x1 / 2 + 1.2}] $pin_y] \
+place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$middle + 1.2}] $pin_y] \
   -pin_size {0.048 0.192} -force_to_die_boundary
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$die_x1 / 2 - 1.2}] $pin_y] \
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle - 1.2}] $pin_y] \
   -pin_size {0.048 0.192} -force_to_die_boundary
 
-set slice [expr {($north_x1 - $north_x0) / 15.0}]
+set heads_x0 [expr {$coef_east + $coef_channel}]
+set heads_x1 [expr {$vec_west - $vec_channel}]
+set head_step [expr {($heads_x1 - $heads_x0) / 15.0}]
 for {set chain 0} {$chain < 15} {incr chain} {
-  set x [expr {$north_x0 + ($chain + 0.5) * $slice}]
-  set offset [expr {$x - $die_x1 / 2}]
-  if {abs($offset) < 3.6} {
-    set x [expr {$die_x1 / 2 + ($offset < 0 ? -3.6 : 3.6)}]
-  }
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.6}] $pin_y] \
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 \
+    -location [list [expr {$heads_x0 + ($chain + 0.5) * $head_step}] $pin_y] \
     -pin_size {0.048 0.192} -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.6}] $pin_y] \
+  lassign [pin_centre $output "scan_out\[$chain\]"] x y
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $pin_y] \
     -pin_size {0.048 0.192} -force_to_die_boundary
 }
 
-set apb_x0 $north_x0
-set apb_x1 [expr {$north_x0 + 0.3 * ($north_x1 - $north_x0)}]
+# The APB registers and chain 15 lie north-east of the SRAMs.
+set apb_x0 [expr {$vec_x + $vec_w + $halo_x}]
 set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr scan_in[15] scan_out[15]}] \
-  -region top:[format %.3f $apb_x0]-[format %.3f $apb_x1]
+  -region top:[format %.3f $apb_x0]-[format %.3f $region_x1]
+puts "pins: $east_count east ports placed beside mdet_output"

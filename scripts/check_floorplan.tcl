@@ -12,8 +12,6 @@ if {$partition} {
   set placed_ceiling 60.0
   set chain_count 15
 } else {
-  set start_utilization 54.0
-  set start_tolerance 2.0
   set placed_ceiling 70.0
   set top_layer M7
   set chain_count 16
@@ -50,7 +48,7 @@ if {$partition} {
   lappend required MDET_OUTLINE_HEIGHT MDET_OUTLINE_INSET MDET_OUTLINE_GRID MDET_OUTLINE_UTILIZATION
   set start_utilization [dict get $settings MDET_OUTLINE_UTILIZATION]
 } else {
-  lappend required MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+  lappend required MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MDET_PARTITION_GRID MDET_PARTITION_Y MDET_PARTITION_CHANNEL
 }
 foreach name $required {
   if {![dict exists $settings $name]} {
@@ -65,8 +63,12 @@ set synth_block [[$synth_db getChip] getBlock]
 set synth_area 0.0
 foreach inst [$synth_block getInsts] {
   set master [$inst getMaster]
-  # the partition outline holds the scan twins that the floorplan swaps in
-  if {$partition && [regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
+  # the top's rows hold its own cells, and neither the SRAMs nor the partitions
+  if {!$partition && [$master isBlock]} {
+    continue
+  }
+  # the outline holds the scan twins that the floorplan swaps in
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
     set master [$synth_db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   }
   set synth_area [expr {$synth_area + [$master getWidth] * double([$master getHeight])}]
@@ -113,17 +115,45 @@ if {$partition} {
 } else {
   pass "outline [format %.2f $die_w] x [format %.2f $die_h] um, ratio [format %.3f $ratio]"
 }
-set start [expr {100.0 * $synth_area / $core_area}]
-if {abs($start - $start_utilization) > $start_tolerance} {
-  fail "starting utilization [format %.1f $start]% is not within $start_tolerance points of $start_utilization%"
+# At the top the whole slice's starting utilization is the outline check's. Here the top
+# is held to the rows that the SRAMs and partitions leave it, less the blocked ones, as
+# the global placer sees them.
+if {$partition} {
+  set start [expr {100.0 * $synth_area / $core_area}]
+  if {abs($start - $start_utilization) > $start_tolerance} {
+    fail "starting utilization [format %.1f $start]% is not within $start_tolerance points of $start_utilization%"
+  } else {
+    pass "starting utilization [format %.1f $start]%"
+  }
 } else {
-  pass "starting utilization [format %.1f $start]%"
+  set blocked_boxes {}
+  foreach blockage [$block getBlockages] {
+    lappend blocked_boxes [$blockage getBBox]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [expr {double([$box dx]) * [$box dy]}]
+    foreach blocked $blocked_boxes {
+      set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
+      set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set free [expr {$free - double($dx) * $dy}]
+      }
+    }
+    set row_area [expr {$row_area + $free / $dbu / $dbu}]
+  }
+  set core_area $row_area
+  pass "top rows [format %.0f $row_area] um2, [format %.1f%% [expr {100.0 * $synth_area / $row_area}]] of them in synthesized cells"
 }
 set placed_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {!$partition && [$master isBlock]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getType] eq "CORE"} {
     incr cells
@@ -181,6 +211,7 @@ if {!$partition} {
   set row_height [$row_height getHeight]
   set faces {fakeram7_64x256 {MY R180} fakeram_256x64 {R0 MX}}
   set counts {}
+  set partitions {}
   foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -191,7 +222,9 @@ if {!$partition} {
       fail "$name ($master) is turned to $orient"
       continue
     }
-    if {![dict exists $faces $master] || $orient ni [dict get $faces $master]} {
+    if {$master in {mdet_engine mdet_output}} {
+      dict set partitions $master $inst
+    } elseif {![dict exists $faces $master] || $orient ni [dict get $faces $master]} {
       fail "$name ($master) in $orient has its pins on the wrong side"
       continue
     }
@@ -202,7 +235,7 @@ if {!$partition} {
       fail "$name is not in a west corner of the core"
     } elseif {$master eq "fakeram_256x64" && !($north || $south)} {
       fail "$name is not on the north or south edge of the core"
-    } else {
+    } elseif {![dict exists $partitions $master]} {
       pass "$name ($master) in $orient"
     }
     set intruders 0
@@ -222,6 +255,43 @@ if {!$partition} {
   }
   if {[dict get $counts fakeram7_64x256] != 2 || [dict get $counts fakeram_256x64] != 2} {
     fail "expected two SRAMs of each kind, found $counts"
+  }
+
+  # partitions
+  # Each partition stands unturned on the common grid at the height of the top's rows,
+  # mdet_output against the core's east edge and mdet_engine one channel west of it.
+  set grid_step [expr {round([dict get $settings MDET_PARTITION_GRID] * $dbu)}]
+  set partition_y [expr {round([dict get $settings MDET_PARTITION_Y] * $dbu)}]
+  set channel [expr {round([dict get $settings MDET_PARTITION_CHANNEL] * $dbu)}]
+  foreach master {mdet_engine mdet_output} {
+    if {![dict exists $partitions $master]} {
+      fail "the top holds no $master"
+      continue
+    }
+    set inst [dict get $partitions $master]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+      fail "$master is placed in [$inst getOrient], not R0"
+    }
+    if {[$box yMin] != $partition_y || [$box xMin] % $grid_step != 0} {
+      fail "$master at ([um [$box xMin]], [um [$box yMin]]) is off the [um $grid_step] um grid or not at y = [um $partition_y] um"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "$master reaches outside the core"
+    }
+  }
+  if {[dict size $partitions] == 2} {
+    set engine_box [[dict get $partitions mdet_engine] getBBox]
+    set output_box [[dict get $partitions mdet_output] getBBox]
+    set east_gap [expr {[$core xMax] - [$output_box xMax]}]
+    set gap [expr {[$output_box xMin] - [$engine_box xMax]}]
+    if {$east_gap < 0 || $east_gap >= $grid_step} {
+      fail "mdet_output ends [um $east_gap] um short of the core's east edge"
+    } elseif {$gap != $channel} {
+      fail "the channel between mdet_engine and mdet_output is [um $gap] um, expected [um $channel] um"
+    } else {
+      pass "mdet_engine at x = [um [$engine_box xMin]] um, mdet_output at x = [um [$output_box xMin]] um, channel [um $gap] um"
+    }
   }
 
   # hold buffer channels
@@ -283,6 +353,39 @@ if {!$partition} {
     pass "west ports in order: channel load, priors, vectors"
   } else {
     fail "west ports are not in the order channel load, priors, vectors from the north"
+  }
+
+  # ports beside mdet_output
+  # Every llr port lies on the track of the mdet_output pin that drives it, and the
+  # scan_out port of each chain that ends in mdet_output lies straight north of its pin.
+  if {[dict exists $partitions mdet_output]} {
+    set output [dict get $partitions mdet_output]
+    set aligned 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match llr_* $name]} {
+        set axis y
+      } elseif {[regexp {^scan_out\[([0-9]+)\]$} $name -> chain] && $chain < 15} {
+        set axis x
+      } else {
+        continue
+      }
+      set iterm [$output findITerm $name]
+      set box [pin_of $bterm]
+      if {$iterm eq "NULL" || $box eq {}} {
+        fail "port $name has no mdet_output pin or no shape"
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign $box layer x0 y0 x1 y1
+      set offset [expr {$axis eq "y" ? ($y0 + $y1) / 2 - $pin_y : ($x0 + $x1) / 2 - $pin_x}]
+      if {abs($offset) > 1} {
+        fail "port $name is [format %.3f [um $offset]] um off the $axis of mdet_output/$name"
+      } else {
+        incr aligned
+      }
+    }
+    pass "$aligned ports in line with their mdet_output pins"
   }
 } else {
   # macros
@@ -412,6 +515,53 @@ foreach name {VDD VSS} {
   }
 }
 
+# grid over the partitions
+# The top keeps its straps off every layer that a partition routes on, and lands on the
+# partition's supply pins from the layer above them.
+if {!$partition} {
+  foreach master [dict keys $partitions] {
+    set inst [dict get $partitions $master]
+    set box [$inst getBBox]
+    set own_top [expr {$master eq "mdet_engine" ? "M6" : "M5"}]
+    set own_level [[[$db getTech] findLayer $own_top] getRoutingLevel]
+    foreach name {VDD VSS} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+        fail "$master/$name is not on the top's $name"
+        continue
+      }
+      set landed 0
+      set crossing {}
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire xMin] >= [$box xMax] || [$wire xMax] <= [$box xMin] \
+              || [$wire yMin] >= [$box yMax] || [$wire yMax] <= [$box yMin]} {
+            continue
+          }
+          if {[$wire isVia]} {
+            set via [$wire getTechVia]
+            if {$via eq "NULL"} {
+              set via [$wire getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq $own_top} {
+              incr landed
+            }
+          } elseif {[[$wire getTechLayer] getRoutingLevel] <= $own_level} {
+            dict incr crossing [[$wire getTechLayer] getName]
+          }
+        }
+      }
+      if {[dict size $crossing] > 0} {
+        fail "$name has straps over $master on its own layers: $crossing"
+      } elseif {$landed == 0} {
+        fail "$name has no via onto the $own_top supply pins of $master"
+      } else {
+        pass "$name lands on the $own_top supply pins of $master with $landed vias"
+      }
+    }
+  }
+}
+
 # scan chains
 # The port behind a net, through buffers, inverters and clock gates.
 proc port_behind {net} {
@@ -462,6 +612,8 @@ proc next_scan_inputs {net} {
     set master [[$inst getMaster] getName]
     if {[[$load getMTerm] getName] eq "SI"} {
       lappend found $load
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
+      lappend found $load
     } elseif {[regexp {^BUF} $master]} {
       lappend found {*}[next_scan_inputs [[$inst findITerm Y] getNet]]
     }
@@ -483,6 +635,25 @@ proc reaches_port {net name} {
   return 0
 }
 
+# A chain of the top passes one segment in each partition, whose length the partition's
+# own scan report gives.
+set segments {}
+if {!$partition} {
+  foreach entry $::env(CHECK_SEGMENTS) {
+    lassign [split $entry =] master report
+    if {![file exists $report]} {
+      error "no scan report $report for $master"
+    }
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*([0-9]+)\s+clk_core\s+([0-9]+)\s} $line -> chain length]} {
+        dict set segments $master $chain $length
+      }
+    }
+    close $handle
+  }
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -496,6 +667,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks {}
   set length 0
   set tail ""
+  set passed {}
   while {$net ne "NULL"} {
     if {[reaches_port $net "scan_out\[$chain\]"]} {
       break
@@ -507,6 +679,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set flop [[lindex $inputs 0] getInst]
     set name [$flop getName]
+    if {[[$flop getMaster] isBlock]} {
+      set master [[$flop getMaster] getName]
+      set pin [[[lindex $inputs 0] getMTerm] getName]
+      if {$pin ne "scan_in\[$chain\]" || ![dict exists $segments $master $chain]} {
+        fail "chain $chain enters $master at $pin, which has no segment of chain $chain"
+        break
+      }
+      lappend passed $master
+      incr length [dict get $segments $master $chain]
+      set tail ""
+      set net [[$flop findITerm "scan_out\[$chain\]"] getNet]
+      continue
+    }
     if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
       fail "chain $chain passes $name twice or through a flop that is not a scan flop"
       break
@@ -523,6 +708,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set expected [expr {$chain == 15 ? "pclk" : "clk_core"}]
   if {[dict keys $clocks] ne $expected} {
     fail "chain $chain has flops on [dict keys $clocks], expected $expected only"
+  }
+  set expected_passes [expr {$partition || $chain == 15 ? {} : {mdet_engine mdet_output}}]
+  if {$passed ne $expected_passes} {
+    fail "chain $chain passes the partitions {$passed}, expected {$expected_passes}"
   }
   if {$tail ne ""} {
     set qn [[$tail findITerm QN] getNet]
