@@ -36,7 +36,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-RTL := $(sort $(wildcard rtl/mdet*.v))
 
 ifeq ($(LEVEL),mdet)
 FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/top_pdn.tcl flow/grid_check.tcl
@@ -44,19 +43,21 @@ else
 FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl flow/partition_pins.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
 endif
-SYNTH_INPUTS := $(RTL)
+SYNTH_INPUTS := $(shell python3 scripts/level_rtl.py $(LEVEL)) scripts/level_rtl.py
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 ifeq ($(LEVEL),mdet)
 PLACE_INPUTS += flow/top_scan_stitch.tcl
 endif
-CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
+CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
+                flow/scan_reorder.tcl
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
-STAGES := synth floorplan place cts grt route final views check-floorplan check-floorplan-fault \
-          stage-slack early
+STAGES := synth floorplan place cts grt route final views check-views check-views-fault check-floorplan \
+          check-floorplan-fault early
 
 .PHONY: all $(STAGES) ci ci-function ci-place model faults bench signoff clean FORCE check-floorplan-all \
+        check-floorplan-sync-fault \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: place
@@ -171,26 +172,65 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
-# hand-off views of a partition: abstract LEF, Liberty per corner, GDS and netlist
-# write_timing_model takes the slow clock-to-output for every view when several corners
-# are loaded, so each corner has a session of its own.
+# hand-off views: abstract LEF, Liberty per corner, GDS, netlist and SPEF of every level, and
+# the top's constraints of both modes
+# write_timing_model takes the slow clock-to-output for every view when several corners are
+# loaded, so each corner has a session of its own. The top's GDS is the merged slice.
 VIEW_CORNERS := SS TT FF
+VIEW_ROOT    ?= $(CURDIR)/build/views
+VIEW_LEVELS  := $(if $(filter mdet,$(LEVEL)),$(LEVELS),$(LEVEL))
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds flow/views.tcl $(SDC) constraints/partition.sdc
+# views of a level under a folder: level, folder
+view_files = $(addprefix $(2)/$(1)/$(1),.lef .gds .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
+  $(if $(filter mdet,$(1)),$(2)/mdet/mdet_func.sdc $(2)/mdet/mdet_scan.sdc)
+ALL_VIEWS = $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level),$(VIEW_ROOT)))
+
+ifeq ($(LEVEL),mdet)
+VIEW_SCRIPT := scripts/views/top_views.tcl
+VIEW_INPUTS := flow/views.tcl $(foreach level,$(PARTITIONS),$(call view_files,$(level),$(CURDIR)/build/views))
+else
+VIEW_SCRIPT := flow/views.tcl
+VIEW_INPUTS := constraints/partition.sdc
+endif
+
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds $(VIEW_SCRIPT) $(SDC) $(VIEW_INPUTS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(LEVEL)_scan_chains.txt
 
+$(VIEWS)/$(LEVEL).spef: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
 ifeq ($(LEVEL),mdet)
-views:
-	$(MAKE) --no-print-directory mdet_engine-views mdet_output-views
+$(VIEWS)/mdet_%.sdc: $(RESULTS)/6_final.gds constraints/%.sdc scripts/views/top_sdc.tcl
+	@mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/top_sdc.tcl RUN_LOG_NAME_STEM=7_views_$* \
+	  VIEW_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@
+
+views: mdet_engine-views mdet_output-views $(VIEWS)/mdet.lef $(VIEWS)/mdet.spef $(VIEWS)/mdet_func.sdc \
+       $(VIEWS)/mdet_scan.sdc check-views
 else
-views: $(VIEWS)/$(LEVEL).lef
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).spef check-views
 endif
+
+check-views:
+	VIEW_FILES='$(ALL_VIEWS)' $(LAYOUT_STA) scripts/views/check_views.tcl
+
+# The fault empties the level's typical view and leaves out its fast one.
+VIEW_FAULTS = $(WORK)/faults/views
+FAULT_VIEWS = $(foreach file,$(ALL_VIEWS),$(if $(filter %/$(LEVEL)_TT.lib %/$(LEVEL)_FF.lib,$(file)),$(VIEW_FAULTS)/$(notdir $(file)),$(file)))
+
+check-views-fault:
+	@mkdir -p $(VIEW_FAULTS)
+	: > $(VIEW_FAULTS)/$(LEVEL)_TT.lib
+	rm -f $(VIEW_FAULTS)/$(LEVEL)_FF.lib
+	$(call expect_failure,VIEW_FILES='$(FAULT_VIEWS)' $(LAYOUT_STA) scripts/views/check_views.tcl,^FAIL check-views: .*/$(LEVEL)_TT.lib is empty,$(VIEW_FAULTS)/check.log)
+	$(call expect_also,^FAIL check-views: .*/$(LEVEL)_FF.lib is missing,$(VIEW_FAULTS)/check.log)
 
 # floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
@@ -221,12 +261,22 @@ ifeq ($(LEVEL),mdet)
 	$(call expect_also,chain 0 enters mdet_engine at scan_in\[1\],$(WORK)/faults/$(LEVEL)_floorplan.log)
 endif
 
-# stage slack of the lanes and chain on the placed level, at the slow corner
-LEVEL_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+# The fault ends a chain of mdet_output on its reset synchronizer's first stage. The check
+# must name that stage.
+check-floorplan-sync-fault: build/flow/results/asap7/mdet_output/base/3_place.odb
+	@mkdir -p $(WORK)/faults
+	FAULT_IN=$< FAULT_OUT=$(WORK)/faults/sync_tail.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_sync_tail.tcl
+	$(call expect_failure,CHECK_LEVEL=mdet_output CHECK_ODB=$(WORK)/faults/sync_tail.odb \
+	  CHECK_SYNTH_ODB=build/flow/results/asap7/mdet_output/base/1_synth.odb \
+	  CHECK_CONFIG='flow/common.mk flow/partition.mk flow/mdet_output.mk' \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,the first stage of a synchronizer,$(WORK)/faults/sync_tail.log)
 
-stage-slack: $(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory check-stage-slack LAYOUT_ODB=$(RESULTS)/3_place.odb \
-	  LAYOUT_LIBS='$(LEVEL_LIBS)' LAYOUT_SDC=$(SDC) LAYOUT_CONFIG=$(CONFIG)
+# stage slack of the lanes and chain on the placed partitions, which are placed first unless
+# LEVEL_RESULTS points elsewhere
+ifeq ($(origin LEVEL_RESULTS),file)
+$(addprefix placed-stages-,$(PLACED_LEVELS)): placed-stages-%: %-place
+endif
 
 # CI places only mdet_engine, so the other levels are held to their limits on their
 # synthesized netlists.
@@ -258,14 +308,20 @@ model:
 faults:
 	signoff run signoff/mdet.toml --only faults --out build/ci-faults
 
-# the whole sign-off run on the final database, which records its figures in
-# runs/signoff.csv, then the project's own checks and their planted faults; every step
-# runs, and any failure fails the target
-signoff: $(RESULTS)/6_final.gds
+# every level to its views and its whole sign-off run, the partitions first, since the top
+# reads their views; then the project's own checks and their planted faults. Every step
+# runs, and any failure fails the target.
+signoff:
 	status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level views || status=1; \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory LEVEL=mdet views || status=1; \
 	signoff run signoff/mdet.toml --record --out build/signoff/mdet || status=1; \
-	$(MAKE) --no-print-directory -k sim-checks layout-checks || status=1; \
-	$(MAKE) --no-print-directory -k sim-faults layout-faults || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-all stage-slack-placed sim-checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults layout-faults check-views-fault check-floorplan-sync-fault \
+	  stage-slack-placed-fault || status=1; \
 	exit $$status
 
 clean:

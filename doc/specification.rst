@@ -199,8 +199,8 @@ RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 selection and the die leaves no room to widen it (run grt-5). The top may then cross the engine on M7 alone, and
 every east-west signal between the top's input region and ``mdet_output`` passes through the engine as a registered
 feed-through: start, start_par and the distribution bus. Each bit is registered beside its west pin and again beside
-its east pin, and the engine reads none of the bus. rst_core_n reaches ``mdet_output`` from the north edge and does not
-cross the engine.
+its east pin, and the engine reads none of the bus. rst_core_n enters ``mdet_output`` at its west edge, reached from
+the top's north port through the channel between the partitions, so it does not cross the engine.
 
 The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
 pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its
@@ -618,7 +618,7 @@ synchronized    from       to         use
 rst_core_n      pin        clk_core   core reset
 rst_core_n      pin        pclk       STATUS.CORE_RESET
 presetn         pin        pclk       APB reset
-presetn         pin        clk_core   core side of both handshakes held in an APB reset
+presetn         pin        clk_core   core handshakes held, port enables reset
 ctrl_req        pclk       clk_core   request of the control word
 ctrl_ack        clk_core   pclk       acknowledge of the control word
 ctrl_wanted     clk_core   pclk       the core asks for the control word after its reset
@@ -642,6 +642,12 @@ power-up until its own reset has acted. While the core sees presetn low it takes
 snapshot and holds its acknowledge. The APB side clears its request at the third pclk edge after presetn falls. A
 presetn pulse of four pclk cycles thus leaves the cleared request at least one pclk cycle to reach the core before the
 core sees the reset end, and the core never takes a request left over from power-up or from before the reset.
+
+The core's copy of the port enables (``ctrl_vec_en``, ``ctrl_ch_en``) is reset by that synchronized presetn and not by
+the core reset, so that a port disabled through CTRL stays disabled across a core reset. Both resets are low at
+power-up while clk_core runs, so the copy is known when either ends. The control word is still sent again after a core
+reset (the ``ctrl_wanted`` flag), and it then carries the enables that the core already holds unless CTRL has been
+written since.
 
 Clock gates
 ~~~~~~~~~~~
