@@ -116,8 +116,9 @@ if {$partition} {
   pass "outline [format %.2f $die_w] x [format %.2f $die_h] um, ratio [format %.3f $ratio]"
 }
 # At the top the whole slice's starting utilization is the outline check's. Here the top
-# is held to the rows that the SRAMs and partitions leave it, less the blocked ones, as
-# the global placer sees them.
+# is held to its own rows, which the SRAMs and partitions leave it. The rows under soft
+# blockages count, since repair, tree and hold buffers are placed there, but the global
+# placer's share of them is printed too.
 if {$partition} {
   set start [expr {100.0 * $synth_area / $core_area}]
   if {abs($start - $start_utilization) > $start_tolerance} {
@@ -126,25 +127,29 @@ if {$partition} {
     pass "starting utilization [format %.1f $start]%"
   }
 } else {
-  set blocked_boxes {}
-  foreach blockage [$block getBlockages] {
-    lappend blocked_boxes [$blockage getBBox]
-  }
   set row_area 0.0
+  set free_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
     set free [expr {double([$box dx]) * [$box dy]}]
-    foreach blocked $blocked_boxes {
+    set legal $free
+    foreach blockage [$block getBlockages] {
+      set blocked [$blockage getBBox]
       set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
       set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
       if {$dx > 0 && $dy > 0} {
         set free [expr {$free - double($dx) * $dy}]
+        if {![$blockage isSoft]} {
+          set legal [expr {$legal - double($dx) * $dy}]
+        }
       }
     }
-    set row_area [expr {$row_area + $free / $dbu / $dbu}]
+    set row_area [expr {$row_area + $legal / $dbu / $dbu}]
+    set free_area [expr {$free_area + $free / $dbu / $dbu}]
   }
   set core_area $row_area
-  pass "top rows [format %.0f $row_area] um2, [format %.1f%% [expr {100.0 * $synth_area / $row_area}]] of them in synthesized cells"
+  pass [format "top rows %.0f um2 (%.0f um2 open to the global placer), %.1f%% of them in synthesized cells" \
+    $row_area $free_area [expr {100.0 * $synth_area / $row_area}]]
 }
 set placed_area 0.0
 set cells 0
@@ -166,7 +171,7 @@ set placed [expr {100.0 * $placed_area / $core_area}]
 if {$placed > $placed_ceiling} {
   fail "placed utilization [format %.1f $placed]% is over $placed_ceiling%"
 } else {
-  pass "placed utilization [format %.1f $placed]%"
+  pass "placed utilization [format %.1f $placed]%[expr {$partition ? "" : [format " (%.1f%% of the placer's share)" [expr {100.0 * $placed_area / $free_area}]]}]"
 }
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 if {$slvt_share > $slvt_ceiling} {
