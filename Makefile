@@ -50,6 +50,9 @@ PLACE_INPUTS += flow/top_scan_stitch.tcl
 endif
 CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
                 flow/scan_reorder.tcl
+ifeq ($(LEVEL),mdet)
+CTS_INPUTS   += flow/top_cts_prepare.tcl flow/top_cts_repair.tcl
+endif
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 

@@ -54,5 +54,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top_scan_stitch.tcl
 export MDET_ENGINE_SCAN_REPORT = $(VIEWS_DIR)/mdet_engine/mdet_engine_scan_chains.txt
 export MDET_OUTPUT_SCAN_REPORT = $(VIEWS_DIR)/mdet_output/mdet_output_scan_chains.txt
 
+# clock tree
+# The top's tree drives its own registers. The SRAMs and the partitions come off it
+# before it is built and hang on it afterwards, each partition at the depth that meets
+# its own insertion delay.
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_repair.tcl
+
 # route
 export MAX_ROUTING_LAYER = M7

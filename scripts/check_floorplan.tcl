@@ -609,7 +609,7 @@ proc loads_of {net} {
   }
   return $loads
 }
-# The scan input pin that a net reaches, directly or through buffers.
+# The scan input pin that a net reaches, directly or through buffers and hold buffers.
 proc next_scan_inputs {net} {
   set found {}
   foreach load [loads_of $net] {
@@ -619,7 +619,7 @@ proc next_scan_inputs {net} {
       lappend found $load
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
       lappend found $load
-    } elseif {[regexp {^BUF} $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[next_scan_inputs [[$inst findITerm Y] getNet]]
     }
   }
@@ -633,7 +633,7 @@ proc reaches_port {net name} {
   }
   foreach load [loads_of $net] {
     set inst [$load getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name]} {
       return 1
     }
   }
