@@ -53,4 +53,4 @@ place-10 mdet_output,placement at 60% with facing pins,0.0006,0.0,,,,7704,53281
 cts-12 mdet_engine,clock tree with region copies of the clock gates,0.0009,0.0,0.0100,,,10190,63822
 cts-12 mdet_output,clock tree with region copies of the clock gates,0.00005,0.0,0.0100,,,8169,56121
 top-place-1 mdet,placement of the top with stand-in partition views (estimate),0.0500,0.0,,0,,10514,44841
-top-cts-1 mdet,clock tree of top-place-1 with partition pins balanced (stand-in views; estimate),-0.0094,-0.0139,0.0100,,,10817,46789
+top-cts-1 mdet,clock tree of top-place-1 with partition pins balanced (stand-in views; estimate),-0.0094,-0.0139,0.0100,0,,10817,46789

@@ -56,6 +56,8 @@ paths into mdet_engine           worst +317.0 ps
 paths out of mdet_engine         worst +521.4 ps
 paths into mdet_output           worst +147.4 ps
 paths out of mdet_output         worst +180.8 ps
+global route trial, M2 to M7     0 overflow after 4 extra iterations, 422 mm,
+                                 M2 47.7%, M3 52.5%
 ================================ ======================================
 
 The floorplan check, run by hand on ``4_cts.odb``, first lost every chain at its first
