@@ -24,6 +24,7 @@ LOGS    := $(WORK)/logs/asap7/$(LEVEL)/base
 STAMPS  := $(WORK)/stamps/$(LEVEL)
 VIEWS   := $(CURDIR)/build/views/$(LEVEL)
 PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(CURDIR)/build/views/$(level)/$(level).lef)
+SCAN_SEGMENTS  := $(foreach level,$(PARTITIONS),$(level)=$(CURDIR)/build/views/$(level)/$(level)_scan_chains.txt)
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after
 # synthesis. The platform sets this list itself, so it can only be replaced here.
@@ -39,15 +40,21 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 
 ifeq ($(LEVEL),mdet)
-FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
+FLOORPLAN_INPUTS := $(SDC) flow/floorplan.tcl flow/scan_replace.tcl flow/top_pdn.tcl flow/grid_check.tcl
 else
 FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl flow/partition_pins.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
 endif
 SYNTH_INPUTS := $(shell python3 scripts/level_rtl.py $(LEVEL)) scripts/level_rtl.py
 PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+ifeq ($(LEVEL),mdet)
+PLACE_INPUTS += flow/top_scan_stitch.tcl
+endif
 CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
                 flow/scan_reorder.tcl
+ifeq ($(LEVEL),mdet)
+CTS_INPUTS   += flow/top_cts_prepare.tcl flow/top_cts_repair.tcl
+endif
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl)
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl
 
@@ -199,6 +206,7 @@ $(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.gds $(VIEW_SCRIPT) $(SDC) $(VIEW_INPUT
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(LEVEL)_scan_chains.txt
 
 $(VIEWS)/$(LEVEL).spef: $(RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -233,7 +241,8 @@ check-views-fault:
 # floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb \
-	  CHECK_CONFIG='$(SETTINGS)' openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+	  CHECK_CONFIG='$(SETTINGS)' CHECK_SEGMENTS='$(SCAN_SEGMENTS)' \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 check-floorplan-all:
 	status=0; \
@@ -241,15 +250,22 @@ check-floorplan-all:
 	exit $$status
 
 # The fault moves a partition pin to the wrong edge and, at the top, mirrors an SRAM back
-# to R0. The check must fail on it with the pin side or orientation message.
+# to R0, moves mdet_output off the east edge, lays a VDD strap over mdet_engine on M5 and
+# swaps two chains' mdet_engine pins. The check must fail on each.
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	@mkdir -p $(WORK)/faults
 	cp $(RESULTS)/3_place.odb $(WORK)/faults/$(LEVEL)_floorplan.odb
 	FAULT_LEVEL=$(LEVEL) FAULT_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/floorplan_fault.tcl
 	$(call expect_failure,CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(WORK)/faults/$(LEVEL)_floorplan.odb \
-	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' \
+	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_CONFIG='$(SETTINGS)' CHECK_SEGMENTS='$(SCAN_SEGMENTS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,is on the .* edge,$(WORK)/faults/$(LEVEL)_floorplan.log)
+ifeq ($(LEVEL),mdet)
+	$(call expect_also,ends .* short of the core,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,off the x of mdet_output/scan_out,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,VDD has straps over mdet_engine on its own layers,$(WORK)/faults/$(LEVEL)_floorplan.log)
+	$(call expect_also,chain 0 enters mdet_engine at scan_in\[1\],$(WORK)/faults/$(LEVEL)_floorplan.log)
+endif
 
 # The fault ends a chain of mdet_output on its reset synchronizer's first stage. The check
 # must name that stage.

@@ -55,3 +55,5 @@ cts-12 mdet_output,clock tree with region copies of the clock gates,0.00005,0.0,
 grt-7 mdet_output,global route of cts-12 on M2 to M5,-0.1063,,,0,,,
 grt-7 mdet_engine,global route of cts-12 on M2 to M6 (stopped; overflow in 6364 gcells),,,,159740,,,
 grt-8 mdet_engine,global route of cts-12 with the engine's layer adjustments,-0.0815,,,0,,,
+top-place-1 mdet,placement of the top with stand-in partition views (estimate),0.0500,0.0,,0,,10514,44841
+top-cts-1 mdet,clock tree of top-place-1 with partition pins balanced (stand-in views; estimate),-0.0094,-0.0139,0.0100,0,,10817,46789
