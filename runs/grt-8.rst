@@ -1,11 +1,16 @@
 Engine global route with its own layer adjustments
 ==================================================
 
-``make mdet_engine-grt`` ran on the cts-12 database at four threads with
+``make mdet_engine-grt`` ran at four threads with
 ``flow/mdet_engine_grt.tcl`` (commit 0dfca93): 0.25 on M3, 0.10 on M5, and double spacing
 taken off the gated clock trees::
 
   grt: double spacing taken off 692 gated clock nets
+
+make first redid the engine's floorplan, placement and tree, because a blank line that the
+new route section added to the floorplan section of ``flow/mdet_engine.mk`` changed that
+stage's stamp. The repeated stages gave exactly the figures of place-10 and cts-12 (final
+HPWL 357,941 um, 193 gate copies, 1,475 hold buffers, setup +0.892 ps before hold repair).
 
 Pin access took 13:47 and the stage 20:54 at 3.0 GB. The overflow was gone after 13 extra
 iterations:
