@@ -95,8 +95,7 @@ The script stops with an error on a database in which a signal pin is not placed
 Top
 ~~~
 
-*Not generated yet: the top has no placed database. The table is written to* ``doc/pins/mdet.rst`` *by the command
-above with LEVEL = mdet and included here.*
+.. include:: pins/mdet.rst
 
 mdet_engine
 ~~~~~~~~~~~
@@ -108,11 +107,10 @@ mdet_output
 
 .. include:: pins/mdet_output.rst
 
-The partition tables were written from the databases of the placement stage after pin placement
-(``3_2_place_iop.odb``), whose outlines were sized at 60% utilization. The pins do not move after that step. Each
-partition's west inputs and east outputs are placed by the pin placer along the whole edge, so the two facing edges do
-not list their buses in the same order, and the top routes the chain record, the list heads and the feed-through
-between them. ``mdet_output`` takes rst_core_n from the top on its west edge.
+The tables were written from the placed databases of place-10 (partitions) and top-place-1 (top). Pins do not move
+after the floorplan. The 526 pins of the buses from ``mdet_engine`` to ``mdet_output`` are placed by the floorplan
+script in one order on the same M4 tracks of both facing edges, so the top's wires between them run straight across
+the channel. The other west and east pins are placed by the pin placer along the whole edge. ``mdet_output`` takes rst_core_n from the top on its west edge.
 
 Clocks and resets
 -----------------
