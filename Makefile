@@ -351,3 +351,21 @@ signoff:
 
 clean:
 	rm -rf $(WORK)
+
+# picture of the assembled slice: the top's database with each partition's own placed cells
+# drawn in its outline; the stages and the folder of the partitions' abstracts can be given
+PICTURE_TOP_STAGE   ?= 6_final
+PICTURE_BLOCK_STAGE ?= 6_final
+PICTURE_VIEWS       ?= build/views
+PICTURE             ?= build/picture/slice.png
+PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(foreach level,$(PARTITIONS),$(PICTURE_VIEWS)/$(level)/$(level).lef)
+
+slice-picture:
+	@mkdir -p build/picture
+	$(foreach level,$(LEVELS),echo "read_db $(call level_results,$(level))/$(if $(filter mdet,$(level)),$(PICTURE_TOP_STAGE),$(PICTURE_BLOCK_STAGE)).odb; write_def build/picture/$(level).def" \
+	  > build/picture/$(level).tcl && openroad -no_init -no_splash -exit build/picture/$(level).tcl && ) true
+	IMAGE_DEF=build/picture/mdet.def IMAGE_PNG=$(PICTURE) IMAGE_LEFS='$(PICTURE_LEFS)' \
+	  IMAGE_BLOCKS='engine=build/picture/mdet_engine.def output_stage=build/picture/mdet_output.def' \
+	  $(PYTHON_EXE) scripts/layout_image.py

@@ -31,7 +31,7 @@ die is locked, and the partitions cannot grow without pushing the top's own logi
 
 ![The assembled slice, placed](runs/slice-placed.png)
 
-The slice as placed, drawn by `scripts/layout_image.py`: the top's placed database of top-cts-1 with the placed
+The slice as placed, drawn by `make slice-picture` (`scripts/layout_image.py`): the top's database of top-cts-1 with the placed
 partitions of place-10 drawn in their outlines (red frames). Top: input stage dark blue, feed and distribution units
 light blue, registers teal, SRAM macros dark. mdet_engine: lanes light green, selection green, sequencer dark green.
 mdet_output: completion chain yellow, chain constants orange, LLR unit purple. The top's figures rest on stand-in
@@ -146,6 +146,7 @@ Python 3 with pytest and NumPy.
 | `make LEVEL-check-floorplan`, `make check-floorplan-all` | the floorplan and scan rules of a placed level |
 | `make stage-slack-placed` | the stage slack spread over both placed partitions |
 | `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty |
+| `make slice-picture` | the picture above, from the final databases unless `PICTURE_TOP_STAGE` and `PICTURE_BLOCK_STAGE` name other stages |
 | `make signoff` | both partitions to their views and whole sign-off runs, then the top, then the project's own checks and their planted faults; it takes hours and stays out of CI |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
