@@ -45,6 +45,12 @@ output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the distribution bus's spare bit
+[[allow]]
+what = "unread_input"
+names = ["dist_data[255]"]
+reason = "no field of the distribution bus uses bit 255 (the widest, the three diagonal terms, ends at bit 254); the top drives it low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
