@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/mdet_output/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mdet_output/base/6_final.odb"
 gds = "build/flow/results/asap7/mdet_output/base/6_final.gds"
 
+# the top's SRAMs, which the bench simulates around the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mdet_output.sdc"]
