@@ -58,3 +58,5 @@ grt-8 mdet_engine,global route of cts-12 with the engine's layer adjustments,-0.
 top-place-1 mdet,placement of the top with stand-in partition views (estimate),0.0500,0.0,,0,,10514,44841
 top-cts-1 mdet,clock tree of top-place-1 with partition pins balanced (stand-in views; estimate),-0.0094,-0.0139,0.0100,0,,10817,46789
 route-6 mdet_engine,detailed route of grt-8 (stopped in the second iteration; 37173 violations after the first),,,,,37173,,
+logic-cts-12 mdet_engine,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass),,,,,,,
+logic-cts-12 mdet_output,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass after two configuration fixes),,,,,,,

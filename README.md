@@ -76,6 +76,7 @@ stand-in view are estimates.
 | setup at SS, placement parasitics | met before routing | +0.9 ps (place-10) | +0.6 ps (place-10) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 13 extra iterations on M2 to M6, 755 mm, estimated slack -81.5 ps (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 436 mm, estimated slack -106.3 ps (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
+| sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:08, first iteration 28:53 with 37,173 violations, 21.1 GB; stopped after it (route-6) | pin access 6:15, first iteration 39:58 with 16,930 violations, second 53:28 with 3,066, third 46:15 with 2,517, 19.2 GB peak; not finished (route-5) | not run |
 | whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
 
@@ -126,7 +127,6 @@ Open:
 - The top's clock tree balances each partition's clock pin against the insertion delay of a stand-in view; it must be
   redone on the partitions' routed views. Hold at FF was repaired against the partitions' slow view. Two pri_word
   inputs miss setup by 9.4 ps after the top's tree (top-cts-1).
-- The per-region copies of the clock gates have not yet been through the sign-off tool's equivalence check.
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates, and the top's on stand-in
   partition views as well.
 - The stage stamps take blank lines of the settings files into account, so a blank line added to a section redoes the
