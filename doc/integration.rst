@@ -9,9 +9,10 @@ east. The channel processor abuts the west edge, the LLRs leave on the east edge
 core reset and the scan ports are on the north edge. The function, the ports and the registers are given in the
 specification (Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
 
-The slice is not signed off. In three levels both partitions have been placed, given a clock tree and globally routed
-(runs place-8, cts-11 and grt-6), and the top has no database of its own yet. The sizes, pins and budgets below are those of the flow's settings, the constraints and the sign-off
-configuration. What is still missing is listed under Open items.
+The slice is not signed off. Both partitions have been placed, given a clock tree and globally routed (runs place-10,
+cts-12, grt-7 and grt-8), and their detailed routes had not ended when this note was written (route-5, route-6). The
+top has been placed and given its tree on stand-in views of the partitions (top-place-1, top-cts-1). The sizes, pins
+and budgets below are those of the flow's settings, the constraints and the sign-off configuration. What is still missing is listed under Open items.
 
 Outline and orientation
 -----------------------
@@ -130,9 +131,9 @@ and every path between the two clocks is bounded to 1 ns and passes a two-flop s
 slice, Crossings), so the chip may run the two clocks from unrelated sources.
 
 The insertion delay from clk_core and pclk to the slice's registers at each corner is given by the slice's timing
-views, and none has been written yet. The numbers are therefore left out here. The only measurement so far is the
-engine's tree of cts-10 on placement parasitics, whose registers are clocked 208 ps after the pin at FF on average, an
-estimate that the rebuilt tree will replace.
+views, and none has been written yet. The numbers are therefore left out here. On the stand-in views of top-cts-1 the
+partitions' trees took 359.9 ps (engine) and 336.9 ps (mdet_output) from the partition pin to the registers at SS on
+placement parasitics, estimates that the routed views will replace.
 
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
@@ -159,8 +160,8 @@ pclk flip-flops and stays in the top. Chains 0 to 14 hold the clk_core flip-flop
 through a segment in each of the three levels on its way from the top's scan_in[k] to its scan_out[k]. scan_en high selects every scan input and opens every clock gate. Capture
 runs in functional mode. The chains invert, because the scan flip-flops have only an inverted output.
 
-In place-7 the engine's segments held 785 to 786 flops and the output stage's 651 to 655. The top's segments, and
-with them the full lengths, are known once the top is stitched. Each level's flow writes the length and inversion count
+In place-10 the engine's segments held 805 to 806 flops and the output stage's 636. With the top's segments (top-place-1)
+chains 0 to 14 hold 1,917 to 1,919 flops and chain 15 holds 76. Each level's flow writes the length and inversion count
 of each of its segments to ``scan_chains.txt`` among its results.
 
 In shift the synchronizer flip-flops are links of their chains, so both resets must be held inactive while scan_en is

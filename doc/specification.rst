@@ -555,7 +555,8 @@ estimate, so the stage boundary moved back to just after the subtraction: stage 
 negation (38 bits a lane in place of six carry-save rows), and stage 2 selects the magnitude. The estimate then gives
 lane stage 1 an arrival of 691 ps and stage 2 902 ps, which at place-7's wire costs puts both lane stages between about
 +120 and +150 ps. Split over two stages, the lanes' logic leaves about that much slack in each, so the remaining
-spread lies between the lanes and the chain, whose stages sit near zero.
+spread lies between the lanes and the chain, whose stages sit near zero. After placement repair at 60% (run place-10)
+the lane stages read -0.5 and +6.7 ps and the chain's stages -6.0 to +91.4 ps, a spread of 97.4 ps over all 26 stages.
 
 Size
 ----
