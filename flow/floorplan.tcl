@@ -173,23 +173,25 @@ set east_count 0
 foreach port [get_ports {llr_*}] {
   set name [get_name $port]
   lassign [pin_centre $output $name] x y
-  place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.192 0.048} \
+  place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.084 0.024} \
     -force_to_die_boundary
   incr east_count
 }
 
 # north ports
+# Every pin has its layer's minimum width and the length of its minimum area, since other
+# widths are outside the layers' width tables and count as wide metal.
 # The clock enters at the middle of the north edge, where the tree has its root. Each
 # scan chain starts in the top, over the column channel between the SRAMs, and ends
 # straight north of the mdet_output segment that closes it.
 set pin_y $die_y1
 set middle [expr {$die_x1 / 2}]
 place_pin -pin_name clk_core -layer M7 -location [list $middle $pin_y] \
-  -pin_size {0.064 0.256} -force_to_die_boundary
+  -pin_size {0.032 0.084} -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$middle + 1.2}] $pin_y] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.084} -force_to_die_boundary
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle - 1.2}] $pin_y] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.084} -force_to_die_boundary
 
 set heads_x0 [expr {$coef_east + $coef_channel}]
 set heads_x1 [expr {$vec_west - $vec_channel}]
@@ -197,10 +199,10 @@ set head_step [expr {($heads_x1 - $heads_x0) / 15.0}]
 for {set chain 0} {$chain < 15} {incr chain} {
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 \
     -location [list [expr {$heads_x0 + ($chain + 0.5) * $head_step}] $pin_y] \
-    -pin_size {0.048 0.192} -force_to_die_boundary
+    -pin_size {0.024 0.084} -force_to_die_boundary
   lassign [pin_centre $output "scan_out\[$chain\]"] x y
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $pin_y] \
-    -pin_size {0.048 0.192} -force_to_die_boundary
+    -pin_size {0.024 0.084} -force_to_die_boundary
 }
 
 # The APB registers and chain 15 lie north-east of the SRAMs.

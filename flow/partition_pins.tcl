@@ -5,6 +5,14 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set margin 2.0
 
+# pin shapes
+# A pin has its layer's minimum width and the length of its minimum area. The 0.048 um wide
+# pins of place-10 are no width of the layers' width tables, and as wide metal they need
+# 72 nm to every neighbour: route-5's router kept about 200 spacing violations on M4 after
+# its tenth iteration, all at mdet_output's west pins.
+set m4_pin {0.084 0.024}
+set m5_pin {0.024 0.084}
+
 # north edge
 # The clock pin sits at the middle of the north edge, under the top's clock root, with
 # scan_en beside it. Each scan segment takes a slice of the partition from west to east,
@@ -13,9 +21,9 @@ set margin 2.0
 set pin_y $die_y1
 set middle [expr {$die_x1 / 2}]
 place_pin -pin_name clk_core -layer M5 -location [list $middle $pin_y] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size $m5_pin -force_to_die_boundary
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle - 1.2}] $pin_y] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size $m5_pin -force_to_die_boundary
 
 set segments [llength [get_ports {scan_in[*]}]]
 if {$segments == 0 || [llength [get_ports {scan_out[*]}]] != $segments} {
@@ -28,9 +36,9 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     set x [expr {$middle + ($x < $middle ? -2.4 : 2.4)}]
   }
   place_pin -pin_name "scan_in\[$segment\]" -layer M5 -location [list [expr {$x - 0.6}] $pin_y] \
-    -pin_size {0.048 0.192} -force_to_die_boundary
+    -pin_size $m5_pin -force_to_die_boundary
   place_pin -pin_name "scan_out\[$segment\]" -layer M5 -location [list [expr {$x + 0.6}] $pin_y] \
-    -pin_size {0.048 0.192} -force_to_die_boundary
+    -pin_size $m5_pin -force_to_die_boundary
 }
 
 # west and east edges
@@ -93,7 +101,7 @@ if {[info exists ::env(MDET_FACING_EDGE)]} {
   for {set position 0} {$position < $count} {incr position} {
     set track [lindex $tracks end-[expr {int($position * $step)}]]
     place_pin -pin_name [lindex $facing $position] -layer M4 \
-      -location [list $pin_x [expr {$track / double($dbu)}]] -pin_size {0.192 0.048} \
+      -location [list $pin_x [expr {$track / double($dbu)}]] -pin_size $m4_pin \
       -force_to_die_boundary
   }
   set others {}

@@ -60,3 +60,4 @@ top-cts-1 mdet,clock tree of top-place-1 with partition pins balanced (stand-in 
 route-6 mdet_engine,detailed route of grt-8 (stopped in the second iteration; 37173 violations after the first),,,,,37173,,
 logic-cts-12 mdet_engine,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass),,,,,,,
 logic-cts-12 mdet_output,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass after two configuration fixes),,,,,,,
+route-5 mdet_output,detailed route of grt-7 (192 violations after the ninth iteration; spacing at the 0.048 um pins),,,,,192,,

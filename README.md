@@ -18,9 +18,12 @@ run through the sign-off tool whole, so no level is signed off and every sign-of
 - mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins,
   and route globally without overflow. Their stage slack spread is 97.4 ps at placement, inside the 100 ps rule.
 - mdet_output's detailed route (route-5, seven threads) took 40 minutes for its first iteration (16,930 violations),
-  53 and 46 minutes for its second and third (3,066 and 2,517), at 19.2 GB, and was still in its later iterations
-  when this work stopped. mdet_engine's first iteration took 29 minutes (37,173 violations, 21.1 GB), and its run
-  was stopped after it to leave the machine to mdet_output (route-6).
+  53 and 46 minutes for its second and third (3,066 and 2,517), at 19.2 GB, and came down to 192 violations after
+  its ninth. Nearly all of those are M4 spacing markers at its west pins, which the floorplan had drawn 0.048 um wide,
+  a width outside the layer's width table that counts as wide metal. Every pin is now drawn at its layer's minimum
+  width, which changes both partitions' floorplans, so both are to be placed and routed again. mdet_engine's first
+  iteration took 29 minutes (37,173 violations, 21.1 GB), and its run was stopped after it to leave the machine to
+  mdet_output (route-6).
 - The top is floorplanned, placed and has its tree, but only on stand-in views of the partitions written from their
   placed and clock-tree databases (top-place-1, top-cts-1). Its region is at 69.9% of its rows after the tree, at the
   limit of its floorplan rule.
@@ -77,7 +80,7 @@ stand-in view are estimates.
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 13 extra iterations on M2 to M6, 755 mm, estimated slack -81.5 ps (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 436 mm, estimated slack -106.3 ps (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:08, first iteration 28:53 with 37,173 violations, 21.1 GB; stopped after it (route-6) | pin access 6:15, first iteration 39:58 with 16,930 violations, second 53:28 with 3,066, third 46:15 with 2,517, 19.2 GB peak; not finished (route-5) | not run |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:08, first iteration 28:53 with 37,173 violations, 21.1 GB; stopped after it (route-6) | pin access 6:15, first iteration 39:58 with 16,930 violations, second 53:28 with 3,066, third 46:15 with 2,517, 192 after the ninth, 19.2 GB peak; not finished, the last markers at pins drawn too wide (route-5) | not run |
 | whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
 
 ### Project's own checks
@@ -110,6 +113,10 @@ Closed:
 
 Open:
 
+- The pins of place-10 and top-place-1 were drawn 0.048 um wide on M4 and M5 (0.064 um on the top's M7 clock pin),
+  outside the layers' width tables, and mdet_output's router could not clear the spacing markers at them (route-5).
+  The floorplan scripts now draw every pin at its layer's minimum width. No database of that floorplan exists yet, and
+  the figures of place-10 onwards come from the wide pins.
 - No level is routed to the end (route-5, route-6), so no routed ECO, final database, view, sign-off run, flat timing,
   final-netlist period and latency, IR drop or power exists for the three-level slice. Every sign-off item is listed
   in `signoff/pending` for that reason. The detailed routes at 60% are the cost: about 40 to 55 minutes an iteration
