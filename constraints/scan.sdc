@@ -15,7 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers, loads and derates
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on the clock ports, because
+# write_timing_model would add that cell's delay to every arc of the view.
+set driven [expr {[info exists ::env(MDET_VIEWS)] ? [all_inputs -no_clocks] : [all_inputs]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

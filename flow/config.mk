@@ -15,6 +15,7 @@ ifneq ($(MDET_SYNTHESIS),1)
 VIEWS_DIR = $(PROJECT_DIR)/build/views
 export ADDITIONAL_LEFS += $(VIEWS_DIR)/mdet_engine/mdet_engine.lef $(VIEWS_DIR)/mdet_output/mdet_output.lef
 export ADDITIONAL_LIBS += $(VIEWS_DIR)/mdet_engine/mdet_engine_SS.lib $(VIEWS_DIR)/mdet_output/mdet_output_SS.lib
+export ADDITIONAL_GDS   = $(VIEWS_DIR)/mdet_engine/mdet_engine.gds $(VIEWS_DIR)/mdet_output/mdet_output.gds
 endif
 
 # synthesis
