@@ -61,3 +61,5 @@ route-6 mdet_engine,detailed route of grt-8 (stopped in the second iteration; 37
 logic-cts-12 mdet_engine,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass),,,,,,,
 logic-cts-12 mdet_output,logic checks on the cts-12 netlist (equiv structure crossings rtl gatesim pass after two configuration fixes),,,,,,,
 route-5 mdet_output,detailed route of grt-7 (192 violations after the ninth iteration; spacing at the 0.048 um pins),,,,,192,,
+place-11 mdet_engine,placement with pins at minimum width,0.0007,0.0,,,,9520,59680
+place-11 mdet_output,placement with pins at minimum width,0.0008,0.0,,,,7702,53271
