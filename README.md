@@ -16,7 +16,8 @@ run through the sign-off tool whole, so no level is signed off and every sign-of
 `signoff/pending`. What was reached:
 
 - mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins,
-  and route globally without overflow. Their stage slack spread is 97.4 ps at placement, inside the 100 ps rule.
+  and route globally without overflow. Their stage slack spread is 92.9 ps at placement, inside the 100 ps rule
+  (place-11, with the pins redrawn at minimum width; 97.4 ps in place-10).
 - mdet_output's detailed route (route-5, seven threads) took 40 minutes for its first iteration (16,930 violations),
   53 and 46 minutes for its second and third (3,066 and 2,517), at 19.2 GB, and came down to 192 violations after
   its ninth. Nearly all of those are M4 spacing markers at its west pins, which the floorplan had drawn 0.048 um wide,
@@ -76,7 +77,7 @@ stand-in view are estimates.
 | own synthesized cells | 130,000 / 110,000 / 63,000 | 59,660 cells, 12,094 flops | 57,141 cells, 9,541 flops | 43,505 cells, 7,705 flops (synth-5; partitions black-boxed) |
 | signal pins | at most 1,200 a partition | 1,139 | 713 | 614 |
 | outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed, 69.9% after the tree (top-place-1, top-cts-1, stand-in views) |
-| setup at SS, placement parasitics | met before routing | +0.9 ps (place-10) | +0.6 ps (place-10) | +50.0 ps (top-place-1, estimate) |
+| setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 13 extra iterations on M2 to M6, 755 mm, estimated slack -81.5 ps (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 436 mm, estimated slack -106.3 ps (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
@@ -87,8 +88,8 @@ stand-in view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stage slack spread in the lanes and the chain | within 100 ps | 97.4 ps at placement over 26 stages, from -6.0 ps (chain position 2, stage 3) to +91.4 ps (chain position 2, stage 4), lanes within 7.3 ps (pass); on the flat timing of the final netlists not measured | place-10 (`make stage-slack-placed`) |
-| floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10) and on the top (top-place-1, top-cts-1); chains 0 to 14 of 1,917 to 1,919 flops through both partitions' segments, chain 15 of 76 | `make LEVEL-check-floorplan` |
+| stage slack spread in the lanes and the chain | within 100 ps | 92.9 ps at placement over 26 stages, from -9.9 ps (chain position 4, stage 2) to +83.0 ps (chain position 2, stage 4), lanes -2.8 and +26.5 ps (pass); 97.4 ps in place-10; on the flat timing of the final netlists not measured | place-11, place-10 (`make stage-slack-placed`) |
+| floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top (top-place-1, top-cts-1); chains 0 to 14 of 1,917 to 1,919 flops through both partitions' segments, chain 15 of 76 | `make LEVEL-check-floorplan` |
 | flat timing, SLVT share, outline, fanout, scan shift, four-state run on the assembled final netlists | as in the specification | not run: no level has a final netlist | |
 
 ## Open items
@@ -130,7 +131,7 @@ Open:
   leaves M2 and M3 at 63 to 66% for the detailed router.
 - The estimated setup slack at global route is -81.5 ps in mdet_engine and -106.3 ps in mdet_output; the routed ECO
   (`flow/routed_eco.tcl`) has not yet run on a routed partition.
-- The stage slack spread holds at placement with 2.6 ps to spare (97.4 ps); routing may move it past the rule.
+- The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
 - The top's clock tree balances each partition's clock pin against the insertion delay of a stand-in view; it must be
   redone on the partitions' routed views. Hold at FF was repaired against the partitions' slow view. Two pri_word
   inputs miss setup by 9.4 ps after the top's tree (top-cts-1).
