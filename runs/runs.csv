@@ -63,3 +63,5 @@ logic-cts-12 mdet_output,logic checks on the cts-12 netlist (equiv structure cro
 route-5 mdet_output,detailed route of grt-7 (192 violations after the ninth iteration; spacing at the 0.048 um pins),,,,,192,,
 place-11 mdet_engine,placement with pins at minimum width,0.0007,0.0,,,,9520,59680
 place-11 mdet_output,placement with pins at minimum width,0.0008,0.0,,,,7702,53271
+cts-13 mdet_engine,clock tree of place-11,0.0026,0.0,0.0100,,,10213,63873
+cts-13 mdet_output,clock tree of place-11,-0.0002,,0.0100,,,8183,56257
