@@ -62,12 +62,12 @@ stand-in view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles in every run that offers words at once | bench in the CI run of 2d0adc7 (`make bench`) |
-| latency | the same in every run, at most period + 98 = 323 cycles | 274 cycles in all twelve runs | bench in the CI run of 2d0adc7 |
-| testbench | every run passes | 12 of 12 runs (16 of 16 bench items) | bench in the CI run of 2d0adc7 |
-| mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI run of 2d0adc7 |
-| coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit | coverage in the CI run of 2d0adc7 |
-| planted faults of the sign-off configuration | each fails the check it plants | 15 of 15 | faults in the CI run of 2d0adc7 |
+| vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles in every run that offers words at once | bench in the CI runs of 2d0adc7 and 2fc0d4b (`make bench`) |
+| latency | the same in every run, at most period + 98 = 323 cycles | 274 cycles in all twelve runs | bench in the CI runs of 2d0adc7 and 2fc0d4b |
+| testbench | every run passes | 12 of 12 runs (16 of 16 bench items) | bench in the CI runs of 2d0adc7 and 2fc0d4b |
+| mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b |
+| coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit | coverage in the CI runs of 2d0adc7 and 2fc0d4b |
+| planted faults of the sign-off configuration | each fails the check it plants | 15 of 15 | faults in the CI runs of 2d0adc7 and 2fc0d4b |
 | final-netlist period and latency | as on the RTL | not measured: no level has a final netlist yet | |
 
 ### Levels
@@ -110,7 +110,8 @@ Closed:
 - Per-level synthesis from each level's own files, partition outlines at 60%, facing pins of the two partitions on
   shared tracks, per-region copies of wide clock gates, the engine's global route without overflow, the top's
   floorplan, grid, scan splice, placement and clock tree on stand-in views.
-- CI runs its four parts side by side within eight threads, about 20 minutes in place of 79.
+- CI runs its four parts side by side within eight threads. From a clean clone with an empty HOME it passed in 24:46
+  at 2d0adc7 and in 29:52 at 2fc0d4b, with flow runs sharing the machine, in place of 79 minutes one part after another.
 
 Open:
 
