@@ -65,3 +65,4 @@ place-11 mdet_engine,placement with pins at minimum width,0.0007,0.0,,,,9520,596
 place-11 mdet_output,placement with pins at minimum width,0.0008,0.0,,,,7702,53271
 cts-13 mdet_engine,clock tree of place-11,0.0026,0.0,0.0100,,,10213,63873
 cts-13 mdet_output,clock tree of place-11,-0.0002,,0.0100,,,8183,56257
+grt-9 mdet_output,global route of cts-13 on M2 to M5,-0.0534,,,0,,,
