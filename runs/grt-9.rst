@@ -27,5 +27,13 @@ final congestion report gives M2 58%, M3 61%, M4 34% and M5 31% of their adjuste
 mdet_engine
 -----------
 
-The engine's global route was still in pin access when the session's work stopped; its
-figures are not recorded here.
+Pin access took 15:37 and the stage 21:51 at 3.0 GB, with double spacing taken off 716
+gated clock nets. The overflow was gone after 11 extra iterations::
+
+  Total          2000163       1062005           53.10%             0 /  0 /  0
+  [INFO FLW-0009] Clock clk_core slack -37.358
+
+The route is 760 mm long, and the estimated setup slack is -37.4 ps, against -81.5 ps in
+grt-8 with the wide pins.
+
+Both databases are ready for detailed routing, which was not started in this session.

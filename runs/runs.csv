@@ -66,3 +66,4 @@ place-11 mdet_output,placement with pins at minimum width,0.0008,0.0,,,,7702,532
 cts-13 mdet_engine,clock tree of place-11,0.0026,0.0,0.0100,,,10213,63873
 cts-13 mdet_output,clock tree of place-11,-0.0002,,0.0100,,,8183,56257
 grt-9 mdet_output,global route of cts-13 on M2 to M5,-0.0534,,,0,,,
+grt-9 mdet_engine,global route of cts-13 with the engine's layer adjustments,-0.0374,,,0,,,

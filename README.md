@@ -15,8 +15,8 @@ completion chain, LLR unit). Every path between levels runs from a register to a
 run through the sign-off tool whole, so no level is signed off and every sign-off item of every level stands in
 `signoff/pending`. What was reached:
 
-- mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins,
-  and route globally without overflow. Their stage slack spread is 92.9 ps at placement, inside the 100 ps rule
+- mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins
+  (mdet_output 0.2 ps short in cts-13), and route globally without overflow (grt-9), ready for detailed routing. Their stage slack spread is 92.9 ps at placement, inside the 100 ps rule
   (place-11, with the pins redrawn at minimum width; 97.4 ps in place-10).
 - mdet_output's detailed route (route-5, seven threads) took 40 minutes for its first iteration (16,930 violations),
   53 and 46 minutes for its second and third (3,066 and 2,517), at 19.2 GB, and came down to 192 violations after
@@ -79,7 +79,7 @@ stand-in view are estimates.
 | outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed, 69.9% after the tree (top-place-1, top-cts-1, stand-in views) |
 | setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
-| global route | no overflow | none after 13 extra iterations on M2 to M6, 755 mm, estimated slack -81.5 ps (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
+| global route | no overflow | none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:08, first iteration 28:53 with 37,173 violations, 21.1 GB; stopped after it (route-6) | pin access 6:15, first iteration 39:58 with 16,930 violations, second 53:28 with 3,066, third 46:15 with 2,517, 192 after the ninth, 19.2 GB peak; not finished, the last markers at pins drawn too wide (route-5) | not run |
 | whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
@@ -130,7 +130,7 @@ Open:
 - mdet_engine needs more vertical tracks at 60% than the partitions' layer adjustments leave: it routes globally only
   with its own adjustments (0.25 on M3, 0.10 on M5) and with single spacing on its gated clock trees (grt-8), which
   leaves M2 and M3 at 63 to 66% for the detailed router.
-- The estimated setup slack at global route is -81.5 ps in mdet_engine (grt-8) and -53.4 ps in mdet_output (grt-9); the routed ECO
+- The estimated setup slack at global route is -37.4 ps in mdet_engine and -53.4 ps in mdet_output (grt-9); the routed ECO
   (`flow/routed_eco.tcl`) has not yet run on a routed partition.
 - The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
 - The top's clock tree balances each partition's clock pin against the insertion delay of a stand-in view; it must be
