@@ -59,6 +59,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The resizer builds its buffer trees from the global router's routes. On a routed database
+# those that start_incremental leaves do not reach every pin, and repair stopped with
+# RSZ-0074 ("found route to 1 pins, expected 2") on a small routed test block. The router's
+# routes are cleared here, and have_routes loads the stored guides of every net in their
+# place, since it loads them whenever the router holds none. With that the test block's
+# setup and hold repair ran and its changed nets routed clean.
+grt::clear_route_guides
+puts "eco: global routes loaded from the stored guides: [grt::have_routes]"
 
 # setup, only where the routed wires miss it: resizing and new buffers, no removal
 if {[sta::worst_slack -max] < 0} {
@@ -70,7 +78,10 @@ if {[sta::worst_slack -max] < 0} {
 # In signoff-1 the worst setup path ran behind a 140 ps hold buffer that the tree stage had
 # put on a launch register, so hold repair here may not spend the setup slack it finds.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# The margin covers what the ECO's own route and extraction change (3.5 ps of hold on the
+# small routed test block) and the hold that a block loses in flat timing with its
+# neighbours' parasitics.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 10 -max_buffer_percent 2} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message

@@ -67,3 +67,4 @@ cts-13 mdet_engine,clock tree of place-11,0.0026,0.0,0.0100,,,10213,63873
 cts-13 mdet_output,clock tree of place-11,-0.0002,,0.0100,,,8183,56257
 grt-9 mdet_output,global route of cts-13 on M2 to M5,-0.0534,,,0,,,
 grt-9 mdet_engine,global route of cts-13 with the engine's layer adjustments,-0.0374,,,0,,,
+eco-trial-1 gcd,routed ECO on the flow's gcd example (setup -69.6 to -64.8 ps; hold -22.9 to +8.7 ps; 0 violations after its route),-0.0648,,0.0087,,0,,
