@@ -16,22 +16,27 @@ run through the sign-off tool whole, so no level is signed off and every sign-of
 `signoff/pending`. What was reached:
 
 - mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins
-  (mdet_output 0.2 ps short in cts-13), and route globally without overflow (grt-9), ready for detailed routing. Their stage slack spread is 92.9 ps at placement, inside the 100 ps rule
-  (place-11, with the pins redrawn at minimum width; 97.4 ps in place-10).
-- mdet_output's detailed route (route-5, seven threads) took 40 minutes for its first iteration (16,930 violations),
-  53 and 46 minutes for its second and third (3,066 and 2,517), at 19.2 GB, and came down to 192 violations after
-  its ninth. Nearly all of those are M4 spacing markers at its west pins, which the floorplan had drawn 0.048 um wide,
-  a width outside the layer's width table that counts as wide metal. Every pin is now drawn at its layer's minimum
-  width, which changes both partitions' floorplans, so both are to be placed and routed again. mdet_engine's first
-  iteration took 29 minutes (37,173 violations, 21.1 GB), and its run was stopped after it to leave the machine to
-  mdet_output (route-6).
+  (mdet_output 0.2 ps short in cts-13), and route globally without overflow (grt-9). Their stage slack spread is
+  92.9 ps at placement, inside the 100 ps rule (place-11, with the pins drawn at minimum width; 97.4 ps in place-10).
+- mdet_output's detailed route (route-7, seven threads) ended with no violations after 4:53:36: 37 minutes for its
+  first iteration (14,986 violations) at a 19.6 GB peak, 92 violations after the fourth, then one-thread iterations
+  of 14 minutes to 1:10 for the last few. With the pins at minimum width, route-5's M4 spacing markers did not come
+  back. Its routed ECO found setup at -68.1 ps and hold at +1.7 ps on the routed wires' extraction, and had not ended
+  at this commit, so mdet_output has no final database or sign-off run yet.
+- mdet_engine's detailed route (route-7) took 30 minutes for its first iteration (37,254 violations) and stood at
+  about 11,500 over its second and third, then fell to 1,815, 618, 200, 168 and 133 in the fourth to eighth. Its memory
+  reached 23.96 GB, at the 24 GB that a level may take. It had not ended at this commit.
+- The routed ECO (`flow/routed_eco.tcl`) stopped in setup repair with RSZ-0074 on a routed database; it now loads the
+  global routes from the stored guides, and on a small routed trial block it took hold from -22.9 to +8.7 ps and
+  routed its changes clean (eco-trial-1). It has not yet run on a routed partition.
 - The top is floorplanned, placed and has its tree, but only on stand-in views of the partitions written from their
   placed and clock-tree databases (top-place-1, top-cts-1). Its region is at 69.9% of its rows after the tree, at the
   limit of its floorplan rule.
 
-The causes are time and density. At 60% the partitions' detailed routes need more than two and a half hours each at seven threads,
-so the two partitions, their ECOs and sign-off runs, and then the top cannot all run inside one working session. The
-die is locked, and the partitions cannot grow without pushing the top's own logic and SRAMs past its density rule.
+The causes are time and density. At 60% the partitions' detailed routes take close to five hours each at seven
+threads, most of mdet_output's in its last one-thread iterations, so a route, its ECO and a sign-off run do not fit in
+one working session. The die is locked, and the partitions cannot grow without pushing the
+top's own logic and SRAMs past its density rule.
 
 ![The assembled slice, placed](runs/slice-placed.png)
 
@@ -81,7 +86,7 @@ stand-in view are estimates.
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:08, first iteration 28:53 with 37,173 violations, 21.1 GB; stopped after it (route-6) | pin access 6:15, first iteration 39:58 with 16,930 violations, second 53:28 with 3,066, third 46:15 with 2,517, 192 after the ninth, 19.2 GB peak; not finished, the last markers at pins drawn too wide (route-5) | not run |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:36, iterations of 30:04, 44:10 and 36:53 with 37,254, 11,497 and 11,888 violations, 23.96 GB when the kernel ended it in the fourth (a trial session beside it took 6.7 GB); the second attempt repeated those figures, then 1,815, 618, 200, 168 and 133 violations after iterations 3 to 7 (22:47, 5:36, 2:46, 2:25, 2:45); not ended at this commit (route-7) | pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 4:53:36 in all, 19.6 GB peak (route-7) | not run |
 | whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
 
 ### Project's own checks
@@ -110,28 +115,37 @@ Closed:
 - Per-level synthesis from each level's own files, partition outlines at 60%, facing pins of the two partitions on
   shared tracks, per-region copies of wide clock gates, the engine's global route without overflow, the top's
   floorplan, grid, scan splice, placement and clock tree on stand-in views.
+- Partition pins at their layers' minimum width: route-5's M4 spacing markers at the 0.048 um pins did not come back
+  in mdet_output's route-7, which had 92 violations after four iterations where route-5 had 2,517 after three.
+- The routed ECO runs on a routed database: with the global routes loaded from the stored guides, setup repair no
+  longer stops with RSZ-0074, and a small routed trial block's hold went from -22.9 to +8.7 ps with its changed nets
+  routed clean (eco-trial-1, `scripts/eco_trial/run.sh`).
 - CI runs its four parts side by side within eight threads. From a clean clone with an empty HOME it passed in 24:46
   at 2d0adc7 and in 29:52 at 2fc0d4b, with flow runs sharing the machine, in place of 79 minutes one part after another.
 
 Open:
 
-- The pins of place-10 and top-place-1 were drawn 0.048 um wide on M4 and M5 (0.064 um on the top's M7 clock pin),
-  outside the layers' width tables, and mdet_output's router could not clear the spacing markers at them (route-5).
-  The floorplan scripts now draw every pin at its layer's minimum width. No database of that floorplan exists yet, and
-  the figures of place-10 onwards come from the wide pins.
-- No level is routed to the end (route-5, route-6), so no routed ECO, final database, view, sign-off run, flat timing,
-  final-netlist period and latency, IR drop or power exists for the three-level slice. Every sign-off item is listed
-  in `signoff/pending` for that reason. The detailed routes at 60% are the cost: about 40 to 55 minutes an iteration
-  for the first three iterations of mdet_output, and both partitions, their ECOs, views and sign-off runs need more
-  than one working session before the top can be routed on real views.
+- No level has a final database, so no view, sign-off run, flat timing, final-netlist period and latency, IR drop
+  or power exists for the three-level slice. Every sign-off item is listed in `signoff/pending` for that reason.
+  mdet_output routed clean in 4:53 (route-7), most of it in the router's last one-thread iterations, and its ECO was
+  running at this commit; so was mdet_engine's route.
+- mdet_engine routes slowly at its 60% outline: its violations stood at about 11,500 after its second and third
+  iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell, and its
+  router reached 23.96 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
+  top's region, which is at its density rule already.
+- The kernel's out-of-memory killer ended the engine's first route-7 attempt after 2:12 when a trial session took
+  6.7 GB beside the two routers, which left the machine about 5 GB. Trials beside the routes now run under a memory
+  cap (`scripts/eco_trial/run.sh`).
 - The top's region is at 69.9% of its rows after the tree on stand-in views, against its floorplan rule's 70%, so
   repair after routing will pass it (top-cts-1). The die is locked and the partitions are at the plan's 60%, so the
   rule or the top's own logic (mainly the vector context) has to give.
 - mdet_engine needs more vertical tracks at 60% than the partitions' layer adjustments leave: it routes globally only
   with its own adjustments (0.25 on M3, 0.10 on M5) and with single spacing on its gated clock trees (grt-8), which
   leaves M2 and M3 at 63 to 66% for the detailed router.
-- The estimated setup slack at global route is -37.4 ps in mdet_engine and -53.4 ps in mdet_output (grt-9); the routed ECO
-  (`flow/routed_eco.tcl`) has not yet run on a routed partition.
+- The estimated setup slack at global route is -37.4 ps in mdet_engine and -53.4 ps in mdet_output (grt-9); the routed
+  ECO has run only on the trial block, where setup repair on routed wires gained 4.8 of 69.6 ps, since the resizer
+  times the nets it touches on its own estimates, and where `repair_design` ran out of a 3 GB cap at a 60 ps slew
+  limit on every net (eco-trial-1). Its time and memory on a routed partition are not known.
 - The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
 - The top's clock tree balances each partition's clock pin against the insertion delay of a stand-in view; it must be
   redone on the partitions' routed views. Hold at FF was repaired against the partitions' slow view. Two pri_word
