@@ -40,8 +40,11 @@ flavour), cloned 4, inserted one setup buffer and 44 hold buffers, and 35 buffer
 nets for slew; the resizer's own figures after it were setup +0.2 ps and hold +10.0 ps.
 Ten pins stayed over the 320 ps slew limit in its report, all on the enable net of
 chain position 0's completion clock gate and its eleven region copies (up to 382 ps).
-The ECO then moved or resized 97 cells and routed 597 nets again; it had not ended at
-this record's commit.
+The ECO then moved or resized 97 cells and marked 597 nets to route again. Its detailed
+route did not keep to them: it ran pin access again (9:05) and its first iteration went
+over the whole partition, with 1,733 violations at 40% after 14 minutes and 18.3 GB, much
+as the first route had. An ECO route on this router costs the better part of a full
+route. It had not ended at this record's commit.
 
 mdet_engine
 -----------
@@ -72,6 +75,8 @@ iteration      time      violations
 5              2:46      200
 6              2:25      168
 7              2:45      133
+8              short     49
+9 to 15        tiles     14, then 2
 ============== ========= ============
 
 The engine's first iteration is inside the 45 minutes, and its memory reached 23.96 GB,

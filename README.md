@@ -11,8 +11,8 @@ west to east: the top `mdet` (input stage with the four SRAM macros, registers, 
 hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection) and `mdet_output` (chain constants,
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
-**The slice is not signed off.** No level of the three-level slice has been detailed-routed to the end or
-run through the sign-off tool whole, so no level is signed off and every sign-off item of every level stands in
+**The slice is not signed off.** No level of the three-level slice has a final database or has been run
+through the sign-off tool whole, so no level is signed off and every sign-off item of every level stands in
 `signoff/pending`. What was reached:
 
 - mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins
@@ -21,10 +21,11 @@ run through the sign-off tool whole, so no level is signed off and every sign-of
 - mdet_output's detailed route (route-7, seven threads) ended with no violations after 4:53:36: 37 minutes for its
   first iteration (14,986 violations) at a 19.6 GB peak, 92 violations after the fourth, then one-thread iterations
   of 14 minutes to 1:10 for the last few. With the pins at minimum width, route-5's M4 spacing markers did not come
-  back. Its routed ECO found setup at -68.1 ps and hold at +1.7 ps on the routed wires' extraction, and had not ended
-  at this commit, so mdet_output has no final database or sign-off run yet.
+  back. Its routed ECO found setup at -68.1 ps and hold at +1.7 ps on the routed wires' extraction and repaired them in
+  the resizer's own figures, but its detailed route went over the whole partition again, much as the first route
+  had, and had not ended at this commit, so mdet_output has no final database or sign-off run yet.
 - mdet_engine's detailed route (route-7) took 30 minutes for its first iteration (37,254 violations) and stood at
-  about 11,500 over its second and third, then fell to 1,815, 618, 200, 168 and 133 in the fourth to eighth. Its memory
+  about 11,500 over its second and third, then fell to 1,815, 618, 200, 168, 133 and 49 in the fourth to ninth and to 2 in its tile iterations. Its memory
   reached 23.96 GB, at the 24 GB that a level may take. It had not ended at this commit.
 - The routed ECO (`flow/routed_eco.tcl`) stopped in setup repair with RSZ-0074 on a routed database; it now loads the
   global routes from the stored guides, and on a small routed trial block it took hold from -22.9 to +8.7 ps and
@@ -142,8 +143,10 @@ Open:
 - mdet_engine needs more vertical tracks at 60% than the partitions' layer adjustments leave: it routes globally only
   with its own adjustments (0.25 on M3, 0.10 on M5) and with single spacing on its gated clock trees (grt-8), which
   leaves M2 and M3 at 63 to 66% for the detailed router.
+- The routed ECO's detailed route reruns pin access and an iteration over the whole partition (route-7), so one ECO
+  round costs the better part of a full route; an ECO that keeps the unchanged nets' wires is not yet found.
 - The estimated setup slack at global route is -37.4 ps in mdet_engine and -53.4 ps in mdet_output (grt-9); the routed
-  ECO has run only on the trial block, where setup repair on routed wires gained 4.8 of 69.6 ps, since the resizer
+  ECO has finished only on the trial block, where setup repair on routed wires gained 4.8 of 69.6 ps, since the resizer
   times the nets it touches on its own estimates, and where `repair_design` ran out of a 3 GB cap at a 60 ps slew
   limit on every net (eco-trial-1). Its time and memory on a routed partition are not known.
 - The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
