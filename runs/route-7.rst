@@ -76,15 +76,17 @@ iteration      time      violations
 6              2:25      168
 7              2:45      133
 8              short     49
-9 to 15        tiles     14, then 2
+9 to 16        tiles     14, 2, then 0
+all            3:15:23   0
 ============== ========= ============
 
-The engine's first iteration is inside the 45 minutes, and its memory reached 23.96 GB,
-at the 24 GB that a level may take. Its violations stood at about 11,500 over its second
+The engine's first iteration is inside the 45 minutes, and its memory reached 23.8 GB
+(23.96 GB in the first attempt), at the 24 GB that a level may take. Its violations stood at about 11,500 over its second
 and third iterations, where mdet_output's were 1,646, mostly M2 end-of-line keep-outs
 (9,684 after the first) and shorts on M2 and M3: the selection needs more of M2 and M3
 than its 60% outline leaves (grt-8 left them at 63 to 66% of their adjusted capacity).
-It had not ended at this record's commit.
+It ended with no violations after 3:15:23 (the router 3:00:59), at a peak of 23.8 GB, and
+its routed ECO started at this record's commit.
 
 Not checked
 -----------

@@ -69,4 +69,4 @@ grt-9 mdet_output,global route of cts-13 on M2 to M5,-0.0534,,,0,,,
 grt-9 mdet_engine,global route of cts-13 with the engine's layer adjustments,-0.0374,,,0,,,
 eco-trial-1 gcd,routed ECO on the flow's gcd example (setup -69.6 to -64.8 ps; hold -22.9 to +8.7 ps; 0 violations after its route),-0.0648,,0.0087,,0,,
 route-7 mdet_output,detailed route of grt-9 (no violations after 4:53:36; 19.6 GB peak),,,,,0,,
-route-7 mdet_engine,detailed route of grt-9 (2 violations in its tile iterations; 23.96 GB at the kernel's kill of the first attempt; not ended at this commit),,,,,2,,
+route-7 mdet_engine,detailed route of grt-9 (no violations after 3:15:23; 23.8 GB peak; a first attempt ended by the kernel at 23.96 GB),,,,,0,,

@@ -24,17 +24,18 @@ through the sign-off tool whole, so no level is signed off and every sign-off it
   back. Its routed ECO found setup at -68.1 ps and hold at +1.7 ps on the routed wires' extraction and repaired them in
   the resizer's own figures, but its detailed route went over the whole partition again, much as the first route
   had, and had not ended at this commit, so mdet_output has no final database or sign-off run yet.
-- mdet_engine's detailed route (route-7) took 30 minutes for its first iteration (37,254 violations) and stood at
-  about 11,500 over its second and third, then fell to 1,815, 618, 200, 168, 133 and 49 in the fourth to ninth and to 2 in its tile iterations. Its memory
-  reached 23.96 GB, at the 24 GB that a level may take. It had not ended at this commit.
+- mdet_engine's detailed route (route-7) ended with no violations after 3:15:23 (router 3:00:59): 30 minutes for its
+  first iteration (37,254 violations), about 11,500 over its second and third, then 1,815, 618, 200, 168, 133 and 49
+  in the fourth to ninth and none after its tile iterations. Its memory reached 23.8 GB, at the 24 GB that a level may
+  take. Its routed ECO started at this commit.
 - The routed ECO (`flow/routed_eco.tcl`) stopped in setup repair with RSZ-0074 on a routed database; it now loads the
   global routes from the stored guides, and on a small routed trial block it took hold from -22.9 to +8.7 ps and
-  routed its changes clean (eco-trial-1). It has not yet run on a routed partition.
+  routed its changes clean (eco-trial-1). No partition's ECO has finished yet.
 - The top is floorplanned, placed and has its tree, but only on stand-in views of the partitions written from their
   placed and clock-tree databases (top-place-1, top-cts-1). Its region is at 69.9% of its rows after the tree, at the
   limit of its floorplan rule.
 
-The causes are time and density. At 60% the partitions' detailed routes take close to five hours each at seven
+The causes are time and density. At 60% the partitions' detailed routes take three to five hours each at seven
 threads, most of mdet_output's in its last one-thread iterations, so a route, its ECO and a sign-off run do not fit in
 one working session. The die is locked, and the partitions cannot grow without pushing the
 top's own logic and SRAMs past its density rule.
@@ -87,7 +88,7 @@ stand-in view are estimates.
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | pin access 8:36, iterations of 30:04, 44:10 and 36:53 with 37,254, 11,497 and 11,888 violations, 23.96 GB when the kernel ended it in the fourth (a trial session beside it took 6.7 GB); the second attempt repeated those figures, then 1,815, 618, 200, 168 and 133 violations after iterations 3 to 7 (22:47, 5:36, 2:46, 2:25, 2:45); not ended at this commit (route-7) | pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 4:53:36 in all, 19.6 GB peak (route-7) | not run |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 3:15:23: pin access 10:56, iterations of 31:09, 45:32, 40:25 and 22:47 with 37,254, 11,497, 11,888 and 1,815 violations, then 618, 200, 168, 133, 49 and tile iterations to none, 23.8 GB peak (route-7); a first attempt was ended by the kernel at 23.96 GB when a trial session beside it took 6.7 GB | no violations after 4:53:36: pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 19.6 GB peak (route-7) | not run |
 | whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
 
 ### Project's own checks
@@ -128,11 +129,11 @@ Open:
 
 - No level has a final database, so no view, sign-off run, flat timing, final-netlist period and latency, IR drop
   or power exists for the three-level slice. Every sign-off item is listed in `signoff/pending` for that reason.
-  mdet_output routed clean in 4:53 (route-7), most of it in the router's last one-thread iterations, and its ECO was
-  running at this commit; so was mdet_engine's route.
-- mdet_engine routes slowly at its 60% outline: its violations stood at about 11,500 after its second and third
-  iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell, and its
-  router reached 23.96 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
+  Both partitions routed clean (route-7: mdet_output in 4:53, most of it in the router's last one-thread
+  iterations, mdet_engine in 3:15), and their routed ECOs were running at this commit.
+- mdet_engine routes close to its limits at its 60% outline: its violations stood at about 11,500 after its second
+  and third iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell to
+  none, and its router reached 23.8 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
   top's region, which is at its density rule already.
 - The kernel's out-of-memory killer ended the engine's first route-7 attempt after 2:12 when a trial session took
   6.7 GB beside the two routers, which left the machine about 5 GB. Trials beside the routes now run under a memory
