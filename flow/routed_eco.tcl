@@ -92,10 +92,45 @@ if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 10 -max_buffe
 # slew, capacitance and fanout on the routed wires
 # Repair after the tree saw only estimated wires, and 181 pins broke the slew limit at
 # sign-off (signoff-1).
+# One pass leaves misses on the nets that it created itself: on mdet_output ten pins of a
+# clock-gate enable net stayed over the limit behind the pass's own buffers (up to 382 ps
+# against 320), so up to two more passes take those nets.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+for {set pass 2} {$pass <= 3} {incr pass} {
+  set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [sta::max_fanout_violation_count]}]
+  if {$left == 0} {
+    break
+  }
+  puts "eco: design repair pass $pass for $left slew, capacitance and fanout misses"
+  repair_design -slew_margin 10 -cap_margin 10
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Design repair's buffers cost setup: in mdet_engine 267 hold buffers left setup at +0.1 ps,
+# and the 336 slew buffers after them took it to -137.7 ps. Setup is repaired again, then
+# hold once more with the same setup margin, so that the stage ends on both.
+if {[sta::worst_slack -max] < 0} {
+  puts "eco: setup repaired again after design repair"
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  report_worst_slack -max -digits 3
+}
+if {[sta::worst_slack -min] < 0} {
+  puts "eco: hold repaired again after design repair"
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 10 -max_buffer_percent 1} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at its buffer cap"
+  }
+  report_worst_slack -min -digits 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # only new and resized cells move into legal places
 set locked {}
