@@ -74,3 +74,7 @@ export SKIP_REPORT_METRICS  = 1
 # Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and
 # global routing would repeat it on every endpoint, so global routing repairs nothing.
 export SKIP_INCREMENTAL_REPAIR = 1
+# routed eco
+# The routed ECO repairs setup by threshold-voltage swaps only and changes no wire
+# (flow/routed_eco.tcl): its buffer repairs stopped the router with DRT-1231 (eco-1).
+export ECO_REROUTE = 0

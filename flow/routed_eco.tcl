@@ -68,6 +68,74 @@ global_route -start_incremental
 grt::clear_route_guides
 puts "eco: global routes loaded from the stored guides: [grt::have_routes]"
 
+# Without ECO_REROUTE the stage changes no wire: setup is repaired by threshold-voltage
+# swaps alone, which keep each cell's size and pin shapes, and hold, slew, capacitance and
+# fanout are only reported. The router of this flow stopped with DRT-1231 (a pin without
+# an access point inside a routing tile) on nets that the buffer repairs had changed, in
+# both partitions and in every retry (eco-1), so the repairs that need new wires wait for
+# a router that takes them.
+proc eco_master_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  return $shape
+}
+if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  }
+  # Every cell stays where it was, with its pins in the same places, and every net keeps
+  # its pins, so the routed wires still connect.
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $place_before $name]} {
+      error "eco: $name is new, but this stage may not add cells"
+    }
+    lassign [dict get $place_before $name] location master
+    if {$location ne [$inst getLocation]} {
+      error "eco: $name moved"
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      set old [[ord::get_db] findMaster $master]
+      if {[eco_master_shape $old] ne [eco_master_shape [$inst getMaster]]} {
+        error "eco: $name changed from $master to [[$inst getMaster] getName], whose pins differ"
+      }
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $place_before]} {
+    error "eco: cells were removed"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+      error "eco: the pins of net $name changed"
+    }
+  }
+  puts "eco: $swapped cells swapped to another threshold voltage, no wire changed"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  global_route -end_incremental
+  orfs_write_db $routed
+  exit
+}
+
+
 # setup, only where the routed wires miss it: resizing and new buffers, no removal
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
