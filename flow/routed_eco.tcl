@@ -124,14 +124,27 @@ if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
       error "eco: the pins of net $name changed"
     }
   }
-  puts "eco: $swapped cells swapped to another threshold voltage, no wire changed"
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  global_route -end_incremental
-  orfs_write_db $routed
+  # The resizer's global-route updates take the wires off every net of a swapped cell, so
+  # this session writes no database: the swaps go to a list, which a session without a
+  # router applies to the routed database (flow/eco_apply_swaps.tcl).
+  set swaps_file $::env(RESULTS_DIR)/5_2_eco_swaps.txt
+  set file [open $swaps_file w]
+  foreach inst [$block getInsts] {
+    set master [lindex [dict get $place_before [$inst getName]] 1]
+    if {$master ne [[$inst getMaster] getName]} {
+      puts $file [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  close $file
+  puts "eco: $swapped cells to swap to another threshold voltage"
+  file delete $routed
+  exec env ECO_SWAPS=$swaps_file $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    [file join [file dirname [info script]] eco_apply_swaps.tcl] >@ stdout 2>@ stderr
   exit
 }
 

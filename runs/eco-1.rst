@@ -82,7 +82,7 @@ fanout misses are reported and left for sign-off to measure. Setup repair on bot
 partitions was mostly or wholly swaps (mdet_engine 44 of 44 moves, mdet_output 80 of 102
 resizes).
 
-The stage without new wires (commit of this record): the resizer crashed in its first swap
+The stage without new wires (commit ea849ae): the resizer crashed in its first swap
 (signal 11 in the global router's dirty-net callback) until the global routes were loaded
 as in the full stage; with them:
 
@@ -100,6 +100,16 @@ slew, not repaired               misses up to 706 ps on   misses up to 514 ps on
                                  the selection's region   the chain's and the chain
                                  clock-gate copies        constants' clock gates
 ================================ ======================== ========================
+
+Those databases were not fit to sign: the first sign-off run on mdet_output's found 402 of
+56,287 nets open in its LVS trace (for example pos6_stage4_path[21]'s QN on M1 not reaching
+the hold buffer hold9793) and the same 402 nets without parasitics. They are the nets of
+the 136 swapped cells: the resizer's global-route updates during the swaps take the wires
+off the nets they mark. A check that every net keeps its wire entries was added to the
+stage and failed at once in both partitions (mdet_output on net8845, mdet_engine on
+_0766_). The stage now writes the chosen swaps to a list and applies them in a session of
+its own without a router (``flow/eco_apply_swaps.tcl``), which checks every net's wire
+again before it writes the database.
 
 The worst slew misses are on scan enable: the clock-gate copies per region
 (``flow/clock_gate_split.tcl``) join the scan enable net in the tree stage, after
