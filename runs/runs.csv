@@ -70,3 +70,7 @@ grt-9 mdet_engine,global route of cts-13 with the engine's layer adjustments,-0.
 eco-trial-1 gcd,routed ECO on the flow's gcd example (setup -69.6 to -64.8 ps; hold -22.9 to +8.7 ps; 0 violations after its route),-0.0648,,0.0087,,0,,
 route-7 mdet_output,detailed route of grt-9 (no violations after 4:53:36; 19.6 GB peak),,,,,0,,
 route-7 mdet_engine,detailed route of grt-9 (no violations after 3:15:23; 23.8 GB peak; a first attempt ended by the kernel at 23.96 GB),,,,,0,,
+eco-1 mdet_engine,routed ECO of route-7: 44 threshold-voltage swaps and no wire changed; buffer repairs' routes stopped with DRT-1231 in every try (resizer setup -52.0 to +0.10 ps; hold -29.4 ps not repaired),0.0001,,-0.0294,,0,,
+eco-1 mdet_output,routed ECO of route-7: 136 threshold-voltage swaps and no wire changed; buffer repairs' routes stopped with DRT-1231 (resizer setup -68.1 to -5.7 ps; hold +1.7 ps),-0.0057,-0.0881,0.0017,,0,,
+signoff-2 mdet_engine,whole sign-off run on the eco-1 final database: SIGNOFF FAIL; open setup (SS func) hold (FF) slew capacitance clock slew,-0.0105,-0.0486,-0.0294,,0,10212.9,61236
+signoff-2 mdet_output,whole sign-off run on the eco-1 final database: SIGNOFF FAIL; open setup (SS func) and slew,-0.0211,-2.34,0.0017,,0,8182.75,55794

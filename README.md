@@ -11,34 +11,30 @@ west to east: the top `mdet` (input stage with the four SRAM macros, registers, 
 hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection) and `mdet_output` (chain constants,
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
-**The slice is not signed off.** No level of the three-level slice has a final database or has been run
-through the sign-off tool whole, so no level is signed off and every sign-off item of every level stands in
-`signoff/pending`. What was reached:
+**The slice is not signed off.** Both partitions have final databases and have been through whole sign-off
+runs, and both fail (signoff-2, SIGNOFF FAIL); the top has no routed database. The misses, each in
+`signoff/pending` with its figure and cause:
 
-- mdet_engine and mdet_output are placed at 60%, have their clock trees with setup and hold met at the flow's margins
-  (mdet_output 0.2 ps short in cts-13), and route globally without overflow (grt-9). Their stage slack spread is
-  92.9 ps at placement, inside the 100 ps rule (place-11, with the pins drawn at minimum width; 97.4 ps in place-10).
-- mdet_output's detailed route (route-7, seven threads) ended with no violations after 4:53:36: 37 minutes for its
-  first iteration (14,986 violations) at a 19.6 GB peak, 92 violations after the fourth, then one-thread iterations
-  of 14 minutes to 1:10 for the last few. With the pins at minimum width, route-5's M4 spacing markers did not come
-  back. Its routed ECO found setup at -68.1 ps and hold at +1.7 ps on the routed wires' extraction and repaired them in
-  the resizer's own figures, but its detailed route went over the whole partition again, much as the first route
-  had, and had not ended at this commit, so mdet_output has no final database or sign-off run yet.
-- mdet_engine's detailed route (route-7) ended with no violations after 3:15:23 (router 3:00:59): 30 minutes for its
-  first iteration (37,254 violations), about 11,500 over its second and third, then 1,815, 618, 200, 168, 133 and 49
-  in the fourth to ninth and none after its tile iterations. Its memory reached 23.8 GB, at the 24 GB that a level may
-  take. Its routed ECO started at this commit.
-- The routed ECO (`flow/routed_eco.tcl`) stopped in setup repair with RSZ-0074 on a routed database; it now loads the
-  global routes from the stored guides, and on a small routed trial block it took hold from -22.9 to +8.7 ps and
-  routed its changes clean (eco-trial-1). No partition's ECO has finished yet.
-- The top is floorplanned, placed and has its tree, but only on stand-in views of the partitions written from their
-  placed and clock-tree databases (top-place-1, top-cts-1). Its region is at 69.9% of its rows after the tree, at the
-  limit of its floorplan rule.
+- mdet_engine: setup at SS in func mode -10.5 ps (10 endpoints); hold at FF -29.4 ps (32 scan-in endpoints in the
+  selection's stores); 1,157 pins over the 320 ps slew limit at SS, worst 706 ps on the scan enable pins of the
+  per-region clock-gate copies; one pin 1 fF over its capacitance limit; clock slew at TT 123.1 ps against 60 at
+  292 of 12,088 clock pins.
+- mdet_output: setup at SS in func mode -21.1 ps (303 endpoints, -2.34 ns in all); 179 pins over the slew limit at
+  SS, worst 514 ps, on the same kind of scan enable pins.
+- mdet (top): not routed; every sign-off item stands in `signoff/pending`. Its placement and tree were redone on
+  the partitions' final views (top-cts-2), and its global route is the next step.
 
-The causes are time and density. At 60% the partitions' detailed routes take three to five hours each at seven
-threads, most of mdet_output's in its last one-thread iterations, so a route, its ECO and a sign-off run do not fit in
-one working session. The die is locked, and the partitions cannot grow without pushing the
-top's own logic and SRAMs past its density rule.
+Everything else that sign-off judges on the partitions passes in signoff-2: router violations, DRC in the judged
+windows, LVS (the GDS's metal and vias traced to the cells' pins), IR drop (0.30% and 0.28%), equivalence, RTL,
+structure, crossings, the gate-level bench, the bench, coverage and mutants.
+
+The causes. The routed ECO cannot add cells: every try at routing its buffers stopped the router with DRT-1231 (a
+pin without an access point inside a routing tile) in both partitions, on register pins that had routed in the first
+route (eco-1). The ECO therefore repairs setup by threshold-voltage swaps alone, which keep every wire, and the hold,
+slew and capacitance repairs that need buffers wait. The slew misses come from the per-region clock-gate copies that
+join the scan enable net in the tree stage, after placement's design repair has buffered it; that is fixed at its
+cause only by redoing the tree and the routes, three to five hours a partition. The engine's worst clock slew is on a gated leaf net: one BUFx12 driving 12 registers
+spread over 39 x 21 um (clknet_1_0__leaf_select/store[1].rest_b_clk), a cluster at the tree's 40 um diameter.
 
 ![The assembled slice, placed](runs/slice-placed.png)
 
@@ -83,13 +79,19 @@ stand-in view are estimates.
 |---|---|---|---|---|
 | own synthesized cells | 130,000 / 110,000 / 63,000 | 59,660 cells, 12,094 flops | 57,141 cells, 9,541 flops | 43,505 cells, 7,705 flops (synth-5; partitions black-boxed) |
 | signal pins | at most 1,200 a partition | 1,139 | 713 | 614 |
-| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed, 69.9% after the tree (top-place-1, top-cts-1, stand-in views) |
+| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed on the partitions' final views, all floorplan rules passing (top-cts-2); 69.9% after the tree on stand-in views (top-cts-1); after top-cts-2's tree not measured |
 | setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 3:15:23: pin access 10:56, iterations of 31:09, 45:32, 40:25 and 22:47 with 37,254, 11,497, 11,888 and 1,815 violations, then 618, 200, 168, 133, 49 and tile iterations to none, 23.8 GB peak (route-7); a first attempt was ended by the kernel at 23.96 GB when a trial session beside it took 6.7 GB | no violations after 4:53:36: pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 19.6 GB peak (route-7) | not run |
-| whole sign-off run | SIGNOFF PASS at every level | not run: no final database | not run: no final database | not run: the top has no routed database |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | 44 threshold-voltage swaps, setup -52.0 to +0.10 ps in its own figures; hold -29.4 ps and slew left; its buffer repairs' routes stopped with DRT-1231 in three tries (eco-1) | 136 swaps, setup -68.1 to -5.7 ps; slew left; buffer repairs' route stopped with DRT-1231 (eco-1) | not run |
+| setup at SS, func / scan | met | -10.5 ps, 10 endpoints, TNS -48.6 ps / met (signoff-2) | -21.1 ps, 303 endpoints, TNS -2.34 ns / met (signoff-2) | not run |
+| hold at FF, func and scan | met | -29.4 ps, 32 endpoints, TNS -193.7 ps (signoff-2) | met (signoff-2) | not run |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 1,157 pins over 320 ps at SS (worst 706 ps), 1 pin at 24.06 fF against 23.04, clock slew 123.1 ps at 292 pins (signoff-2) | 179 pins over 320 ps at SS (worst 514 ps); clock slew met (signoff-2) | not run |
+| DRC, LVS, router violations | clean | pass (DRC on 36 of 180 windows; 23,845 markers in 13 rules that stock blocks break too, not judged) (signoff-2) | pass (36 of 150 windows; 12,509 markers in 12 such rules) (signoff-2) | not run |
+| IR drop, power at TT | IR share 1.5% a level | 0.30% VDD, 0.28% VSS; 21.62 mW (signoff-2) | 0.28% VDD and VSS; 15.02 mW (signoff-2) | not run |
+| whole sign-off run | SIGNOFF PASS at every level | SIGNOFF FAIL: setup, hold, slew, capacitance, clock slew open (signoff-2, commit 85f3e18) | SIGNOFF FAIL: setup and slew open (signoff-2, commit 85f3e18) | not run: the top has no routed database |
 
 ### Project's own checks
 
@@ -122,15 +124,34 @@ Closed:
 - The routed ECO runs on a routed database: with the global routes loaded from the stored guides, setup repair no
   longer stops with RSZ-0074, and a small routed trial block's hold went from -22.9 to +8.7 ps with its changed nets
   routed clean (eco-trial-1, `scripts/eco_trial/run.sh`).
+- Both partitions routed without violations (route-7), went through fill and the final stage, and have their views
+  (abstract LEF, Liberty at SS, TT and FF each written in a session of its own, GDS, netlist, SPEF; `make LEVEL-views`,
+  check-views passing) and whole sign-off runs (signoff-2), in which DRC, LVS, router violations, IR drop, power,
+  equivalence, RTL, structure, crossings, the gate-level bench and mutants pass.
+- The routed ECO repairs setup by threshold-voltage swaps without touching a wire, with checks that every cell kept
+  its place, size and pin shapes and every net its pins and wire entries; the swaps are applied in a session without
+  a router, since the resizer's global-route updates took the wires off the swapped cells' nets and left 402 nets of
+  mdet_output open in a first sign-off run (eco-1).
 - CI runs its four parts side by side within eight threads. From a clean clone with an empty HOME it passed in 24:46
   at 2d0adc7 and in 29:52 at 2fc0d4b, with flow runs sharing the machine, in place of 79 minutes one part after another.
 
 Open:
 
-- No level has a final database, so no view, sign-off run, flat timing, final-netlist period and latency, IR drop
-  or power exists for the three-level slice. Every sign-off item is listed in `signoff/pending` for that reason.
-  Both partitions routed clean (route-7: mdet_output in 4:53, most of it in the router's last one-thread
-  iterations, mdet_engine in 3:15), and their routed ECOs were running at this commit.
+- Neither partition is signed off (signoff-2): setup at SS in func mode (-10.5 and -21.1 ps), hold at FF in
+  mdet_engine (-29.4 ps), slew on the scan enable nets of the per-region clock-gate copies (1,157 and 179 pins at
+  SS), one capacitance pin and clock slew (123.1 ps against 60 at 292 pins) in mdet_engine. The fixes for all but the
+  clock slew need new cells on routed wires; the clock slew needs smaller leaf clusters than the tree's 40 um, so a
+  new tree and new routes.
+- The routed ECO's buffers cannot be routed: in eco-1 the router stopped with DRT-1231 on register pins in both
+  partitions (mdet_output in its third iteration after 2:20, mdet_engine in its first, three times, once with one free
+  site beside every new cell), each try costing about as much as a full route, since its incremental iterations walk
+  every tile. The cause inside the router is not known; route-4 met the same error.
+- The per-region clock-gate copies (`flow/clock_gate_split.tcl`) join the scan enable net in the tree stage, after
+  placement's design repair has buffered it, which leaves scan enable pins at up to 706 ps of slew; the tree stage
+  must repair that net after the split, and the routes then redone.
+- The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
+  registers to within 13.6 ps of the top's mean with five root buffers; its global and detailed routes, ECO, final
+  database and sign-off run remain, then flat timing across the levels and the final-netlist period and latency.
 - mdet_engine routes close to its limits at its 60% outline: its violations stood at about 11,500 after its second
   and third iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell to
   none, and its router reached 23.8 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
@@ -138,22 +159,17 @@ Open:
 - The kernel's out-of-memory killer ended the engine's first route-7 attempt after 2:12 when a trial session took
   6.7 GB beside the two routers, which left the machine about 5 GB. Trials beside the routes now run under a memory
   cap (`scripts/eco_trial/run.sh`).
-- The top's region is at 69.9% of its rows after the tree on stand-in views, against its floorplan rule's 70%, so
-  repair after routing will pass it (top-cts-1). The die is locked and the partitions are at the plan's 60%, so the
+- The top's region was at 69.9% of its rows after the tree on stand-in views, against its floorplan rule's 70%, so
+  repair after routing may pass it (top-cts-1); after top-cts-2's tree, with 872 hold buffers, it was not measured. The die is locked and the partitions are at the plan's 60%, so the
   rule or the top's own logic (mainly the vector context) has to give.
 - mdet_engine needs more vertical tracks at 60% than the partitions' layer adjustments leave: it routes globally only
   with its own adjustments (0.25 on M3, 0.10 on M5) and with single spacing on its gated clock trees (grt-8), which
   leaves M2 and M3 at 63 to 66% for the detailed router.
-- The routed ECO's detailed route reruns pin access and an iteration over the whole partition (route-7), so one ECO
-  round costs the better part of a full route; an ECO that keeps the unchanged nets' wires is not yet found.
-- The estimated setup slack at global route is -37.4 ps in mdet_engine and -53.4 ps in mdet_output (grt-9); the routed
-  ECO has finished only on the trial block, where setup repair on routed wires gained 4.8 of 69.6 ps, since the resizer
-  times the nets it touches on its own estimates, and where `repair_design` ran out of a 3 GB cap at a 60 ps slew
-  limit on every net (eco-trial-1). Its time and memory on a routed partition are not known.
+- The routed ECO's setup figures are its own extraction's, and sign-off reads worse: mdet_output's 136 swaps left
+  -5.7 ps in the resizer's figures and -21.1 ps in sign-off's (eco-1, signoff-2).
+- The flow's wire check in the swap session has been seen failing only in its first form, inside the ECO's session
+  (eco-1); the copy in `flow/eco_apply_swaps.tcl` has not been run on a bad database.
 - The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
-- The top's clock tree balances each partition's clock pin against the insertion delay of a stand-in view; it must be
-  redone on the partitions' routed views. Hold at FF was repaired against the partitions' slow view. Two pri_word
-  inputs miss setup by 9.4 ps after the top's tree (top-cts-1).
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates, and the top's on stand-in
   partition views as well.
 - The stage stamps take blank lines of the settings files into account, so a blank line added to a section redoes the
