@@ -58,7 +58,7 @@ endif
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl)
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl
 
-STAGES := synth floorplan place cts grt route final views check-views check-views-fault check-floorplan \
+STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early
 
 .PHONY: all $(STAGES) ci ci-function ci-place ci-side ci-early-output ci-early-top model faults bench signoff clean \
@@ -158,6 +158,10 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-grt
 
 grt: $(RESULTS)/5_1_grt.odb
+
+# slew of the global route on its own parasitics, to judge a tree-stage change before routing
+grt-slew: $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grt_slew.tcl RUN_LOG_NAME_STEM=5_1_grt_slew
 
 # detailed route, kept as 5_2_route_pre_eco.odb so that a change to the routed ECO redoes
 # only the ECO and fill

@@ -62,6 +62,15 @@ source $::env(MDET_SDC)
 # pins. No sign-off mode times them: func holds scan_en at 0 and scan at 1.
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# The per-region clock-gate copies join the scan enable net in the tree stage's first
+# step, after placement's design repair has buffered it, so their SE pins hang on long
+# wires: signoff-2 found up to 706 ps of slew on them against 320 (1,157 pins over in
+# mdet_engine, 179 in mdet_output). Design repair runs again here, on the nets the tree
+# stage changed and any others over their limits.
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
+
 report_clock_skew -setup
 report_clock_min_period
 

@@ -74,3 +74,8 @@ eco-1 mdet_engine,routed ECO of route-7: 44 threshold-voltage swaps and no wire 
 eco-1 mdet_output,routed ECO of route-7: 136 threshold-voltage swaps and no wire changed; buffer repairs' routes stopped with DRT-1231 (resizer setup -68.1 to -5.7 ps; hold +1.7 ps),-0.0057,-0.0881,0.0017,,0,,
 signoff-2 mdet_engine,whole sign-off run on the eco-1 final database: SIGNOFF FAIL; open setup (SS func) hold (FF) slew capacitance clock slew,-0.0105,-0.0486,-0.0294,,0,10212.9,61236
 signoff-2 mdet_output,whole sign-off run on the eco-1 final database: SIGNOFF FAIL; open setup (SS func) and slew,-0.0211,-2.34,0.0017,,0,8182.75,55794
+top-grt-1 mdet,global route of top-cts-2 on the partitions final views (no overflow; 421.5 mm),,,,0,,,
+cts-14 mdet_engine,tree trial on place-11 copies: cluster diameter 20 um and design repair after the tree (78 slew nets; 1232 hold buffers),0.0007,,0.0100,,,,
+cts-14 mdet_output,tree trial on place-11 copies: cluster diameter 20 um and design repair after the tree (14 nets; 36 hold buffers),-0.0003,,0.0100,,,,
+grt-10 mdet_engine,global route rebuilt from synthesis with cts-14 settings (223 data pins over 320 ps; 439 clock pins over 60 ps worst 140.6 ps),-0.0822,,-0.0221,0,,,
+grt-10 mdet_output,global route rebuilt from synthesis with cts-14 settings (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),-0.0523,,0.0041,0,,,

@@ -27,3 +27,14 @@ Setup repair after the tree found no violation on placement parasitics; hold rep
 its 10 ps margin found 1,227 endpoints and inserted 872 buffers, and legalization moved
 cells by at most 10.0 um (HPWL +1%). The density of the top's region after the tree and
 the slack figures after hold repair were not reported by this run.
+
+Global route (top-grt-1)
+------------------------
+
+``make mdet-grt`` at six threads on this tree: no overflow on any layer after four extra
+iterations; 44,787 nets, 421.5 mm of wire, 422,377 vias; usage M2 48.6%, M3 52.5%, M4
+38.7%, M5 35.7%, M6 16.2%, M7 11.2%; 7:47 for the stage. Its detailed route started at
+commit d940f9f's flow content at seven threads, beside the partitions' tree trials: after
+21 minutes it was 70% through the first iteration with 7,991 violations at 14.5 GB, and it
+ended there when the machine was shut down. The database and logs were lost with the
+machine, so the top's route is to be run again on the partitions' next final views.

@@ -32,9 +32,15 @@ The causes. The routed ECO cannot add cells: every try at routing its buffers st
 pin without an access point inside a routing tile) in both partitions, on register pins that had routed in the first
 route (eco-1). The ECO therefore repairs setup by threshold-voltage swaps alone, which keep every wire, and the hold,
 slew and capacitance repairs that need buffers wait. The slew misses come from the per-region clock-gate copies that
-join the scan enable net in the tree stage, after placement's design repair has buffered it; that is fixed at its
-cause only by redoing the tree and the routes, three to five hours a partition. The engine's worst clock slew is on a gated leaf net: one BUFx12 driving 12 registers
-spread over 39 x 21 um (clknet_1_0__leaf_select/store[1].rest_b_clk), a cluster at the tree's 40 um diameter.
+join the scan enable net in the tree stage, after placement's design repair has buffered it. The tree stage now runs
+design repair after the split (cts-14): on global-route parasitics mdet_output has no data pin over 320 ps (172
+before) and mdet_engine 223 (710 before), the engine's rest mostly on one 64-load net of placement's repair (grt-10).
+The engine's worst clock slew is on gated leaf nets, one BUFx12 driving 12 or 13 registers over up to 39 x 25 um; a
+20 um cluster diameter did not bound those leaves and made clock slew worse (grt-10), so it stays at 40 um.
+
+The build folder holding route-7's routed databases, eco-1's final databases and the partitions' views was lost
+when the machine was replaced; `make` rebuilds them from committed files, and the partitions' routes, ECOs and
+sign-off runs are to be redone on the new tree stage (three to five hours a route).
 
 ![The assembled slice, placed](runs/slice-placed.png)
 
@@ -147,11 +153,15 @@ Open:
   site beside every new cell), each try costing about as much as a full route, since its incremental iterations walk
   every tile. The cause inside the router is not known; route-4 met the same error.
 - The per-region clock-gate copies (`flow/clock_gate_split.tcl`) join the scan enable net in the tree stage, after
-  placement's design repair has buffered it, which leaves scan enable pins at up to 706 ps of slew; the tree stage
-  must repair that net after the split, and the routes then redone.
+  placement's design repair has buffered it, which left scan enable pins at up to 706 ps of slew (signoff-2). The
+  tree stage repairs design after the split since cts-14; its effect on routed wires is not yet measured, since the
+  partitions have not been routed again. mdet_engine keeps a 64-load data net of placement's repair at 1,241 ps on
+  global-route parasitics (grt-10), which only a repair that sees global-route wires would split.
 - The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
-  registers to within 13.6 ps of the top's mean with five root buffers; its global and detailed routes, ECO, final
-  database and sign-off run remain, then flat timing across the levels and the final-netlist period and latency.
+  registers to within 13.6 ps of the top's mean with five root buffers. Its global route had no overflow (top-grt-1,
+  421.5 mm); its detailed route reached 70% of the first iteration with 7,991 violations at 14.5 GB in 21 minutes and
+  was ended by the machine's shutdown. Its detailed route, ECO, final database and sign-off run remain, then flat
+  timing across the levels and the final-netlist period and latency.
 - mdet_engine routes close to its limits at its 60% outline: its violations stood at about 11,500 after its second
   and third iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell to
   none, and its router reached 23.8 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
@@ -186,11 +196,12 @@ Python 3 with pytest and NumPy.
 | `make -k -j6 ci NUM_CORES=3` | the test command (`.ci/run`): bench, mutants and coverage, the model's tests, mdet_engine through placement with its floorplan check and its planted fault, the early sign-off of every level (mdet_engine's placed database, the others' synthesized netlists) and the planted faults, in four parts side by side within 8 threads |
 | `make bench` | `signoff run signoff/mdet.toml --only lock,design,bench` |
 | `make LEVEL-synth`, `LEVEL-place`, `LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final` | one level's stages in `build/flow` (LEVEL is mdet_engine, mdet_output or mdet); the top reads the partitions' views from `build/views` |
+| `make LEVEL-grt-slew` | slew, setup and hold of a level's global route on its own parasitics (`scripts/grt_slew.tcl`), to judge a tree-stage change before detailed routing; estimates, not sign-off's |
 | `make LEVEL-check-floorplan`, `make check-floorplan-all` | the floorplan and scan rules of a placed level |
 | `make stage-slack-placed` | the stage slack spread over both placed partitions |
-| `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty (run so far only on stand-in files) |
+| `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty (run on both partitions from their eco-1 final databases; the top's not yet) |
 | `make slice-picture` | the picture above, from the final databases unless `PICTURE_TOP_STAGE` and `PICTURE_BLOCK_STAGE` name other stages |
-| `make signoff` | both partitions to their views and whole sign-off runs, then the top, then the project's own checks and their planted faults; it takes hours and stays out of CI, and has not yet been run on the three levels |
+| `make signoff` | both partitions to their views and whole sign-off runs, then the top, then the project's own checks and their planted faults; it takes hours and stays out of CI, and has not yet been run whole; its partition steps were run one by one for signoff-2 |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
 
 A stage of the flow is redone when the content of its inputs changes: its input files, and the lines of each settings
