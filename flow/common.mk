@@ -54,9 +54,9 @@ export MDET_TIME_SHIFT       = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 12
-# A 20 um diameter did not bound the gated leaf nets (cts-14, grt-10: a leaf of 13
-# registers over 37 x 25 um, clock slew 140.6 ps against 125.3 on global-route
-# parasitics), so the tree keeps 40 um.
+# In mdet_engine a 20 um diameter did not bound the gated leaf nets (grt-10: a leaf of 13
+# registers over 37 x 25 um) and left its global route worse than 40 um did in slew, setup
+# and hold (grt-11), so 40 um stands here; mdet_output sets its own.
 export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl

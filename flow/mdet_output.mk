@@ -11,3 +11,9 @@ export MDET_EAST_ORDER = llr_valid llr_data llr_tag
 
 # The buses between the two partitions face each other in one order (flow/partition_pins.tcl).
 export MDET_FACING_EDGE = west
+
+# clock tree
+# With the design repair after the tree, leaf clusters at most 20 um across gave this
+# partition no data pin over 320 ps, setup -52.3 ps and hold +4.1 ps on global-route
+# parasitics (grt-10), where 40 um gave 23 pins, -97.9 ps and -3.3 ps (grt-11).
+export CTS_CLUSTER_DIAMETER = 20

@@ -52,4 +52,4 @@ The old tree's worst clock pin on global-route parasitics (125.3 ps) is the pin 
 found worst on the routed wires (123.1 ps), so the estimate ranks the same cause. The
 rebuild from synthesis with both changes (grt-10) gave mdet_output's figures again to the
 tenth of a picosecond, and mdet_engine's: the smaller diameter made its clock slew worse,
-so only the design repair after the tree stays (grt-11).
+so the engine keeps 40 um and the repair after the tree stays (grt-11).

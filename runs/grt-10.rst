@@ -38,7 +38,7 @@ script (not committed):
   BUFx12 driving 13 gated registers over 36.9 x 24.6 um. The 20 um cluster diameter did not
   bound the leaves of the gated nets, and clock slew rose from 359 to 439 pins over 60 ps.
 
-So the diameter returns to 40 um and the design repair after the tree stays (grt-11).
+The design repair after the tree stays; grt-11 compares the 40 um diameter with it.
 Setup and hold were not measured on grt-9's global route by this script, so the slack
 rows have no before figure here; grt-9's flow log read -37.4 ps (engine) and -53.4 ps
 (output) at setup.

@@ -79,3 +79,5 @@ cts-14 mdet_engine,tree trial on place-11 copies: cluster diameter 20 um and des
 cts-14 mdet_output,tree trial on place-11 copies: cluster diameter 20 um and design repair after the tree (14 nets; 36 hold buffers),-0.0003,,0.0100,,,,
 grt-10 mdet_engine,global route rebuilt from synthesis with cts-14 settings (223 data pins over 320 ps; 439 clock pins over 60 ps worst 140.6 ps),-0.0822,,-0.0221,0,,,
 grt-10 mdet_output,global route rebuilt from synthesis with cts-14 settings (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),-0.0523,,0.0041,0,,,
+grt-11 mdet_engine,global route with design repair after the tree at 40 um (140 data pins over 320 ps worst 653.1; 392 clock pins over 60 ps worst 150.2),-0.0382,,-0.0165,0,,,
+grt-11 mdet_output,global route with design repair after the tree at 40 um (23 data pins over 320 ps worst 431.0; 0 clock pins),-0.0979,,-0.0033,0,,,

@@ -34,9 +34,10 @@ route (eco-1). The ECO therefore repairs setup by threshold-voltage swaps alone,
 slew and capacitance repairs that need buffers wait. The slew misses come from the per-region clock-gate copies that
 join the scan enable net in the tree stage, after placement's design repair has buffered it. The tree stage now runs
 design repair after the split (cts-14): on global-route parasitics mdet_output has no data pin over 320 ps (172
-before) and mdet_engine 223 (710 before), the engine's rest mostly on one 64-load net of placement's repair (grt-10).
-The engine's worst clock slew is on gated leaf nets, one BUFx12 driving 12 or 13 registers over up to 39 x 25 um; a
-20 um cluster diameter did not bound those leaves and made clock slew worse (grt-10), so it stays at 40 um.
+before) with 20 um leaf clusters (grt-10), and mdet_engine 140 (710 before) with 40 um clusters (grt-11); each
+partition keeps the diameter that gave it the better global route. The engine's clock slew stays open: 392 clock
+pins over 60 ps on global-route parasitics, worst 150.2 ps, on gated leaf nets of the selection's stores, where one
+BUFx12 drives 12 or 13 registers over up to 39 x 25 um at either diameter (grt-10, grt-11).
 
 The build folder holding route-7's routed databases, eco-1's final databases and the partitions' views was lost
 when the machine was replaced; `make` rebuilds them from committed files, and the partitions' routes, ECOs and
@@ -155,8 +156,10 @@ Open:
 - The per-region clock-gate copies (`flow/clock_gate_split.tcl`) join the scan enable net in the tree stage, after
   placement's design repair has buffered it, which left scan enable pins at up to 706 ps of slew (signoff-2). The
   tree stage repairs design after the split since cts-14; its effect on routed wires is not yet measured, since the
-  partitions have not been routed again. mdet_engine keeps a 64-load data net of placement's repair at 1,241 ps on
-  global-route parasitics (grt-10), which only a repair that sees global-route wires would split.
+  partitions have not been routed again. On global-route parasitics mdet_engine still has 140 data pins over 320 ps
+  (worst 653.1 ps) and setup -38.2 ps, hold -16.5 ps; mdet_output setup -52.3 ps (grt-10, grt-11). Global routing
+  repairs nothing (a setting from cts-1, when hold repair did not converge); a repair there, on global-route wires,
+  is the next step to judge at global route before the partitions are routed again.
 - The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
   registers to within 13.6 ps of the top's mean with five root buffers. Its global route had no overflow (top-grt-1,
   421.5 mm); its detailed route reached 70% of the first iteration with 7,991 violations at 14.5 GB in 21 minutes and
