@@ -74,9 +74,12 @@ export MIN_ROUTING_LAYER    = M2
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 export SKIP_REPORT_METRICS  = 1
 
-# Hold repair after the tree stalled while its buffers kept growing (runs/cts-1.rst), and
-# global routing would repeat it on every endpoint, so global routing repairs nothing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew, capacitance, setup and hold on its own parasitics, with
+# the settings of flow/grt_repair.tcl. Without it, the global routes of grt-10 and grt-11
+# left 140 data pins over 320 ps, setup at -38.2 ps and hold at -16.5 ps in mdet_engine
+# and setup at -52.3 ps in mdet_output after the tree stage's repairs, and the routed
+# ECO, which can no longer insert buffers, left them to sign-off (signoff-2).
+export SKIP_INCREMENTAL_REPAIR = 0
 # routed eco
 # The routed ECO repairs setup by threshold-voltage swaps only and changes no wire
 # (flow/routed_eco.tcl): its buffer repairs stopped the router with DRT-1231 (eco-1).

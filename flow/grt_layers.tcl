@@ -11,3 +11,5 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.15
+
+source [file join [file dirname [info script]] grt_repair.tcl]

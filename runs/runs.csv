@@ -81,3 +81,7 @@ grt-10 mdet_engine,global route rebuilt from synthesis with cts-14 settings (223
 grt-10 mdet_output,global route rebuilt from synthesis with cts-14 settings (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),-0.0523,,0.0041,0,,,
 grt-11 mdet_engine,global route with design repair after the tree at 40 um (140 data pins over 320 ps worst 653.1; 392 clock pins over 60 ps worst 150.2),-0.0382,,-0.0165,0,,,
 grt-11 mdet_output,global route with design repair after the tree at 40 um (23 data pins over 320 ps worst 431.0; 0 clock pins),-0.0979,,-0.0033,0,,,
+grt-12 mdet_engine,global route with the flow's incremental repair at a setup margin of 0 (6 data pins over 320 ps; 392 clock pins over 60 ps worst 150.2 ps),0.0005,,0.0098,0,,,
+grt-12 mdet_output,global route with the flow's incremental repair at a setup margin of 0 (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),-0.0074,,0.0100,0,,,
+grt-13 mdet_engine,global route with incremental repair at a setup margin of 15 ps (6 data pins over 320 ps; 392 clock pins over 60 ps worst 150.2 ps),0.0129,,0.0098,0,,,
+grt-13 mdet_output,global route with incremental repair at a setup margin of 15 ps (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),0.0035,,0.0100,0,,,

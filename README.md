@@ -89,7 +89,7 @@ stand-in view are estimates.
 | outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed on the partitions' final views, all floorplan rules passing (top-cts-2); 69.9% after the tree on stand-in views (top-cts-1); after top-cts-2's tree not measured |
 | setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
-| global route | no overflow | none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
+| global route | no overflow | none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm; with repair at global route: setup +3.5 ps, hold +10.0 ps, no data pin over 320 ps, one clock pin at 65.1 ps (grt-13, estimates); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 3:15:23: pin access 10:56, iterations of 31:09, 45:32, 40:25 and 22:47 with 37,254, 11,497, 11,888 and 1,815 violations, then 618, 200, 168, 133, 49 and tile iterations to none, 23.8 GB peak (route-7); a first attempt was ended by the kernel at 23.96 GB when a trial session beside it took 6.7 GB | no violations after 4:53:36: pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 19.6 GB peak (route-7) | not run |
 | routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | 44 threshold-voltage swaps, setup -52.0 to +0.10 ps in its own figures; hold -29.4 ps and slew left; its buffer repairs' routes stopped with DRT-1231 in three tries (eco-1) | 136 swaps, setup -68.1 to -5.7 ps; slew left; buffer repairs' route stopped with DRT-1231 (eco-1) | not run |
@@ -155,11 +155,11 @@ Open:
   every tile. The cause inside the router is not known; route-4 met the same error.
 - The per-region clock-gate copies (`flow/clock_gate_split.tcl`) join the scan enable net in the tree stage, after
   placement's design repair has buffered it, which left scan enable pins at up to 706 ps of slew (signoff-2). The
-  tree stage repairs design after the split since cts-14; its effect on routed wires is not yet measured, since the
-  partitions have not been routed again. On global-route parasitics mdet_engine still has 140 data pins over 320 ps
-  (worst 653.1 ps) and setup -38.2 ps, hold -16.5 ps; mdet_output setup -52.3 ps (grt-10, grt-11). Global routing
-  repairs nothing (a setting from cts-1, when hold repair did not converge); a repair there, on global-route wires,
-  is the next step to judge at global route before the partitions are routed again.
+  tree stage repairs design after the split since cts-14, and the global route stage repairs slew, capacitance,
+  setup (to 15 ps) and hold (to 10 ps) on its own wires since grt-12: on global-route parasitics mdet_engine went
+  from 140 data pins over 320 ps, setup -38.2 ps and hold -16.5 ps to 6 pins (worst 389.1 ps), +12.9 ps and
+  +9.8 ps, and mdet_output from setup -52.3 ps to +3.5 ps and hold +10.0 ps with no pin over 320 ps (grt-10,
+  grt-11, grt-13). Their effect on routed wires is measured by route-8.
 - The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
   registers to within 13.6 ps of the top's mean with five root buffers. Its global route had no overflow (top-grt-1,
   421.5 mm); its detailed route reached 70% of the first iteration with 7,991 violations at 14.5 GB in 21 minutes and
