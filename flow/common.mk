@@ -84,3 +84,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # The routed ECO repairs setup by threshold-voltage swaps only and changes no wire
 # (flow/routed_eco.tcl): its buffer repairs stopped the router with DRT-1231 (eco-1).
 export ECO_REROUTE = 0
+# Setup is repaired to 5 ps by faster flavours on cells with more than 5 ps of hold
+# slack, hold to 2 ps by slower flavours on cells with more than 30 ps of setup slack,
+# and the drivers of pins over 310 ps of slew get a faster flavour, all on the routed
+# extraction (flow/eco_vt_repair.tcl).
+export ECO_SETUP_MARGIN     = 5
+export ECO_SETUP_HOLD_GUARD = 5
+export ECO_HOLD_MARGIN      = 2
+export ECO_HOLD_SETUP_GUARD = 30
+export ECO_SLEW_LIMIT       = 310

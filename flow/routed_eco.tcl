@@ -88,10 +88,7 @@ proc eco_master_shape {master} {
   return $shape
 }
 if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-      -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-  }
+  source [file join [file dirname [info script]] eco_vt_repair.tcl]
   # Every cell stays where it was, with its pins in the same places, and every net keeps
   # its pins, so the routed wires still connect.
   set swapped 0

@@ -1,0 +1,216 @@
+# hold and slew repair by threshold-voltage swaps, for the routed ECO
+# Sourced by flow/routed_eco.tcl when it may not add cells. A swap keeps the cell's size
+# and pin shapes, so the routed wires stay as they are. Flavours from fast to slow are SL,
+# L and R (the cell name's last field).
+#
+# The resizer's own repair re-estimates the wires of the nets it works on, so its closing
+# figures were not the extraction's: mdet_output's ECO reported +10.1 ps of setup where
+# sign-off read -0.8 ps (route-8). These passes work on the routed extraction alone, read
+# again here, and every figure they print is on it.
+#
+# Setup: for each endpoint under ECO_SETUP_MARGIN ps of setup slack, the cell on its data
+# path with the largest delay that has a faster flavour moves one flavour faster, provided
+# its output keeps more than ECO_SETUP_HOLD_GUARD ps of hold slack.
+# Hold: for each endpoint under ECO_HOLD_MARGIN ps of hold slack, the cell on its data path
+# with the most setup slack at its output moves one flavour slower, provided that slack
+# exceeds ECO_HOLD_SETUP_GUARD ps.
+# Slew: the driver of each input pin over ECO_SLEW_LIMIT ps moves one flavour faster.
+# The cells of a pass are chosen before any of them is swapped; passes repeat while a
+# swap was made.
+set eco_flavours {SL L R}
+
+proc eco_flavour_master {master_name step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::eco_flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::eco_flavours]} {
+    return ""
+  }
+  set name $stem[lindex $::eco_flavours $index]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [llength [get_lib_cells $name]] == 0} {
+    return ""
+  }
+  return $name
+}
+
+# swap a cell (an STA instance) one flavour in a direction (-1 faster, +1 slower); 1 when
+# swapped
+proc eco_swap_flavour {cell step} {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  set new [eco_flavour_master $old $step]
+  if {$new eq ""} {
+    return 0
+  }
+  if {[eco_master_shape [$inst getMaster]] ne [eco_master_shape [[ord::get_db] findMaster $new]]} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells $new] 0]
+  return 1
+}
+
+# A swap may leave the nets of the swapped cell with estimated parasitics, so the
+# extraction is read again before every pass.
+proc eco_read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+}
+set ::eco_spef $spef
+eco_read_extraction
+puts "eco: routed extraction read again"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# The cells of an endpoint's worst path, from the endpoint back to the launching register,
+# found by following at each cell the input with the worst slack. Each entry is the cell,
+# its output pin and that output's delay from the input followed. The paths of
+# find_timing_paths are not expanded: their expansion stopped the tool with an assertion
+# in Path::prevArc on mdet_output's routed database (route-8).
+proc eco_worst_path {endpoint min_max} {
+  set slack_property [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]
+  set arrival_property [expr {$min_max eq "max" ? "arrival_max" : "arrival_min"}]
+  set cells {}
+  set pin $endpoint
+  for {set depth 0} {$depth < 80} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set worst ""
+    set worst_slack 1e30
+    if {![[$inst getMaster] isSequential]} {
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input is_clock]} {
+          continue
+        }
+        set slack [get_property $input $slack_property]
+        if {$slack ne "" && $slack < $worst_slack} {
+          set worst $input
+          set worst_slack $slack
+        }
+      }
+    }
+    set delay 0
+    if {$worst ne ""} {
+      set delay [expr {[eco_arrival $driver $arrival_property] - [eco_arrival $worst $arrival_property]}]
+    }
+    lappend cells [list $cell $driver $delay]
+    if {$worst eq ""} {
+      break
+    }
+    set pin $worst
+  }
+  return $cells
+}
+
+proc eco_arrival {pin property} {
+  set rise [get_property $pin ${property}_rise]
+  set fall [get_property $pin ${property}_fall]
+  return [expr {$property eq "arrival_max" ? max($rise, $fall) : min($rise, $fall)}]
+}
+
+# the cell to swap on one endpoint's path: the candidate with the highest score, or ""
+proc eco_path_choice {endpoint min_max step score_kind guard} {
+  set best ""
+  set best_score -1e30
+  foreach entry [eco_worst_path $endpoint $min_max] {
+    lassign $entry cell pin delay
+    if {[eco_flavour_master [[[sta::sta_to_db_inst $cell] getMaster] getName] $step] eq ""} {
+      continue
+    }
+    if {$score_kind eq "delay"} {
+      if {[get_property $pin slack_min] <= $guard} {
+        continue
+      }
+      set score $delay
+    } else {
+      set score [get_property $pin slack_max]
+      if {$score <= $guard} {
+        continue
+      }
+    }
+    if {$score > $best_score} {
+      set best $cell
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# one kind of repair: min_max of the paths, margin, flavour step, score and guard
+proc eco_swap_passes {label min_max margin step score_kind guard} {
+  set total 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    eco_read_extraction
+    set chosen [dict create]
+    set ends [find_timing_paths -path_delay $min_max -group_path_count 5000 \
+                -endpoint_path_count 1 -slack_max $margin]
+    set endpoints [dict create]
+    foreach end $ends {
+      dict set endpoints [get_full_name [get_property $end endpoint]] [get_property $end endpoint]
+    }
+    dict for {name endpoint} $endpoints {
+      set cell [eco_path_choice $endpoint $min_max $step $score_kind $guard]
+      if {$cell ne ""} {
+        dict set chosen [get_full_name $cell] $cell
+      }
+    }
+    set swapped 0
+    dict for {name cell} $chosen {
+      incr swapped [eco_swap_flavour $cell $step]
+    }
+    incr total $swapped
+    puts [format "eco: %s pass %d, %d endpoints under %.1f ps, %d cells swapped" \
+      $label $pass [llength $ends] $margin $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+set setup_swaps [eco_swap_passes setup max [expr {double($::env(ECO_SETUP_MARGIN))}] -1 delay \
+  [expr {double($::env(ECO_SETUP_HOLD_GUARD))}]]
+set hold_swaps [eco_swap_passes hold min [expr {double($::env(ECO_HOLD_MARGIN))}] 1 slack \
+  [expr {double($::env(ECO_HOLD_SETUP_GUARD))}]]
+
+set slew_limit [expr {double($::env(ECO_SLEW_LIMIT))}]
+set slew_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  eco_read_extraction
+  set drivers [dict create]
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $slew_limit} {
+      continue
+    }
+    incr over
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  set swapped 0
+  dict for {name cell} $drivers {
+    incr swapped [eco_swap_flavour $cell -1]
+  }
+  incr slew_swaps $swapped
+  puts [format "eco: slew pass %d, %d pins over %.0f ps, %d drivers swapped" $pass $over $slew_limit $swapped]
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: $setup_swaps setup swaps, $hold_swaps hold swaps, $slew_swaps slew swaps"
+eco_read_extraction
+puts "eco: after the swaps, on the routed extraction"
