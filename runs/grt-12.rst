@@ -70,3 +70,32 @@ least four registers, in place of 40 um squares with six) gave 754 gate copies i
 205 and 4,414 clock nets. Global routing of its clock nets ran 30 extra iterations
 without clearing overflow and started a second round; the trial was stopped after 22
 minutes and not kept.
+
+Trial grt-14: leaf nets cut by span
+-----------------------------------
+
+``scripts/cts_trial/clock_leaf_split.tcl`` cuts every leaf net whose registers span more
+than a set distance in two at the median of its longer side, with a copy of the leaf
+buffer for the far half, driven from the same net. Run after the tree on mdet_engine's
+placement of grt-13, at 30 um, in a copy of the build folder: it cut 199 of 1,256 leaf
+nets with 200 buffer copies (at 20 um it would cut 337 with 598), and the tree stage's
+repairs and the global route followed as in grt-13 (no overflow, 780.2 mm, 2,361 clock
+nets against 2,161):
+
+================================ ================= =================
+figure                           grt-13            grt-14 (trial)
+================================ ================= =================
+clock pins over 60 ps            392, worst 150.2  3, worst 73.6
+data input pins over 320 ps      6, worst 389.1    48, worst 816.5
+setup, worst                     +12.9 ps          -117.2 ps, 8 endpoints
+hold, worst                      +9.8 ps           -186.4 ps, 21 endpoints
+================================ ================= =================
+
+The cut removes the clock slew, but the copies hang on the tree's last level without
+rebalancing it. In the worst hold path the parent of ``store[27].rest_b_clk``'s leaves
+drives four leaf buffers over 65.2 fF of wire, and the capture clock reaches its register
+255.9 ps later through one of them than the launch clock reaches its neighbour; the worst
+setup path ends behind a BUFx5 driving 85.3 fF at 200 ps of slew. The leaves have to be cut
+before the tree is built, so that the builder balances them; the 20 um gate split above
+does that for the gates themselves and did not route. Neither is in the flow, and
+mdet_engine's clock slew stays open.

@@ -85,3 +85,11 @@ grt-12 mdet_engine,global route with the flow's incremental repair at a setup ma
 grt-12 mdet_output,global route with the flow's incremental repair at a setup margin of 0 (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),-0.0074,,0.0100,0,,,
 grt-13 mdet_engine,global route with incremental repair at a setup margin of 15 ps (6 data pins over 320 ps; 392 clock pins over 60 ps worst 150.2 ps),0.0129,,0.0098,0,,,
 grt-13 mdet_output,global route with incremental repair at a setup margin of 15 ps (0 data pins over 320 ps; 1 clock pin over 60 ps at 65.1 ps),0.0035,,0.0100,0,,,
+grt-14 mdet_engine,trial: leaf nets over 30 um cut after the tree (3 clock pins over 60 ps worst 73.6 ps; tree left unbalanced),-0.1172,,-0.1864,0,,,
+route-8 mdet_output,detailed route of grt-13 (no violations after 1:33:58; 19039 MB peak; first iteration 16:02),,,,,0,,
+route-8 mdet_engine,detailed route of grt-13 (no violations after 1:19:14; 23383 MB peak; first iteration 13:18),,,,,0,,
+signoff-3 mdet_output,whole sign-off run on route-8 with eco-2 swaps: SIGNOFF OPEN; open setup (SS func) hold (FF) and slew at FF,-0.0031,-0.0123,0.0000,,0,8235.5,55794
+signoff-3 mdet_engine,whole sign-off run on route-8 with eco-2 swaps: setup and hold met; open slew (181 pins at SS) and clock slew (354 pins 165.5 ps),0.0007,,0.0030,,0,10275,61236
+signoff-4 mdet_output,whole sign-off run on route-8 with eco-3 swaps (resizer repair to 10 ps): setup -0.8 ps; open slew at FF,-0.0008,-0.0019,0.0045,,0,8235.5,55794
+signoff-5 mdet_output,whole sign-off run on route-8 with eco-4 swaps on the routed extraction: setup and hold met; open slew at FF (7 pins 327.8 ps),0.0067,,0.0045,,0,8235.5,55794
+signoff-5 mdet_engine,whole sign-off run on route-8 with eco-4 swaps on the routed extraction: setup and hold met; open slew (64 pins at SS) and clock slew (354 pins 165.5 ps),0.0142,,0.0030,,0,10275,61236

@@ -11,37 +11,35 @@ west to east: the top `mdet` (input stage with the four SRAM macros, registers, 
 hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection) and `mdet_output` (chain constants,
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
-**The slice is not signed off.** Both partitions have final databases and have been through whole sign-off
-runs, and both fail (signoff-2, SIGNOFF FAIL); the top has no routed database. The misses, each in
-`signoff/pending` with its figure and cause:
+**The slice is not signed off.** Both partitions have final databases from route-8 and whole sign-off runs
+(signoff-5, on the flow of commit dabbf21), and neither passes yet; the top has no routed database. Setup and
+hold now pass at every corner in both modes in both partitions. What stays open, each in `signoff/pending` with
+its figure and cause:
 
-- mdet_engine: setup at SS in func mode -10.5 ps (10 endpoints); hold at FF -29.4 ps (32 scan-in endpoints in the
-  selection's stores); 1,157 pins over the 320 ps slew limit at SS, worst 706 ps on the scan enable pins of the
-  per-region clock-gate copies; one pin 1 fF over its capacitance limit; clock slew at TT 123.1 ps against 60 at
-  292 of 12,088 clock pins.
-- mdet_output: setup at SS in func mode -21.1 ps (303 endpoints, -2.34 ns in all); 179 pins over the slew limit at
-  SS, worst 514 ps, on the same kind of scan enable pins.
-- mdet (top): not routed; every sign-off item stands in `signoff/pending`. Its placement and tree were redone on
-  the partitions' final views (top-cts-2), and its global route is the next step.
+- mdet_engine: 64 pins over the 320 ps slew limit at SS (worst 389.0 ps); clock slew at TT 165.5 ps against 60 at
+  354 of 12,088 clock pins, on the leaf nets of the selection stores' gated clocks.
+- mdet_output: 7 pins over the slew limit at FF (worst 327.8 ps), loads of two placement buffers of the LLR unit;
+  SS and TT pass.
+- mdet (top): not routed; every sign-off item stands in `signoff/pending`. Its placement, tree and route are to
+  be redone on the partitions' new views.
 
-Everything else that sign-off judges on the partitions passes in signoff-2: router violations, DRC in the judged
-windows, LVS (the GDS's metal and vias traced to the cells' pins), IR drop (0.30% and 0.28%), equivalence, RTL,
-structure, crossings, the gate-level bench, the bench, coverage and mutants.
+Everything else that sign-off judges on the partitions passes in signoff-5: router violations, DRC in the judged
+windows, LVS (the GDS's metal and vias traced to the cells' pins), IR drop (0.31% and 0.28%), port-register clock
+arrival, equivalence, RTL, structure, crossings, the gate-level bench, the bench, coverage and mutants.
 
-The causes. The routed ECO cannot add cells: every try at routing its buffers stopped the router with DRT-1231 (a
-pin without an access point inside a routing tile) in both partitions, on register pins that had routed in the first
-route (eco-1). The ECO therefore repairs setup by threshold-voltage swaps alone, which keep every wire, and the hold,
-slew and capacitance repairs that need buffers wait. The slew misses come from the per-region clock-gate copies that
-join the scan enable net in the tree stage, after placement's design repair has buffered it. The tree stage now runs
-design repair after the split (cts-14): on global-route parasitics mdet_output has no data pin over 320 ps (172
-before) with 20 um leaf clusters (grt-10), and mdet_engine 140 (710 before) with 40 um clusters (grt-11); each
-partition keeps the diameter that gave it the better global route. The engine's clock slew stays open: 392 clock
-pins over 60 ps on global-route parasitics, worst 150.2 ps, on gated leaf nets of the selection's stores, where one
-BUFx12 drives 12 or 13 registers over up to 39 x 25 um at either diameter (grt-10, grt-11).
+How the setup, hold and most slew misses closed. The routed ECO cannot add cells: every try at routing its
+buffers stopped the router with DRT-1231 (eco-1). The global route stage therefore repairs slew, capacitance,
+setup (to 15 ps) and hold (to 10 ps) on its own wires (grt-12, grt-13), and the routed ECO swaps threshold-voltage
+flavours only, chosen on the routed extraction (eco-4): faster on the worst setup paths, slower on cells with
+setup slack to spare on the worst hold paths, faster on the drivers of pins over 310 ps of slew. Both partitions
+routed without violations in 1:34 (mdet_output, 19.0 GB) and 1:19 (mdet_engine, 23.4 GB) at seven threads
+(route-8).
 
-The build folder holding route-7's routed databases, eco-1's final databases and the partitions' views was lost
-when the machine was replaced; `make` rebuilds them from committed files, and the partitions' routes, ECOs and
-sign-off runs are to be redone on the new tree stage (three to five hours a route).
+The engine's clock slew comes from the tree builder, which divides a gated net no further once a region holds 15
+registers, whatever the cluster diameter, so a BUFx12 drives up to 15 registers over up to 40 x 27 um (grt-12).
+Cutting those leaves after the tree removes the slew on global-route parasitics but leaves the tree unbalanced
+(grt-14), and copying the gates by 20 um squares made too many clock nets to route; the leaves have to be cut
+before the tree is built.
 
 ![The assembled slice, placed](runs/slice-placed.png)
 
@@ -91,14 +89,14 @@ stand-in view are estimates.
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
 | global route | no overflow | none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm; with repair at global route: setup +3.5 ps, hold +10.0 ps, no data pin over 320 ps, one clock pin at 65.1 ps (grt-13, estimates); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 3:15:23: pin access 10:56, iterations of 31:09, 45:32, 40:25 and 22:47 with 37,254, 11,497, 11,888 and 1,815 violations, then 618, 200, 168, 133, 49 and tile iterations to none, 23.8 GB peak (route-7); a first attempt was ended by the kernel at 23.96 GB when a trial session beside it took 6.7 GB | no violations after 4:53:36: pin access 7:29, iterations of 37:29, 1:09:45, 45:21 and 27:17 with 14,986, 2,257, 1,646 and 92 violations, then one-thread iterations of 19:05 to 1:10:22 down to none, 19.6 GB peak (route-7) | not run |
-| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | 44 threshold-voltage swaps, setup -52.0 to +0.10 ps in its own figures; hold -29.4 ps and slew left; its buffer repairs' routes stopped with DRT-1231 in three tries (eco-1) | 136 swaps, setup -68.1 to -5.7 ps; slew left; buffer repairs' route stopped with DRT-1231 (eco-1) | not run |
-| setup at SS, func / scan | met | -10.5 ps, 10 endpoints, TNS -48.6 ps / met (signoff-2) | -21.1 ps, 303 endpoints, TNS -2.34 ns / met (signoff-2) | not run |
-| hold at FF, func and scan | met | -29.4 ps, 32 endpoints, TNS -193.7 ps (signoff-2) | met (signoff-2) | not run |
-| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 1,157 pins over 320 ps at SS (worst 706 ps), 1 pin at 24.06 fF against 23.04, clock slew 123.1 ps at 292 pins (signoff-2) | 179 pins over 320 ps at SS (worst 514 ps); clock slew met (signoff-2) | not run |
-| DRC, LVS, router violations | clean | pass (DRC on 36 of 180 windows; 23,845 markers in 13 rules that stock blocks break too, not judged) (signoff-2) | pass (36 of 150 windows; 12,509 markers in 12 such rules) (signoff-2) | not run |
-| IR drop, power at TT | IR share 1.5% a level | 0.30% VDD, 0.28% VSS; 21.62 mW (signoff-2) | 0.28% VDD and VSS; 15.02 mW (signoff-2) | not run |
-| whole sign-off run | SIGNOFF PASS at every level | SIGNOFF FAIL: setup, hold, slew, capacitance, clock slew open (signoff-2, commit 85f3e18) | SIGNOFF FAIL: setup and slew open (signoff-2, commit 85f3e18) | not run: the top has no routed database |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | not run |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 9 for setup, 18 for hold, 46 for slew (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 19 for setup, 1 for hold, none for slew (no faster flavour for the 14 drivers over 310 ps) (eco-4) | not run |
+| setup at SS, func / scan | met | +14.2 ps / met (signoff-5; +0.7 ps with eco-2 in signoff-3) | +6.7 ps / met (signoff-5) | not run |
+| hold at FF, func and scan | met | +3.0 ps at FF, the same path as with eco-2 (signoff-5, signoff-3) | +4.5 ps (signoff-5) | not run |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 64 pins over 320 ps at SS (worst 389.0 ps), 46 at TT, 39 at FF; capacitance met; clock slew 165.5 ps at 354 of 12,088 clock pins at TT (signoff-5) | 7 pins over 320 ps at FF (worst 327.8 ps), none at SS and TT; capacitance met; clock slew met, worst 44.3 ps (signoff-5) | not run |
+| DRC, LVS, router violations | clean | pass (DRC on 36 of 180 windows; 24,594 markers in 13 rules that stock blocks break too, not judged) (signoff-5) | pass (36 of 150 windows; 12,580 markers in 12 such rules) (signoff-5) | not run |
+| IR drop, power at TT | IR share 1.5% a level | 0.31% VSS, 0.29% VDD; 21.66 mW (signoff-5) | 0.28% VDD and VSS; 15.12 mW (signoff-5) | not run |
+| whole sign-off run | SIGNOFF PASS at every level | not signed off: slew and clock slew open (signoff-5) | not signed off: slew at FF open (signoff-5) | not run: the top has no routed database |
 
 ### Project's own checks
 
@@ -115,6 +113,12 @@ a report, a review finding or a failing test, stated in its commit.
 
 Closed:
 
+- Setup and hold on routed wires in both partitions at every corner in both modes (signoff-5): the global route
+  stage repairs slew, capacitance, setup and hold on its own wires (grt-12, grt-13), and the routed ECO swaps
+  flavours chosen on the routed extraction (eco-4). The slew misses fell from 1,157 to 64 pins at SS in
+  mdet_engine and from 179 to none at SS in mdet_output, and mdet_engine's capacitance miss is gone.
+- Both partitions detail-route side by side within a session: 1:34 and 1:19 at seven threads, first iterations of
+  16 and 13 minutes, 19.0 and 23.4 GB (route-8).
 - The three-level RTL with registered partition boundaries, narrow buses, the engine's feed-through of the
   distribution bus and assertions on every context copy and on the bus; the lane and chain stages re-cut, with the
   lanes in two stages, so that every stage's setup slack lies within 97.4 ps of every other's at placement.
@@ -144,22 +148,15 @@ Closed:
 
 Open:
 
-- Neither partition is signed off (signoff-2): setup at SS in func mode (-10.5 and -21.1 ps), hold at FF in
-  mdet_engine (-29.4 ps), slew on the scan enable nets of the per-region clock-gate copies (1,157 and 179 pins at
-  SS), one capacitance pin and clock slew (123.1 ps against 60 at 292 pins) in mdet_engine. The fixes for all but the
-  clock slew need new cells on routed wires; the clock slew needs smaller leaf clusters than the tree's 40 um, so a
-  new tree and new routes.
+- Neither partition is signed off (signoff-5): slew at 64 pins at SS in mdet_engine (worst 389.0 ps) and at 7 pins
+  at FF in mdet_output (worst 327.8 ps), and clock slew in mdet_engine (165.5 ps against 60 at 354 pins). The slew
+  misses need repair before detailed routing, since the routed ECO can only swap flavours and had no faster one
+  for their drivers; the clock slew needs the selection stores' gated leaves cut before the tree is built (grt-12,
+  grt-14), then a new tree and new routes.
 - The routed ECO's buffers cannot be routed: in eco-1 the router stopped with DRT-1231 on register pins in both
   partitions (mdet_output in its third iteration after 2:20, mdet_engine in its first, three times, once with one free
   site beside every new cell), each try costing about as much as a full route, since its incremental iterations walk
   every tile. The cause inside the router is not known; route-4 met the same error.
-- The per-region clock-gate copies (`flow/clock_gate_split.tcl`) join the scan enable net in the tree stage, after
-  placement's design repair has buffered it, which left scan enable pins at up to 706 ps of slew (signoff-2). The
-  tree stage repairs design after the split since cts-14, and the global route stage repairs slew, capacitance,
-  setup (to 15 ps) and hold (to 10 ps) on its own wires since grt-12: on global-route parasitics mdet_engine went
-  from 140 data pins over 320 ps, setup -38.2 ps and hold -16.5 ps to 6 pins (worst 389.1 ps), +12.9 ps and
-  +9.8 ps, and mdet_output from setup -52.3 ps to +3.5 ps and hold +10.0 ps with no pin over 320 ps (grt-10,
-  grt-11, grt-13). Their effect on routed wires is measured by route-8.
 - The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
   registers to within 13.6 ps of the top's mean with five root buffers. Its global route had no overflow (top-grt-1,
   421.5 mm); its detailed route reached 70% of the first iteration with 7,991 violations at 14.5 GB in 21 minutes and
@@ -178,8 +175,13 @@ Open:
 - mdet_engine needs more vertical tracks at 60% than the partitions' layer adjustments leave: it routes globally only
   with its own adjustments (0.25 on M3, 0.10 on M5) and with single spacing on its gated clock trees (grt-8), which
   leaves M2 and M3 at 63 to 66% for the detailed router.
-- The routed ECO's setup figures are its own extraction's, and sign-off reads worse: mdet_output's 136 swaps left
-  -5.7 ps in the resizer's figures and -21.1 ps in sign-off's (eco-1, signoff-2).
+- The routed ECO's extraction and sign-off's disagree: before any swap the ECO read mdet_engine at -28.4 ps of
+  setup and -14.8 ps of hold where sign-off, after 8 swaps, read +0.7 and +3.0 ps, so the ECO's 18 hold swaps in
+  mdet_engine were made against misses that sign-off does not see (eco-4, signoff-3, signoff-5). For mdet_output
+  the two agree within about 4 ps. The cause is not known.
+- find_timing_paths' path expansion stopped the tool with an assertion in Path::prevArc on mdet_output's routed
+  database, so the ECO walks each worst path back by pin slacks; the walk follows the worst input at each cell and
+  has not been compared with the tool's own paths.
 - The flow's wire check in the swap session has been seen failing only in its first form, inside the ECO's session
   (eco-1); the copy in `flow/eco_apply_swaps.tcl` has not been run on a bad database.
 - The stage slack spread holds at placement with 7.1 ps to spare (92.9 ps, place-11); routing may move it past the rule.
