@@ -93,3 +93,4 @@ signoff-3 mdet_engine,whole sign-off run on route-8 with eco-2 swaps: setup and 
 signoff-4 mdet_output,whole sign-off run on route-8 with eco-3 swaps (resizer repair to 10 ps): setup -0.8 ps; open slew at FF,-0.0008,-0.0019,0.0045,,0,8235.5,55794
 signoff-5 mdet_output,whole sign-off run on route-8 with eco-4 swaps on the routed extraction: setup and hold met; open slew at FF (7 pins 327.8 ps),0.0067,,0.0045,,0,8235.5,55794
 signoff-5 mdet_engine,whole sign-off run on route-8 with eco-4 swaps on the routed extraction: setup and hold met; open slew (64 pins at SS) and clock slew (354 pins 165.5 ps),0.0142,,0.0030,,0,10275,61236
+top-grt-2 mdet,global route of the top on route-8's partition views (no overflow; 422.4 mm; 16 clock pins over 60 ps worst 230.7 ps at output_stage/clk_core),0.0173,,0.0079,0,,,

@@ -20,8 +20,9 @@ its figure and cause:
   354 of 12,088 clock pins, on the leaf nets of the selection stores' gated clocks.
 - mdet_output: 7 pins over the slew limit at FF (worst 327.8 ps), loads of two placement buffers of the LLR unit;
   SS and TT pass.
-- mdet (top): not routed; every sign-off item stands in `signoff/pending`. Its placement, tree and route are to
-  be redone on the partitions' new views.
+- mdet (top): not routed; every sign-off item stands in `signoff/pending`. Its placement, tree and global route
+  were redone on the partitions' new views (top-grt-2: no overflow, setup +17.3 ps and hold +7.9 ps on
+  global-route parasitics, but 230.7 ps of slew at mdet_output's clock pin); its detailed route comes next.
 
 Everything else that sign-off judges on the partitions passes in signoff-5: router violations, DRC in the judged
 windows, LVS (the GDS's metal and vias traced to the cells' pins), IR drop (0.31% and 0.28%), port-register clock
@@ -76,7 +77,7 @@ stand-in view are estimates.
 | mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b |
 | coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit | coverage in the CI runs of 2d0adc7 and 2fc0d4b |
 | planted faults of the sign-off configuration | each fails the check it plants | 15 of 15 | faults in the CI runs of 2d0adc7 and 2fc0d4b |
-| final-netlist period and latency | as on the RTL | not measured: no level has a final netlist yet | |
+| final-netlist period and latency | as on the RTL | not measured on the assembled final netlist, since the top has none; each partition's final netlist passes sign-off's gate-level bench inside the slice (signoff-5) | |
 
 ### Levels
 
@@ -87,7 +88,7 @@ stand-in view are estimates.
 | outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed on the partitions' final views, all floorplan rules passing (top-cts-2); 69.9% after the tree on stand-in views (top-cts-1); after top-cts-2's tree not measured |
 | setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +50.0 ps (top-place-1, estimate) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
-| global route | no overflow | none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm; with repair at global route: setup +3.5 ps, hold +10.0 ps, no data pin over 320 ps, one clock pin at 65.1 ps (grt-13, estimates); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none in a trial on M2 to M7, 422 mm (top-cts-1, estimate) |
+| global route | no overflow | none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm; with repair at global route: setup +3.5 ps, hold +10.0 ps, no data pin over 320 ps, one clock pin at 65.1 ps (grt-13, estimates); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 422.4 mm, setup +17.3 ps, hold +7.9 ps, 16 clock pins over 60 ps (worst 230.7 ps at mdet_output's clock pin) on route-8's partition views (top-grt-2, estimates); none in a trial on M2 to M7, 422 mm (top-cts-1) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | not run |
 | routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 9 for setup, 18 for hold, 46 for slew (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 19 for setup, 1 for hold, none for slew (no faster flavour for the 14 drivers over 310 ps) (eco-4) | not run |
@@ -157,11 +158,12 @@ Open:
   partitions (mdet_output in its third iteration after 2:20, mdet_engine in its first, three times, once with one free
   site beside every new cell), each try costing about as much as a full route, since its incremental iterations walk
   every tile. The cause inside the router is not known; route-4 met the same error.
-- The top is not routed. Its placement and tree on the partitions' final views (top-cts-2) balance both partitions'
-  registers to within 13.6 ps of the top's mean with five root buffers. Its global route had no overflow (top-grt-1,
-  421.5 mm); its detailed route reached 70% of the first iteration with 7,991 violations at 14.5 GB in 21 minutes and
-  was ended by the machine's shutdown. Its detailed route, ECO, final database and sign-off run remain, then flat
-  timing across the levels and the final-netlist period and latency.
+- The top is not routed. Rebuilt on route-8's partition views, its tree holds both partitions' registers within
+  9.0 ps of the top's mean with five root buffers, and its global route has no overflow (top-grt-2, 422.4 mm); the
+  net to mdet_output's clock pin reaches it at 230.7 ps of slew and needs a buffer near the pin first. An earlier
+  detailed route on top-cts-2 reached 70% of its first iteration with 7,991 violations at 14.5 GB in 21 minutes
+  and was ended by the machine's shutdown. Its detailed route, ECO, final database and sign-off run remain, then
+  flat timing across the levels and the final-netlist period and latency.
 - mdet_engine routes close to its limits at its 60% outline: its violations stood at about 11,500 after its second
   and third iterations (mdet_output 1,646), mostly end-of-line keep-outs and shorts on M2 and M3, before they fell to
   none, and its router reached 23.8 GB, at the 24 GB that a level may take (route-7). A wider engine takes its width from the
