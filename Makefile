@@ -58,7 +58,8 @@ CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_r
 ifeq ($(LEVEL),mdet)
 CTS_INPUTS   += flow/top_cts_prepare.tcl flow/top_cts_repair.tcl
 endif
-ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_post_repair.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl)
+ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_post_repair.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl) \
+                $(if $(filter mdet,$(LEVEL)),flow/top_grt_post.tcl flow/grt_slew_split.tcl)
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl flow/eco_vt_repair.tcl
 
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \

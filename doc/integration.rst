@@ -58,6 +58,14 @@ the outline, holds the synthesized cells with their scan twins at ``MDET_OUTLINE
 as ``flow/partition_outline.tcl`` computes it. The engine takes M6 as well because its global route on M2 to M5
 overflowed over the selection (grt-5), so nothing of the top crosses it on M6 (Dulcimer-MDET detector slice, Levels).
 
+``mdet_output`` ends 2.916 um short of the core's east edge (``MDET_EAST_STRIP``, 2.592 um, rounded to the 0.432 um
+grid), and ``mdet_engine`` stands 1.296 um west of it (``MDET_PARTITION_CHANNEL``), at x = 91.584 and 206.064 um. The
+channel between them is narrower than the rows' 1.08 um halo on each side, so it holds no row, and only the straight
+wires between facing pins cross it. The strip east of ``mdet_output`` holds 1.836 um of rows for the buffers of the
+llr_* ports, with one VDD and VSS pair of M5 straps down its middle from which the top's M5 pitch is laid out. Sign-off
+wants a buffer at each port that switches and counts a partition pin as logic; before the strip the llr_* ports met
+``mdet_output``'s pins with no row within reach (signoff-8).
+
 Pins
 ----
 

@@ -33,11 +33,20 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(PROJECT_DIR)/flow/top_pdn.tcl
 
 # The partitions stand on the grid of their own outlines (flow/partition.mk), 2.16 um
-# above the die's origin. The channel between them holds a pair of M5 straps for its
-# rows and the wires that the two partitions' pin orders cross.
+# above the die's origin. The channel between them is narrower than the rows' halo on
+# both sides, so it holds no row: only the wires between facing pins cross it. Its rows
+# in top-route-2 held two cells.
 export MDET_PARTITION_GRID    = 0.432
 export MDET_PARTITION_Y       = 2.16
-export MDET_PARTITION_CHANNEL = 3.888
+export MDET_PARTITION_CHANNEL = 1.296
+
+# East of mdet_output a strip of rows holds the buffers of the 154 llr ports, whose pins
+# span 54 rows. Sign-off wants a buffer at every port that switches and counts a
+# partition pin as logic: without the strip 169 ports met partition pins directly
+# (signoff-8), since no row lay within reach of the llr pins. 2.592 um (six steps of the
+# partition grid, taken from the channel) leaves 1.836 um of rows beside the partition's
+# halo, 34 sites a row, with a pair of M5 straps down their middle (flow/top_pdn.tcl).
+export MDET_EAST_STRIP = 2.592
 
 # placement
 # The top's own cells take 76% of the area that the global placer may use once the
@@ -68,3 +77,17 @@ export MDET_CLOCK_SPAN = 30
 
 # route
 export MAX_ROUTING_LAYER = M7
+
+# The routed wires of the top's widest nets came out far slower than their global-route
+# estimate: input_stage/net4517, a BUFx10 driving 136 inputs over 25 um, read 180.8 ps on
+# global-route parasitics and 350.6 ps at SS at sign-off, where 57 pins broke the 320 ps
+# limit (top-route-3, signoff-9). Global route ends by splitting the loads of every data
+# net over 240 ps, of every data net over 170 ps that drives six inputs or more over more
+# than 20 um, and of every clock net over 50 ps (flow/grt_slew_split.tcl); on
+# top-route-3's global route that rule takes in 118 nets, that net among them.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_grt_post.tcl
+export MDET_SPLIT_SLEW       = 240
+export MDET_SPLIT_DATA_SLEW  = 170
+export MDET_SPLIT_FANOUT     = 6
+export MDET_SPLIT_SPAN       = 20
+export MDET_SPLIT_CLOCK_SLEW = 50

@@ -62,7 +62,8 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 
 # partitions
-# mdet_output takes the core's east edge and mdet_engine stands one channel west of it.
+# mdet_output stands a strip of rows short of the core's east edge, which holds the llr
+# ports' buffers, and mdet_engine stands one channel west of it.
 # Both sit on the common grid of sites and M3 and M5 tracks, and at the height where
 # their rows and M4 tracks continue the top's.
 set engine [instances_of $block mdet_engine]
@@ -73,6 +74,7 @@ if {[llength $engine] != 1 || [llength $output] != 1} {
 set partition_grid $::env(MDET_PARTITION_GRID)
 set partition_y $::env(MDET_PARTITION_Y)
 set channel $::env(MDET_PARTITION_CHANNEL)
+set east_strip $::env(MDET_EAST_STRIP)
 set engine_w [microns [[$engine getMaster] getWidth]]
 set output_w [microns [[$output getMaster] getWidth]]
 foreach inst [list $engine $output] {
@@ -81,7 +83,7 @@ foreach inst [list $engine $output] {
     error "[$inst getName] reaches y = $top um, above the core"
   }
 }
-set output_x [expr {floor(($core_x1 - $output_w) / $partition_grid + 1e-6) * $partition_grid}]
+set output_x [expr {floor(($core_x1 - $east_strip - $output_w) / $partition_grid + 1e-6) * $partition_grid}]
 set engine_x [expr {$output_x - $channel - $engine_w}]
 if {abs($engine_x / $partition_grid - round($engine_x / $partition_grid)) > 1e-6} {
   error "mdet_engine at x = $engine_x um is off the $partition_grid um grid"
@@ -89,8 +91,8 @@ if {abs($engine_x / $partition_grid - round($engine_x / $partition_grid)) > 1e-6
 place_macro -macro_name [$engine getName] -location [list $engine_x $partition_y] -orientation R0 -exact
 place_macro -macro_name [$output getName] -location [list $output_x $partition_y] -orientation R0 -exact
 set region_x1 [expr {$engine_x - $halo_x}]
-puts [format "partitions: mdet_engine at x = %.3f um, mdet_output at x = %.3f um, top region to x = %.3f um" \
-  $engine_x $output_x $region_x1]
+puts [format "partitions: mdet_engine at x = %.3f um, mdet_output at x = %.3f um, top region to x = %.3f um, east rows from x = %.3f um" \
+  $engine_x $output_x $region_x1 [expr {$output_x + $output_w + $halo_x}]]
 
 # The few rows above and below the partitions lie far from the top's logic. A soft
 # blockage keeps the global placer out of them and leaves them to the legalizer for the

@@ -18,17 +18,20 @@ set engine [partition_of $block mdet_engine]
 set output [partition_of $block mdet_output]
 
 # M5 offset
-# The rows in the channel between the partitions have no strap of their own, so the M5
-# pitch is laid out from the channel: one VSS and VDD pair runs down its middle, and the
-# top's region takes the same pitch from there.
+# The strip of rows east of mdet_output, which holds the llr ports' buffers, lies between
+# two abstracts' worth of blocked M5 and is too narrow to meet a strap by chance, so the
+# M5 pitch is laid out from it: one VSS and VDD pair runs down the middle of its rows,
+# and the top's region takes the same pitch from there.
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set channel_middle [expr {([[$engine getBBox] xMax] + [[$output getBBox] xMin]) / 2.0 / $dbu}]
-set pair_start [expr {$channel_middle - $m5_width - $m5_spacing / 2.0 - $core_x0}]
+set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set strip_x0 [expr {[[$output getBBox] xMax] / double($dbu) + $::env(MACRO_ROWS_HALO_X)}]
+set strip_middle [expr {($strip_x0 + $core_x1) / 2.0}]
+set pair_start [expr {$strip_middle - $m5_width - $m5_spacing / 2.0 - $core_x0}]
 set m5_offset [expr {$pair_start - floor($pair_start / $m5_pitch) * $m5_pitch}]
-puts [format "grid: M5 pairs from x = %.3f um, one centred at x = %.3f um" [expr {$core_x0 + $m5_offset}] $channel_middle]
+puts [format "grid: M5 pairs from x = %.3f um, one centred at x = %.3f um in the east rows" [expr {$core_x0 + $m5_offset}] $strip_middle]
 
 # core grid
 # M1 and M2 rails and M5 straps cover the top's own rows. M6 and M7 straps run over the

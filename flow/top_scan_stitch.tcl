@@ -49,15 +49,19 @@ proc segment_lengths {report} {
 
 set engine [partition_of $block mdet_engine]
 set output [partition_of $block mdet_output]
+set core [$block getCoreArea]
 
-# ports on partition pins
-# A port wired to a partition pin alone keeps no buffer of its own, because the
-# partition's pin buffer drives or takes it. The llr ports have no row within reach of
-# their pins, so their buffers could not be legalized anyway.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# scan ports on partition pins
+# The flow's port buffering gave every port a buffer before global placement, the llr
+# ports on mdet_output's pins included, and those stay. The scan ports' buffers on
+# partition pins go, since the chains are wired anew below, and the scan_out ports get
+# buffers of their own once they are.
 set unbuffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || ![string match scan_* [$port getName]]} {
     continue
   }
   set loads [$net getITerms]
@@ -75,13 +79,17 @@ foreach port [$block getBTerms] {
     }
   }
 }
-puts "ports: $unbuffered port buffers on partition pins removed"
+puts "ports: $unbuffered scan port buffers on partition pins removed"
 
 # partitions off the scan ports
 # Chain k enters mdet_engine at scan_in[k], passes into mdet_output and leaves at
 # scan_out[k]. The two partition pins come off the top's ports here, the top's own flops
 # are stitched from port to port as in a flat design, and each chain is then opened after
-# the top's tail to take the two partition segments.
+# the top's tail to take the two partition segments. With the segments ahead of the top's
+# flops instead, so that the engine's scan_in pins stay on the scan_in ports as in the
+# RTL, each chain would have to come back west from mdet_output's north edge over
+# mdet_engine, which blocks every horizontal layer up to M6: the 15 wires overflowed M6 in
+# the rows north of the partitions at global route (top-route-4, first try).
 for {set chain 0} {$chain < 15} {incr chain} {
   [$engine findITerm "scan_in\[$chain\]"] disconnect
   [$output findITerm "scan_out\[$chain\]"] disconnect
@@ -126,6 +134,58 @@ foreach line [split $top_report "\n"] {
 if {[llength $totals] != 15} {
   error "scan: [llength $totals] clk_core chains spliced, expected 15"
 }
+
+# scan port buffers
+# The stitching hangs each scan port on a head or tail flop or on a partition pin, after
+# the flow buffered its ports. Each gets a buffer of its own beside its pin, since
+# sign-off wants a buffer at every port that switches and counts a partition pin as logic
+# (signoff-8, and scan_out[15] in signoff-9). An input port keeps its own net and its
+# loads move behind the buffer; an output port moves to the buffer's output net, as the
+# partitions' own scan ports do (flow/cts_prepare.tcl).
+proc port_buffered {port} {
+  set net [$port getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} {
+    continue
+  }
+  if {[port_buffered $port]} {
+    continue
+  }
+  set net [$port getNet]
+  set index [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "${index}_port_buffer"]
+  set port_net [odb::dbNet_create $block "${index}_port"]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $port_net
+    }
+  } else {
+    $port connect $port_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+foreach port [$block getBTerms] {
+  if {([string match scan_in* [$port getName]] || [string match scan_out* [$port getName]])
+      && ![port_buffered $port]} {
+    error "scan: [$port getName] has no buffer of its own"
+  }
+}
+puts "ports: $buffered scan ports buffered"
 
 # Every flop inverts, so a chain's inversions equal its length.
 set handle [open $report_file w]

@@ -45,9 +45,10 @@ FLAT_RUNS = func-SS func-FF scan-SS scan-FF
 .PHONY: layout-checks check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS)) check-slvt \
         check-outline check-fanout check-stage-slack power-sources layout-faults check-flat-timing-fault \
         check-slvt-fault check-outline-fault check-fanout-fault check-stage-slack-fault power-sources-fault \
-        stage-slack-placed stage-slack-placed-fault $(addprefix placed-stages-,$(PLACED_LEVELS))
+        stage-slack-placed stage-slack-placed-fault $(addprefix placed-stages-,$(PLACED_LEVELS)) \
+        check-ir-spread check-ir-spread-fault
 
-layout-checks: check-flat-timing check-slvt check-outline check-fanout check-stage-slack
+layout-checks: check-flat-timing check-slvt check-outline check-fanout check-stage-slack check-ir-spread
 
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
@@ -96,6 +97,21 @@ TOP_ODB = $(call level_results,$(TOP_LEVEL))/$(LAYOUT_STAGE).odb
 power-sources:
 	LAYOUT_ODB=$(TOP_ODB) SOURCES_OUT=signoff/power_sources.toml $(LAYOUT_OPENROAD) scripts/layout/power_sources.tcl
 
+# IR drop of the top with each partition's current taken in along its supply straps
+# (scripts/layout/ir_spread.tcl), on the top's sign-off power and the partitions' own runs,
+# against the top's share in its limits file. It stands in for sign-off's IR check of the
+# top, which puts a partition's whole current on one node of each strap.
+TOP_LIMITS  = signoff/$(TOP_LEVEL).limits.toml
+IR_MACRO_MW = $(shell awk '/^\[power.macro_mw\]/ {f = 1; next} /^\[/ {f = 0} f && /=/ {gsub(/ /, ""); printf "%s ", $$0}' $(TOP_LIMITS))
+IR_LIMIT    = $(shell awk -F' *= *' '$$1 == "ir_drop_pct" {print $$2}' $(TOP_LIMITS))
+IR_PARTITIONS = engine=$(call level_signoff,mdet_engine)/report.json output_stage=$(call level_signoff,mdet_output)/report.json
+ir_session = LAYOUT_ODB=$(1) IR_OUT=$(LAYOUT_WORK)/ir IR_POWER=$(call level_signoff,$(TOP_LEVEL))/power/instances.tsv \
+  IR_MACRO_MW='$(IR_MACRO_MW)' IR_LEVELS='$(IR_PARTITIONS)' IR_SOURCES=signoff/power_sources.toml \
+  IR_LIMIT=$(IR_LIMIT) IR_PIECE=5.4 $(LAYOUT_OPENROAD) scripts/layout/ir_spread.tcl
+
+check-ir-spread:
+	$(call ir_session,$(TOP_ODB))
+
 # planted faults
 # Each check runs on a damaged copy of one level's database, netlist or settings and must
 # fail with its own message. A pass, a crash or another message fails the target. The
@@ -122,7 +138,7 @@ define expect_also
 endef
 
 layout-faults: check-flat-timing-fault check-slvt-fault check-outline-fault check-fanout-fault \
-               check-stage-slack-fault power-sources-fault
+               check-stage-slack-fault power-sources-fault check-ir-spread-fault
 
 check-flat-timing-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
@@ -177,3 +193,9 @@ power-sources-fault:
 	@mkdir -p $(LAYOUT_FAULTS)
 	FAULT_IN=$(TOP_ODB) FAULT_OUT=$(LAYOUT_FAULTS)/grid.odb $(LAYOUT_OPENROAD) tests/faults/grid_straps.tcl
 	$(call expect_failure,LAYOUT_ODB=$(LAYOUT_FAULTS)/grid.odb SOURCES_OUT=$(LAYOUT_FAULTS)/power_sources.toml $(LAYOUT_OPENROAD) scripts/layout/power_sources.tcl,^FAIL power sources: VSS has no M7 strap,$(LAYOUT_FAULTS)/grid.log)
+
+# The same damaged grid: without VSS's M7 straps its feed points reach nothing.
+check-ir-spread-fault:
+	@mkdir -p $(LAYOUT_FAULTS)
+	FAULT_IN=$(TOP_ODB) FAULT_OUT=$(LAYOUT_FAULTS)/grid.odb $(LAYOUT_OPENROAD) tests/faults/grid_straps.tcl
+	$(call expect_failure,$(call ir_session,$(LAYOUT_FAULTS)/grid.odb),^FAIL check-ir-spread,$(LAYOUT_FAULTS)/ir.log)

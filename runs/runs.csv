@@ -105,3 +105,6 @@ signoff-6 mdet_engine,whole sign-off run on route-9: setup and hold met; open sl
 signoff-7 mdet_output,whole sign-off run on route-9: SIGNOFF PASS,0.0060,,0.0075,,0,,49567
 top-route-2 mdet,tree route ECO and final of the top on route-9's views (no violations after 29:50 at 14 threads; 19581 MB peak),,,,,0,,
 signoff-8 mdet,whole sign-off run of the top: routing DRC LVS setup hold slew clocks pass; netlist name clash blocks equiv rtl structure crossings gatesim power ir,0.0204,,0.0065,,0,,40428
+grt-17 mdet_engine,global route with the load split at its end (306 nets split in the first pass; the incremental global route after it ran 58 minutes in maze routing and was stopped),,,,,,,
+top-route-3 mdet,the top with a strip of rows for the llr port buffers and the channel narrowed to 1.296 um (no violations after 28:41 at 14 threads; 18689 MB peak),,,,0,0,,
+signoff-9 mdet,whole sign-off run of the top: netlist checks power and IR run; fails electrical (57 slew pins at 350.6 ps; scan_out[15] port buffer) crossings equiv rtl ir (1.81% tool: one node a strap),0.0100,,0.0063,,0,,40428

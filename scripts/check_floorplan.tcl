@@ -48,7 +48,7 @@ if {$partition} {
   lappend required MDET_OUTLINE_HEIGHT MDET_OUTLINE_INSET MDET_OUTLINE_GRID MDET_OUTLINE_UTILIZATION
   set start_utilization [dict get $settings MDET_OUTLINE_UTILIZATION]
 } else {
-  lappend required MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MDET_PARTITION_GRID MDET_PARTITION_Y MDET_PARTITION_CHANNEL
+  lappend required MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MDET_PARTITION_GRID MDET_PARTITION_Y MDET_PARTITION_CHANNEL MDET_EAST_STRIP
 }
 foreach name $required {
   if {![dict exists $settings $name]} {
@@ -264,10 +264,12 @@ if {!$partition} {
 
   # partitions
   # Each partition stands unturned on the common grid at the height of the top's rows,
-  # mdet_output against the core's east edge and mdet_engine one channel west of it.
+  # mdet_output a strip of rows short of the core's east edge and mdet_engine one channel
+  # west of it.
   set grid_step [expr {round([dict get $settings MDET_PARTITION_GRID] * $dbu)}]
   set partition_y [expr {round([dict get $settings MDET_PARTITION_Y] * $dbu)}]
   set channel [expr {round([dict get $settings MDET_PARTITION_CHANNEL] * $dbu)}]
+  set east_strip [expr {round([dict get $settings MDET_EAST_STRIP] * $dbu)}]
   foreach master {mdet_engine mdet_output} {
     if {![dict exists $partitions $master]} {
       fail "the top holds no $master"
@@ -290,8 +292,8 @@ if {!$partition} {
     set output_box [[dict get $partitions mdet_output] getBBox]
     set east_gap [expr {[$core xMax] - [$output_box xMax]}]
     set gap [expr {[$output_box xMin] - [$engine_box xMax]}]
-    if {$east_gap < 0 || $east_gap >= $grid_step} {
-      fail "mdet_output ends [um $east_gap] um short of the core's east edge"
+    if {$east_gap < $east_strip || $east_gap >= $east_strip + $grid_step} {
+      fail "mdet_output ends [um $east_gap] um short of the core's east edge, not the strip of [um $east_strip] um"
     } elseif {$gap != $channel} {
       fail "the channel between mdet_engine and mdet_output is [um $gap] um, expected [um $channel] um"
     } else {

@@ -36,10 +36,10 @@ name = "scan"
 sdc = ["constraints/scan.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement; scan_en low is functional mode"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement; scan_en low is functional mode. Chain k leaves the top's tail into mdet_engine's scan_in[k] pin, which the RTL ties to the scan_in[k] port: the engine reads that pin only in shift, with scan_en high, so the comparison holds it at 0 as well"
 
 # ports that the interface leaves unused or fixed
 [[allow]]
@@ -64,6 +64,13 @@ reason = "pready is always high; the ten prdata bits are zero in the ID value 0x
 
 
 # resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["output_stage.rst_core_n"]
+modes = ["func"]
+reason = "core reset into mdet_output's pin, which synchronizes it by two flops in clk_core beside the LLR unit; that synchronizer is judged by mdet_output's own whole run"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]

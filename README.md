@@ -12,18 +12,21 @@ hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection)
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
 **The slice is not signed off.** All three levels are routed without violations and have whole sign-off runs
-(route-9, top-route-2; signoff-6 to signoff-8, on the flow of commit e038227):
+(partitions: route-9, signoff-6 and signoff-7, flow of commit e038227; top: top-route-3, signoff-9):
 
 - mdet_output: **SIGNOFF PASS** (signoff-7).
 - mdet_engine: SIGNOFF OPEN. Setup, hold, DRC, LVS, IR and the rest pass; open under `signoff/pending` are slew
   (75 pins over 320 ps at SS, worst 369.9 ps, in the selection) and clock slew (4 of 12,088 clock pins at up to
   72.6 ps against 60, down from 354 pins at 165.5 ps). Its router also took 25.6 GB against the 24 GB a level may take.
-- mdet (top): SIGNOFF FAIL, on pending rows of checks that now pass (since removed), with these items open. Routing, DRC, LVS, setup (+20.4 ps at SS),
-  hold (+6.5 ps at FF), slew, capacitance, clock slew and port-register arrival pass at the top, but its final netlist
-  gives the same name to an instance and a net on 16 clock buffers that the top's tree stage adds, so equivalence,
-  RTL, structure, crossings, the gate-level bench, power and IR could not read it, and those 16 nets lack parasitics.
-  The flow now names those nets apart (`flow/top_cts_repair.tcl`); the top's tree, route and final stage have to be
-  run again on it. 169 top ports, the llr_* outputs among them, meet mdet_output's pins without a port buffer.
+  A load split at global route (grt-17) took every over-limit net in a side run, but in the flow its incremental
+  global route ran 58 minutes in the selection's full tracks and was stopped; the engine stays on route-9.
+- mdet (top): SIGNOFF FAIL (signoff-9). With the clock nets named apart from their buffers, the final netlist is read
+  by every check: routing, DRC, LVS, structure, parasitics, setup (+10.0 ps at SS), hold (+6.3 ps at FF), clocks, the
+  final netlist's gate-level bench and power (67.78 mW) pass. It failed slew on the loads of one 136-input net (57
+  pins, worst 350.6 ps), the port buffer of scan_out[15], the crossing of rst_core_n into mdet_output's pin,
+  equivalence and RTL on mdet_engine's scan_in pins (rewired by the scan chains), and IR (1.81%), which the tool
+  measures with each partition's whole current on one node a strap; the flow and configuration changes for each are
+  in runs/top-route-3.rst, and top-route-4 runs on them.
 
 The engine's clock slew fell when its tree was built with a fanout limit of 8: the tree builder clusters only nets of
 more than 200 sinks, and divides a smaller gated net as an H-tree until a region holds no more sinks than the design's
