@@ -10,8 +10,9 @@ core reset and the scan ports are on the north edge. The function, the ports and
 specification (Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
 
 The slice is not signed off. All three levels are routed without violations and have whole sign-off runs (route-9,
-top-route-2, signoff-6 to signoff-8): ``mdet_output`` passes, ``mdet_engine`` has slew and clock-slew misses open, and
-the top's final netlist must be written again before its netlist checks, power and IR can run (README, Open items).
+signoff-6 and signoff-7 for the partitions, top-route-4 and signoff-10 for the top): ``mdet_output`` passes,
+``mdet_engine`` has slew and clock-slew misses open, and the top passes every check of its own except IR drop, which
+the sign-off tool models with each partition's current on one node a strap (README, Open items).
 The sizes, pins and budgets below are those of the flow's settings, the constraints and the sign-off configuration.
 
 Outline and orientation
@@ -295,7 +296,10 @@ limit, static, on each of VDD and VSS       3% of the supply, 1.5% in the top an
                                             1.5% in each partition
 power counted for each SRAM macro           3 mW
 measured on three levels                    partitions: 0.25% / 0.26% (mdet_engine, signoff-6),
-                                            0.28% / 0.28% (mdet_output, signoff-7); top: not yet
+                                            0.28% / 0.28% (mdet_output, signoff-7); top: 0.67% /
+                                            0.67% with the partitions' current along their straps
+                                            (check-ir-spread after signoff-10), 1.81% / 1.73% with
+                                            it on one node a strap (sign-off, signoff-10)
 measured on the flat slice                  0.82% on VDD, 0.81% on VSS (signoff-1)
 =========================================== =====================================
 
@@ -319,12 +323,18 @@ Open items
 =============================================== ========================================================
 item                                            state
 =============================================== ========================================================
-views of each level                             written by ``make views`` (check-views: 23 present); the
-                                                top's from a netlist to be written again
-the top's netlist checks, power and IR          not run: its netlist names 16 clock nets like their drivers
-the top's port buffers                          169 ports meet mdet_output's pins without one
-the pin tables                                  written from place-10 and top-place-1; the pins have not
-                                                moved since
+views of each level                             the partitions' from route-9, the top's from
+                                                top-route-4; check-views: 23 views present
+IR drop at the top                              sign-off reads 1.81%, with each partition's
+                                                current on one node a strap; 0.67% with it
+                                                along the straps (check-ir-spread)
+mdet_engine's slew and clock slew               open (signoff-6)
+flat hold across the levels                     -24.0 ps at FF on scan_in paths, where the top's
+                                                own sign-off reads +6.2 ps
+the pin tables                                  written from place-10 and top-place-1; the
+                                                partitions have not moved relative to their
+                                                pins, but mdet_output's east edge now lies
+                                                2.916 um inside the core
 =============================================== ========================================================
 
 Every timing figure rests on the SRAMs' typical-only timing view, derated 10%, and is an estimate.

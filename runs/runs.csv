@@ -108,3 +108,5 @@ signoff-8 mdet,whole sign-off run of the top: routing DRC LVS setup hold slew cl
 grt-17 mdet_engine,global route with the load split at its end (306 nets split in the first pass; the incremental global route after it ran 58 minutes in maze routing and was stopped),,,,,,,
 top-route-3 mdet,the top with a strip of rows for the llr port buffers and the channel narrowed to 1.296 um (no violations after 28:41 at 14 threads; 18689 MB peak),,,,0,0,,
 signoff-9 mdet,whole sign-off run of the top: netlist checks power and IR run; fails electrical (57 slew pins at 350.6 ps; scan_out[15] port buffer) crossings equiv rtl ir (1.81% tool: one node a strap),0.0100,,0.0063,,0,,40428
+top-route-4 mdet,the top with every port buffered and the load split at global route (156 nets); no violations after 21:35 at 14 threads; 19073 MB peak,,,,0,0,,
+signoff-10 mdet,whole sign-off run of the top: SIGNOFF OPEN on ir (tool: one node a strap; 0.67% in check-ir-spread) and levels (mdet_engine),0.0212,,0.0062,,0,,40428

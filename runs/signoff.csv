@@ -1,20 +1,20 @@
 name,figure,value
 mdet,bench_latency_cycles,274
 mdet,bench_vector_period_cycles,225
-mdet,cell_area_um2,6257.28
+mdet,cell_area_um2,6261.95
 mdet,core_area_um2,44909.5
 mdet,die_area_um2,45886.3
 mdet,excepted_endpoints,195
 mdet,exceptions,13
-mdet,hold_slack_ns,0.006263
+mdet,hold_slack_ns,0.006214
 mdet,latency_spread_cycles,0
 mdet,max_delays_ns,6
 mdet,period_ns,1
-mdet,power_mw,67.7781
-mdet,setup_slack_ns,0.009963
+mdet,power_mw,67.7766
+mdet,setup_slack_ns,0.02124
 mdet,synth_cells,43791
 mdet,timed_endpoints,32768
-mdet,wire_length_um,346422
+mdet,wire_length_um,346518
 mdet_engine,bench_latency_cycles,274
 mdet_engine,bench_vector_period_cycles,225
 mdet_engine,cell_area_um2,10566.7

@@ -12,31 +12,29 @@ hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection)
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
 **The slice is not signed off.** All three levels are routed without violations and have whole sign-off runs
-(partitions: route-9, signoff-6 and signoff-7, flow of commit e038227; top: top-route-3, signoff-9):
+(partitions: route-9, signoff-6 and signoff-7, flow of commit e038227; top: top-route-4, signoff-10, flow of commit
+2c29e76):
 
 - mdet_output: **SIGNOFF PASS** (signoff-7).
 - mdet_engine: SIGNOFF OPEN. Setup, hold, DRC, LVS, IR and the rest pass; open under `signoff/pending` are slew
   (75 pins over 320 ps at SS, worst 369.9 ps, in the selection) and clock slew (4 of 12,088 clock pins at up to
   72.6 ps against 60, down from 354 pins at 165.5 ps). Its router also took 25.6 GB against the 24 GB a level may take.
-  A load split at global route (grt-17) took every over-limit net in a side run, but in the flow its incremental
-  global route ran 58 minutes in the selection's full tracks and was stopped; the engine stays on route-9.
-- mdet (top): SIGNOFF FAIL (signoff-9). With the clock nets named apart from their buffers, the final netlist is read
-  by every check: routing, DRC, LVS, structure, parasitics, setup (+10.0 ps at SS), hold (+6.3 ps at FF), clocks, the
-  final netlist's gate-level bench and power (67.78 mW) pass. It failed slew on the loads of one 136-input net (57
-  pins, worst 350.6 ps), the port buffer of scan_out[15], the crossing of rst_core_n into mdet_output's pin,
-  equivalence and RTL on mdet_engine's scan_in pins (rewired by the scan chains), and IR (1.81%), which the tool
-  measures with each partition's whole current on one node a strap; the flow and configuration changes for each are
-  in runs/top-route-3.rst, and top-route-4 runs on them.
+- mdet (top): SIGNOFF OPEN (signoff-10). 28 checks pass, among them setup (+21.2 ps at SS), hold (+6.2 ps at FF),
+  slew, clocks, port buffers, equivalence, RTL, crossings, the final netlist's gate-level bench, routing, DRC and LVS.
+  Open: the partitions' whole runs (mdet_engine is OPEN), and IR drop, where the sign-off tool gives each partition's
+  whole current to one node of each supply strap and reads 1.81% against the top's 1.5%; the project's own check with
+  the current taken in along the straps reads 0.67% (`make check-ir-spread`, a pending row starting with 'tool:').
 
-The engine's clock slew fell when its tree was built with a fanout limit of 8: the tree builder clusters only nets of
-more than 200 sinks, and divides a smaller gated net as an H-tree until a region holds no more sinks than the design's
-fanout limit, 15 without one (grt-16). Global route now repairs slew with a 20% margin and again after its timing
-repair, which cleared mdet_output's last slew pins and the top's; the engine's selection nets still came out up to 26%
-slower on their routed wires than the global route's estimate.
+mdet_engine's slew misses sit on thirteen selection nets, twelve of them placement buffers driving 18 inputs over 65
+to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split at
+the end of global route (`flow/grt_slew_split.tcl`) took every one of them in a side run, but in the engine's flow
+its incremental global route stayed 58 minutes in maze routing in the selection's full tracks and was stopped, so the
+engine stays on route-9. The same split runs at the top, where it took 156 nets in 58 seconds and cleared the top's
+slew (top-route-4).
 
 ![The assembled slice, routed](runs/slice-routed.png)
 
-The routed slice, drawn by `make slice-picture` (`scripts/layout_image.py`) from the final databases of top-route-2 and
+The routed slice, drawn by `make slice-picture` (`scripts/layout_image.py`) from the final databases of top-route-4 and
 route-9: the top's cells with each partition's own cells drawn in its outline (red frames). Top: input stage dark blue,
 feed and distribution units light blue, registers teal, SRAM macros dark. mdet_engine: lanes light green, selection
 green, sequencer dark green. mdet_output: completion chain yellow, chain constants orange, LLR unit purple.
@@ -68,7 +66,7 @@ stand-in view are estimates.
 | mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b |
 | coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit | coverage in the CI runs of 2d0adc7 and 2fc0d4b |
 | planted faults of the sign-off configuration | each fails the check it plants | 15 of 15 | faults in the CI runs of 2d0adc7 and 2fc0d4b |
-| final-netlist period and latency | as on the RTL | not measured: the top's final netlist of top-route-2 does not compile (an instance and a net of one name on 16 clock buffers); each partition's final netlist passes sign-off's gate-level bench inside the slice (signoff-6, signoff-7) | `make sim-checks` after top-route-2 |
+| final-netlist period and latency | as on the RTL | 225 and 274 cycles on the final netlists of the three levels, top-route-4 with route-9 (pass) | `make sim-checks` after top-route-4 |
 
 ### Levels
 
@@ -76,31 +74,32 @@ stand-in view are estimates.
 |---|---|---|---|---|
 | own synthesized cells | 130,000 / 110,000 / 63,000 | 59,660 cells, 12,094 flops | 57,141 cells, 9,541 flops | 43,505 cells, 7,705 flops (synth-5; partitions black-boxed) |
 | signal pins | at most 1,200 a partition | 1,139 | 713 | 614 |
-| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.448 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um: 66.5% of its rows placed on the partitions' final views, all floorplan rules passing (top-cts-2); 69.9% after the tree on stand-in views (top-cts-1); after top-cts-2's tree not measured |
-| setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | +20.4 ps / +461.6 ps (signoff-8; 16 clock nets without parasitics) |
+| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.880 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um; mdet_output 2.916 um short of the core's east edge, a strip of rows for the llr port buffers, and a 1.296 um channel without rows; 91.6% of the core placed with the partitions and SRAMs; floorplan and scan rules pass (top-route-4) |
+| setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | not measured at placement; +21.2 ps / +424.9 ps at sign-off (signoff-10) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
-| global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 428.0 mm on route-9's partition views, the clock repeaters, SRAM clock buffers and the new repair settings (top-route-2's global route); none, 423.0 mm, 0 clock pins over 60 ps, setup +1.8 ps, hold +9.9 ps on route-8's views (top-grt-3, estimates) |
-| sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run before routing; after routing blocked by the netlist's name clash (signoff-8) |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:53:33: pin access 3:43, first iteration 16:41 with 44,519 violations, 25,575 MB peak, over the 24 GB (route-9); route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 29:50 at fourteen threads: pin access 2:01, first iteration 7:45 with 15,813 violations, 19,581 MB peak (top-route-2); 46:56 at seven threads on route-8's views (top-route-1) |
-| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (eco-5, on route-9); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 6 for setup, 3 for hold, none for slew, no pin being over 310 ps (eco-5); 19, 1 and none on route-8 (eco-4) | 132 slower flavours for hold, 3 faster for slew, none for setup; 50 endpoints stayed under its 6 ps hold margin on its own extraction (top-route-2) |
-| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-6; signoff-5: +14.2 ps) | +6.0 ps / +5.73 ns (signoff-7; signoff-5: +6.7 ps) | not run |
-| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-6; signoff-5: +3.0 ps) | +7.5 ps, +5.9 ps at SS (signoff-7; signoff-5: +4.5 ps) | +6.5 ps, +30.6 ps at SS (signoff-8; 16 clock nets without parasitics) |
-| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | met: worst 288.3 ps at SS; capacitance met; clock slew met, worst 44.7 ps (signoff-7; signoff-5: 7 pins at FF, 327.8 ps) | slew met, worst 306.4 ps at SS; capacitance met; clock slew met, worst 29.2 ps; port registers within 22.6 ps of the mean (signoff-8) |
-| DRC, LVS, router violations | clean | pass (signoff-6) | pass (signoff-7) | pass (signoff-8) |
-| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-6) | 0.28% VDD and VSS; 15.12 mW (signoff-7) | not run: its power run could not read the final netlist (signoff-8) |
-| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-6) | **SIGNOFF PASS** (signoff-7, commit e038227) | not signed off: SIGNOFF FAIL (signoff-8), see the list above |
+| global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 425.0 mm, then the load split of 156 nets: setup +16.5 ps, hold +10.0 ps (top-route-4, estimates); none, 428.0 mm on route-9's views (top-route-2) |
+| sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run before routing; after routing equiv, RTL, structure, crossings and gatesim pass (signoff-10) |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:53:33: pin access 3:43, first iteration 16:41 with 44,519 violations, 25,575 MB peak, over the 24 GB (route-9); route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 21:35 at fourteen threads: pin access 1:16, first iteration 4:29 with 15,878 violations, 19,073 MB peak (top-route-4); 29:50 in top-route-2 |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (eco-5, on route-9); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 6 for setup, 3 for hold, none for slew, no pin being over 310 ps (eco-5); 19, 1 and none on route-8 (eco-4) | 7 slower flavours for hold, 5 faster for slew, none for setup; no endpoint under its 6 ps hold margin and no pin over 310 ps left on its extraction (top-route-4) |
+| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-6; signoff-5: +14.2 ps) | +6.0 ps / +5.73 ns (signoff-7; signoff-5: +6.7 ps) | +21.2 ps / +424.9 ps (signoff-10) |
+| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-6; signoff-5: +3.0 ps) | +7.5 ps, +5.9 ps at SS (signoff-7; signoff-5: +4.5 ps) | +6.2 ps, +29.0 ps at SS (signoff-10) |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | met: worst 288.3 ps at SS; capacitance met; clock slew met, worst 44.7 ps (signoff-7; signoff-5: 7 pins at FF, 327.8 ps) | met: worst 303.3 ps at SS; capacitance met; clock slew 26.9 ps; port registers within 23.6 ps of the mean; every port buffered (signoff-10) |
+| DRC, LVS, router violations | clean | pass (signoff-6) | pass (signoff-7) | pass (signoff-10) |
+| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-6) | 0.28% VDD and VSS; 15.12 mW (signoff-7) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.78 mW with the partitions (signoff-10) |
+| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-6) | **SIGNOFF PASS** (signoff-7, commit e038227) | not signed off: SIGNOFF OPEN (signoff-10), open IR (tool) and levels (mdet_engine) |
 
 ### Project's own checks
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stage slack spread in the lanes and the chain | within 100 ps | 58.7 ps over 26 stages on the flat timing of the final netlists, from +11.0 ps (lane stage 1) to +69.7 ps (chain position 2, stage 4) (pass); 92.9 ps at placement (place-11) | `make layout-checks` after signoff-8 |
-| flat timing across the levels | met, every endpoint constrained | fails: setup +6.0 ps at SS, hold -7.2 ps at FF over 14 endpoints (vec_data inputs to input_stage/vec_y registers), in both modes; 299 SPEF warnings and 33 drivers without parasitics from the top's name clash | `make layout-checks` after signoff-8 |
-| SLVT share | at most 32% | 17.7% of 166,544 cells over the three levels (pass) | `make layout-checks` after signoff-8 |
-| starting utilization against the locked outline | 54% within 2 points | fails: 57.9%, since the partitions' outlines are drawn at the plan's 60% | `make layout-checks` after signoff-8 |
-| flop fanout | at most 24 | 23 at most (pass) | `make layout-checks` after signoff-8 |
-| floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top (top-place-1, top-cts-1); not rerun on the top of top-route-2 | `make LEVEL-check-floorplan` |
-| scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | not run: the top's final netlist does not compile (name clash) | `make sim-checks` after top-route-2 |
+| stage slack spread in the lanes and the chain | within 100 ps | 58.7 ps over 26 stages on the flat timing of the final netlists, from +11.0 ps (lane stage 1) to +69.7 ps (chain position 2, stage 4) (pass); 92.9 ps at placement (place-11) | `make layout-checks` after signoff-10 |
+| flat timing across the levels | met, every endpoint constrained | fails: setup +6.0 ps at SS and +472.9 ps in scan (pass), hold -24.0 ps at FF over 262 endpoints in both modes, worst scan_in[7] through its hold and port buffers to the chain head's SI, where the top's own sign-off reads +6.2 ps; every endpoint constrained and every net extracted | `make layout-checks` after signoff-10; signoff-8's run: hold -7.2 ps over 14 endpoints |
+| SLVT share | at most 32% | 17.7% of 166,572 cells over the three levels (pass) | `make layout-checks` after signoff-10 |
+| starting utilization against the locked outline | 54% within 2 points | fails: 57.9%, since the partitions' outlines are drawn at the plan's 60% | `make layout-checks` after signoff-10 |
+| flop fanout | at most 24 | 23 at most (pass) | `make layout-checks` after signoff-10 |
+| IR drop of the top with the partitions' current along their straps, standing in for sign-off's IR | the top's 1.5% | 0.67% on VDD (4.69 mV) and on VSS (pass); 1.81% and 1.73% with the pins kept whole, as sign-off models them | `make check-ir-spread` after signoff-10 (on signoff-9's database the same 0.67%) |
+| floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top of top-route-4 | `make LEVEL-check-floorplan` |
+| scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | pass: 16 chains shift 4,110 cycles with the databases' lengths and inversions; no control output unknown after reset; the workload at 225 and 274 cycles | `make sim-checks` after top-route-4 |
 
 ## Open items
 
@@ -111,11 +110,15 @@ Closed:
 
 - mdet_output signs off: SIGNOFF PASS in a whole run (signoff-7), after global route repaired slew with a 20%
   margin and again after its timing repair (grt-16).
-- The top routes without violations in 29:50 at fourteen threads (top-route-2) and passes routing, DRC, LVS,
-  setup, hold, slew, capacitance, clock slew and port-register arrival at sign-off (signoff-8). Its clock pins are
-  clean: mdet_output's 104.5 um clock wire has three repeaters and the SRAMs clock from buffers of their own
-  (top-grt-3).
-- Every level's views exist (`make views`: 23 views present, check-views passing), the top's from top-route-2.
+- The top signs off in everything of its own (signoff-10, SIGNOFF OPEN only on IR and the partitions' runs): setup
+  +21.2 ps and hold +6.2 ps, slew, clocks, every port buffered, equivalence, RTL, structure, crossings, the final
+  netlist's gate-level bench, power, routing, DRC and LVS. It routes without violations in 21:35 at fourteen threads
+  (top-route-4). The llr ports' buffers stand in a strip of rows east of mdet_output, taken from the channel between
+  the partitions, which now holds no row; each scan port has a buffer of its own; the tree stage's clock nets are
+  named apart from their buffers; the top's global route ends with the load split of `flow/grt_slew_split.tcl`.
+- The final netlists of all three levels pass scan shift, the four-state run and the workload at 225 and 274 cycles
+  (`make sim-checks` after top-route-4).
+- The top's views are written from top-route-4 (each corner in a session of its own); the partitions' from route-9.
 
 - Setup and hold on routed wires in both partitions at every corner in both modes (signoff-5): the global route
   stage repairs slew, capacitance, setup and hold on its own wires (grt-12, grt-13), and the routed ECO swaps
@@ -152,18 +155,23 @@ Closed:
 
 Open:
 
-- The top's final netlist names an instance and a net alike on 16 clock buffers of its tree stage (root hold buffers,
-  clock-pin repeaters and delay buffers, SRAM clock buffers), so sign-off's equivalence, RTL, structure, crossings,
-  gate-level bench, power and IR could not read it, those nets have no parasitics, and `make sim-checks` (scan shift,
-  four-state run, final-netlist period and latency) could not build it (signoff-8). The tree stage now names the nets
-  with a `_net` suffix; the top's tree, routes, ECO, final stage and sign-off have to be run again on it (about an
-  hour and a half), and the flat timing after it.
-- Flat timing across the levels misses hold by 7.2 ps at FF on 14 vec_data inputs of the top (make layout-checks
-  after signoff-8), with the 16 clock nets above unextracted; sign-off of the top alone reads +6.5 ps.
-- 169 top ports, the llr_* outputs among them, meet mdet_output's pins with no port buffer (signoff-8).
+- IR drop at the top: sign-off gives each hardened partition's whole current to one node of each of its supply-pin
+  straps, on the partition's centre line (shown by write_pg_spice), and reads 1.81% on VDD and 1.73% on VSS at
+  mdet_output's centre against the top's 1.5% (signoff-9, signoff-10). This is a pending row whose reason starts with
+  'tool:'. The project's `make check-ir-spread` stands in: the same analysis with the blocks' supply pins cut into
+  5.4 um pieces reads 0.67% on both nets, and with the pins whole it gives the tool's figures.
+- Flat timing across the levels misses hold by up to 24.0 ps at FF over 262 endpoints, the worst from scan_in[7]
+  through its hold and port buffers to a chain head's SI, where the top's own sign-off reads +6.2 ps for the same
+  netlist (make layout-checks after signoff-10; 7.2 ps over 14 endpoints after signoff-8). The cause of the
+  difference between the two timings is not yet found.
+- The sign-off comparison holds mdet_engine's scan_in pins at 0 with scan_en (`[[inserted]]`), because the chains
+  reach them from the top's tails while the RTL ties them to the scan_in ports. Wiring the partition segments ahead
+  of the top's flops instead would keep the RTL's connection but needs 15 wires back west over mdet_engine, which
+  overflowed M6 north of the partitions (top-route-4, first try).
 - mdet_engine: 75 slew pins at SS (worst 369.9 ps) after three repairs (grt-13, eco-4, grt-16), and 4 clock pins at
-  72.6 ps (signoff-6). The remaining slew needs buffers placed and routed on the routed database, which the routed
-  ECO cannot do yet (DRT-1231, eco-1). Its router took 25.6 GB in route-9, over the 24 GB a level may take, and
+  72.6 ps (signoff-6). A load split at the end of global route (grt-17) was stopped after its incremental global
+  route ran 58 minutes in the selection's full tracks; the next attempt is to split those nets at the tree stage,
+  before the first global route. The routed ECO cannot place new buffers (DRT-1231, eco-1). Its router took 25.6 GB in route-9, over the 24 GB a level may take, and
   1:53 where route-8 took 1:19: the tree's 1,210 more clock buffers and the added repair buffers sit in its most
   crowded rows.
 - The starting utilization of the whole slice is 57.9% against the outline's 54% within 2 points (make
@@ -176,8 +184,9 @@ Open:
   database, so the ECO walks each worst path back by pin slacks; that walk has not been compared with the tool's paths.
 - The flow's wire check in the swap session has been seen failing only in its first form (eco-1); the copy in
   `flow/eco_apply_swaps.tcl` has not been run on a bad database.
-- The flat-timing, outline, SLVT, fanout and stage-slack checks and the view check ran on this build, but their
-  planted faults and `make signoff` as one command were not run this time; CI covers the early checks.
+- The layout checks ran on this build (after signoff-10) and the new IR check's planted fault on signoff-9's database,
+  but the other planted faults of the layout, simulation and view checks, check-views and `make signoff` as one
+  command were not run this time; CI covers the early checks.
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
 - The stage stamps take blank lines of the settings files into account, so a blank line added to a section redoes the
   stages that read it.
@@ -196,7 +205,9 @@ Python 3 with pytest and NumPy.
 | `make LEVEL-grt-slew` | slew, setup and hold of a level's global route on its own parasitics (`scripts/grt_slew.tcl`), to judge a tree-stage change before detailed routing; estimates, not sign-off's |
 | `make LEVEL-check-floorplan`, `make check-floorplan-all` | the floorplan and scan rules of a placed level |
 | `make stage-slack-placed` | the stage slack spread over both placed partitions |
-| `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty (run on all three levels: the partitions' of route-9, the top's of top-route-2) |
+| `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty (run on all three levels: the partitions' of route-9, the top's of top-route-4) |
+| `make layout-checks`, `make layout-faults` | the project's checks of the assembled slice after sign-off (flat timing in both modes, SLVT share, starting utilization, flop fanout, stage slack spread, `check-ir-spread`), and their planted faults |
+| `make sim-checks`, `make sim-faults` | scan shift, the four-state run and the workload on the final netlists of the three levels, and their planted faults |
 | `make slice-picture` | the picture above, from the final databases unless `PICTURE_TOP_STAGE` and `PICTURE_BLOCK_STAGE` name other stages |
 | `make signoff` | both partitions to their views and whole sign-off runs, then the top, then the project's own checks and their planted faults; it takes hours and stays out of CI, and has not yet been run whole; its partition steps were run one by one for signoff-2 |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
