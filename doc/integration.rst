@@ -150,9 +150,17 @@ partition       SS, min / max (ps)   TT, min / max (ps)   FF, min / max (ps)
 =============== ==================== ==================== ====================
 
 The top's tree drives each partition's pin early by that amount, so that the registers of all three levels lie
-within 9.9 ps of the top's mean arrival of 466.4 ps at SS on placement parasitics (top-route-2's tree stage).
-The top's own views of top-route-2 come from a netlist that is to be written again (README, Open items), so their
-figures are not given here.
+within 6.2 ps of the top's mean arrival of 459.1 ps at SS on placement parasitics (top-route-4's tree stage). On the
+routed top, sign-off gives the mean arrival of clk_core and pclk at the top's port registers (signoff-10):
+
+======== ============ ============ ============
+clock    SS (ps)      TT (ps)      FF (ps)
+======== ============ ============ ============
+clk_core 457.9        344.6        281.1
+pclk     63.2         46.5         37.2
+======== ============ ============ ============
+
+The port registers of clk_core lie within 23.6 ps of that mean at SS (510 registers).
 
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous

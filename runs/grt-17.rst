@@ -23,7 +23,7 @@ select/_24757_ (OR4x1, 6 inputs) 294.3 ps     323.8 ps     1.10
 Over all nets with an estimate above 200 ps the median ratio is 1.12 and the largest 1.68; the ratio
 grows with the pins' span. The 56 nets over 290 ps at sign-off all read over 176 ps on the global route
 and spanned over 40 um. Design repair at a 20% margin (a 256 ps target) did not take the twelve buffer
-nets, whose estimates lay below it; a margin large enough to take them (195 ps) would take 477 nets.
+nets, whose estimates lay below it; a target low enough to take them (190 ps) would take 477 nets.
 
 The rule tried
 --------------
@@ -37,7 +37,8 @@ same net, takes it. On grt-16's database the rule takes 300 nets, every net that
 A side run on grt-16's stored guides (``openroad`` on a copy of 5_1_grt.odb at four threads, with the
 platform's layer adjustments, not the engine's) split 306 nets in its first pass and 48 in its second
 in about four minutes: the global-route worst fell from 294.3 to 255.2 ps, no clock pin stayed over
-60 ps (worst 44.5 ps), and setup stayed at +14.5 ps.
+60 ps (worst 44.5 ps), and setup stayed at +14.5 ps. Hold read -0.4 ps at the end of that session and +9.1 ps
+on the database it wrote, read again; the difference was not traced.
 
 In the flow (``make mdet_engine-grt`` with the rule as the engine's hook after global route, at four
 threads) the first pass split the same 306 nets, legalized them, and the incremental global route after

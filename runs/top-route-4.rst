@@ -58,3 +58,24 @@ scan shift         pass: 16 chains shift 4,110 cycles through mdet, mdet_engine 
 four-state run     pass: no control output unknown after reset in 400 clk_core and 40 pclk edges
 netlist bench      pass: the workload at a vector period of 225 cycles and a latency of 274 cycles
 ================== =================================================================================================
+
+Layout checks (make -k layout-checks after signoff-10)
+------------------------------------------------------
+
+================================== ===================================================================================
+check                              result
+================================== ===================================================================================
+flat timing, func and scan         FAIL: setup +6.0 ps at SS (+472.9 ps in scan); hold -24.0 ps at FF over 262
+                                   endpoints, worst scan_in[7] through hold5396 and its port buffer to
+                                   input_stage/vector_context/ctx_nbr1[105]/SI. The flat session launched the input at
+                                   231.2 ps, the mean arrival that the SDC's at_mean_arrival gave it, where sign-off
+                                   gives the top's port registers a mean of 281.1 ps at FF. No SPEF warning and every
+                                   driver extracted.
+SLVT share                         PASS: 17.7% of 166,572 cells
+starting utilization               FAIL: 57.9% against 54% within 2 points
+flop fanout                        PASS: 23 at most
+stage slack spread                 PASS: 58.7 ps over 26 stages
+IR with the current along straps   PASS: 0.67% on VDD (4.69 mV) and VSS (4.71 mV)
+================================== ===================================================================================
+
+``make mdet-check-floorplan`` passes on the placed top, and ``make LEVEL=mdet check-views`` finds all 23 views.

@@ -162,8 +162,10 @@ Open:
   5.4 um pieces reads 0.67% on both nets, and with the pins whole it gives the tool's figures.
 - Flat timing across the levels misses hold by up to 24.0 ps at FF over 262 endpoints, the worst from scan_in[7]
   through its hold and port buffers to a chain head's SI, where the top's own sign-off reads +6.2 ps for the same
-  netlist (make layout-checks after signoff-10; 7.2 ps over 14 endpoints after signoff-8). The cause of the
-  difference between the two timings is not yet found.
+  netlist (make layout-checks after signoff-10; 7.2 ps over 14 endpoints after signoff-8). The input ports' budgets
+  are set at the mean clock arrival of the port registers (the SDC's at_mean_arrival): the flat session launched that
+  path at 231.2 ps, where sign-off gives the top's mean as 281.1 ps at FF, which covers the miss. Which registers
+  the flat session averages has not been examined.
 - The sign-off comparison holds mdet_engine's scan_in pins at 0 with scan_en (`[[inserted]]`), because the chains
   reach them from the top's tails while the RTL ties them to the scan_in ports. Wiring the partition segments ahead
   of the top's flops instead would keep the RTL's connection but needs 15 wires back west over mdet_engine, which
@@ -184,9 +186,9 @@ Open:
   database, so the ECO walks each worst path back by pin slacks; that walk has not been compared with the tool's paths.
 - The flow's wire check in the swap session has been seen failing only in its first form (eco-1); the copy in
   `flow/eco_apply_swaps.tcl` has not been run on a bad database.
-- The layout checks ran on this build (after signoff-10) and the new IR check's planted fault on signoff-9's database,
-  but the other planted faults of the layout, simulation and view checks, check-views and `make signoff` as one
-  command were not run this time; CI covers the early checks.
+- The layout and simulation checks, check-views and all their planted faults ran on this build after signoff-10
+  (`make layout-faults`, `make sim-faults`, `make LEVEL=mdet check-views-fault`: every fault caught), but
+  `make signoff` has not been run as one command; CI covers the early checks.
 - The figures rest on the SRAMs' typical-only timing view, derated 10%, so they are estimates.
 - The stage stamps take blank lines of the settings files into account, so a blank line added to a section redoes the
   stages that read it.
