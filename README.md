@@ -29,7 +29,7 @@ mdet_engine's slew misses sit on thirteen selection nets, twelve of them placeme
 to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split at
 the end of global route (`flow/grt_slew_split.tcl`) took every one of them in a side run, but in the engine's flow
 its incremental global route stayed 58 minutes in maze routing in the selection's full tracks and was stopped, so the
-engine stays on route-9. The same split runs at the top, where it took 156 nets in 58 seconds and cleared the top's
+engine stays on route-9. The same split runs at the top, where it split 156 nets (58 seconds with the design repair before it) and cleared the top's
 slew (top-route-4).
 
 ![The assembled slice, routed](runs/slice-routed.png)
