@@ -65,7 +65,7 @@ ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_s
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early
 
-.PHONY: all $(STAGES) ci ci-function ci-place ci-side ci-early-output ci-early-top model faults bench signoff clean \
+.PHONY: all $(STAGES) ci ci-function ci-place ci-side ci-crossings ci-early-output ci-early-top model faults bench signoff clean \
         FORCE check-floorplan-all check-floorplan-sync-fault \
         $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
@@ -275,15 +275,17 @@ ifeq ($(LEVEL),mdet)
 	$(call expect_also,chain 0 enters mdet_engine at scan_in\[1\],$(WORK)/faults/$(LEVEL)_floorplan.log)
 endif
 
-# The fault ends a chain of mdet_output on its reset synchronizer's first stage. The check
-# must name that stage.
-check-floorplan-sync-fault: build/flow/results/asap7/mdet_output/base/3_place.odb
+# The fault ends a chain of the top on the first stage of its core reset synchronizer.
+# The check must name that stage.
+TOP_RESULTS := $(WORK)/results/asap7/mdet/base
+
+check-floorplan-sync-fault: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(WORK)/faults
-	FAULT_IN=$< FAULT_OUT=$(WORK)/faults/sync_tail.odb \
+	FAULT_IN=$< FAULT_OUT=$(WORK)/faults/sync_tail.odb FAULT_SYNC='core_reset_sync/stage1$$_DFF_P_' \
 	  openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_sync_tail.tcl
-	$(call expect_failure,CHECK_LEVEL=mdet_output CHECK_ODB=$(WORK)/faults/sync_tail.odb \
-	  CHECK_SYNTH_ODB=build/flow/results/asap7/mdet_output/base/1_synth.odb \
-	  CHECK_CONFIG='flow/common.mk flow/partition.mk flow/mdet_output.mk' \
+	$(call expect_failure,CHECK_LEVEL=mdet CHECK_ODB=$(WORK)/faults/sync_tail.odb \
+	  CHECK_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb CHECK_CONFIG='flow/common.mk flow/config.mk' \
+	  CHECK_SEGMENTS='$(SCAN_SEGMENTS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,the first stage of a synchronizer,$(WORK)/faults/sync_tail.log)
 
 # stage slack of the lanes and chain on the placed partitions, which are placed first unless
@@ -324,7 +326,10 @@ ci-place:
 	@$(call ci_part,$(MAKE) --no-print-directory -k LEVEL=mdet_engine place check-floorplan check-floorplan-fault early)
 
 ci-side:
-	$(MAKE) --no-print-directory -j1 -k model ci-early-output ci-early-top
+	$(MAKE) --no-print-directory -j1 -k model ci-crossings ci-early-output ci-early-top
+
+ci-crossings:
+	@$(call ci_part,$(MAKE) --no-print-directory check-crossings)
 
 ci-early-output:
 	@$(call ci_part,$(MAKE) --no-print-directory -k LEVEL=mdet_output early)

@@ -53,7 +53,8 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 # pin buffers to a register. Of the 970 ps that the period leaves after setup uncertainty,
 # each partition keeps 300 ps for its own register and buffers, and the top's wire between
 # the edges gets 370 ps, so a partition pin sees 670 ps outside it in both directions.
-# The scan segments and the synchronized reset enter and leave the same way.
+# The scan segments and the synchronized reset enter and leave the same way, except that
+# mdet_output's LLR unit takes the reset from its pin through gates, with a budget of its own.
 # At FF the launching level's register and its pin buffer take at least 40 ps to reach
 # the pin (clock to QN 28.7 ps, INVx1 6.5 ps and BUFx2 15.6 ps, less the 5% early derate),
 # so an input's minimum is 40 ps.

@@ -120,7 +120,8 @@ mdet_output
 The tables were written from the placed databases of place-10 (partitions) and top-place-1 (top). Pins do not move
 after the floorplan. The 526 pins of the buses from ``mdet_engine`` to ``mdet_output`` are placed by the floorplan
 script in one order on the same M4 tracks of both facing edges, so the top's wires between them run straight across
-the channel. The other west and east pins are placed by the pin placer along the whole edge. ``mdet_output`` takes rst_core_n from the top on its west edge.
+the channel. The other west and east pins are placed by the pin placer along the whole edge, among them
+``mdet_output``'s reset_core_n, which the top's core reset synchronizer drives.
 
 Clocks and resets
 -----------------
@@ -165,9 +166,11 @@ The port registers of clk_core lie within 23.6 ps of that mean at SS (510 regist
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
 reset, so the clock of its domain must run while it is asserted. presetn must stay low for at least four pclk cycles
-each time it is asserted, and clk_core must also run while presetn is low at power-up, because the core's copy of the
-port enables takes its reset from presetn. rst_core_n is synchronized once in the top, whose output the engine
-registers at its pin, and once more inside ``mdet_output`` beside the LLR unit. What each reset does at the ports, and
+each time it is asserted. rst_core_n must stay low for at least two clk_core cycles, and a shorter pulse may or may not
+reset the core. clk_core must also run while presetn is low at power-up, because the core's copy of the port enables
+takes its reset from presetn. Otherwise clk_core and pclk may each stop outside their own reset, and every bound then
+counts from the restart. Inside the slice rst_core_n has one synchronizer in clk_core, and all three levels enter and
+leave reset at the same clk_core edge (Dulcimer-MDET detector slice, Resets). What each reset does at the ports, and
 the order of events after it ends, is given in the interface description (Dulcimer-MDET interface, Resets). A core
 reset keeps the port enables that the core last received, so a port disabled through CTRL stays disabled across it.
 Only an APB reset returns them to the CTRL reset value.
@@ -242,11 +245,15 @@ every signal pin of either          clk_core 0.67 / 0.04 ns         0.67 / 0 ns 
 partition, unless below
 scan_en of either partition         clk_core 0.40 / 0 ns                                   4.0 ns
 llr_* of ``mdet_output``            clk_core                        0.50 / 0 ns            4.0 ns
+reset_core_n of ``mdet_output``     clk_core 0.30 / 0.04 ns                                4.0 ns
 =================================== ======== ====================== ====================== ===============
 
 The llr_* pins of ``mdet_output`` face the top's east ports across about a micron, so they keep the top's 450 ps plus
-50 ps for its port buffers. The 40 ps input minimum is the launching level's register and pin buffer at FF (clock to
-QN 28.7 ps, INVx1 6.5 ps and BUFx2 15.6 ps, less the 5% early derate). The partitions' sign-off configurations
+50 ps for its port buffers. ``mdet_output``'s reset_core_n feeds its reset register and, through gates, the reset of
+its LLR unit and the enables of its clock gates, which are clocked about 160 ps before the registers. It therefore
+keeps 670 ps inside and leaves 300 ps to the top's synchronizer and wire. The 40 ps
+input minimum is the launching level's register and pin buffer at FF (clock to QN 28.7 ps, INVx1 6.5 ps and BUFx2
+15.6 ps, less the 5% early derate). The partitions' sign-off configurations
 (``signoff/mdet_engine.toml``, ``signoff/mdet_output.toml``) judge the inputs with a minimum of 0, not 40 ps.
 
 Power
@@ -319,10 +326,11 @@ What the chip provides
 - Decoupling. The slice has no decoupling of its own beyond the DECAP cells that the flow's fill puts into free row
   space, and its dynamic drop has not been analysed.
 - A keep-out over the outline for cells and for wires on M1 to M7, and routing to the pins on their edges and layers.
-- clk_core at 1.0 GHz and pclk at 100 MHz from unrelated sources, both at 100 MHz at most in scan, running while their
-  reset is asserted.
-- rst_core_n and presetn low at power-up, presetn for at least four pclk cycles, and both inactive while scan_en is
-  high.
+- clk_core at 1.0 GHz and pclk at up to 100 MHz from unrelated sources, both at 100 MHz at most in scan, running
+  while their own reset is asserted, and clk_core also while presetn is low at power-up. Either may stop outside its
+  own reset, and every bound then counts from the restart.
+- rst_core_n and presetn low at power-up, presetn for at least four pclk cycles and rst_core_n for at least two
+  clk_core cycles each time they are asserted, and both inactive while scan_en is high.
 - Drivers and loads no weaker or larger than those of the budgets, or a timing run of the chip with the slice's views.
 
 Open items
@@ -342,7 +350,8 @@ flat hold across the levels                     -24.0 ps at FF on scan_in paths,
 the pin tables                                  written from place-10 and top-place-1; the
                                                 partitions have not moved relative to their
                                                 pins, but mdet_output's east edge now lies
-                                                2.916 um inside the core
+                                                2.916 um inside the core, and its table
+                                                lists the reset_core_n pin as rst_core_n
 =============================================== ========================================================
 
 Every timing figure rests on the SRAMs' typical-only timing view, derated 10%, and is an estimate.

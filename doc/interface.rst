@@ -4,7 +4,8 @@ Dulcimer-MDET interface
 The slice has three west ports on clk_core (channel load, vectors, priors), one east port on clk_core (LLRs), and an
 APB3 register port on its own clock pclk at the north edge. Every clk_core input is sampled and every clk_core output is
 driven by a register on the rising edge of clk_core. A transfer on a valid/ready port happens in a cycle in which both
-valid and ready are high. Ready never depends on valid or data in the same cycle.
+valid and ready are high. Ready never depends on valid or data in the same cycle. A source may lower valid or change
+its word in any cycle before the transfer.
 
 Ports
 -----
@@ -14,7 +15,7 @@ port       dir width clock    function
 ========== === ===== ======== ===============================================================
 clk_core   in  1              core clock, 1.0 GHz
 rst_core_n in  1              core reset, active low, asynchronous at the pin
-pclk       in  1              APB clock, 100 MHz, asynchronous to clk_core
+pclk       in  1              APB clock, up to 100 MHz, asynchronous to clk_core
 presetn    in  1              APB reset, active low, asynchronous at the pin
 ch_valid   in  1     clk_core channel beat offered
 ch_ready   out 1     clk_core channel beat accepted
@@ -76,7 +77,8 @@ one expected is dropped, the partial entry is discarded, and every later beat is
 dropped beat, and a beat 0 that discards a partial entry, set the framing error flag. After a core reset the assembly
 expects beat 0.
 
-ch_ready is low while an assembled entry waits for its SRAM write, and while the core's copy of CTRL.CH_EN is zero.
+ch_ready is low in the cycle after beat 3 is accepted, in which the entry is written, and in the next cycle too when a
+vector word of the same bank was accepted at the same edge. It is also low while the core's copy of CTRL.CH_EN is zero.
 What a core reset does to an entry is given under Requests that meet.
 
 A vector word reads the coefficient entry of its tone and bank in the cycle after it is accepted, and the detection
@@ -133,9 +135,9 @@ detection could start. Each ready stays high while its conditions hold (an idle 
 for at least the cycle after a transfer on its port. Completing words are at least one vector period apart (see Schedule
 in the specification), and a held second-pass vector blocks later vectors until its priors arrive.
 
-The priors holding register stays full while the context is built. After a second-pass detection starts, pri_ready can
-be high again in the sixth cycle after the completing word. The next priors word can thus be accepted at the seventh
-clk_core edge after it at the earliest.
+After a second-pass detection starts, the priors holding register stays full until cycle 5 of the schedule (Schedule
+in the specification). pri_ready is high again from cycle 6 while the port is enabled, so the next priors word can be
+accepted from the seventh clk_core edge after the completing word.
 
 LLRs
 ----
@@ -147,35 +149,47 @@ bits [5:0], the slot in [7:6] and the pass in [8].
 Registers
 ---------
 
-The registers are on pclk. Every access completes in its first access cycle (pready is always high). paddr[1:0] is
-ignored. An address outside the map completes with pslverr high, reads zero and writes nothing. A write to a read-only
-register is ignored and completes without an error.
+The registers are on pclk. pclk may run at any rate up to 100 MHz, and every bound given in pclk cycles holds at each
+rate. Every access completes in its first access cycle (pready is always high). paddr[1:0] is ignored. An address
+outside the map completes with pslverr high, reads zero and writes nothing. A write to a read-only register is ignored
+and completes without an error.
 
 ======= ========= ====== ===========================================================================
 address name      access content
 ======= ========= ====== ===========================================================================
 0x000   ID        RO     0x4D444554
-0x004   CTRL      RW     [0] VEC_EN, [1] CH_EN. Both reset to 1. Other bits read zero.
-0x008   STATUS    RO     [0] CORE_RESET: the core is in reset. [1] BUSY: a detection is in flight.
-                         [2] CTRL_PENDING: the core has not yet taken the last control word.
+0x004   CTRL      RW     [0] VEC_EN, [1] CH_EN. Both reset to 1.
+0x008   STATUS    RO     [0] CORE_RESET: the core is in reset.
+                         [1] BUSY: a detection is in flight, in cycles 1 to 273 of its schedule
+                         (Schedule in the specification).
+                         [2] CTRL_PENDING: a control word is due or in flight. It is set by a CTRL
+                         write, by a write of a one to ERROR, and during and after either reset,
+                         until the core's acknowledge has reached pclk, two or three pclk edges
+                         after the core took the word.
                          [3] VEC_HELD, [4] PRI_HELD: a word waits in the holding register.
 0x00C   ERROR     RW1C   [0] FRAMING, [1] MODULATION. Sticky, cleared by writing a one.
 0x010   VEC_COUNT RO     [15:0] detections started since the core reset, wrapping
 0x014   LLR_COUNT RO     [15:0] LLR words sent since the core reset, wrapping
 ======= ========= ====== ===========================================================================
 
+Bits not listed read zero.
+
 CTRL is a register of the APB side. Its value is sent to the core as a control word through a four-phase request and
 acknowledge, each through a two-stage synchronizer. Unlike a toggle, this handshake never delivers a word twice when one
 side is reset, so an ERROR clear is never applied again after a later event. The core uses the value from the cycle in
 which the word arrives, which is at most 12 pclk cycles after the write. STATUS bits 1, 3 and 4, ERROR and the counters
 are read from a snapshot that the core sends back continuously through a second handshake, so a read shows the core's
-state from at most 12 pclk cycles earlier.
+state from at most 12 pclk cycles earlier. After an APB reset, a read of these fields whose access phase is sampled
+before the sixth pclk edge at which presetn is seen high can return zero. If clk_core is stopped while presetn is low,
+they read zero or the last snapshot that the core sent before it stopped, until clk_core runs again.
 
 A write of a one to an ERROR bit is sent to the core with the next control word and clears the core's flag there. A
 flag set again by a new event after the clear stays set. The read value follows within 24 pclk cycles of the write.
 
 STATUS.CORE_RESET comes from rst_core_n, synchronized to pclk, and does not wait for the core. A read during a core
-reset completes at once and returns the last snapshot with CORE_RESET set.
+reset completes at once and returns the last snapshot from before the reset with CORE_RESET set. The core sends no
+snapshot while it is in reset, so a read whose access phase is sampled before the ninth pclk edge after rst_core_n
+rises can still return that snapshot after CORE_RESET has cleared.
 
 Resets
 ------
@@ -186,8 +200,10 @@ of rst_core_n is the first edge after it. The readies and llr_valid are low from
 falls. After it rises, ch_ready and pri_ready can be high again from the fourth edge and vec_ready from the fifth,
 because the start permission behind it is registered as well. The first transfer after a core reset is thus at the
 fifth edge at the earliest, and the first vector word at the sixth. Both resets must be low at power-up, and presetn
-must stay low for at least four pclk cycles each time it is asserted. clk_core must run while presetn is low at
+must stay low for at least four pclk cycles each time it is asserted. rst_core_n must stay low for at least two
+clk_core cycles, and a shorter pulse may or may not reset the core. clk_core must run while presetn is low at
 power-up, because the core's copy of the port enables takes its reset value from presetn and not from rst_core_n.
+Otherwise clk_core and pclk may each stop outside their own reset, and every bound then counts from the restart.
 
 A core reset empties the pipeline and both holding registers, discards every detection in flight, drops llr_valid,
 ch_ready, vec_ready and pri_ready, discards a partial coefficient entry, and clears the core's error flags and the
@@ -213,11 +229,11 @@ the enables that the core held before the reset. A word taken at the fourth edge
 so ch_ready and pri_ready at the fourth edge still follow the earlier enables. A port whose disabling control word
 reached the core before a core reset therefore stays disabled across it, unless CTRL is written in the meantime.
 
-After either reset ends the control word is sent to the core again, and STATUS.CTRL_PENDING is set until it has
-arrived. On a core reset the core sets a flag that only a newly received control word clears. The flag is synchronized
-to pclk, and the APB side sends the control word while the flag is set and no word is in flight, so a core reset too
-short for pclk to see is followed by a word as well. The word carries CTRL as it stands when it is launched, which is
-the value that the core already holds unless CTRL was written after the last word was launched.
+After either reset ends the control word is sent to the core again, and STATUS.CTRL_PENDING stays set until the core
+has acknowledged it. On a core reset the core sets a flag that only a newly received control word clears. The flag is
+synchronized to pclk, and the APB side sends the control word while the flag is set and no word is in flight, so a
+core reset too short for pclk to see is followed by a word as well. The word carries CTRL as it stands when it is
+launched, which is the value that the core already holds unless CTRL was written after the last word was launched.
 
 Requests that meet
 ------------------
@@ -319,7 +335,7 @@ Registers and resets
      - Completes at once with the APB side's value.
      - apb (each parity)
    * - A STATUS read during a core reset
-     - Completes at once. CORE_RESET is set and the other bits come from the last snapshot.
+     - Completes at once. CORE_RESET is set, and bits 1, 3 and 4 come from the last snapshot from before the reset.
      - apb
    * - An ERROR write during a core reset
      - Completes at once. The core's flags were cleared by the reset, and the clear reaches the core with the control
@@ -330,12 +346,12 @@ Registers and resets
        word is sent again goes out as a further word, so the core ends with the written value.
      - apb (two reads, 22 writes over reset lengths of 3 to 24 cycles)
    * - A CTRL access while presetn falls
-     - An access whose access phase is sampled before the second pclk edge after the fall completes normally. From
-       that edge prdata and pslverr read zero and writes are lost, and CTRL reads 3 after the reset.
+     - An access whose access phase is sampled at or before the second pclk edge after the fall completes normally.
+       After that edge prdata and pslverr read zero and writes are lost, and CTRL reads 3 after the reset.
      - apb (an APB reset with a CTRL write and with a CTRL read in flight, each parity)
    * - An APB access in the first cycle after an APB reset
      - The setup phase may lie between the first and the second pclk edge that sample presetn high, and the access
-       completes normally.
+       completes normally. A read of STATUS bits 1, 3 and 4, ERROR or a counter returns zero (Registers).
      - apb starts its setup phase one pclk cycle later, after the second edge. The earliest cycle: none
    * - A CTRL write in the pclk cycle in which a control word is launched
      - The write is sent as a further control word.
@@ -389,8 +405,9 @@ Core reset in mid-traffic
      - reset (resets in the build, cycle 7 of the last detection). During the transfer: none
 
 An APB reset alone in mid-traffic leaves every detection running and every held word in place. The core's copy of the
-port enables takes the CTRL reset value at the third clk_core edge after presetn falls, so a port disabled through CTRL
-can take words from the fourth edge. The apb run makes such a reset with detections in flight.
+port enables takes the CTRL reset value at the third clk_core edge after presetn falls, so the ready of a port disabled
+through CTRL is high from the fourth edge, and the port takes words from the fifth. The apb run makes such a reset
+with detections in flight.
 
 Scan
 ----

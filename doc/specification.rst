@@ -191,25 +191,20 @@ that order. The contexts stay in the top, and each partition receives only the f
 buses (Buses).
 
 Every partition input and output has a register beside its pin, with nothing but buffers between pin and register.
-clk_core, scan_en and the scan segment ports are the exceptions, and so is rst_core_n of ``mdet_output`` (below). On the
-top's side every signal into a partition leaves a register, so a path between levels runs from register to register
-over wire alone, and each level closes against its own port budgets. The partitions tie their scan_out ports low in the
-RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
+clk_core, scan_en and the scan segment ports are the exceptions, and so is reset_core_n of ``mdet_output`` (below). On
+the top's side every signal into a partition leaves a register, so a path between levels runs from register to
+register over wire alone, and each level closes against its own port budgets. The partitions tie their scan_out ports
+low in the RTL, and the flow stitches a segment of each of chains 0 to 14 into every level.
 
 ``mdet_engine`` routes on M2 to M6, because its global route on M2 to M5 overflowed in 11,840 gcells over the
 selection and the die leaves no room to widen it (run grt-5). The top may then cross the engine on M7 alone, and
-every east-west signal between the top's input region and ``mdet_output`` passes through the engine as a registered
-feed-through: start, start_par and the distribution bus. Each bit is registered beside its west pin and again beside
-its east pin, and the engine reads none of the bus. rst_core_n enters ``mdet_output`` at its west edge, reached from
-the top's north port through the channel between the partitions, so it does not cross the engine.
+every east-west signal between the top's input region and ``mdet_output`` except the synchronized core reset passes
+through the engine as a registered feed-through: start, start_par and the distribution bus. Each bit is registered
+beside its west pin and again beside its east pin, and the engine reads none of the bus.
 
-The top's synchronized core reset (the output of its synchronizer) enters ``mdet_engine``, which registers it at its
-pin, so the engine is in reset in the same cycles as the top's units. ``mdet_output`` synchronizes rst_core_n with its
-own two-stage synchronizer. Its LLR unit must drop llr_valid at the third clk_core edge after the pin falls, together
-with the top's readies, and a registered copy of the top's synchronized reset would reach it a cycle later. The two
-clk_core synchronizers of rst_core_n may resolve a level change a cycle apart. That is harmless, because a detection
-can start only after a ready has risen and a word has been taken, at least two cycles after the later of the two
-releases, and because a reset discards every detection in flight whichever level sees it first.
+The output of the top's core reset synchronizer drives the reset_core_n pin of each partition directly. ``mdet_engine``
+registers it beside the pin. ``mdet_output`` registers it there as well and also takes it through gates into the reset
+of its LLR unit (Resets), so that pin has a budget of its own (Dulcimer-MDET integration, Boundary timing).
 
 Each partition keeps its own copy of the detection timeline (``mdet_timeline``), fed by start and its parity through
 its pin registers, and takes every event of its own from it. No other strobe crosses a level. The engine's start
@@ -231,8 +226,9 @@ mdet_engine     distribution bus            261    dist_valid_out, dist_par_out,
                 feed-through                       dist_data_out[255:0]
 mdet_engine     scan                 16     15     scan_en, scan_in[14:0], scan_out[14:0]
 mdet_engine     total                597    541    1,138 signal pins, and clk_core
-mdet_output     control              3             rst_core_n, start, start_par (start and start_par from
-                                                   the engine's start_out and start_par_out)
+mdet_output     control              3             reset_core_n, start, start_par (reset_core_n from the
+                                                   top's synchronizer, start and start_par from the
+                                                   engine's start_out and start_par_out)
 mdet_output     chain record         133           as mdet_engine's outputs
 mdet_output     list heads           130           as mdet_engine's outputs
 mdet_output     distribution bus     261           dist_valid, dist_par, dist_field[2:0], dist_data[255:0], from
@@ -631,19 +627,22 @@ snap_seen       pclk       clk_core   acknowledge of the snapshot
 Resets
 ~~~~~~
 
-Each reset input is synchronized in its own domain and then acts as a synchronous reset. What a reset of each domain
-alone does at the ports and registers is given in the interface description (Resets). In the top the synchronizer
-output is registered once more before it reaches the units, and ``mdet_engine`` registers it at its pin, so the top and
-the engine are in reset in the same cycles. The ready outputs act on the synchronizer output directly, a cycle earlier,
-and the LLR unit acts on the output of ``mdet_output``'s own synchronizer in the same way, so that the readies and
-llr_valid fall together and no west port takes a word while the logic behind it is in reset. Every clock gate's enable
-includes the core reset, so the reset also acts behind a closed gate.
+Each reset input is synchronized once in each clock domain that uses it (Crossings) and then acts as a synchronous
+reset. What a reset of each domain alone does at the ports and registers is given in the interface description
+(Resets). The one clk_core synchronizer of rst_core_n is in the top. Its output is registered once more in each level,
+by the top's reset register and by the register beside the reset_core_n pin of each partition, so all three levels
+enter and leave reset at the same clk_core edge, the third after each change of rst_core_n. The ready outputs and the
+LLR unit's reset act on the synchronizer output directly, a cycle earlier. The readies and llr_valid therefore fall at
+the edge at which the levels enter reset, and no west port takes a word while the logic behind it is in reset. Every
+clock gate's enable includes the core reset, so the reset also acts behind a closed gate.
 
 presetn is synchronized to clk_core as well, because the APB side of the control and status handshakes is undefined from
 power-up until its own reset has acted. While the core sees presetn low it takes no control word, launches no status
-snapshot and holds its acknowledge. The APB side clears its request at the third pclk edge after presetn falls. A
-presetn pulse of four pclk cycles thus leaves the cleared request at least one pclk cycle to reach the core before the
-core sees the reset end, and the core never takes a request left over from power-up or from before the reset.
+snapshot, holds its acknowledge and clears the snapshot toggle. A core reset leaves the toggle and the snapshot word
+alone, because pclk may be taking the word. The APB side clears its request at the third pclk edge after presetn
+falls. A presetn pulse of four pclk cycles thus leaves the cleared request at least one pclk cycle to reach the core
+before the core sees the reset end, and the core never takes a request left over from power-up or from before the
+reset.
 
 The core's copy of the port enables (``ctrl_vec_en``, ``ctrl_ch_en``) is reset by that synchronized presetn and not by
 the core reset, so that a port disabled through CTRL stays disabled across a core reset. Both resets are low at

@@ -74,6 +74,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_repair.tcl
 # of length, so a piece of 30 um has under a tenth of the wire part of top-grt-2's 103 um
 # wire, which reached mdet_output's clock pin at 230.7 ps of slew.
 export MDET_CLOCK_SPAN = 30
+# The scan inputs are repaired for hold 60 ps beyond their budget (flow/cts_repair.tcl),
+# which covers the 49.9 ps by which the flat timing's reference lay earlier at FF.
+export MDET_SCAN_IN_HOLD_MARGIN = 60
 
 # route
 export MAX_ROUTING_LAYER = M7

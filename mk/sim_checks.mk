@@ -19,7 +19,7 @@ SIM_SCAN_REPORTS = $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_results
 SIM_ENV = SIM_NETLISTS='$(SIM_NETLISTS)' SIM_ODBS='$(SIM_ODBS)' SIM_SCAN_REPORTS='$(SIM_SCAN_REPORTS)'
 SIM_FAULTS = $(SIM_WORK)/faults
 
-.PHONY: sim-checks sim-faults sim-netlist check-scan check-xprop check-netlist-bench \
+.PHONY: sim-checks sim-faults sim-netlist check-scan check-xprop check-netlist-bench check-crossings \
         check-scan-fault check-scan-length-fault check-xprop-fault check-netlist-bench-fault
 
 sim-checks: check-scan check-xprop check-netlist-bench
@@ -47,6 +47,11 @@ check-xprop:
 # workload period and latency on the netlist
 check-netlist-bench:
 	$(SIM_ENV) $(SIM_PYTHON) scripts/sim/check_netlist_bench.py --work $(SIM_WORK)/bench
+
+# the testbench on the RTL with every synchronizer taking a change near an edge one edge late
+# at random, and the handshake words held while the other side may take them
+check-crossings:
+	$(SIM_PYTHON) scripts/sim/check_crossings.py --work $(SIM_WORK)/crossings
 
 # planted faults, each of which its check must catch
 # The scan faults break a segment inside SCAN_FAULT_LEVEL, and the output faults act in the

@@ -44,6 +44,8 @@ module mdet (
   wire rst_next;
   reg  rst;
 
+  // the one synchronizer of rst_core_n in clk_core; the engine and mdet_output take its
+  // output at their reset_core_n pins
   mdet_sync core_reset_sync (
     .clk (clk_core),
     .d   (rst_core_n),
@@ -303,7 +305,7 @@ module mdet (
   // chain constants, completion chain and llr unit; start and the distribution bus come through the engine
   mdet_output output_stage (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .reset_core_n (core_reset_n_sync),
     .start        (output_start),
     .start_par    (output_start_par),
     .chain_valid  (chain_valid),

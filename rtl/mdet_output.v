@@ -2,7 +2,7 @@ module mdet_output #(
   parameter LANES = 8
 ) (
   input                       clk_core,
-  input                       rst_core_n,
+  input                       reset_core_n,
   input                       start,
   input                       start_par,
 
@@ -42,20 +42,15 @@ module mdet_output #(
 
   wire clk = clk_core;
 
-  // own reset synchronizer, so that llr_valid falls at the same edge as the top's readies.
-  // A registered copy of the top's reset would reach the finish sequence one cycle late.
-  wire reset_n_sync;
+  // reset_core_n is the output of the top's one synchronizer of rst_core_n in clk_core,
+  // the signal that the top's and the engine's reset registers take. rst rises at the same
+  // edge as theirs, and the llr unit takes its reset a cycle earlier through gates, so that
+  // llr_valid falls at the same edge as the top's readies.
   wire rst_next;
   wire llr_rst;
   reg  rst;
 
-  mdet_sync reset_sync (
-    .clk (clk),
-    .d   (rst_core_n),
-    .q   (reset_n_sync)
-  );
-
-  assign rst_next = ~reset_n_sync;
+  assign rst_next = ~reset_core_n;
 
   always @(posedge clk)
     rst <= rst_next;

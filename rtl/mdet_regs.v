@@ -210,17 +210,21 @@ module mdet_regs (
     .q   (snap_ack_core)
   );
 
-  // held in the apb reset too, since the acknowledge is undefined until then
+  // A word is launched only when the acknowledge equals the toggle, that is when pclk has
+  // taken the last one, and neither the toggle nor the word changes until then. A core
+  // reset leaves both alone, since pclk may be capturing the word. The apb reset clears
+  // the toggle and holds the launch while the core sees it, because the acknowledge is
+  // undefined until that reset has acted; the word stays, so a capture that pclk makes
+  // before its own synchronized reset acts takes a word that the core held.
   wire snap_launch = ~rst & ~apb_in_reset & (snap_ack_core == snap_toggle);
 
   always @(posedge clk) begin
-    if (rst)
+    if (apb_in_reset)
       snap_toggle <= 1'b0;
     else if (snap_launch)
       snap_toggle <= ~snap_toggle;
   end
 
-  // held through a core reset, because pclk may be capturing it
   always @(posedge clk) begin
     if (snap_launch)
       snap_word <= {llr_count, vec_count, error_flags, pri_held, vec_held, busy};

@@ -65,17 +65,10 @@ reason = "pready is always high; the ten prdata bits are zero in the ID value 0x
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["output_stage.rst_core_n"]
-modes = ["func"]
-reason = "core reset into mdet_output's pin, which synchronizes it by two flops in clk_core beside the LLR unit; that synchronizer is judged by mdet_output's own whole run"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "core reset, asynchronous at the pin, synchronized by two flops in clk_core and in pclk for the status bit"
+reason = "core reset, asynchronous at the pin, synchronized once in clk_core by two flops, whose output resets the top and both partitions, and once in pclk for the status bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -185,3 +178,29 @@ fails = "bench"
 name = "apb_read_reset"
 patch = "tests/faults/apb_read_reset.patch"
 fails = "bench"
+
+# synchronizers taking an edge one cycle apart, and the handshake words, in the testbench
+# with the synchronizer model (make check-crossings)
+[[fault]]
+name = "core_reset_twice"
+patch = "tests/faults/core_reset_twice.patch"
+command = "make check-crossings"
+says = "check-crossings: +test=pulses +case=qam16 +seed=1: BENCH FAIL"
+
+[[fault]]
+name = "snapshot_reload"
+patch = "tests/faults/snapshot_reload.patch"
+command = "make check-crossings"
+says = "snap_word changed with a toggle not yet taken by pclk"
+
+[[fault]]
+name = "ctrl_word_rewrite"
+patch = "tests/faults/ctrl_word_rewrite.patch"
+command = "make check-crossings"
+says = "ctrl_word changed while the core could take it"
+
+[[fault]]
+name = "snapshot_every_cycle"
+patch = "tests/faults/snapshot_every_cycle.patch"
+command = "make check-crossings"
+says = "pclk took snap_word"

@@ -65,9 +65,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chain segments are stitched after global placement; scan_en low is functional mode"
 
-# resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n"]
-modes = ["func"]
-reason = "core reset, asynchronous at the pin, synchronized by two flops in clk_core beside the LLR unit so that llr_valid falls with the top's readies"

@@ -232,6 +232,12 @@ module mdet_tb;
   int resets_in_transfer = 0;
   int earliest_accesses = 0;
   int error_clears_in_reset = 0;
+  int pulse_lengths[4] = '{0, 0, 0, 0};
+  int pulse_edges[5] = '{0, 0, 0, 0, 0};
+  int pulse_words_kept = 0;
+  int pulse_words_met = 0;
+  int pulse_words_dropped = 0;
+  int pulse_apb_resets = 0;
 
   // entry assembly as the bench sees it
   logic [5:0] beat_tone = '0;
@@ -852,6 +858,165 @@ module mdet_tb;
       @(negedge clk_core);
     end
     last_progress = cycle;
+  endtask
+
+  // core reset pulses
+
+  // rst_core_n falls and rises at random points of a cycle, low across 1 to 3 rising edges. a synchronizer takes
+  // a change close to an edge at that edge or at the next one, so the reset acts at the third or the fourth edge
+  // after the fall, and a pulse across one edge may not act at all. ch_ready, enabled and idle, shows which, and
+  // vec_ready, pri_ready and llr_valid must be low at that edge too
+  task automatic pulse_acts(input int fall, input int edges);
+    foreach (inflight_cycle[i])
+      if (inflight_cycle[i] + latency_first < cycle)
+        fail($sformatf("LLR word due at edge %0d after rst_core_n fell not received before the reset acted at edge %0d",
+                       inflight_cycle[i] + latency_first - fall, cycle - fall));
+    pulse_words_dropped += inflight_cycle.size();
+    repeat (inflight_cycle.size()) begin
+      expect_tag.delete(expected_seen);
+      expect_data.delete(expected_seen);
+    end
+    closed_from = cycle;
+    closed_until = fall + edges + 3;
+    core_resets++;
+    discard_detections();
+    llr_quiet = 1;
+  endtask
+
+  // a point of the cycle after a rising edge, in the last quarter before the next edge for every other pulse
+  function automatic real pulse_phase();
+    return core_period * ($urandom_range(1) ? $urandom_range(980, 760) : $urandom_range(980, 20)) / 1000.0;
+  endfunction
+
+  // falls after the rising edge that ends cycle `after`; reset_edge is 0 when the pulse did not act
+  task automatic reset_pulse(input int after, input int edges, output int reset_edge);
+    int fall;
+    int acted;
+    while (cycle < after - 1)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    #(pulse_phase());
+    rst_core_n = 0;
+    fall = cycle;
+    acted = 0;
+    fork
+      begin
+        repeat (edges) @(posedge clk_core);
+        #(pulse_phase());
+        rst_core_n = 1;
+        reset_rise = cycle;
+      end
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        do
+          @(negedge clk_core);
+        while (cycle < fall + edge_count);
+        if (edge_count <= 2 && !ch_ready)
+          fail($sformatf("ch_ready low at edge %0d after rst_core_n fell, before a reset can act", edge_count));
+        if (acted == 0 && edge_count >= 3 && !ch_ready) begin
+          acted = edge_count;
+          pulse_acts(fall, edges);
+          if (vec_ready || pri_ready || llr_valid)
+            fail($sformatf("ch_ready falls at edge %0d after rst_core_n fell, with vec_ready %b, pri_ready %b, llr_valid %b",
+                           edge_count, vec_ready, pri_ready, llr_valid));
+        end
+      end
+    join
+    if (acted == 0 && edges > 1)
+      fail($sformatf("a core reset across %0d edges did not act by the fourth edge after the fall", edges));
+    reset_edge = acted;
+    last_progress = cycle;
+  endtask
+
+  // one detection of the case, and a pulse that meets its LLR word, or falls anywhere in its flight, or none
+  task automatic pulse_trial(input int index);
+    int offered;
+    int partner;
+    int start;
+    int due;
+    int after;
+    int edges;
+    int reset_edge;
+    partner = vector_partner[index];
+    fork
+      send_word(PORT_VECTOR, {16'b0, vector_word[index]}, 1, index, offered);
+      if (partner >= 0)
+        send_word(PORT_PRIORS, priors_word[partner], 1, partner, offered);
+    join
+    vectors_sent++;
+    if (partner >= 0)
+      priors_sent++;
+    if (inflight_cycle.size() != 1)
+      fail("no detection in flight after its words were taken");
+    start = inflight_cycle[0];
+
+    // an apb reset somewhere in the detection
+    if ($urandom_range(3) == 0)
+      fork
+        begin
+          repeat ($urandom_range(250, 1)) @(negedge clk_core);
+          apb_lock();
+          @(negedge pclk);
+          apb_reset($urandom_range(8, 4), 0, 0, 32'h0);
+          apb_unlock();
+          pulse_apb_resets++;
+        end
+      join_none
+
+    // the first word gives the latency
+    if (latency_first < 0) begin
+      while (inflight_cycle.size() > 0)
+        @(negedge clk_core);
+      return;
+    end
+    due = start + latency_first;
+
+    edges = $urandom_range(3, 1);
+    case ($urandom_range(5))
+      0: after = -1;
+      1, 2, 3: after = due - $urandom_range(4, 2);
+      default: after = start + $urandom_range(latency_first - 6, 1);
+    endcase
+    if (after >= 0) begin
+      pulse_lengths[edges]++;
+      reset_pulse(after, edges, reset_edge);
+      pulse_edges[reset_edge]++;
+      if (due - after >= 2 && due - after <= 4) begin
+        if (reset_edge == 0 || due < after + reset_edge)
+          pulse_words_kept++;
+        else
+          pulse_words_met++;
+      end
+    end
+
+    // the word arrives at its edge unless the reset dropped it
+    while (cycle <= due + 6)
+      @(negedge clk_core);
+    if (inflight_cycle.size() > 0)
+      fail($sformatf("LLR word of the detection started at cycle %0d not received at cycle %0d", start, due));
+  endtask
+
+  // the case's detections one at a time, in four rounds, each LLR word expected again in every round
+  task automatic pulse_run();
+    int offered;
+    int words;
+    words = expect_tag.size();
+    for (int round = 1; round < 4; round++)
+      for (int i = 0; i < words; i++) begin
+        expect_tag.push_back(expect_tag[i]);
+        expect_data.push_back(expect_data[i]);
+      end
+
+    for (int i = 0; i < channel_word.size(); i++) begin
+      send_word(PORT_CHANNEL, {80'b0, channel_word[i]}, 1, i, offered);
+      channel_sent++;
+    end
+    repeat (10) @(negedge clk_core);
+
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < vector_word.size(); i++)
+        pulse_trial(i);
+    if (expected_seen != expect_tag.size())
+      fail($sformatf("%0d LLR words received, %0d expected", expected_seen, expect_tag.size()));
   endtask
 
   // apb
@@ -1500,23 +1665,27 @@ module mdet_tb;
 
     if (test_name == "apb")
       apb_setup_checks();
-    traffic_on = 1;
-    last_progress = cycle;
-    if (test_name == "apb")
-      fork
-        apb_traffic_checks();
-      join_none
-    if (stall != 0)
-      fork
-        stall_traffic();
-      join_none
+    if (test_name == "pulses") begin
+      pulse_run();
+    end else begin
+      traffic_on = 1;
+      last_progress = cycle;
+      if (test_name == "apb")
+        fork
+          apb_traffic_checks();
+        join_none
+      if (stall != 0)
+        fork
+          stall_traffic();
+        join_none
 
-    @(negedge clk_core);
-    for (int index = 0; index < barrier_kind.size(); index++)
-      run_barrier(index);
-    while (!(channel_sent == channel_word.size() && vectors_sent == vector_word.size() &&
-             priors_sent == priors_word.size() && expected_seen == expect_tag.size()))
       @(negedge clk_core);
+      for (int index = 0; index < barrier_kind.size(); index++)
+        run_barrier(index);
+      while (!(channel_sent == channel_word.size() && vectors_sent == vector_word.size() &&
+               priors_sent == priors_word.size() && expected_seen == expect_tag.size()))
+        @(negedge clk_core);
+    end
     traffic_done = 1;
     repeat (300) @(negedge clk_core);
     while (!apb_program_done || stall_busy)
@@ -1547,6 +1716,13 @@ module mdet_tb;
     end
     if (test_name == "framing")
       require(probes_taken[PORT_CHANNEL] > 1, "fewer than two channel beats offered from the first cycle after a core reset");
+    if (test_name == "pulses") begin
+      require(pulse_lengths[1] > 0 && pulse_lengths[2] > 0 && pulse_lengths[3] > 0,
+              "no core reset pulse across one, two or three edges");
+      require(pulse_words_kept > 0, "no LLR word presented in the edges before a pulse acts");
+      require(pulse_words_met > 0, "no LLR word due at the edge at which a pulse acts or after it");
+      require(pulse_apb_resets > 0, "no APB reset during the pulses");
+    end
     if (test_name == "apb") begin
       require(probed[PORT_CHANNEL] > 0 && probed[PORT_VECTOR] > 0 && probed[PORT_PRIORS] > 0,
               "a port not probed right after a core reset");
@@ -1583,6 +1759,10 @@ module mdet_tb;
              first_pass_triples);
     $display("core resets in the transfer %0d, with ports disabled %0d, earliest accesses after an APB reset %0d, ERROR clears in a core reset %0d",
              resets_in_transfer, disabled_resets, earliest_accesses, error_clears_in_reset);
+    if (test_name == "pulses")
+      $display("pulses across 1, 2, 3 edges %0d, %0d, %0d, acting at the third edge %0d, the fourth %0d, not at all %0d; LLR words due at the second to fourth edge kept %0d, dropped %0d; detections dropped %0d; APB resets %0d",
+               pulse_lengths[1], pulse_lengths[2], pulse_lengths[3], pulse_edges[3], pulse_edges[4], pulse_edges[0],
+               pulse_words_kept, pulse_words_met, pulse_words_dropped, pulse_apb_resets);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (test_name == "workload") begin
       if (period_sum == longint'(period_count) * period_max)

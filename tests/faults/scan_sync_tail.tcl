@@ -1,11 +1,12 @@
-# The chain through mdet_output's reset synchronizer is cut after its first stage, and the
-# chain's scan_out port moves onto that stage's output, so the chain ends on it.
+# The chain through a synchronizer's first stage (FAULT_SYNC) is cut after that stage, and
+# the chain's scan_out port moves onto its output, so the chain ends on it.
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 
-set first [$block findInst {reset_sync/stage1$_DFF_P_}]
+set sync $::env(FAULT_SYNC)
+set first [$block findInst $sync]
 if {$first eq "NULL"} {
-  error "fault: no reset_sync/stage1 in $::env(FAULT_IN)"
+  error "fault: no $sync in $::env(FAULT_IN)"
 }
 set first_net [[$first findITerm QN] getNet]
 set follower NULL
@@ -15,7 +16,7 @@ foreach iterm [$first_net getITerms] {
   }
 }
 if {$follower eq "NULL"} {
-  error "fault: reset_sync/stage1 is not followed on a chain"
+  error "fault: $sync is not followed on a chain"
 }
 
 # tail of the chain
@@ -34,7 +35,7 @@ while {1} {
 }
 set port [lindex [$net getBTerms] 0]
 if {$port eq ""} {
-  error "fault: the chain through reset_sync/stage1 ends on no port"
+  error "fault: the chain through $sync ends on no port"
 }
 
 $port disconnect
