@@ -18,9 +18,9 @@
     }
   ],
   "reset": {
-    "port": "rst_core_n",
+    "port": "reset_core_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "mdet_tb",

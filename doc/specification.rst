@@ -15,9 +15,10 @@ The ports, word layouts and registers are given in the interface description (Du
 RTL freeze: the RTL of commit 2aa262b was frozen for the flat implementation. The three-level revision changes it,
 because detailed routing of the flat slice does not fit a working session (runs route-1 to route-4), because signoff-1
 measured a stage slack spread of 433 ps in the lanes and chain, and for findings R12 to R14 of the design review
-(Dulcimer-MDET design review). The RTL of the three-level revision is frozen at commit eb2761e, the last change to
-``rtl/``, from which every level of runs place-10 on is built. A later RTL change needs a reason from a report, a
-review finding or a failing test, stated in its commit.
+(Dulcimer-MDET design review). The RTL of the three-level revision was frozen at commit eb2761e, from which runs place-10 to
+top-route-4 are built. Commit c023a85, the last change to ``rtl/``, repairs two of its crossings (Resets), and every
+level of route-10 on is built from it. A later RTL change needs a reason from a
+report, a review finding or a failing test, stated in its commit.
 
 Number formats and arithmetic
 -----------------------------

@@ -9,6 +9,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 # outputs leave on the east edge in the order of the top's llr ports.
 export MDET_EAST_ORDER = llr_valid llr_data llr_tag
 
+# The crossing repair took this partition's reset synchronizer out, and at 60% the outline
+# came one grid step narrower than route-9's, 92.448 um. Its LLR region then needed 30
+# extra global-route iterations and a non-default rule taken off twelve clock nets, and
+# the LLR unit's clock-gate enables missed setup by up to 353 ps before repair. 59.7%
+# keeps route-9's 92.880 um, around which the top's floorplan is drawn.
+export MDET_OUTLINE_UTILIZATION = 59.7
+
 # The buses between the two partitions face each other in one order (flow/partition_pins.tcl).
 export MDET_FACING_EDGE = west
 

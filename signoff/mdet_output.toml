@@ -46,6 +46,16 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# reset_core_n comes from the top's synchronizer and reaches the LLR unit's clock-gate
+# enables through gates, a cycle ahead of the reset register (constraints/mdet_output.sdc),
+# so the top keeps 300 ps of it.
+[[timing.port]]
+name = "reset_core_n"
+modes = ["func"]
+input_ns = [0.04, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_ns = [0.04, 0.67]
