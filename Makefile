@@ -1,9 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 # The detailed router's result depends on its thread count, so each level's count is
-# fixed: seven for a partition, so that both route side by side within the machine, and
-# fourteen for the top, which routes alone once both partitions' views exist.
-ROUTE_CORES ?= $(if $(filter mdet,$(LEVEL)),14,7)
+# fixed: seven for mdet_engine, whose router takes about 25 GB, so that another level can
+# route beside it, and fourteen for mdet_output and the top.
+ROUTE_CORES ?= $(if $(filter mdet_engine,$(LEVEL)),7,14)
 
 # Each level is its own ORFS design: the top mdet and the hardened partitions
 # mdet_engine and mdet_output. Per-level targets are LEVEL-STAGE (mdet_engine-place),

@@ -111,3 +111,4 @@ signoff-9 mdet,whole sign-off run of the top: netlist checks power and IR run; f
 top-route-4 mdet,the top with every port buffered and the load split at global route (156 nets); no violations after 21:35 at 14 threads; 19073 MB peak,,,,0,0,,
 signoff-10 mdet,whole sign-off run of the top: SIGNOFF OPEN on ir (tool: one node a strap; 0.67% in check-ir-spread) and levels (mdet_engine),0.0212,,0.0062,,0,,40428
 grt-18 mdet_engine,tree stage with a load split of 917 slow or wide nets; global route overflowed in 3296 gcells after 60 extra iterations (GRT-0116),0.0008,,0.0048,3296,,,
+eco-6 mdet_engine,routed split of 36 slow nets on route-10 (trial outside the flow): DRT-1231 in the first iteration; stopped in the retry for memory,,,,,,,
