@@ -63,7 +63,7 @@ ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_post_rep
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl flow/eco_vt_repair.tcl
 
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
-          check-floorplan-fault early
+          check-floorplan-fault early check-view-timing check-view-timing-fault
 
 .PHONY: all $(STAGES) ci ci-function ci-place ci-side ci-crossings ci-early-output ci-early-top model faults bench signoff clean \
         FORCE check-floorplan-all check-floorplan-sync-fault \
@@ -246,6 +246,44 @@ check-views-fault:
 	$(call expect_failure,VIEW_FILES='$(FAULT_VIEWS)' $(LAYOUT_STA) scripts/views/check_views.tcl,^FAIL check-views: .*/$(LEVEL)_TT.lib is empty,$(VIEW_FAULTS)/check.log)
 	$(call expect_also,^FAIL check-views: .*/$(LEVEL)_FF.lib is missing,$(VIEW_FAULTS)/check.log)
 
+# a partition's timing views against the flat timing of its own netlist and SPEF
+# Each corner is timed in two sessions, the netlist with the corner's cells and a wrapper of
+# the view alone, because a session with more than one corner's Liberty times every view
+# at the slow one.
+VIEW_CHECK_WORK ?= $(LAYOUT_WORK)/views/$(LEVEL)
+view_libraries = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f scripts/layout/libraries.mk FLOW_HOME=$(FLOW_HOME) \
+  LAYOUT_CONFIG=$(CONFIG) VIEW_CORNER=$(1) view-libraries)
+
+# both sessions of a corner: corner, view, table folder
+define view_timing_corner
+	VIEW_LEVEL=$(LEVEL) VIEW_CORNER=$(1) VIEW_SIDE=flat VIEW_NETLIST=$(VIEW_ROOT)/$(LEVEL)/$(LEVEL).v \
+	  VIEW_SPEF=$(VIEW_ROOT)/$(LEVEL)/$(LEVEL).spef VIEW_SDC=$(SDC) VIEW_LIBS='$(call view_libraries,$(1))' \
+	  VIEW_TABLE=$(3)/$(1).flat $(LAYOUT_STA) scripts/views/view_timing.tcl
+	VIEW_LEVEL=$(LEVEL) VIEW_CORNER=$(1) VIEW_SIDE=view VIEW_NETLIST=$(VIEW_ROOT)/$(LEVEL)/$(LEVEL).v \
+	  VIEW_LIBERTY=$(2) VIEW_SDC=$(SDC) VIEW_LIBS='$(call view_libraries,$(1))' \
+	  VIEW_TABLE=$(3)/$(1).view $(LAYOUT_STA) scripts/views/view_timing.tcl
+
+endef
+view_timing_compare = VIEW_LEVEL=$(LEVEL) VIEW_TABLES=$(1) VIEW_CORNERS='$(2)' $(LAYOUT_STA) scripts/views/view_timing_compare.tcl
+
+check-view-timing:
+	$(if $(filter $(LEVEL),$(PARTITIONS)),,$(error check-view-timing is for a partition: LEVEL is $(LEVEL)))
+	@mkdir -p $(VIEW_CHECK_WORK)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_timing_corner,$(corner),$(VIEW_ROOT)/$(LEVEL)/$(LEVEL)_$(corner).lib,$(VIEW_CHECK_WORK)))
+	$(call view_timing_compare,$(VIEW_CHECK_WORK),$(VIEW_CORNERS))
+
+# The fault makes one output's clock-to-output rise 20 ps later in a copy of the slow view.
+VIEW_FAULT_PIN  ?= scan_out[0]
+VIEW_FAULT_WORK  = $(VIEW_CHECK_WORK)/fault
+VIEW_FAULT_LINE  = ^FAIL check-view-timing: $(LEVEL) SS $(subst [,\[,$(subst ],\],$(VIEW_FAULT_PIN))) clock-to-output max rise: the view differs from the flat netlist by +[12][0-9]\.
+
+check-view-timing-fault:
+	$(if $(filter $(LEVEL),$(PARTITIONS)),,$(error check-view-timing-fault is for a partition: LEVEL is $(LEVEL)))
+	@mkdir -p $(VIEW_FAULT_WORK)
+	python3 tests/faults/view_arc_shifted.py $(VIEW_ROOT)/$(LEVEL)/$(LEVEL)_SS.lib $(VIEW_FAULT_WORK)/$(LEVEL)_SS.lib '$(VIEW_FAULT_PIN)' 20
+	$(call view_timing_corner,SS,$(VIEW_FAULT_WORK)/$(LEVEL)_SS.lib,$(VIEW_FAULT_WORK))
+	$(call expect_failure,$(call view_timing_compare,$(VIEW_FAULT_WORK),SS),$(VIEW_FAULT_LINE),$(VIEW_FAULT_WORK)/check.log)
+
 # floorplan and scan rules on the placed design of a level
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_LEVEL=$(LEVEL) CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb \
@@ -357,9 +395,10 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory LEVEL=mdet views || status=1; \
 	signoff run signoff/mdet.toml --record --out build/signoff/mdet || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan-all stage-slack-placed sim-checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-all stage-slack-placed sim-checks layout-checks \
+	  $(addsuffix -check-view-timing,$(PARTITIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k sim-faults layout-faults check-views-fault check-floorplan-sync-fault \
-	  stage-slack-placed-fault || status=1; \
+	  stage-slack-placed-fault mdet_output-check-view-timing-fault || status=1; \
 	exit $$status
 
 clean:

@@ -20,10 +20,12 @@ if {![info exists ::env(MDET_TIME_SHIFT)]} {
 }
 
 # drivers, loads and derates
-# The timing views are written without a driver on the clock ports, because
-# write_timing_model would add that cell's delay to every arc of the view.
-set driven [expr {[info exists ::env(MDET_VIEWS)] ? [all_inputs -no_clocks] : [all_inputs]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+# The timing views are written without drivers, because write_timing_model adds a
+# driving cell's delay to every arc of the view: 25 ps on the clock, and up to 13.4 ps
+# into a data input's setup and hold at SS, where the top times its own driver.
+if {![info exists ::env(MDET_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

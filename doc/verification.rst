@@ -479,7 +479,7 @@ Netlist simulations
 -------------------
 
 Three simulations on the netlists cover what the sign-off command does not: a scan shift through every chain, a
-four-state run from reset, and the workload run of the testbench with its two figures. Each is a make target in
+four-state run from reset, and the testbench's runs of each modulation and pass with their figures. Each is a make target in
 ``mk/sim_checks.mk`` and ends with a ``PASS:`` or ``FAIL:`` line. Each simulates the slice assembled from the netlists
 of its three levels (``mdet`` with ``mdet_engine`` and ``mdet_output``), and the scan check also reads each level's
 database and scan report. A check that cannot run (a missing netlist, database, report or tool, a failed build, a
@@ -495,8 +495,8 @@ target                      simulator  fails when
                                        scan report gives another length, or a chain has flops of the other clock
 ``check-xprop``             Icarus     ch_ready, vec_ready, pri_ready or llr_valid is unknown at a clk_core edge from
                                        the third on, or pready or pslverr at a pclk edge from the second on
-``check-netlist-bench``     Verilator  the workload run fails or lacks a figure, the vector period exceeds 225 cycles or
-                                       the latency 323 cycles
+``check-netlist-bench``     Verilator  a run fails or lacks a figure, the vector period exceeds 225 cycles, a latency
+                                       exceeds 323 cycles, or the runs' latencies differ
 =========================== ========== =================================================================================
 
 Cell models
@@ -529,11 +529,24 @@ and presetn at 60 ns, as in the testbench. Five registers are read after both re
 unmapped address), and the run lasts 400 clk_core cycles. Unknown data outputs (llr_data, llr_tag, prdata, scan_out) are
 reported but not judged.
 
-Workload on the netlist
-~~~~~~~~~~~~~~~~~~~~~~~
+Testbench on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench is built by Verilator against the netlist and the cell models and runs ``+test=workload`` from a random
-start. It holds scan_en and scan_in at 0.
+The testbench is built once by Verilator against the netlist and the cell models, and the runs below each start from a
+random state (seed 1). It holds scan_en and scan_in at 0. Every run must end with ``BENCH PASS`` and print its latency
+once, and the latency must be the same in all four, because the specification gives every modulation and pass the same
+latency. Only the workload offers every completing word at once, so only its run prints the vector period.
+``SIM_BENCH_JOBS`` runs (two by default) go side by side.
+
+=================== ===========================================================================
+run                 content
+=================== ===========================================================================
+``+test=workload``  64-QAM, 48 first passes back to back, then their 48 second passes
+``+test=qpsk``      QPSK, 8 first passes and their second passes
+``+test=qam16``     16-QAM, 8 first passes and their second passes
+``+test=pass2``     second passes of all three modulations, with priors before, after and in the
+                    same cycle as their vectors, and back-to-back second passes
+=================== ===========================================================================
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -551,7 +564,7 @@ target                          fault                                           
                                 (``scan_link_skipped.py``)
 ``check-xprop-fault``           the flop behind llr_valid takes its own QN as D  llr_valid unknown after reset
                                 (``xprop_reset_lost.py``)
-``check-netlist-bench-fault``   llr_data[0] inverted at its driver               the workload run fails at LLR word 0
+``check-netlist-bench-fault``   llr_data[0] inverted at its driver               every run fails at LLR word 0
                                 (``bench_llr_inverted.py``)
 =============================== ================================================ ==========================================
 
@@ -578,6 +591,234 @@ four-state run passes with the testbench's reset order and with five others (pre
 together, the core reset again while presetn is held, the core released before pclk has reset the APB side, and
 presetn held for 300 ns), and the netlist of 8834e29 fails four of those six.
 
+The four runs of ``check-netlist-bench`` have not been made on the final netlists of the three levels yet. With the
+global-route netlists of both partitions and the top as RTL, at two runs side by side, every run passed with a
+latency of 274 cycles, and the workload with a period of 225 cycles. The build took 207 s and the runs 71 s
+(workload), 14 s (qpsk), 14 s (qam16) and 23 s (pass2), 278 s in all. Its planted fault failed all four runs at LLR
+word 0.
+
+Partition timing views
+----------------------
+
+The top is timed with each partition as a Liberty cell, one view a corner, which ``write_timing_model`` writes from the
+partition's final database and SPEF (``flow/views.tcl``). ``make LEVEL-check-view-timing``, for ``mdet_engine`` or
+``mdet_output``, compares every view with the flat timing of the partition's own netlist and SPEF from the views'
+folder. Each corner is timed in two ``sta`` sessions that read that corner's cell libraries alone: the netlist with its
+SPEF, and a wrapper with the same ports that holds the partition as its Liberty cell
+(``scripts/views/view_timing.tcl``). Both read the partition's SDC as the views were written with it, without a driver
+on clk_core and with scan_en free. ``write_timing_model`` sets the port delays, derates and source latency aside, so
+both sessions drop the derates, keep the source latency at 0 and take the port delays from the clock edge, not from a
+register. The slacks of the two sessions then differ exactly by the view's error, and
+``scripts/views/view_timing_compare.tcl`` reads them pin by pin.
+
+=========================== ==================== ===================================================================
+figure                      pins                 flat quantity
+=========================== ==================== ===================================================================
+clock-to-output max         every output         the latest arrival of a rise and of a fall, with the clock tree
+clock-to-output min         every output         the earliest arrival, which the top's hold analysis takes from the
+                                                 same arc
+setup                       every input but      the required time of a rise and of a fall at the latest
+                            clk_core
+hold                        every input but      the required time at the earliest
+                            clk_core
+=========================== ==================== ===================================================================
+
+The check fails when a figure differs by more than 5 ps, when a pin has no timing in one of the sessions, or when a
+file is missing or a line cannot be read. It prints the worst and mean difference of each figure and corner with the
+pins of the worst. ``make LEVEL-check-view-timing-fault`` copies the slow view with the clock-to-output rise of
+scan_out[0] made 20 ps late (``tests/faults/view_arc_shifted.py``), and passes only if the check names that pin.
+
+Results
+~~~~~~~
+
+The check was run on the views of ``mdet_engine`` from route-10, written from the SDC without any driver. The views of
+``mdet_output`` are not checked yet. Differences are the view's figure less the flat one, in
+ps.
+
+======= ======================= ====================== ================ ===============================
+corner  figure                  worst                  mean / absolute  values over 5 ps
+======= ======================= ====================== ================ ===============================
+SS      clock-to-output max     -2.8 (dist_data_out)   -0.50 / 0.50     none of 1,082
+SS      clock-to-output min     +22.5 (chain_metric)   +15.01 / 15.01   all 1,082
+SS      setup, hold             0.0                    0.00 / 0.00      none of 1,194
+TT      clock-to-output max     -2.5                   -0.47 / 0.47     none
+TT      clock-to-output min     +15.8                  +10.33 / 10.33   all 1,082
+TT      setup, hold             0.0                    0.00 / 0.00      none
+FF      clock-to-output max     -2.8                   -0.48 / 0.48     none
+FF      clock-to-output min     +11.7                  +7.62 / 7.62     1,053 of 1,082
+FF      setup, hold             0.0                    0.00 / 0.00      none
+======= ======================= ====================== ================ ===============================
+
+The check fails on the earliest clock-to-output. ``write_timing_model`` writes one clock-to-output table a pin, from
+the latest arrival, and the top's hold analysis takes it for the earliest arrival too. The early analysis reads
+smaller pin capacitances and slews, so the clock reaches the register behind chain_metric[15] at 291.7 ps against
+307.6 ps at SS, and its output path is faster too. The view is thus up to 22.5 ps late for hold at SS and 11.7 ps at
+FF, and the top's hold at the partitions' outputs reads optimistic by as much. The flat timing across the levels
+(``make layout-checks``) times those paths on the netlists and stands for them. Views written with the SDC's driving
+cell on the data inputs had setup and hold arcs up to 13.4 ps off at SS (table_data[113], whose pin wire is 6.6 fF),
+because the cell's delay into the pin's wire sat inside each arc while the top adds its own driver's. The planted fault
+was caught (+19.7 ps at scan_out[0]).
+
+Synchronizer resolution
+-----------------------
+
+In the sign-off bench every synchronizer takes a change of its input at the first rising edge after it, so two
+synchronizers of one signal always agree. In silicon a first stage whose input changes inside its aperture can resolve
+either way, so each synchronizer takes such a change at that edge or at the next one, independently of the others.
+``make check-crossings`` (``scripts/sim/check_crossings.py``, in ``mk/sim_checks.mk``) runs the testbench on the RTL
+with a model of this and with checks on the two handshake words, both in ``tb/mdet_crossings.sv``. That file is bound
+into the slice (``bind`` on ``mdet_sync`` and ``mdet_regs``), so it stays out of the sign-off bench, which judges the
+ports alone and also runs on the netlists. The target builds the bench with Verilator and ``--assert``, and fails on a
+failed assertion, a ``BENCH FAIL``, a run that does not end with ``BENCH PASS``, or a run in which the checks are not
+bound. It also fails when no synchronizer took a change late in any run.
+
+Model
+~~~~~
+
+In every instance of ``mdet_sync``, a change of d less than a quarter of the clock period before a rising edge is taken
+at that edge or one edge later, with equal probability, drawn for each instance and each change. A late change is
+made by forcing the first stage to its old value over that edge, so the second stage and the logic behind it see it a
+cycle later. One synchronizer thus never disagrees with itself, while the synchronizers of rst_core_n (clk_core and the
+STATUS bit in pclk), of presetn (pclk and clk_core) and of the handshake signals resolve independently. A change more
+than a quarter period before the edge is always taken at that edge. The other runs change rst_core_n at a falling edge
+of clk_core, so its edges stay exact there, while presetn in clk_core and the handshakes between the clocks move by a
+cycle. At the end of a run each synchronizer prints how many changes came near an edge and how many of those it took
+late.
+
+Checks
+~~~~~~
+
+=================== ==========================================================================================
+check               fails when
+=================== ==========================================================================================
+snapshot word       snap_word changes at a clk_core edge while pclk owes a capture, that is while snap_toggle,
+                    the first stage of its synchronizer or snap_toggle_pclk differs from snap_seen before that
+                    edge (Dulcimer-MDET detector slice, Crossings)
+snapshot capture    the pclk copy of the snapshot takes a new value at a pclk edge less than one pclk period
+                    after snap_word last changed, which the toggle's synchronizer alone rules out
+control word        ctrl_word changes at a pclk edge while ctrl_req, the first stage of its clk_core
+                    synchronizer or ctrl_req_core is high before that edge, so that the core could take it
+=================== ==========================================================================================
+
+Both checks are judged once each side has seen the APB reset at power-up, because the words have no reset.
+
+Pulses run
+~~~~~~~~~~
+
+The pulses run (``+test=pulses``) loads the channel entries of its case and then offers the case's detections one at a
+time, four times over, each LLR word being expected again in every round. After the first word has given the latency,
+each detection meets one of the following, drawn at random: no reset (one in six), a pulse whose fall puts the
+detection's LLR word at the second, third or fourth edge after it (one in two), or a pulse anywhere in its flight (one
+in three). A pulse holds rst_core_n low across one to three rising edges of clk_core. Its fall and its rise each lie
+at a random point of a cycle, for every other pulse in the last quarter before an edge. One detection in four also
+meets an APB reset of four to eight pclk cycles at a random point.
+
+The bench cannot see the synchronizer, so it reads the edge at which the reset acts from ch_ready, which is enabled
+and idle around a pulse. The run fails when:
+
+- ch_ready is low at the first or second edge after the fall
+- a pulse across two or three edges has not acted by the fourth edge (a pulse across one edge may not act at all)
+- vec_ready, pri_ready or llr_valid is high at the edge at which ch_ready falls, or any of them is high from there to
+  the third edge after the rise
+- an LLR word due before that edge has not arrived, or a word arrives for a detection that was in flight at that edge
+  before the next vector is taken
+- any other detection does not deliver its word at its latency, which is also the case after a pulse that did not act
+- the run makes no pulse across one, two or three edges, no LLR word is presented in the edges before a pulse acts,
+  none is due at or after that edge, or no APB reset is made
+
+Runs
+~~~~
+
+============================================== ================================================================
+run                                            purpose
+============================================== ================================================================
+``+test=pulses +case=qam16 +seed=1``           core reset pulses over 16-QAM first and second passes
+``+test=pulses +case=qpsk +seed=2``            the same over QPSK
+``+test=pulses +case=qam16 +seed=3``           as seed 1, with other pulses
+``+test=pulses +case=qpsk +seed=4``            as seed 2, with other pulses
+``+test=reset``                                core resets in mid-traffic, as in the sign-off bench
+``+test=framing``                              core resets within coefficient entries
+``+test=apb +case=qam16``                      each reset alone with CTRL accesses in flight, CTRL writes of
+                                               every value, so the control word changes
+``+test=gaps +case=framing +gaps=25 +seed=3``  the framing case with random gaps and CTRL stalls
+============================================== ================================================================
+
+The eight runs take about 40 s, 22 s of which is the build. A pulses run makes about 50 pulses, of which 5 to 15 act at
+the fourth edge and 5 to 7 do not act, and 30 to 40 LLR words fall at the second to fourth edge after a fall.
+
+Results
+~~~~~~~
+
+On the repaired RTL, in which ``core_reset_sync`` is the one clk_core synchronizer of rst_core_n and a core reset
+leaves the snapshot toggle and word alone, all eight runs pass (``PASS: check-crossings: 8 runs pass with 1013
+changes taken one edge late``), and the pulses run also passes with seeds 1 to 12 of both cases. The same bench was
+run on copies with the RTL of 1629974, before the repair, restored in part or in whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - RTL of 1629974
+     - result
+   * - ``mdet.v`` and ``mdet_output.v``, in which ``mdet_output`` has its own synchronizer of rst_core_n
+     - Every pulses run fails (seeds 1 to 12), and the other runs pass. The first failures are ``LLR word after a
+       core reset and before any new vector`` (seed 1), ``ch_ready falls at edge 3 after rst_core_n fell, with
+       vec_ready 0, pri_ready 0, llr_valid 1`` (2 seeds), ``LLR word due at edge 3 after rst_core_n fell not received
+       before the reset acted at edge 4`` (4 seeds), the word of a detection that no reset discarded not received (4
+       seeds), and the context assertion of ``mdet_output`` (1 seed).
+   * - ``mdet_regs.v``, in which a core reset clears the snapshot toggle
+     - The snapshot check fails in every pulses run (seeds 1 to 12), and in the reset run and the gaps run of the
+       framing case: ``snap_word changed with a toggle not yet taken by pclk (snap_seen 0, snap_toggle 0, first stage
+       1, snap_toggle_pclk 1 at the change)``.
+   * - all three files
+     - Both. The snapshot check fails first, and with the error limit raised a port check of the reset fails as well,
+       in each of seeds 1 to 4.
+
+The sign-off bench passes on the RTL of 1629974, since without the model both clk_core synchronizers of rst_core_n take
+every edge together and pclk never catches the word changing. The model also moves rst_core_n only where the pulses
+run puts it near an edge, so the other runs pass on the first of these copies.
+
+The sign-off configuration plants each of these as a fault that ``make check-crossings`` must catch, and two more for
+the control word and the snapshot capture, which no port shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - fault
+     - change
+     - first failure
+   * - ``core_reset_twice``
+     - ``mdet_output`` synchronizes rst_core_n itself again
+     - ``LLR word after a core reset and before any new vector``, in the pulses run of qam16 with seed 1
+   * - ``snapshot_reload``
+     - the core reset clears the snapshot toggle
+     - ``snap_word changed with a toggle not yet taken by pclk``, in the same run
+   * - ``ctrl_word_rewrite``
+     - a CTRL write also loads the control word
+     - ``ctrl_word changed while the core could take it``, in the apb run
+   * - ``snapshot_every_cycle``
+     - pclk copies the snapshot in every cycle (the surviving mutant of ``mdet_regs``, Mutants)
+     - ``pclk took snap_word 7.272 ns after it changed, less than a pclk period``, in the first pulses run
+
+Other crossings
+~~~~~~~~~~~~~~~
+
+The control word has neither hazard. ctrl_word is loaded only at a launch, which needs ctrl_req low and the
+acknowledge low at pclk, and the acknowledge falls only after the core has seen the request low, so the request has
+left the core's synchronizer by then. A core reset that drops the acknowledge while the request is still high makes
+the core take the same word again. An APB reset clears the request, but the core takes no word from the third clk_core edge
+after presetn falls, well before the APB side acts on the reset, and the word is loaded again at the earliest one pclk
+cycle after the request was cleared. The control word check passes in every run of the target.
+
+rst_core_n now has one synchronizer in each clock domain. The pclk one sets only STATUS.CORE_RESET, which the interface
+takes from the pin without waiting for the core (Dulcimer-MDET interface, Resets). presetn needs one in each domain.
+The core holds both handshakes while it sees presetn low, and the interface requires presetn to stay low for four pclk
+cycles, so both synchronizers take every APB reset and their order does not matter. ctrl_ack and ctrl_wanted cross to
+pclk on their own synchronizers. ctrl_wanted falls at the clk_core edge at which the acknowledge rises, and the
+acknowledge then stays high at pclk for at least two pclk cycles, while a launch needs it low. A cycle's difference
+between the two therefore cannot launch a word twice.
+
 Mutants
 -------
 
@@ -585,7 +826,10 @@ The mutant check of the sign-off catches 28 of 30 mutants drawn over all modules
 proved equivalent and one set aside by rule, and 18 of 20 mutants in control logic (90%, bar 70%, so 14). These figures
 come from the run in ``build/mut`` on the revision-2 RTL (41bc5a8) with the bench and cases of 8855b6b. The reset run
 is the first to fail for 35 of the 46 caught. On the revision-1 RTL the bench of b3e2762 caught 27 of 30 and 18 of 20
-(``build/mut-r1``), with the five survivors of the draw before.
+(``build/mut-r1``), with the five survivors of the draw before. The check was repeated on the RTL in which a single
+synchronizer resets every level and a core reset leaves the snapshot alone, with the bench that has the pulses run
+(``signoff run signoff/mdet.toml --only lock,design,bench,mutants -j 4``, 463 s). It gives the same figures and the same
+four survivors, and the reset run is again the first to fail for 35 of the 46 caught.
 
 Every module is mutated. The LLR unit writes each half of its label minima by a case on the detection parity, since
 Yosys writes a variable-base part-select with a negative base that Verilator reads as zero.
@@ -618,7 +862,8 @@ at 1                                            extra candidates of group 0 in t
 ``mdet_regs``: snapshot taken in every pclk     The pclk side copies the core's snapshot word up to two cycles
 cycle                                           sooner. Reads still show a state at most 12 pclk cycles old, and in
                                                 a simulation without metastability the word is never caught
-                                                changing.
+                                                changing. The snapshot capture check of ``make check-crossings``
+                                                catches it (planted fault ``snapshot_every_cycle``).
 ``mdet_select``: clock gate of the selection    The registers behind the gate are also loaded between detections.
 enabled always                                  No run shows a difference at a port, and the proof did not finish
                                                 in its time. The enable is a power saving.
@@ -631,7 +876,8 @@ The bench does not check scan shift, four-state behaviour, equivalence or timing
 not check the LLR arithmetic beyond the values that the generated channels reach at their fixed signal-to-noise ratios.
 CTRL_PENDING is checked only while the core is in reset, where it must stay set, and at rest. The bench does not
 require a ready to rise at a given edge after a core reset, because the interface gives only the earliest transfer.
-Metastability is not modelled, and pclk runs at one ratio to clk_core.
+The sign-off bench does not model metastability, which ``make check-crossings`` does (Synchronizer resolution), and
+pclk runs at one ratio to clk_core.
 
 No run reaches the following cases of the interface (Dulcimer-MDET interface, Requests that meet):
 
@@ -639,5 +885,6 @@ No run reaches the following cases of the interface (Dulcimer-MDET interface, Re
   its own tone and bank
 - a word accepted at the third edge after rst_core_n falls: a first-pass vector that still writes the vector buffer,
   and beat 3 of an entry together with a vector word of the same bank, whose entry the reset discards
-- an LLR word presented within three cycles of the fall of rst_core_n, which the bench would compare as usual
+- an LLR word presented within three cycles of the fall of rst_core_n, in the sign-off bench. The pulses run of
+  ``make check-crossings`` reaches it.
 - a framing or modulation event in the cycle in which a clear reaches the core

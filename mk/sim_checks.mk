@@ -44,9 +44,12 @@ check-scan:
 check-xprop:
 	$(SIM_ENV) $(SIM_PYTHON) scripts/sim/check_xprop.py --work $(SIM_WORK)/xprop
 
-# workload period and latency on the netlist
+# the testbench on the netlist, one run for each modulation and pass, with the workload's period
+# and the latency of every run
+SIM_BENCH_JOBS ?= 2
+
 check-netlist-bench:
-	$(SIM_ENV) $(SIM_PYTHON) scripts/sim/check_netlist_bench.py --work $(SIM_WORK)/bench
+	$(SIM_ENV) $(SIM_PYTHON) scripts/sim/check_netlist_bench.py --work $(SIM_WORK)/bench --jobs $(SIM_BENCH_JOBS)
 
 # the testbench on the RTL with every synchronizer taking a change near an edge one edge late
 # at random, and the handshake words held while the other side may take them
@@ -88,4 +91,4 @@ check-netlist-bench-fault:
 	$(SIM_PYTHON) tests/faults/bench_llr_inverted.py $(call sim_netlist,$(LLR_FAULT_LEVEL)) $(SIM_FAULTS)/bench_llr_inverted.v
 	$(SIM_PYTHON) scripts/sim/expect_fail.py --name $@ --says "the bench fails on the netlist" -- \
 	  env SIM_NETLISTS='$(call replaced_netlists,$(LLR_FAULT_LEVEL),$(SIM_FAULTS)/bench_llr_inverted.v)' \
-	  $(SIM_PYTHON) scripts/sim/check_netlist_bench.py --work $(SIM_WORK)/bench-fault
+	  $(SIM_PYTHON) scripts/sim/check_netlist_bench.py --work $(SIM_WORK)/bench-fault --jobs $(SIM_BENCH_JOBS)
