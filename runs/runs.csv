@@ -112,3 +112,7 @@ top-route-4 mdet,the top with every port buffered and the load split at global r
 signoff-10 mdet,whole sign-off run of the top: SIGNOFF OPEN on ir (tool: one node a strap; 0.67% in check-ir-spread) and levels (mdet_engine),0.0212,,0.0062,,0,,40428
 grt-18 mdet_engine,tree stage with a load split of 917 slow or wide nets; global route overflowed in 3296 gcells after 60 extra iterations (GRT-0116),0.0008,,0.0048,3296,,,
 eco-6 mdet_engine,routed split of 36 slow nets on route-10 (trial outside the flow): DRT-1231 in the first iteration; stopped in the retry for memory,,,,,,,
+route-10 mdet_engine,rebuilt on the repaired RTL's flow (RTL unchanged): no violations after 1:54:46 at 7 threads; 25968 MB process peak,,,,0,0,,
+signoff-11 mdet_engine,whole sign-off run on route-10: SIGNOFF OPEN on slew (75 pins at 369.9 ps) and clock slew (4 pins at 72.6 ps) as signoff-6,0.0110,,0.0070,,0,,
+route-10 mdet_output,repaired RTL with reset_core_n at 300 ps and the outline at 59.7%: no violations after 1:00:35 at 14 threads; 21814 MB router peak,,,,0,0,,
+signoff-12 mdet_output,whole sign-off run on route-10: SIGNOFF FAIL on clock slew (9 pins at 355.9 ps) and slew (2 clock pins at 361.8 ps),0.0054,,0.0062,,0,,

@@ -11,26 +11,32 @@ west to east: the top `mdet` (input stage with the four SRAM macros, registers, 
 hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection) and `mdet_output` (chain constants,
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
-**The slice is not signed off.** All three levels are routed without violations and have whole sign-off runs
-(partitions: route-9, signoff-6 and signoff-7, flow of commit e038227; top: top-route-4, signoff-10, flow of commit
-2c29e76):
+**The slice is not signed off.** Commit c023a85 changed the RTL: rst_core_n is synchronized once in clk_core and
+that one synchronizer resets all three levels at the same edge, and a core reset no longer reloads the status
+snapshot while pclk may capture it. Both partitions were laid out again from it (route-10, flow of commit 4d250cc,
+mdet_engine's detailed route at seven threads and mdet_output's at fourteen). The top has not been laid out again yet, so its
+figures below (top-route-4, signoff-10) are of the RTL before the repair and no longer describe the slice.
 
-- mdet_output: **SIGNOFF PASS** (signoff-7).
-- mdet_engine: SIGNOFF OPEN. Setup, hold, DRC, LVS, IR and the rest pass; open under `signoff/pending` are slew
-  (75 pins over 320 ps at SS, worst 369.9 ps, in the selection) and clock slew (4 of 12,088 clock pins at up to
-  72.6 ps against 60, down from 354 pins at 165.5 ps). Its router also took 25.6 GB against the 24 GB a level may take.
-- mdet (top): SIGNOFF OPEN (signoff-10). 28 checks pass, among them setup (+21.2 ps at SS), hold (+6.2 ps at FF),
-  slew, clocks, port buffers, equivalence, RTL, crossings, the final netlist's gate-level bench, routing, DRC and LVS.
-  Open: the partitions' whole runs (mdet_engine is OPEN), and IR drop, where the sign-off tool gives each partition's
-  whole current to one node of each supply strap and reads 1.81% against the top's 1.5%; the project's own check with
-  the current taken in along the straps reads 0.67% (`make check-ir-spread`, a pending row starting with 'tool:').
+- mdet_engine: SIGNOFF OPEN (signoff-11). The repair leaves its RTL as it was, and route-10 repeated route-9 to the
+  figure: setup +11.0 ps at SS, hold +7.0 ps at FF, DRC, LVS, IR and the rest pass; open under `signoff/pending` are
+  slew (75 pins over 320 ps at SS, worst 369.9 ps, in the selection) and clock slew (4 of 12,088 clock pins at 72.6
+  ps against 60). Its router took 25.97 GB against the 24 GB a level may take.
+- mdet_output: SIGNOFF FAIL (signoff-12 on route-10, the repaired RTL). Setup +5.4 ps, hold +6.2 ps, DRC, LVS, IR,
+  equivalence, crossings and the rest pass, but one clock net of the completion chain reads 355.9 ps of clock slew at
+  TT on 9 registers (361.8 ps at SS on two), where signoff-7 on route-9 met it at 44.7 ps. Its cause is not yet
+  known; it stands under two pending rows. signoff-7's SIGNOFF PASS was of the RTL before the repair.
+- mdet (top): to be laid out again on the repaired RTL and route-10's views. signoff-10 (before the repair) was
+  SIGNOFF OPEN only on IR, a pending row starting with 'tool:' (sign-off gives each partition's whole current to one
+  node a strap and reads 1.81% against 1.5%; `make check-ir-spread` reads 0.67% with the current along the straps),
+  and on the partitions' runs.
 
 mdet_engine's slew misses sit on thirteen selection nets, twelve of them placement buffers driving 18 inputs over 65
-to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split at
-the end of global route (`flow/grt_slew_split.tcl`) took every one of them in a side run, but in the engine's flow
-its incremental global route stayed 58 minutes in maze routing in the selection's full tracks and was stopped, so the
-engine stays on route-9. The same split runs at the top, where it split 156 nets (58 seconds with the design repair before it) and cleared the top's
-slew (top-route-4).
+to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split
+after global route stalled the engine's incremental global route (grt-17), and a split at the tree stage on
+placement estimates took 917 nets and overflowed global route (grt-18), since nothing before routing tells the
+twelve apart from hundreds like them. A split of the 36 nets over 300 ps on the routed database (eco-6) met
+DRT-1231 in its first routing iteration and was stopped for memory; it is the next repair to try, alone on the
+machine. The same split runs at the end of the top's global route, where it split 156 nets in top-route-4.
 
 ![The assembled slice, routed](runs/slice-routed.png)
 
@@ -52,8 +58,8 @@ green, sequencer dark green. mdet_output: completion chain yellow, chain constan
 
 ## Targets and results
 
-Each figure names its run, recorded in `runs/`, and the commit it was made at. The RTL of every level from place-10 on
-is the frozen RTL of commit eb2761e. Figures that rest on the SRAMs' typical-only timing view or on a partition's
+Each figure names its run, recorded in `runs/`, and the commit it was made at. The RTL of runs place-10 to top-route-4
+is that of commit eb2761e; route-10 and later runs are built from commit c023a85. Figures that rest on the SRAMs' typical-only timing view or on a partition's
 stand-in view are estimates.
 
 ### Function, whole slice
@@ -63,53 +69,65 @@ stand-in view are estimates.
 | vector period (64-QAM) | 1,800/LANES = 225 cycles at 8 lanes | 225 cycles in every run that offers words at once | bench in the CI runs of 2d0adc7 and 2fc0d4b (`make bench`) |
 | latency | the same in every run, at most period + 98 = 323 cycles | 274 cycles in all twelve runs | bench in the CI runs of 2d0adc7 and 2fc0d4b |
 | testbench | every run passes | 12 of 12 runs (16 of 16 bench items) | bench in the CI runs of 2d0adc7 and 2fc0d4b |
-| mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b |
-| coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit | coverage in the CI runs of 2d0adc7 and 2fc0d4b |
-| planted faults of the sign-off configuration | each fails the check it plants | 15 of 15 | faults in the CI runs of 2d0adc7 and 2fc0d4b |
+| mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b, and on the RTL of c023a85 with the same survivors |
+| coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit; passes on the RTL of c023a85 | coverage in the CI runs of 2d0adc7 and 2fc0d4b; `signoff run --only coverage` at c023a85 |
+| planted faults of the sign-off configuration | each fails the check it plants | 19 of 19, four of them on the crossings | `signoff run --only faults` at 73aaf2e; 15 of 15 in the CI runs of 2d0adc7 and 2fc0d4b |
 | final-netlist period and latency | as on the RTL | 225 and 274 cycles on the final netlists of the three levels, top-route-4 with route-9 (pass) | `make sim-checks` after top-route-4 |
 
 ### Levels
 
-| target | specification | mdet_engine | mdet_output | mdet (top) |
+| target | specification | mdet_engine | mdet_output | mdet (top), before the crossing repair |
 |---|---|---|---|---|
 | own synthesized cells | 130,000 / 110,000 / 63,000 | 59,660 cells, 12,094 flops | 57,141 cells, 9,541 flops | 43,505 cells, 7,705 flops (synth-5; partitions black-boxed) |
 | signal pins | at most 1,200 a partition | 1,139 | 713 | 614 |
-| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.880 x 146.880 um, 60.0% at the start, 58.7% placed (place-10) | region west of x = 90.5 um; mdet_output 2.916 um short of the core's east edge, a strip of rows for the llr port buffers, and a 1.296 um channel without rows; 91.6% of the core placed with the partitions and SRAMs; floorplan and scan rules pass (top-route-4) |
+| outline | partitions from synthesis at no more than 60% placed; die 302.94 x 151.47 um | 113.184 x 146.880 um, 59.8% at the start, 59.3% placed (place-10) | 92.880 x 146.880 um, 59.5% of the core at the start, drawn at 59.7% since the repaired RTL lost two flops (route-10); 60.0% in place-10 | region west of x = 90.5 um; mdet_output 2.916 um short of the core's east edge, a strip of rows for the llr port buffers, and a 1.296 um channel without rows; 91.6% of the core placed with the partitions and SRAMs; floorplan and scan rules pass (top-route-4) |
 | setup at SS, placement parasitics | met before routing | +0.7 ps (place-11; place-10 +0.9 ps) | +0.8 ps (place-11; place-10 +0.6 ps) | not measured at placement; +21.2 ps / +424.9 ps at sign-off (signoff-10) |
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | -9.4 ps at two pri_word inputs, hold +19.5 ps at SS (top-cts-1, estimate) |
-| global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 425.0 mm, then the load split of 156 nets: setup +16.5 ps, hold +10.0 ps (top-route-4, estimates); none, 428.0 mm on route-9's views (top-route-2) |
+| global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none after 10 extra iterations, setup met at every endpoint after repair from -77.4 ps (route-10); none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 425.0 mm, then the load split of 156 nets: setup +16.5 ps, hold +10.0 ps (top-route-4, estimates); none, 428.0 mm on route-9's views (top-route-2) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run before routing; after routing equiv, RTL, structure, crossings and gatesim pass (signoff-10) |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:53:33: pin access 3:43, first iteration 16:41 with 44,519 violations, 25,575 MB peak, over the 24 GB (route-9); route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 21:35 at fourteen threads: pin access 1:16, first iteration 4:29 with 15,878 violations, 19,073 MB peak (top-route-4); 29:50 in top-route-2 |
-| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (eco-5, on route-9); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 6 for setup, 3 for hold, none for slew, no pin being over 310 ps (eco-5); 19, 1 and none on route-8 (eco-4) | 7 slower flavours for hold, 5 faster for slew, none for setup; no endpoint under its 6 ps hold margin and no pin over 310 ps left on its extraction (top-route-4) |
-| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-6; signoff-5: +14.2 ps) | +6.0 ps / +5.73 ns (signoff-7; signoff-5: +6.7 ps) | +21.2 ps / +424.9 ps (signoff-10) |
-| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-6; signoff-5: +3.0 ps) | +7.5 ps, +5.9 ps at SS (signoff-7; signoff-5: +4.5 ps) | +6.2 ps, +29.0 ps at SS (signoff-10) |
-| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | met: worst 288.3 ps at SS; capacitance met; clock slew met, worst 44.7 ps (signoff-7; signoff-5: 7 pins at FF, 327.8 ps) | met: worst 303.3 ps at SS; capacitance met; clock slew 26.9 ps; port registers within 23.6 ps of the mean; every port buffered (signoff-10) |
-| DRC, LVS, router violations | clean | pass (signoff-6) | pass (signoff-7) | pass (signoff-10) |
-| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-6) | 0.28% VDD and VSS; 15.12 mW (signoff-7) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.78 mW with the partitions (signoff-10) |
-| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-6) | **SIGNOFF PASS** (signoff-7, commit e038227) | not signed off: SIGNOFF OPEN (signoff-10), open IR (tool) and levels (mdet_engine) |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:54:46: pin access 4:15, first iteration 15:39 with 44,519 violations, 25,968 MB peak, over the 24 GB (route-10); the same in route-9, 1:53:33 and 25,575 MB; route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:00:35 at fourteen threads: pin access 1:48, first iteration 9:06 with 15,921 violations, 21,814 MB router peak (route-10); no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 21:35 at fourteen threads: pin access 1:16, first iteration 4:29 with 15,878 violations, 19,073 MB peak (top-route-4); 29:50 in top-route-2 |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (eco-5, on route-9); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 11 for setup, 1 for hold, none for slew, no pin over 310 ps (route-10); 6 for setup, 3 for hold, none for slew (eco-5); 19, 1 and none on route-8 (eco-4) | 7 slower flavours for hold, 5 faster for slew, none for setup; no endpoint under its 6 ps hold margin and no pin over 310 ps left on its extraction (top-route-4) |
+| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-11 on route-10, as signoff-6; signoff-5: +14.2 ps) | +5.4 ps (signoff-12 on route-10); +6.0 ps / +5.73 ns (signoff-7; signoff-5: +6.7 ps) | +21.2 ps / +424.9 ps (signoff-10) |
+| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-11, as signoff-6; signoff-5: +3.0 ps) | +6.2 ps (signoff-12); +7.5 ps, +5.9 ps at SS (signoff-7; signoff-5: +4.5 ps) | +6.2 ps, +29.0 ps at SS (signoff-10) |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-11, as signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | fails: 2 clock pins at 361.8 ps at SS, and clock slew 355.9 ps at 9 of 9,538 clock pins at TT, on one clock net of the completion chain (signoff-12); met in signoff-7: worst 288.3 ps at SS, clock slew 44.7 ps (signoff-7; signoff-5: 7 pins at FF, 327.8 ps) | met: worst 303.3 ps at SS; capacitance met; clock slew 26.9 ps; port registers within 23.6 ps of the mean; every port buffered (signoff-10) |
+| DRC, LVS, router violations | clean | pass (signoff-11) | pass (signoff-12, signoff-7) | pass (signoff-10) |
+| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-11) | 15.10 mW (signoff-12, IR passes); 0.28% VDD and VSS, 15.12 mW (signoff-7) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.78 mW with the partitions (signoff-10) |
+| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-11 on route-10, commit 4d250cc; signoff-6 on route-9 alike) | not signed off: SIGNOFF FAIL on clock slew and slew (signoff-12 on route-10, commit 4d250cc); SIGNOFF PASS on the RTL before the repair (signoff-7, commit e038227) | not signed off: SIGNOFF OPEN (signoff-10), open IR (tool) and levels (mdet_engine) |
 
 ### Project's own checks
+
+The checks of the assembled slice below ran on top-route-4 and route-9, before the crossing repair.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | stage slack spread in the lanes and the chain | within 100 ps | 58.7 ps over 26 stages on the flat timing of the final netlists, from +11.0 ps (lane stage 1) to +69.7 ps (chain position 2, stage 4) (pass); 92.9 ps at placement (place-11) | `make layout-checks` after signoff-10 |
 | flat timing across the levels | met, every endpoint constrained | fails: setup +6.0 ps at SS and +472.9 ps in scan (pass), hold -24.0 ps at FF over 262 endpoints in both modes, worst scan_in[7] through its hold and port buffers to the chain head's SI, where the top's own sign-off reads +6.2 ps; every endpoint constrained and every net extracted | `make layout-checks` after signoff-10; signoff-8's run: hold -7.2 ps over 14 endpoints |
 | SLVT share | at most 32% | 17.7% of 166,572 cells over the three levels (pass) | `make layout-checks` after signoff-10 |
-| starting utilization against the locked outline | 54% within 2 points | fails: 57.9%, since the partitions' outlines are drawn at the plan's 60% | `make layout-checks` after signoff-10 |
+| starting utilization against the locked outline | 54% within 2 points | fails: 57.9% of the locked die's core, which synth-2's smaller netlists filled to 54% | `make layout-checks` after signoff-10 |
 | flop fanout | at most 24 | 23 at most (pass) | `make layout-checks` after signoff-10 |
 | IR drop of the top with the partitions' current along their straps, standing in for sign-off's IR | the top's 1.5% | 0.67% on VDD (4.69 mV) and on VSS (pass); 1.81% and 1.73% with the pins kept whole, as sign-off models them | `make check-ir-spread` after signoff-10 (on signoff-9's database the same 0.67%) |
 | floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top of top-route-4 | `make LEVEL-check-floorplan` |
 | scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | pass: 16 chains shift 4,110 cycles with the databases' lengths and inversions; no control output unknown after reset; the workload at 225 and 274 cycles | `make sim-checks` after top-route-4 |
+| Liberty views against flat timing, per corner | within 5 ps, pin by pin | fails: setup and hold agree to 0.0 ps and the latest clock-to-output to 2.8 ps in both partitions at SS, TT and FF; the earliest clock-to-output is up to 22.5 ps (mdet_engine) and 29.6 ps (mdet_output) late at SS; mdet_output's unread dist_data[255] has no arc in its view, which the check does not yet allow | `make LEVEL-check-view-timing` on route-10 (commit df173c2) |
+| synchronizers resolving a cycle apart, handshake words held | every run passes | 8 runs pass with 1,013 changes taken one edge late; on the RTL before commit c023a85 every pulses seed fails and the snapshot assertion fires | `make check-crossings` at c023a85 |
 
 ## Open items
 
-RTL freeze: the RTL of commit eb2761e is frozen for the three-level revision. A later RTL change needs a reason from
+RTL freeze: the RTL of commit c023a85 is frozen for the three-level revision; it repairs two crossings of the RTL of
+commit eb2761e, from which the runs up to top-route-4 are built. A later RTL change needs a reason from
 a report, a review finding or a failing test, stated in its commit.
 
 Closed:
 
-- mdet_output signs off: SIGNOFF PASS in a whole run (signoff-7), after global route repaired slew with a 20%
-  margin and again after its timing repair (grt-16).
+- One synchronizer of rst_core_n in clk_core resets all three levels at the same edge, and no reset reloads the
+  status snapshot while pclk may capture it (commit c023a85). The testbench's pulses run and `make check-crossings`
+  (every synchronizer taking a change near an edge one edge late at random, and assertions on both handshake words)
+  fail on the RTL before the repair and pass after it, and four planted faults cover them.
+- The views are written from SDCs without drivers: mdet_engine's setup and hold arcs now agree with its flat timing
+  to 0.0 ps at every corner, where the driving cell had put up to 13.4 ps into them (`make
+  mdet_engine-check-view-timing`, route-10), and mdet_output's alike.
+- mdet_output signed off on the RTL before the repair: SIGNOFF PASS in a whole run (signoff-7), after global route
+  repaired slew with a 20% margin and again after its timing repair (grt-16).
 - The top signs off in everything of its own (signoff-10, SIGNOFF OPEN only on IR and the partitions' runs): setup
   +21.2 ps and hold +6.2 ps, slew, clocks, every port buffered, equivalence, RTL, structure, crossings, the final
   netlist's gate-level bench, power, routing, DRC and LVS. It routes without violations in 21:35 at fourteen threads
@@ -155,6 +173,15 @@ Closed:
 
 Open:
 
+- The top is to be laid out again on the repaired RTL and route-10's views, and signed off with both partitions. Its
+  flow now repairs the scan inputs for hold 60 ps beyond their budget, for the flat timing's hold miss below. The
+  final-netlist checks, the layout checks and the view check of mdet_output wait for that layout.
+- mdet_output's clock slew on one completion-chain clock net (355.9 ps at TT, signoff-12), new in route-10; its
+  cause is not yet known.
+- The views' earliest clock-to-output: write_timing_model writes one clock-to-output table a pin, from the latest
+  arrival, and the top's hold takes it for the earliest too. mdet_engine's views read up to 22.5 ps late at SS and
+  11.7 ps at FF against its flat timing (`make mdet_engine-check-view-timing`, a row in `signoff/pending`); the flat
+  timing across the levels times those paths.
 - IR drop at the top: sign-off gives each hardened partition's whole current to one node of each of its supply-pin
   straps, on the partition's centre line (shown by write_pg_spice), and reads 1.81% on VDD and 1.73% on VSS at
   mdet_output's centre against the top's 1.5% (signoff-9, signoff-10). This is a pending row whose reason starts with
@@ -162,22 +189,23 @@ Open:
   5.4 um pieces reads 0.67% on both nets, and with the pins whole it gives the tool's figures.
 - Flat timing across the levels misses hold by up to 24.0 ps at FF over 262 endpoints, the worst from scan_in[7]
   through its hold and port buffers to a chain head's SI, where the top's own sign-off reads +6.2 ps for the same
-  netlist (make layout-checks after signoff-10; 7.2 ps over 14 endpoints after signoff-8). The input ports' budgets
-  are set at the mean clock arrival of the port registers (the SDC's at_mean_arrival): the flat session launched that
-  path at 231.2 ps, where sign-off gives the top's mean as 281.1 ps at FF, which covers the miss. Which registers
-  the flat session averages has not been examined.
+  netlist (make layout-checks after signoff-10; a row in `signoff/pending`). The flat session counts the input
+  budgets from the mean arrival over every register, the partitions' too (231.2 ps at FF), where the top's own
+  registers give 281.1 ps. The top's next layout repairs the scan inputs 60 ps beyond their budget.
 - The sign-off comparison holds mdet_engine's scan_in pins at 0 with scan_en (`[[inserted]]`), because the chains
   reach them from the top's tails while the RTL ties them to the scan_in ports. Wiring the partition segments ahead
   of the top's flops instead would keep the RTL's connection but needs 15 wires back west over mdet_engine, which
   overflowed M6 north of the partitions (top-route-4, first try).
-- mdet_engine: 75 slew pins at SS (worst 369.9 ps) after three repairs (grt-13, eco-4, grt-16), and 4 clock pins at
-  72.6 ps (signoff-6). A load split at the end of global route (grt-17) was stopped after its incremental global
-  route ran 58 minutes in the selection's full tracks; the next attempt is to split those nets at the tree stage,
-  before the first global route. The routed ECO cannot place new buffers (DRT-1231, eco-1). Its router took 25.6 GB in route-9, over the 24 GB a level may take, and
-  1:53 where route-8 took 1:19: the tree's 1,210 more clock buffers and the added repair buffers sit in its most
-  crowded rows.
+- mdet_engine: 75 slew pins at SS (worst 369.9 ps) and 4 clock pins at 72.6 ps (signoff-11, as signoff-6), after
+  five repairs (grt-13, eco-4, grt-16, grt-17, grt-18): a load split after global route stalled the engine's
+  incremental global route, and one at the tree stage took 917 nets and overflowed global route. A split of the 36
+  nets over 300 ps on the routed database (eco-6) met DRT-1231 in its first routing iteration and was stopped for
+  memory; it is the next attempt, alone on the machine. Its router took 25.97 GB in route-10, over the 24 GB a level
+  may take.
 - The starting utilization of the whole slice is 57.9% against the outline's 54% within 2 points (make
-  layout-checks), because the partitions are drawn at the plan's 60%; the plan and the locked outline disagree here.
+  layout-checks after signoff-10). The die was sized at synth-2, whose 24,280 um2 of cells and SRAMs gave 54%; the
+  three levels' netlists that meet 1 GHz hold about 26,000 um2 at synthesis. The die is locked, so the figure stays
+  until the synthesized area falls by 7% (a row in `signoff/pending`).
 - The routed ECO's buffers cannot be routed: in eco-1 the router stopped with DRT-1231 on register pins in both
   partitions; the cause inside the router is not known.
 - The routed ECO's extraction reads mdet_engine about 29 ps worse in setup and 18 ps worse in hold than sign-off's
@@ -208,8 +236,11 @@ Python 3 with pytest and NumPy.
 | `make LEVEL-check-floorplan`, `make check-floorplan-all` | the floorplan and scan rules of a placed level |
 | `make stage-slack-placed` | the stage slack spread over both placed partitions |
 | `make views` | every level's abstract LEF, Liberty at SS, TT and FF, GDS, netlist and SPEF, the top's SDC of both modes, and the check that none is missing or empty (run on all three levels: the partitions' of route-9, the top's of top-route-4) |
+| `make LEVEL-check-view-timing` | a partition's Liberty views at SS, TT and FF against the flat timing of its own netlist and SPEF, pin by pin (`scripts/views/view_timing.tcl`), within 5 ps |
+| `make LEVEL-check-view-timing-fault` | the same check on a copy of the slow view with one clock-to-output arc 20 ps late, which it must name |
 | `make layout-checks`, `make layout-faults` | the project's checks of the assembled slice after sign-off (flat timing in both modes, SLVT share, starting utilization, flop fanout, stage slack spread, `check-ir-spread`), and their planted faults |
-| `make sim-checks`, `make sim-faults` | scan shift, the four-state run and the workload on the final netlists of the three levels, and their planted faults |
+| `make sim-checks`, `make sim-faults` | scan shift, the four-state run and the testbench's workload, qpsk, qam16 and pass2 runs on the final netlists of the three levels, and their planted faults |
+| `make check-crossings` | the testbench on the RTL with every synchronizer taking a change near a clock edge one edge late at random, and assertions on the two handshake words (`tb/mdet_crossings.sv`); part of CI |
 | `make slice-picture` | the picture above, from the final databases unless `PICTURE_TOP_STAGE` and `PICTURE_BLOCK_STAGE` name other stages |
 | `make signoff` | both partitions to their views and whole sign-off runs, then the top, then the project's own checks and their planted faults; it takes hours and stays out of CI, and has not yet been run whole; its partition steps were run one by one for signoff-2 |
 | `python3 model/gen_cases.py` | writes the test cases from the reference model |
