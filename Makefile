@@ -59,8 +59,9 @@ ifeq ($(LEVEL),mdet)
 CTS_INPUTS   += flow/top_cts_prepare.tcl flow/top_cts_repair.tcl
 endif
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_post_repair.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl) \
-                $(if $(filter mdet,$(LEVEL)),flow/top_grt_post.tcl flow/grt_slew_split.tcl)
-ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl flow/eco_vt_repair.tcl
+                $(if $(filter mdet,$(LEVEL)),flow/top_grt_post.tcl flow/grt_slew_split.tcl flow/split_procs.tcl)
+ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl flow/eco_vt_repair.tcl \
+                flow/eco_procs.tcl flow/eco_split.tcl flow/eco_split_measure.tcl flow/split_procs.tcl
 
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early check-view-timing check-view-timing-fault
@@ -173,9 +174,11 @@ $(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# setup, hold and electrical repair on the routed wires, with its own incremental route
+# setup, hold and electrical repair on the routed wires, then the routed load split of nets
+# that break a slew limit, with its own incremental route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=5_2_eco_split
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

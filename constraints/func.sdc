@@ -99,3 +99,8 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_cloc
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold from clk_core into pclk is cut for the same reason.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# The core reset reaches the pclk synchronizer of its status bit from its 400 ps port
+# budget. That budget counts from the core clock's mean arrival (604.4 ps at SS in
+# top-grt-5), so the 1 ns bound above would leave the path -84.0 ps; it is bounded from
+# the port alone, with 400 ps outside and the same 1 ns inside.
+set_max_delay 1400 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks pclk]

@@ -97,3 +97,13 @@ export ECO_SETUP_HOLD_GUARD = 5
 export ECO_HOLD_MARGIN      = 6
 export ECO_HOLD_SETUP_GUARD = 30
 export ECO_SLEW_LIMIT       = 310
+# The routed load split ends the stage (flow/eco_split.tcl): a data net with a pin over
+# 300 ps at SS on the routed wires gets a buffer for its far half, and a clock leaf with a
+# pin over 55 ps at TT (sign-off allows 60) gets a copy of its buffer for the registers more
+# than 15 um from it, three quarters of mdet_output's leaf cluster diameter, or for its far
+# half. In signoff-12 one leaf's register 25 um from its buffer read 355.9 ps, where global
+# route had taken 210 um of wire around the congested LLR region.
+export ECO_SPLIT_SLEW         = 300
+export ECO_SPLIT_CLOCK_SLEW   = 55
+export ECO_SPLIT_CLOCK_RADIUS = 15
+export ECO_SPLIT_BUFFER       = BUFx6f_ASAP7_75t_L

@@ -77,6 +77,12 @@ export MDET_CLOCK_SPAN = 30
 # The scan inputs are repaired for hold 60 ps beyond their budget (flow/cts_repair.tcl),
 # which covers the 49.9 ps by which the flat timing's reference lay earlier at FF.
 export MDET_SCAN_IN_HOLD_MARGIN = 60
+# The last stage of the core reset's synchronizer is clocked 150 ps before the top's mean
+# (flow/top_cts_repair.tcl), so that reset_core_n reaches mdet_output within the 300 ps
+# after its registers' clock that its SDC allows: clocked with the top's registers, it
+# arrived 128.3 ps late at SS (top-grt-5).
+export MDET_RESET_REGISTER = core_reset_sync/stage2
+export MDET_RESET_EARLY    = 150
 
 # route
 export MAX_ROUTING_LAYER = M7

@@ -67,111 +67,39 @@ proc split_nets_over {any_limit data_limit fanout_limit span_limit clock_limit} 
   return $over
 }
 
-proc split_centre {iterms} {
-  set sx 0
-  set sy 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set count [llength $iterms]
-  return [list [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]]
-}
-
-# the far half of a net's loads, with the centre of that half; a single load, with the
-# point halfway to it
-proc split_far_half {net driver} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 0} {
-    return {}
-  }
-  if {[llength $loads] == 1} {
-    lassign [$driver getAvgXY] found dx dy
-    lassign [[lindex $loads 0] getAvgXY] found lx ly
-    return [list $loads [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
-  }
-  # the loads in order along the net's longer side, cut in two halves
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set keyed {}
-  foreach iterm $loads {
-    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set low {}
-  set high {}
-  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
-    lappend low [lindex $entry 1]
-  }
-  foreach entry [lrange $keyed $half end] {
-    lappend high [lindex $entry 1]
-  }
-  lassign [$driver getAvgXY] found dx dy
-  lassign [split_centre $low] lx ly
-  lassign [split_centre $high] hx hy
-  set far [expr {hypot($lx - $dx, $ly - $dy) > hypot($hx - $dx, $hy - $dy) ? $low : $high}]
-  return [list $far [split_centre $far]]
-}
+source [file join [file dirname [info script]] split_procs.tcl]
 
 # splits one net; returns what it did, or the reason for nothing
 proc split_net {net clock buffer_cell} {
-  set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
     return "skip: driven by a port or by nothing"
   }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  set split [split_far_half $net $driver]
-  if {[llength $split] == 0} {
+  set master [[$driver getInst] getMaster]
+  set loads [split_loads $net $driver]
+  if {[llength $loads] == 0} {
     return "skip: no load"
   }
-  lassign $split moved centre
-  lassign $centre cx cy
-  set index 0
-  while {[$block findInst "[$inst getName]_split$index"] ne "NULL"
-         || [$block findNet "[$net getName]_split$index"] ne "NULL"} {
-    incr index
+  if {$clock && ![string match BUF* [$master getName]]} {
+    return "skip: clock driver [$master getName] is not a buffer"
   }
-  set new_name "[$inst getName]_split$index"
-  set new_net [odb::dbNet_create $block "[$net getName]_split$index"]
-  $new_net setSigType [$net getSigType]
+  if {[llength $loads] == 1} {
+    # a single load, with the point halfway to it
+    lassign [split_xy $driver] dx dy
+    lassign [split_xy [lindex $loads 0]] lx ly
+    set moved $loads
+    set centre [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+  } else {
+    set moved [split_far_half $loads $driver]
+    set centre [split_centre $moved]
+  }
   if {$clock} {
-    if {![string match BUF* [$master getName]]} {
-      odb::dbNet_destroy $new_net
-      return "skip: clock driver [$master getName] is not a buffer"
-    }
-    set copy [odb::dbInst_create $block $master $new_name]
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $new_net
+    split_insert $net $moved $master 1 {*}$centre
     set what "copy of [$master getName]"
   } else {
-    set copy [odb::dbInst_create $block $buffer_cell $new_name]
-    [$copy findITerm A] connect $net
-    [$copy findITerm Y] connect $new_net
+    split_insert $net $moved $buffer_cell 0 {*}$centre
     set what "new [$buffer_cell getName]"
   }
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  set copy_master [$copy getMaster]
-  $copy setLocation [expr {$cx - [$copy_master getWidth] / 2}] [expr {$cy - [$copy_master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
   return "$what for [llength $moved] loads"
 }
 

@@ -36,16 +36,7 @@ report_worst_slack -max -digits 3
 set block [ord::get_db_block]
 
 # pins and places before the repair
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -216,15 +207,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
       && [dict get $place_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $locked
 
 # wires of every net whose pins changed or whose cells moved
 set changed {}
@@ -268,59 +254,7 @@ if {[dict size $changed] == 0} {
   exit
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did
-# not touch. The nets of the pins that it names lose their wires, keep their guides, and
-# the router runs again, at most three times in all.
-proc eco_detailed_route {block route_args} {
-  for {set try 1} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $try == 3} {
-      error $message
-    }
-    set nets {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which has no net"
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {[llength $nets] == 0} {
-      error "eco: DRT-1231 without a pin that the log names"
-    }
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: [$net getName] loses its wires after DRT-1231"
-    }
-  }
-}
-eco_detailed_route $block $route_args
-if {[repair_antennas]} {
-  eco_detailed_route $block $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
+eco_route $block $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(REPORTS_DIR)/eco_antennas.log
 
 # Sign-off times the result on its own extraction.
 orfs_write_db $routed

@@ -289,6 +289,79 @@ while {[dict size $offsets] > 0 && [tcl::mathfunc::max {*}[dict values $offsets]
 puts "cts: partition registers at most [format %.1f [worst_offset $offsets]] ps from the top's mean, $held buffers hold the top's tree back"
 estimate_parasitics -placement
 
+# the core reset's last synchronizer stage, clocked early
+# mdet_output takes reset_core_n 300 ps after its registers' clock (its SDC and its
+# sign-off port entry), since the pin drives its LLR unit's clock-gate enables. The last
+# stage of the top's synchronizer stands in the top's region, and its wire crosses
+# mdet_engine to mdet_output's west edge: on the balanced tree it launched at 625.1 ps and
+# reached the pin 128.3 ps late at SS (top-grt-5). The stage therefore gets a buffer of
+# its own on the net of its leaf's chain of tree buffers that brings its clock nearest
+# MDET_RESET_EARLY ps before the top's mean. Its other loads, the top's own reset and
+# mdet_engine's registered pin, then see the reset earlier in the same cycle, and hold
+# repair below covers the nearest of them.
+if {[env_var_exists_and_non_empty MDET_RESET_REGISTER]} {
+  # the register under its RTL name, which synthesis extends by the flop's kind
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name eq $::env(MDET_RESET_REGISTER) || [string match "$::env(MDET_RESET_REGISTER)\$_*" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "cts: [llength $found] registers named $::env(MDET_RESET_REGISTER)"
+  }
+  set register [lindex $found 0]
+  set clock_pin [$register findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set register_pin "[$register getName]/CLK"
+  set mean [mean_clock_arrival clk_core slow]
+  set target [expr {$mean - $::env(MDET_RESET_EARLY)}]
+  set before [clock_arrival $register_pin]
+  # the nets above the leaf, nearest first, up to the root of the top's tree
+  set chain {}
+  set net $leaf
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![string match *BUF* [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend chain $net
+  }
+  lassign [$register getLocation] x y
+  lassign [clock_buffer $block $buffer_master "[string map {/ _ $ _} [$register getName]]_clock" $x $y] \
+    driver driver_net
+  $clock_pin disconnect
+  $clock_pin connect $driver_net
+  set best ""
+  foreach net $chain {
+    [$driver findITerm A] connect $net
+    global_connect
+    estimate_parasitics -placement
+    set arrival [clock_arrival $register_pin]
+    puts [format "cts: %s on %s: %.1f ps, %+.1f ps from the target" $register_pin [$net getName] \
+      $arrival [expr {$arrival - $target}]]
+    [$driver findITerm A] disconnect
+    if {$best ne "" && abs($arrival - $target) >= abs([lindex $best 1] - $target)} {
+      break
+    }
+    set best [list $net $arrival]
+  }
+  if {$best eq ""} {
+    error "cts: no tree net above the leaf of $register_pin"
+  }
+  lassign $best net arrival
+  [$driver findITerm A] connect $net
+  global_connect
+  estimate_parasitics -placement
+  puts [format "cts: %s hangs on %s at %.1f ps, %.1f ps before the top's mean of %.1f ps (%.1f ps on its leaf)" \
+    $register_pin [$net getName] $arrival [expr {$mean - $arrival}] $mean $before]
+}
+
 # sram clocks
 # An SRAM's clock pin takes 25 fF. Hung on a register leaf net, as the shared tree step
 # below does, it slowed that leaf past the clock slew limit (top-grt-2: 60.4 to 85.9 ps

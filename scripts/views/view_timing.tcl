@@ -180,6 +180,14 @@ dict for {bit direction} $bits {
     continue
   }
   set port [get_ports $bit]
+  # An input that no cell of the flat netlist reads has no timing on either side, and
+  # its row says so.
+  if {$side eq "flat" && $direction eq "input"
+      && [llength [get_nets -quiet $bit]] == 1
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet $bit]]] == 0} {
+    puts $stream "$bit unread none none none none"
+    continue
+  }
   set values {}
   foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
     set slack [get_property $port $property]

@@ -22,7 +22,7 @@ proc read_table {file} {
       continue
     }
     set number {-?[0-9]+\.[0-9]+|none}
-    if {![regexp "^(\\S+) (input|output|inout) ($number) ($number) ($number) ($number)\$" $line -> pin direction first second third fourth]} {
+    if {![regexp "^(\\S+) (input|output|inout|unread) ($number) ($number) ($number) ($number)\$" $line -> pin direction first second third fourth]} {
       cannot_run "$file: unread line '$line'"
     }
     dict set rows $pin [lrange $line 1 end]
@@ -48,10 +48,23 @@ foreach corner $corners {
     cannot_run "$corner: the flat and view tables list different ports"
   }
   set groups {}
+  set unread {}
   dict for {pin row} $flat {
     set direction [lindex $row 0]
     set flat_slacks [lrange $row 1 end]
     set view_slacks [lrange [dict get $view $pin] 1 end]
+    # An input that the flat netlist leaves unread may have no timing in the view, and
+    # must have none.
+    if {$direction eq "unread"} {
+      if {[lindex [dict get $view $pin] 0] ne "input"} {
+        cannot_run "$corner: $pin is an unread input in the netlist and [lindex [dict get $view $pin] 0] in the view"
+      }
+      if {$view_slacks ne {none none none none}} {
+        lappend failures [list "$corner unread" inf "$level $corner $pin: unread in the flat netlist, but timed in the view"]
+      }
+      lappend unread $pin
+      continue
+    }
     if {[lindex [dict get $view $pin] 0] ne $direction} {
       cannot_run "$corner: $pin is $direction in the netlist and [lindex [dict get $view $pin] 0] in the view"
     }
@@ -77,6 +90,10 @@ foreach corner $corners {
           $level $corner $pin $figure $difference $tolerance]]
       }
     }
+  }
+
+  if {[llength $unread] > 0} {
+    puts "$check_name: $level $corner: [llength $unread] inputs unread in the flat netlist and untimed in the view: [join [lrange $unread 0 3] {, }][expr {[llength $unread] > 4 ? " and more" : ""}]"
   }
 
   # worst and mean difference of each kind
