@@ -13,12 +13,16 @@
 # net gets a copy of its driving buffer, on the same input, that drives the loads farther
 # than ECO_SPLIT_CLOCK_RADIUS from the driver, or its far half when none is. Only the new
 # cells are placed, the nets whose pins changed lose their wires, and the router routes
-# them again. Reads and writes 5_2_route.odb; with nothing over the limits it writes
-# nothing.
+# them again. Reads and writes 5_2_route.odb; with nothing over the limits, or with
+# ECO_SPLIT set to 0, it writes nothing.
 utl::set_metrics_stage "eco_split__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+if {[env_var_exists_and_non_empty ECO_SPLIT] && !$::env(ECO_SPLIT)} {
+  puts "eco split: off for this level (ECO_SPLIT), 5_2_route.odb unchanged"
+  exit
+}
 foreach name {ECO_SPLIT_SLEW ECO_SPLIT_CLOCK_SLEW ECO_SPLIT_CLOCK_RADIUS ECO_SPLIT_BUFFER} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco split: $name is not set"

@@ -37,3 +37,25 @@ had been the latest; every other arc of the views moved by about 1 ps.
 signoff-13 on route-11: clocks and electrical pass (clock slew 51.1 ps at TT, worst data slew 291.6 ps at SS), setup
 +4.7 ps, hold +7.2 ps, 15.09 mW, IR 0.36%. It failed only because the two pending rows of signoff-12 no longer
 named a failure; with them removed, signoff-14 is the whole run of record.
+
+mdet_engine (stopped)
+---------------------
+
+The stage repeated route-10's 33 swaps (1 for setup, 8 for hold, 24 for slew) and measured 214 data pins over 300
+ps at SS on 34 nets and 6 clock pins over 55 ps at TT on 3 leaves (select/store[3].rest_a_clk at 72.6 ps among them).
+It split all 37 and had 77 nets to route again. The router, at seven threads, then stopped with DRT-1231 in its
+first iteration three times, each time on pins of registers that the split had not touched, and each retry began
+with 4 to 5 minutes of pin access:
+
+============ ================================================ =================================================
+try          pins without access point                        first iteration when it stopped
+============ ================================================ =================================================
+1            select/store[4].a1[13]/D (the pin of eco-6)      3 minutes in, 18.9 GB
+2            select/store[6].a0[14]/SE, select/store[28].a4[3]/SE  about 7 minutes in, 23.0 GB
+3            groups[1].group/lanes[0].lane/stage1_negated[16]/SE   50% after 7:50 with 44,677 violations, 23.5 GB
+============ ================================================ =================================================
+
+The retry strips the named pins' nets, two of them scan-enable trees, and the third try's first iteration was
+rerouting much of the partition (44,677 violations at half way, against 1,541 at the end of mdet_output's). The third
+try was stopped by hand after its error, to free the machine for the top's detailed route; the stage would have
+failed on it. mdet_engine's flow now sets ECO_SPLIT = 0, and its results stay route-10's (signoff-11).

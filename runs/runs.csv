@@ -116,3 +116,10 @@ route-10 mdet_engine,rebuilt on the repaired RTL's flow (RTL unchanged): no viol
 signoff-11 mdet_engine,whole sign-off run on route-10: SIGNOFF OPEN on slew (75 pins at 369.9 ps) and clock slew (4 pins at 72.6 ps) as signoff-6,0.0110,,0.0070,,0,,
 route-10 mdet_output,repaired RTL with reset_core_n at 300 ps and the outline at 59.7%: no violations after 1:00:35 at 14 threads; 21814 MB router peak,,,,0,0,,
 signoff-12 mdet_output,whole sign-off run on route-10: SIGNOFF FAIL on clock slew (9 pins at 355.9 ps) and slew (2 clock pins at 361.8 ps),0.0054,,0.0062,,0,,
+top-grt-5 mdet,first top on the repaired RTL and route-10's views: reset_core_n into mdet_output -128.3 ps and rst_core_n into pclk -84.0 ps at global route (estimates),-0.0899,,0.0051,0,,,
+top-grt-6 mdet,core reset's last stage clocked 157.4 ps before the mean and rst_core_n bounded from the port: no overflow; 430.5 mm (estimates),0.0108,,0.0055,0,,,
+top-grt-7 mdet,tree stage again on mdet_output's route-11 views (insertion 306.4 ps for 405.2): six root buffers; no overflow (estimates),0.0154,,0.0100,0,,,
+route-11 mdet_output,routed load split after the swaps: 4 clock leaves split; 12 nets rerouted in 41:26 at 14 threads; 23273 MB router peak,,,,,0,,
+signoff-13 mdet_output,whole sign-off run on route-11: clocks and electrical pass; fails only on the two pending rows that no longer name a failure,0.0047,,0.0072,,0,,
+signoff-14 mdet_output,whole sign-off run on route-11 with those rows removed: SIGNOFF PASS,0.0047,,0.0072,,0,,
+route-11 mdet_engine,routed load split of 37 nets: DRT-1231 in the first iteration of three tries; stopped; the split is off for this level,,,,,,,

@@ -31,15 +31,15 @@ mdet_engine,timed_endpoints,50150
 mdet_engine,wire_length_um,646802
 mdet_output,bench_latency_cycles,274
 mdet_output,bench_vector_period_cycles,225
-mdet_output,cell_area_um2,8255.71
+mdet_output,cell_area_um2,8256.64
 mdet_output,core_area_um2,13129
 mdet_output,die_area_um2,13642.2
 mdet_output,excepted_endpoints,0
 mdet_output,exceptions,2
-mdet_output,hold_slack_ns,0.006202
+mdet_output,hold_slack_ns,0.007151
 mdet_output,period_ns,1
-mdet_output,power_mw,15.0953
-mdet_output,setup_slack_ns,0.005383
+mdet_output,power_mw,15.0869
+mdet_output,setup_slack_ns,0.004689
 mdet_output,synth_cells,55755
 mdet_output,timed_endpoints,38716
-mdet_output,wire_length_um,340892
+mdet_output,wire_length_um,340807

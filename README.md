@@ -13,30 +13,32 @@ completion chain, LLR unit). Every path between levels runs from a register to a
 
 **The slice is not signed off.** Commit c023a85 changed the RTL: rst_core_n is synchronized once in clk_core and
 that one synchronizer resets all three levels at the same edge, and a core reset no longer reloads the status
-snapshot while pclk may capture it. Both partitions were laid out again from it (route-10, flow of commit 4d250cc,
-mdet_engine's detailed route at seven threads and mdet_output's at fourteen). The top has not been laid out again yet, so its
-figures below (top-route-4, signoff-10) are of the RTL before the repair and no longer describe the slice.
+snapshot while pclk may capture it. Both partitions were laid out again from it (route-10), and the routed ECO stage
+now ends with a routed load split of the nets that break a slew limit on the routed wires (route-11, flow of commit
+c6a7169). The top is being laid out again on the repaired RTL; its figures below (top-route-4, signoff-10) are of the
+RTL before the repair and no longer describe the slice.
 
-- mdet_engine: SIGNOFF OPEN (signoff-11). The repair leaves its RTL as it was, and route-10 repeated route-9 to the
-  figure: setup +11.0 ps at SS, hold +7.0 ps at FF, DRC, LVS, IR and the rest pass; open under `signoff/pending` are
-  slew (75 pins over 320 ps at SS, worst 369.9 ps, in the selection) and clock slew (4 of 12,088 clock pins at 72.6
-  ps against 60). Its router took 25.97 GB against the 24 GB a level may take.
-- mdet_output: SIGNOFF FAIL (signoff-12 on route-10, the repaired RTL). Setup +5.4 ps, hold +6.2 ps, DRC, LVS, IR,
-  equivalence, crossings and the rest pass, but one clock net of the completion chain reads 355.9 ps of clock slew at
-  TT on 9 registers (361.8 ps at SS on two), where signoff-7 on route-9 met it at 44.7 ps. Its cause is not yet
-  known; it stands under two pending rows. signoff-7's SIGNOFF PASS was of the RTL before the repair.
-- mdet (top): to be laid out again on the repaired RTL and route-10's views. signoff-10 (before the repair) was
+- mdet_output: SIGNOFF PASS (signoff-14 on route-11). The routed load split took apart the clock leaf that global
+  route had led 210 um round the LLR region (355.9 ps at TT in signoff-12) and three smaller ones; clock slew is
+  51.1 ps at TT, the worst data slew 291.6 ps at SS, setup +4.7 ps at SS, hold +7.2 ps at FF, 15.09 mW, IR 0.36%.
+- mdet_engine: SIGNOFF OPEN (signoff-11 on route-10). Setup +11.0 ps at SS, hold +7.0 ps at FF, DRC, LVS, IR and
+  the rest pass; open under `signoff/pending` are slew (75 pins over 320 ps at SS, worst 369.9 ps, in the selection)
+  and clock slew (4 of 12,088 clock pins at 72.6 ps against 60). The routed load split of its 34 slow nets and 3
+  clock leaves stopped with DRT-1231 in three tries (route-11), so it is off for this level. Its router took 25.97 GB
+  in route-10 against the 24 GB a level may take.
+- mdet (top): laid out again through global route on route-11's views of mdet_output (top-grt-7: setup +15.4 ps,
+  hold +10.0 ps, estimates). The synchronizer's last stage is clocked 150 ps before the top's registers, since from
+  the balanced tree reset_core_n reached mdet_output 128.3 ps late (top-grt-5). signoff-10 (before the repair) was
   SIGNOFF OPEN only on IR, a pending row starting with 'tool:' (sign-off gives each partition's whole current to one
   node a strap and reads 1.81% against 1.5%; `make check-ir-spread` reads 0.67% with the current along the straps),
   and on the partitions' runs.
 
 mdet_engine's slew misses sit on thirteen selection nets, twelve of them placement buffers driving 18 inputs over 65
 to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split
-after global route stalled the engine's incremental global route (grt-17), and a split at the tree stage on
-placement estimates took 917 nets and overflowed global route (grt-18), since nothing before routing tells the
-twelve apart from hundreds like them. A split of the 36 nets over 300 ps on the routed database (eco-6) met
-DRT-1231 in its first routing iteration and was stopped for memory; it is the next repair to try, alone on the
-machine. The same split runs at the end of the top's global route, where it split 156 nets in top-route-4.
+after global route stalled the engine's incremental global route (grt-17), a split at the tree stage on placement
+estimates took 917 nets and overflowed global route (grt-18), and the split on the routed database stops the router
+with DRT-1231 on registers it has not touched (eco-6, route-11). The same split runs at the end of the top's global
+route, where it split 156 nets in top-route-4.
 
 ![The assembled slice, routed](runs/slice-routed.png)
 
@@ -86,13 +88,13 @@ stand-in view are estimates.
 | global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none after 10 extra iterations, setup met at every endpoint after repair from -77.4 ps (route-10); none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 425.0 mm, then the load split of 156 nets: setup +16.5 ps, hold +10.0 ps (top-route-4, estimates); none, 428.0 mm on route-9's views (top-route-2) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run before routing; after routing equiv, RTL, structure, crossings and gatesim pass (signoff-10) |
 | detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:54:46: pin access 4:15, first iteration 15:39 with 44,519 violations, 25,968 MB peak, over the 24 GB (route-10); the same in route-9, 1:53:33 and 25,575 MB; route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:00:35 at fourteen threads: pin access 1:48, first iteration 9:06 with 15,921 violations, 21,814 MB router peak (route-10); no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 21:35 at fourteen threads: pin access 1:16, first iteration 4:29 with 15,878 violations, 19,073 MB peak (top-route-4); 29:50 in top-route-2 |
-| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (eco-5, on route-9); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 11 for setup, 1 for hold, none for slew, no pin over 310 ps (route-10); 6 for setup, 3 for hold, none for slew (eco-5); 19, 1 and none on route-8 (eco-4) | 7 slower flavours for hold, 5 faster for slew, none for setup; no endpoint under its 6 ps hold margin and no pin over 310 ps left on its extraction (top-route-4) |
-| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-11 on route-10, as signoff-6; signoff-5: +14.2 ps) | +5.4 ps (signoff-12 on route-10); +6.0 ps / +5.73 ns (signoff-7; signoff-5: +6.7 ps) | +21.2 ps / +424.9 ps (signoff-10) |
-| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-11, as signoff-6; signoff-5: +3.0 ps) | +6.2 ps (signoff-12); +7.5 ps, +5.9 ps at SS (signoff-7; signoff-5: +4.5 ps) | +6.2 ps, +29.0 ps at SS (signoff-10) |
-| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-11, as signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | fails: 2 clock pins at 361.8 ps at SS, and clock slew 355.9 ps at 9 of 9,538 clock pins at TT, on one clock net of the completion chain (signoff-12); met in signoff-7: worst 288.3 ps at SS, clock slew 44.7 ps (signoff-7; signoff-5: 7 pins at FF, 327.8 ps) | met: worst 303.3 ps at SS; capacitance met; clock slew 26.9 ps; port registers within 23.6 ps of the mean; every port buffered (signoff-10) |
-| DRC, LVS, router violations | clean | pass (signoff-11) | pass (signoff-12, signoff-7) | pass (signoff-10) |
-| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-11) | 15.10 mW (signoff-12, IR passes); 0.28% VDD and VSS, 15.12 mW (signoff-7) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.78 mW with the partitions (signoff-10) |
-| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-11 on route-10, commit 4d250cc; signoff-6 on route-9 alike) | not signed off: SIGNOFF FAIL on clock slew and slew (signoff-12 on route-10, commit 4d250cc); SIGNOFF PASS on the RTL before the repair (signoff-7, commit e038227) | not signed off: SIGNOFF OPEN (signoff-10), open IR (tool) and levels (mdet_engine) |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (route-10, route-11, eco-5); the routed load split of 34 data nets and 3 clock leaves stopped with DRT-1231 in three tries and is off (route-11); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 11 for setup, 1 for hold, none for slew, then the routed load split of 4 clock leaves over 55 ps at TT, 12 nets routed again in 41:26 at fourteen threads, 23.3 GB (route-11); before the split, no data pin over 310 ps (route-10); 6 for setup, 3 for hold, none for slew (eco-5); 19, 1 and none on route-8 (eco-4) | 7 slower flavours for hold, 5 faster for slew, none for setup; no endpoint under its 6 ps hold margin and no pin over 310 ps left on its extraction (top-route-4) |
+| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-11 on route-10, as signoff-6; signoff-5: +14.2 ps) | +4.7 ps / +5.35 ns (signoff-14 on route-11); +5.4 ps (signoff-12 on route-10); +6.0 ps / +5.73 ns (signoff-7) | +21.2 ps / +424.9 ps (signoff-10) |
+| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-11, as signoff-6; signoff-5: +3.0 ps) | +7.2 ps, +15.4 ps at SS (signoff-14); +6.2 ps (signoff-12); +7.5 ps (signoff-7) | +6.2 ps, +29.0 ps at SS (signoff-10) |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-11, as signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | met: worst 291.6 ps at SS, capacitance met, clock slew 51.1 ps at TT (signoff-14); signoff-12 on route-10 failed with 355.9 ps on one detoured clock leaf | met: worst 303.3 ps at SS; capacitance met; clock slew 26.9 ps; port registers within 23.6 ps of the mean; every port buffered (signoff-10) |
+| DRC, LVS, router violations | clean | pass (signoff-11) | pass (signoff-14, signoff-12) | pass (signoff-10) |
+| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-11) | 0.36%; 15.09 mW (signoff-14) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.78 mW with the partitions (signoff-10) |
+| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-11 on route-10, commit 4d250cc; signoff-6 on route-9 alike) | SIGNOFF PASS (signoff-14 on route-11, commit c6a7169's flow); signoff-12 on route-10 failed on clock slew | not signed off: SIGNOFF OPEN (signoff-10), open IR (tool) and levels (mdet_engine) |
 
 ### Project's own checks
 
@@ -108,7 +110,7 @@ The checks of the assembled slice below ran on top-route-4 and route-9, before t
 | IR drop of the top with the partitions' current along their straps, standing in for sign-off's IR | the top's 1.5% | 0.67% on VDD (4.69 mV) and on VSS (pass); 1.81% and 1.73% with the pins kept whole, as sign-off models them | `make check-ir-spread` after signoff-10 (on signoff-9's database the same 0.67%) |
 | floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top of top-route-4 | `make LEVEL-check-floorplan` |
 | scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | pass: 16 chains shift 4,110 cycles with the databases' lengths and inversions; no control output unknown after reset; the workload at 225 and 274 cycles | `make sim-checks` after top-route-4 |
-| Liberty views against flat timing, per corner | within 5 ps, pin by pin | fails: setup and hold agree to 0.0 ps and the latest clock-to-output to 2.8 ps in both partitions at SS, TT and FF; the earliest clock-to-output is up to 22.5 ps (mdet_engine) and 29.6 ps (mdet_output) late at SS; mdet_output's unread dist_data[255] has no arc in its view, which the check does not yet allow | `make LEVEL-check-view-timing` on route-10 (commit df173c2) |
+| Liberty views against flat timing, per corner | within 5 ps, pin by pin | fails: setup and hold agree to 0.0 ps and the latest clock-to-output to 2.8 ps in both partitions at SS, TT and FF; the earliest clock-to-output is up to 22.5 ps (mdet_engine, route-10) and 29.7 ps (mdet_output, route-11) late at SS; mdet_output's unread dist_data[255] is untimed in both, as the check now requires of an unread input | `make LEVEL-check-view-timing` on route-10 (mdet_engine, commit df173c2) and route-11 (mdet_output, commit c6a7169) |
 | synchronizers resolving a cycle apart, handshake words held | every run passes | 8 runs pass with 1,013 changes taken one edge late; on the RTL before commit c023a85 every pulses seed fails and the snapshot assertion fires | `make check-crossings` at c023a85 |
 
 ## Open items
@@ -119,6 +121,10 @@ a report, a review finding or a failing test, stated in its commit.
 
 Closed:
 
+- mdet_output signs off on the repaired RTL: SIGNOFF PASS in a whole run (signoff-14 on route-11). Its clock slew
+  miss was one clock leaf that global route had led 210 um round the LLR region; the routed ECO now ends with a
+  routed load split (`flow/eco_split.tcl`), which gave that leaf's far registers a copy of its buffer and routed the
+  12 changed nets clean in 41:26.
 - One synchronizer of rst_core_n in clk_core resets all three levels at the same edge, and no reset reloads the
   status snapshot while pclk may capture it (commit c023a85). The testbench's pulses run and `make check-crossings`
   (every synchronizer taking a change near an edge one edge late at random, and assertions on both handshake words)
@@ -126,8 +132,8 @@ Closed:
 - The views are written from SDCs without drivers: mdet_engine's setup and hold arcs now agree with its flat timing
   to 0.0 ps at every corner, where the driving cell had put up to 13.4 ps into them (`make
   mdet_engine-check-view-timing`, route-10), and mdet_output's alike.
-- mdet_output signed off on the RTL before the repair: SIGNOFF PASS in a whole run (signoff-7), after global route
-  repaired slew with a 20% margin and again after its timing repair (grt-16).
+- mdet_output signed off on the RTL before the repair (signoff-7), after global route repaired slew with a 20% margin
+  and again after its timing repair (grt-16).
 - The top signs off in everything of its own (signoff-10, SIGNOFF OPEN only on IR and the partitions' runs): setup
   +21.2 ps and hold +6.2 ps, slew, clocks, every port buffered, equivalence, RTL, structure, crossings, the final
   netlist's gate-level bench, power, routing, DRC and LVS. It routes without violations in 21:35 at fourteen threads
@@ -176,8 +182,6 @@ Open:
 - The top is to be laid out again on the repaired RTL and route-10's views, and signed off with both partitions. Its
   flow now repairs the scan inputs for hold 60 ps beyond their budget, for the flat timing's hold miss below. The
   final-netlist checks, the layout checks and the view check of mdet_output wait for that layout.
-- mdet_output's clock slew on one completion-chain clock net (355.9 ps at TT, signoff-12), new in route-10; its
-  cause is not yet known.
 - The views' earliest clock-to-output: write_timing_model writes one clock-to-output table a pin, from the latest
   arrival, and the top's hold takes it for the earliest too. mdet_engine's views read up to 22.5 ps late at SS and
   11.7 ps at FF against its flat timing (`make mdet_engine-check-view-timing`, a row in `signoff/pending`); the flat
@@ -197,17 +201,19 @@ Open:
   of the top's flops instead would keep the RTL's connection but needs 15 wires back west over mdet_engine, which
   overflowed M6 north of the partitions (top-route-4, first try).
 - mdet_engine: 75 slew pins at SS (worst 369.9 ps) and 4 clock pins at 72.6 ps (signoff-11, as signoff-6), after
-  five repairs (grt-13, eco-4, grt-16, grt-17, grt-18): a load split after global route stalled the engine's
-  incremental global route, and one at the tree stage took 917 nets and overflowed global route. A split of the 36
-  nets over 300 ps on the routed database (eco-6) met DRT-1231 in its first routing iteration and was stopped for
-  memory; it is the next attempt, alone on the machine. Its router took 25.97 GB in route-10, over the 24 GB a level
-  may take.
+  six repairs (grt-13, eco-4, grt-16, grt-17, grt-18, route-11): a load split after global route stalled the
+  engine's incremental global route, one at the tree stage took 917 nets and overflowed global route, and the routed
+  load split of its 34 slow nets and 3 clock leaves stopped the router with DRT-1231 in three tries, each on pins of
+  registers it had not touched (route-11); the split is off for this level. Its router took 25.97 GB in route-10,
+  over the 24 GB a level may take.
 - The starting utilization of the whole slice is 57.9% against the outline's 54% within 2 points (make
   layout-checks after signoff-10). The die was sized at synth-2, whose 24,280 um2 of cells and SRAMs gave 54%; the
   three levels' netlists that meet 1 GHz hold about 26,000 um2 at synthesis. The die is locked, so the figure stays
   until the synthesized area falls by 7% (a row in `signoff/pending`).
-- The routed ECO's buffers cannot be routed: in eco-1 the router stopped with DRT-1231 on register pins in both
-  partitions; the cause inside the router is not known.
+- The router of an ECO on a routed database stops with DRT-1231 on register pins that the ECO did not touch: in
+  both partitions in eco-1, and in mdet_engine in eco-6 and in each of route-11's three tries. The retry strips the
+  named pins' nets, and in mdet_engine each retry met another such pin. mdet_output's routed load split routed clean
+  without it (route-11). The cause inside the router is not known.
 - The routed ECO's extraction reads mdet_engine about 29 ps worse in setup and 18 ps worse in hold than sign-off's
   (eco-4, eco-5); the cause is not known. For mdet_output the two agree within about 4 ps.
 - find_timing_paths' path expansion stopped the tool with an assertion in Path::prevArc on mdet_output's routed
