@@ -728,11 +728,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$tail findITerm QN] getNet]
     set successor ""
     for {set hop 0} {$hop < 2 && $successor eq ""} {incr hop} {
+      # The chain's own way out, an SI or the buffers to its scan_out port, is no successor.
       set others {}
       foreach load [loads_of $net] {
-        if {[[$load getMTerm] getName] ne "SI"} {
-          lappend others $load
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"
+            || ([regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+                && [reaches_port [[$inst findITerm Y] getNet] "scan_out\[$chain\]"])} {
+          continue
         }
+        lappend others $load
       }
       if {[llength $others] != 1} {
         break
