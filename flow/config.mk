@@ -100,3 +100,10 @@ export MDET_SPLIT_DATA_SLEW  = 170
 export MDET_SPLIT_FANOUT     = 6
 export MDET_SPLIT_SPAN       = 20
 export MDET_SPLIT_CLOCK_SLEW = 50
+# routed eco
+# The top's routed load split takes data nets only over the sign-off limit itself. Its
+# global route already splits slow nets, and a split here costs a detailed route of the
+# whole top (33:25 in top-route-5): at 300 ps it would have rerouted for two nets at 312.7
+# and 303.5 ps that pass. The ECO's extraction gave the same slew as sign-off's on
+# mdet_output (355.9 ps in both, route-11).
+export ECO_SPLIT_SLEW = 320

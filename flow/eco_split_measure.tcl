@@ -12,6 +12,17 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach file $::env($libraries) {
   read_liberty $file
 }
+# The macros' views: a partition's of this corner where the flow names its slow one, and
+# the SRAMs' only one. Without them the top's session stopped in a property lookup.
+if {[info exists ::env(ADDITIONAL_LIBS)] && [string trim $::env(ADDITIONAL_LIBS)] ne ""} {
+  foreach file $::env(ADDITIONAL_LIBS) {
+    set corner_file [regsub {_SS\.lib$} $file "_$corner.lib"]
+    if {![file exists $corner_file]} {
+      error "split measure: no view $corner_file"
+    }
+    read_liberty $corner_file
+  }
+}
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(MDET_SDC)

@@ -26,7 +26,6 @@ export MDET_CTS_MAX_FANOUT = 8
 # The selection needs more of M3 and M5 than the partitions' layer adjustments leave, and
 # its gated clock trees lose their double spacing (flow/mdet_engine_grt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/mdet_engine_grt.tcl
-
 # routed eco
 # The routed load split is off here. On route-10's routed database it split 34 data nets
 # and 3 clock leaves, and the router then stopped three times in its first iteration with
