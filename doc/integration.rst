@@ -9,10 +9,11 @@ east. The channel processor abuts the west edge, the LLRs leave on the east edge
 core reset and the scan ports are on the north edge. The function, the ports and the registers are given in the
 specification (Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
 
-The slice is not signed off. All three levels are routed without violations and have whole sign-off runs (route-9,
-signoff-6 and signoff-7 for the partitions, top-route-4 and signoff-10 for the top): ``mdet_output`` passes,
-``mdet_engine`` has slew and clock-slew misses open, and the top passes every check of its own except IR drop, which
-the sign-off tool models with each partition's current on one node a strap (README, Open items).
+The slice is not signed off. All three levels are routed without violations and have whole sign-off runs on the
+repaired RTL (``mdet_engine``: route-10 and signoff-11; ``mdet_output``: route-11 and signoff-14; the top:
+top-route-5 and signoff-15): ``mdet_output`` passes, ``mdet_engine`` has slew and clock-slew misses open, and the top
+passes every check of its own except IR drop, which the sign-off tool models with each partition's current on one
+node a strap (README, Open items).
 The sizes, pins and budgets below are those of the flow's settings, the constraints and the sign-off configuration.
 
 Outline and orientation
@@ -141,27 +142,28 @@ and every path between the two clocks is bounded to 1 ns and passes a two-flop s
 slice, Crossings), so the chip may run the two clocks from unrelated sources.
 
 The insertion delay from clk_core and pclk to the slice's registers at each corner is given by the slice's timing
-views (``make views``). Inside the partitions, from the partition pin to the registers, the route-9 views give:
+views (``make views``). Inside the partitions, from the partition pin to the registers, the views of mdet_engine's
+route-10 and mdet_output's route-11 give:
 
 =============== ==================== ==================== ====================
 partition       SS, min / max (ps)   TT, min / max (ps)   FF, min / max (ps)
 =============== ==================== ==================== ====================
 ``mdet_engine`` 261.4 / 385.8        197.5 / 289.3        161.0 / 234.5
-``mdet_output`` 231.3 / 326.0        175.7 / 242.3        143.8 / 194.5
+``mdet_output`` 224.9 / 306.4        167.7 / 230.4        135.5 / 187.6
 =============== ==================== ==================== ====================
 
 The top's tree drives each partition's pin early by that amount, so that the registers of all three levels lie
-within 6.2 ps of the top's mean arrival of 459.1 ps at SS on placement parasitics (top-route-4's tree stage). On the
-routed top, sign-off gives the mean arrival of clk_core and pclk at the top's port registers (signoff-10):
+within 12.3 ps of the top's mean arrival of 440.6 ps at SS on placement parasitics (top-route-5's tree stage). On the
+routed top, sign-off gives the mean arrival of clk_core and pclk at the top's port registers (signoff-15):
 
 ======== ============ ============ ============
 clock    SS (ps)      TT (ps)      FF (ps)
 ======== ============ ============ ============
-clk_core 457.9        344.6        281.1
-pclk     63.2         46.5         37.2
+clk_core 437.5        328.3        267.0
+pclk     64.1         47.1         37.5
 ======== ============ ============ ============
 
-The port registers of clk_core lie within 23.6 ps of that mean at SS (510 registers).
+The port registers of clk_core lie within 21.7 ps of that mean (signoff-15).
 
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
@@ -251,7 +253,9 @@ reset_core_n of ``mdet_output``     clk_core 0.30 / 0.04 ns                     
 The llr_* pins of ``mdet_output`` face the top's east ports across about a micron, so they keep the top's 450 ps plus
 50 ps for its port buffers. ``mdet_output``'s reset_core_n feeds its reset register and, through gates, the reset of
 its LLR unit and the enables of its clock gates, which are clocked about 160 ps before the registers. It therefore
-keeps 670 ps inside and leaves 300 ps to the top's synchronizer and wire. The 40 ps
+keeps 670 ps inside and leaves 300 ps to the top's synchronizer and wire. That wire crosses ``mdet_engine``, so the
+top clocks the synchronizer's last stage on a buffer of its own, 150 ps before the mean of its registers (163.7 ps on
+placement parasitics in top-route-5; clocked with the other registers, the pin missed setup by 128.3 ps in top-grt-5). The 40 ps
 input minimum is the launching level's register and pin buffer at FF (clock to QN 28.7 ps, INVx1 6.5 ps and BUFx2
 15.6 ps, less the 5% early derate). The partitions' sign-off configurations
 (``signoff/mdet_engine.toml``, ``signoff/mdet_output.toml``) judge the inputs with a minimum of 0, not 40 ps.
@@ -310,11 +314,11 @@ IR drop                                     value
 limit, static, on each of VDD and VSS       3% of the supply, 1.5% in the top and
                                             1.5% in each partition
 power counted for each SRAM macro           3 mW
-measured on three levels                    partitions: 0.25% / 0.26% (mdet_engine, signoff-6),
-                                            0.28% / 0.28% (mdet_output, signoff-7); top: 0.67% /
-                                            0.67% with the partitions' current along their straps
-                                            (check-ir-spread after signoff-10), 1.81% / 1.73% with
-                                            it on one node a strap (sign-off, signoff-10)
+measured on three levels                    partitions: 0.25% / 0.26% (mdet_engine, signoff-11),
+                                            0.36% (mdet_output, signoff-14); top: 0.67% / 0.66%
+                                            with the partitions' current along their straps
+                                            (check-ir-spread after signoff-15), 1.81% / 1.73% with
+                                            it on one node a strap (sign-off, signoff-15)
 measured on the flat slice                  0.82% on VDD, 0.81% on VSS (signoff-1)
 =========================================== =====================================
 
@@ -339,19 +343,19 @@ Open items
 =============================================== ========================================================
 item                                            state
 =============================================== ========================================================
-views of each level                             the partitions' from route-9, the top's from
-                                                top-route-4; check-views: 23 views present
+views of each level                             mdet_engine's from route-10, mdet_output's from
+                                                route-11, the top's from top-route-5;
+                                                check-views: 23 views present
 IR drop at the top                              sign-off reads 1.81%, with each partition's
                                                 current on one node a strap; 0.67% with it
                                                 along the straps (check-ir-spread)
-mdet_engine's slew and clock slew               open (signoff-6)
-flat hold across the levels                     -24.0 ps at FF on scan_in paths, where the top's
-                                                own sign-off reads +6.2 ps
-the pin tables                                  written from place-10 and top-place-1; the
-                                                partitions have not moved relative to their
-                                                pins, but mdet_output's east edge now lies
-                                                2.916 um inside the core, and its table
-                                                lists the reset_core_n pin as rst_core_n
+mdet_engine's slew and clock slew               open (signoff-11)
+flat hold across the levels                     -12.6 ps at FF over 45 endpoints behind
+                                                rst_core_n and the west data ports, where the
+                                                top's own sign-off passes hold
+the pin tables                                  written from each level's placement of route-10
+                                                and top-route-5; mdet_output's east edge lies
+                                                2.916 um inside the core
 =============================================== ========================================================
 
 Every timing figure rests on the SRAMs' typical-only timing view, derated 10%, and is an estimate.

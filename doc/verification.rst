@@ -624,16 +624,16 @@ hold                        every input but      the required time at the earlie
 =========================== ==================== ===================================================================
 
 The check fails when a figure differs by more than 5 ps, when a pin has no timing in one of the sessions, or when a
-file is missing or a line cannot be read. It prints the worst and mean difference of each figure and corner with the
+file is missing or a line cannot be read. An input that no cell of the flat netlist reads is listed instead, and must
+have no timing in the view either. It prints the worst and mean difference of each figure and corner with the
 pins of the worst. ``make LEVEL-check-view-timing-fault`` copies the slow view with the clock-to-output rise of
 scan_out[0] made 20 ps late (``tests/faults/view_arc_shifted.py``), and passes only if the check names that pin.
 
 Results
 ~~~~~~~
 
-The check was run on the views of ``mdet_engine`` from route-10, written from the SDC without any driver. The views of
-``mdet_output`` are not checked yet. Differences are the view's figure less the flat one, in
-ps.
+The check was run on the views of ``mdet_engine`` from route-10 and of ``mdet_output`` from route-11, written from the
+SDC without any driver. Differences are the view's figure less the flat one, in ps. ``mdet_engine``:
 
 ======= ======================= ====================== ================ ===============================
 corner  figure                  worst                  mean / absolute  values over 5 ps
@@ -649,11 +649,27 @@ FF      clock-to-output min     +11.7                  +7.62 / 7.62     1,053 of
 FF      setup, hold             0.0                    0.00 / 0.00      none
 ======= ======================= ====================== ================ ===============================
 
+``mdet_output``, whose unread dist_data[255] is untimed on both sides and listed:
+
+======= ======================= ====================== ================ ===============================
+corner  figure                  worst                  mean / absolute  values over 5 ps
+======= ======================= ====================== ================ ===============================
+SS      clock-to-output max     -2.4 (llr_tag[8])      -0.53 / 0.53     none of 338
+SS      clock-to-output min     +29.7 (scan_out[2])    +20.71 / 20.71   all 338
+SS      setup, hold             0.0                    0.00 / 0.00      none of 1,084
+TT      clock-to-output max     -2.1                   -0.50 / 0.50     none
+TT      clock-to-output min     +19.5                  +14.00 / 14.00   all 338
+TT      setup, hold             0.0                    0.00 / 0.00      none
+FF      clock-to-output max     -2.5                   -0.51 / 0.51     none
+FF      clock-to-output min     +14.9                  +10.08 / 10.08   all 338
+FF      setup, hold             0.0                    0.00 / 0.00      none
+======= ======================= ====================== ================ ===============================
+
 The check fails on the earliest clock-to-output. ``write_timing_model`` writes one clock-to-output table a pin, from
 the latest arrival, and the top's hold analysis takes it for the earliest arrival too. The early analysis reads
 smaller pin capacitances and slews, so the clock reaches the register behind chain_metric[15] at 291.7 ps against
 307.6 ps at SS, and its output path is faster too. The view is thus up to 22.5 ps late for hold at SS and 11.7 ps at
-FF, and the top's hold at the partitions' outputs reads optimistic by as much. The flat timing across the levels
+FF (``mdet_output``: 29.7 and 14.9 ps), and the top's hold at the partitions' outputs reads optimistic by as much. The flat timing across the levels
 (``make layout-checks``) times those paths on the netlists and stands for them. Views written with the SDC's driving
 cell on the data inputs had setup and hold arcs up to 13.4 ps off at SS (table_data[113], whose pin wire is 6.6 fF),
 because the cell's delay into the pin's wire sat inside each arc while the top adds its own driver's. The planted fault

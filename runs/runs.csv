@@ -123,3 +123,5 @@ route-11 mdet_output,routed load split after the swaps: 4 clock leaves split; 12
 signoff-13 mdet_output,whole sign-off run on route-11: clocks and electrical pass; fails only on the two pending rows that no longer name a failure,0.0047,,0.0072,,0,,
 signoff-14 mdet_output,whole sign-off run on route-11 with those rows removed: SIGNOFF PASS,0.0047,,0.0072,,0,,
 route-11 mdet_engine,routed load split of 37 nets: DRT-1231 in the first iteration of three tries; stopped; the split is off for this level,,,,,,,
+top-route-5 mdet,detailed route of top-grt-7: no violations after 33:25 at 14 threads; 18947 MB peak; routed ECO 6 hold and 6 slew swaps; split none (two nets at 312.7 and 303.5 ps under 320),,,,0,0,,
+signoff-15 mdet,whole sign-off run on top-route-5: SIGNOFF OPEN only on IR (tool row; 1.81%) and levels (mdet_engine),0.0155,,0.0061,,0,,

@@ -1,20 +1,20 @@
 name,figure,value
 mdet,bench_latency_cycles,274
 mdet,bench_vector_period_cycles,225
-mdet,cell_area_um2,6261.95
+mdet,cell_area_um2,6290.61
 mdet,core_area_um2,44909.5
 mdet,die_area_um2,45886.3
-mdet,excepted_endpoints,195
-mdet,exceptions,13
-mdet,hold_slack_ns,0.006214
+mdet,excepted_endpoints,196
+mdet,exceptions,14
+mdet,hold_slack_ns,0.006108
 mdet,latency_spread_cycles,0
-mdet,max_delays_ns,6
+mdet,max_delays_ns,7.4
 mdet,period_ns,1
-mdet,power_mw,67.7766
-mdet,setup_slack_ns,0.02124
+mdet,power_mw,67.7299
+mdet,setup_slack_ns,0.015518
 mdet,synth_cells,43791
 mdet,timed_endpoints,32768
-mdet,wire_length_um,346518
+mdet,wire_length_um,350270
 mdet_engine,bench_latency_cycles,274
 mdet_engine,bench_vector_period_cycles,225
 mdet_engine,cell_area_um2,10566.7

@@ -46,3 +46,10 @@ top-grt-7: mdet_output's views after its routed load split
 route-11 took mdet_output's detoured clock leaf apart, and its slow view's insertion delay fell from 405.2 ps to
 306.4 ps: the latest registers had been the two on that leaf. The top's tree balances each partition's registers
 against the top's mean by that figure, so the tree stage ran again on the placement of top-grt-6.
+
+The tree stage hung mdet_engine's pin on the root with five delay buffers and mdet_output's behind three repeaters,
+and held the top's tree back by six root buffers (top-grt-6: eleven), to a mean of 440.6 ps with both partitions'
+registers within 12.3 ps of it. The reset's last stage hangs on the root's delay net at 276.9 ps, 163.7 ps before
+the mean (488.3 ps on its leaf). Hold repair took 1,314 endpoints to +10.0 ps with 1,051 buffers, below its cap.
+Global route: no overflow, 430.4 mm; after the load split of 142 nets setup +15.4 ps and hold +10.0 ps. The detailed
+route of this global route is top-route-5.
