@@ -227,8 +227,9 @@ Open:
 - The flow's wire check in the swap session has been seen failing only in its first form (eco-1); the copy in
   `flow/eco_apply_swaps.tcl` has not been run on a bad database.
 - One flop output of the top drives 25 sinks against the specification's 24 (input_stage/vec_bank/QN; make
-  layout-checks after signoff-15; a row in `signoff/pending`). After signoff-10 every flop drove 23 at most; the
-  cause of the 25th sink has not been examined.
+  layout-checks after signoff-15; a row in `signoff/pending`). Its QN drives 24 logic inputs and the next scan
+  flop's SI: the chains are ordered by clock arrival at the tree stage, and neither that ordering nor the stitching
+  holds flop fanout to a limit. After signoff-10 every flop drove 23 at most.
 - The stage slack spread is 104.8 ps against 100 ps: chain position 1, stage 1 in mdet_output's route-11 reads
   +115.8 ps, where route-9's stages read +69.7 ps at most (a row in `signoff/pending`); why that stage gained has not
   been examined.
