@@ -49,19 +49,21 @@ FLOORPLAN_INPUTS := $(SDC) constraints/partition.sdc flow/partition_outline.tcl 
                     flow/scan_replace.tcl flow/pdn.tcl flow/grid_check.tcl
 endif
 SYNTH_INPUTS := $(shell python3 scripts/level_rtl.py $(LEVEL)) scripts/level_rtl.py
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_fanout.tcl flow/place_repair.tcl flow/place_checks.tcl
 ifeq ($(LEVEL),mdet)
 PLACE_INPUTS += flow/top_scan_stitch.tcl
 endif
 CTS_INPUTS   := $(SDC) flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_repair.tcl \
-                flow/scan_reorder.tcl
+                flow/scan_reorder.tcl flow/scan_fanout.tcl
 ifeq ($(LEVEL),mdet)
 CTS_INPUTS   += flow/top_cts_prepare.tcl flow/top_cts_repair.tcl
 endif
 ROUTE_INPUTS := $(SDC) flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_post_repair.tcl $(if $(filter mdet_engine,$(LEVEL)),flow/mdet_engine_grt.tcl) \
                 $(if $(filter mdet,$(LEVEL)),flow/top_grt_post.tcl flow/grt_slew_split.tcl flow/split_procs.tcl)
 ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_swaps.tcl flow/eco_vt_repair.tcl \
-                flow/eco_procs.tcl flow/eco_split.tcl flow/eco_split_measure.tcl flow/split_procs.tcl
+                flow/eco_procs.tcl flow/eco_split.tcl flow/eco_split_measure.tcl flow/split_procs.tcl \
+                flow/eco_swap_procs.tcl
+RECOVER_INPUTS := $(SDC) flow/eco_recover.tcl flow/eco_swap_procs.tcl flow/eco_apply_swaps.tcl
 
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early check-view-timing check-view-timing-fault
@@ -116,6 +118,10 @@ $(STAMPS)/droute: $(ROUTE_INPUTS) $(SETTINGS) FORCE
 
 $(STAMPS)/eco: SECTIONS = corners placement clock tree route detailed route routed eco
 $(STAMPS)/eco: $(ECO_INPUTS) $(SETTINGS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/recover: SECTIONS = corners placement clock tree route detailed route routed eco recovery
+$(STAMPS)/recover: $(RECOVER_INPUTS) $(SETTINGS) FORCE
 	$(content_stamp)
 
 # synthesis
@@ -175,10 +181,17 @@ $(RESULTS)/5_2_route_pre_eco.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute
 	mv $(RESULTS)/5_2_route.odb $@
 
 # setup, hold and electrical repair on the routed wires, then the routed load split of nets
-# that break a slew limit, with its own incremental route
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
+# that break a slew limit, with its own incremental route, kept as 5_2_route_split.odb so
+# that a change to the slack recovery redoes only the recovery and fill
+$(RESULTS)/5_2_route_split.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=5_2_eco_split
+	cp $(RESULTS)/5_2_route.odb $@
+
+# slack recovery by threshold-voltage swaps on the routed wires, then fill
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_split.odb $(STAMPS)/recover
+	cp $< $(RESULTS)/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_recover.tcl RUN_LOG_NAME_STEM=5_2_eco_recover
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

@@ -2,8 +2,10 @@
 # A session of its own: in the ECO's session the resizer's global-route updates take the
 # wires off every net of a swapped cell (eco-1), so the swaps that it chose are applied
 # here to 5_2_route_pre_eco.odb with no router loaded, and every net must keep its wire.
-# Reads ECO_SWAPS (one "instance master" pair a line) and writes 5_2_route.odb.
-read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+# Reads ECO_SWAPS (one "instance master" pair a line) and writes 5_2_route.odb. The slack
+# recovery (flow/eco_recover.tcl) applies its swaps the same way to the database that
+# ECO_SWAPS_ODB names.
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_SWAPS_ODB)] ? $::env(ECO_SWAPS_ODB) : "5_2_route_pre_eco.odb"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -24,3 +24,12 @@ export MDET_FACING_EDGE = west
 # partition no data pin over 320 ps, setup -52.3 ps and hold +4.1 ps on global-route
 # parasitics (grt-10), where 40 um gave 23 pins, -97.9 ps and -3.3 ps (grt-11).
 export CTS_CLUSTER_DIAMETER = 20
+# recovery
+# Slack recovery on the routed wires (flow/eco_recover.tcl): register-to-register paths
+# with more than 80 ps of setup slack at SS give cells with over 95 ps at their outputs a
+# slower flavour, for leakage. Chain position 1, stage 1 read +115.2 ps on the routed
+# wires, and the slowest lane stage +11.0 ps (route-11): 80 ps keeps every stage within
+# the specification's 100 ps spread with about 10 ps for the flat timing's differences.
+export ECO_RECOVER_SLACK  = 80
+export ECO_RECOVER_STEP   = 15
+export ECO_RECOVER_PASSES = 6

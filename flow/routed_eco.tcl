@@ -65,19 +65,7 @@ puts "eco: global routes loaded from the stored guides: [grt::have_routes]"
 # an access point inside a routing tile) on nets that the buffer repairs had changed, in
 # both partitions and in every retry (eco-1), so the repairs that need new wires wait for
 # a router that takes them.
-proc eco_master_shape {master} {
-  set shape [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shape [$mterm getName] [lsort $boxes]
-  }
-  return $shape
-}
+source [file join [file dirname [info script]] eco_swap_procs.tcl]
 if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
   source [file join [file dirname [info script]] eco_vt_repair.tcl]
   # Every cell stays where it was, with its pins in the same places, and every net keeps

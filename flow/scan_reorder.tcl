@@ -5,7 +5,10 @@
 # tree is built, each chain keeps its flops, its head and its tail, and its inner flops
 # are put in order by clock branch, then by leaf net, then by height, so that nearly every
 # shift link joins two flops of one leaf. Lengths and inversions do not change, so the
-# chain report of the stitch stays true. Sourced by cts_repair.tcl before any repair.
+# chain report of the stitch stays true. Each link leaves its flop as scan_link_net
+# (scan_fanout.tcl) gives it, so that no flop output passes the fanout limit. Sourced by
+# cts_repair.tcl before any repair.
+source [file join [file dirname [info script]] scan_fanout.tcl]
 
 proc scan_is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
@@ -70,6 +73,7 @@ set block [ord::get_db_block]
 # the chains as stitched
 set heads [dict create]
 set next_of [dict create]
+set link_of [dict create]
 set old_si_nets {}
 foreach inst [$block getInsts] {
   if {![scan_is_flop $inst]} {
@@ -94,6 +98,7 @@ foreach inst [$block getInsts] {
         error "scan: $previous feeds two scan inputs"
       }
       dict set next_of $previous $inst
+      dict set link_of $previous $net
     }
     default {
       error "scan: no flop or port found ahead of [$inst getName]/SI"
@@ -166,14 +171,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[[$before findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
       incr links_before
     }
-    set qn_net [[$previous findITerm QN] getNet]
-    if {$qn_net eq "NULL"} {
-      error "scan: [$previous getName] has no output net"
-    }
+    set earlier [expr {[dict exists $link_of [$previous getName]] ? [dict get $link_of [$previous getName]] : ""}]
+    set link_net [scan_link_net $block $previous $earlier]
     set si [$flop findITerm SI]
-    if {[$si getNet] ne $qn_net} {
+    if {[$si getNet] ne $link_net} {
       $si disconnect
-      $si connect $qn_net
+      $si connect $link_net
       incr moved_total
     }
   }

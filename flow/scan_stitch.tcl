@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] scan_fanout.tcl]
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -253,11 +254,10 @@ foreach chain $chains {
       $scan_input disconnect
     }
     $scan_input connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $previous
+    if {[[$flop findITerm QN] getNet] eq "NULL"} {
+      [$flop findITerm QN] connect [odb::dbNet_create $block "[$flop getName]_scan"]
     }
+    set previous [scan_link_net $block $flop]
   }
   drive_port $block "scan_out\[$index\]" $previous
   puts $report [format "%-6d %-9s %7d %11d  %s ... %s" $index $clock [llength $flops] [llength $flops] \
