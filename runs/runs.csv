@@ -125,3 +125,7 @@ signoff-14 mdet_output,whole sign-off run on route-11 with those rows removed: S
 route-11 mdet_engine,routed load split of 37 nets: DRT-1231 in the first iteration of three tries; stopped; the split is off for this level,,,,,,,
 top-route-5 mdet,detailed route of top-grt-7: no violations after 33:25 at 14 threads; 18947 MB peak; routed ECO 6 hold and 6 slew swaps; split none (two nets at 312.7 and 303.5 ps under 320),,,,0,0,,
 signoff-15 mdet,whole sign-off run on top-route-5: SIGNOFF OPEN only on IR (tool row; 1.81%) and levels (mdet_engine),0.0155,,0.0061,,0,,
+route-12 mdet_output,slack recovery after route-11's load split: 1355 cells to slower flavours (1829 swaps in six passes; 72 stepped back); setup and hold unchanged on its extraction; chain stages +15.4 to +90.2 ps,0.0047,,0.0072,,,,
+signoff-16 mdet_output,whole sign-off run on route-12: SIGNOFF PASS; 15.07 mW,0.0047,,0.0072,,0,,
+top-route-6 mdet,placement to final stage with scan links from scan_link_net (no tap buffer needed); global route no overflow 430.2 mm and 183 nets split; detailed route no violations after 25:47 at 14 threads and 20776 MB; routed ECO 5 setup 20 hold 1 slew swaps,0.0058,,0.0057,0,0,,
+signoff-17 mdet,whole sign-off run on top-route-6: SIGNOFF OPEN only on IR (tool row; 1.81%) and levels (mdet_engine),0.0173,,0.0057,,0,,

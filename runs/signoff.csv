@@ -1,20 +1,20 @@
 name,figure,value
 mdet,bench_latency_cycles,274
 mdet,bench_vector_period_cycles,225
-mdet,cell_area_um2,6290.61
+mdet,cell_area_um2,6300.11
 mdet,core_area_um2,44909.5
 mdet,die_area_um2,45886.3
 mdet,excepted_endpoints,196
 mdet,exceptions,14
-mdet,hold_slack_ns,0.006108
+mdet,hold_slack_ns,0.005676
 mdet,latency_spread_cycles,0
 mdet,max_delays_ns,7.4
 mdet,period_ns,1
-mdet,power_mw,67.7299
-mdet,setup_slack_ns,0.015518
+mdet,power_mw,67.7046
+mdet,setup_slack_ns,0.017326
 mdet,synth_cells,43791
 mdet,timed_endpoints,32768
-mdet,wire_length_um,350270
+mdet,wire_length_um,351700
 mdet_engine,bench_latency_cycles,274
 mdet_engine,bench_vector_period_cycles,225
 mdet_engine,cell_area_um2,10566.7
@@ -38,8 +38,8 @@ mdet_output,excepted_endpoints,0
 mdet_output,exceptions,2
 mdet_output,hold_slack_ns,0.007151
 mdet_output,period_ns,1
-mdet_output,power_mw,15.0869
-mdet_output,setup_slack_ns,0.004689
+mdet_output,power_mw,15.0721
+mdet_output,setup_slack_ns,0.00469
 mdet_output,synth_cells,55755
 mdet_output,timed_endpoints,38716
 mdet_output,wire_length_um,340807

@@ -11,39 +11,37 @@ west to east: the top `mdet` (input stage with the four SRAM macros, registers, 
 hardened partitions `mdet_engine` (sequencer, metric lanes, best-four selection) and `mdet_output` (chain constants,
 completion chain, LLR unit). Every path between levels runs from a register to a register.
 
-**The slice is not signed off.** Commit c023a85 changed the RTL: rst_core_n is synchronized once in clk_core and
-that one synchronizer resets all three levels at the same edge, and a core reset no longer reloads the status
-snapshot while pclk may capture it. Both partitions were laid out again from it (route-10), and the routed ECO stage
-now ends with a routed load split of the nets that break a slew limit on the routed wires (route-11, flow of commit
-c6a7169). The top was laid out again on the repaired RTL with those views (top-route-5, flow of commit 5ed6328).
+**The slice is not signed off.** The RTL is that of commit c023a85. Flow of commit 93ee51b: the scan stitch and
+the clock-order reordering keep every flop within 24 sinks (`flow/scan_fanout.tcl`), and the routed ECO ends with
+a slack recovery after its load split (`flow/eco_recover.tcl`, set for mdet_output).
 
-- mdet_output: SIGNOFF PASS (signoff-14 on route-11). The routed load split took apart the clock leaf that global
-  route had led 210 um round the LLR region (355.9 ps at TT in signoff-12) and three smaller ones; clock slew is
-  51.1 ps at TT, the worst data slew 291.6 ps at SS, setup +4.7 ps at SS, hold +7.2 ps at FF, 15.09 mW, IR 0.36%.
+- mdet_output: SIGNOFF PASS (signoff-16 on route-12: route-10's detailed route, route-11's routed ECO and load
+  split, route-12's recovery of 1,355 cells to slower flavours). Setup +4.7 ps at SS, hold +7.2 ps at FF, worst data
+  slew 291.6 ps at SS, clock slew 51.1 ps at TT, 15.07 mW, IR 0.36%.
 - mdet_engine: SIGNOFF OPEN (signoff-11 on route-10). Setup +11.0 ps at SS, hold +7.0 ps at FF, DRC, LVS, IR and
   the rest pass; open under `signoff/pending` are slew (75 pins over 320 ps at SS, worst 369.9 ps, in the selection)
-  and clock slew (4 of 12,088 clock pins at 72.6 ps against 60). The routed load split of its 34 slow nets and 3
-  clock leaves stopped with DRT-1231 in three tries (route-11), so it is off for this level. Its router took 25.97 GB
-  in route-10 against the 24 GB a level may take.
-- mdet (top): SIGNOFF OPEN (signoff-15 on top-route-5), open only on IR, a pending row starting with 'tool:', and
-  on the partitions' runs (mdet_engine). Setup +15.5 ps at SS, hold +6.1 ps at FF, worst slew 312.7 ps, clock slew
-  29.8 ps, equivalence, RTL, crossings, the gate-level bench, DRC, LVS and all 19 planted faults pass. Sign-off gives
-  each partition's whole current to one node a strap and reads 1.81% against 1.5%, as in signoff-10 (signoff 1.6d);
-  `make check-ir-spread` reads 0.67% with the current along the straps. The core reset synchronizer's last stage is
-  clocked 150 ps before the top's registers, since from the balanced tree reset_core_n reached mdet_output 128.3 ps
-  late (top-grt-5).
+  and clock slew (4 of 12,088 clock pins at 72.6 ps against 60). Its router took 25.97 GB in route-10 against the
+  24 GB a level may take.
+- mdet (top): SIGNOFF OPEN (signoff-17 on top-route-6), open only on IR, a pending row starting with 'tool:', and
+  on the partitions' runs (mdet_engine). Setup +17.3 ps at SS, hold +5.7 ps at FF, worst slew 306.9 ps, clock slew
+  26.7 ps, port registers within 23.8 ps of the mean, equivalence, RTL, crossings, the gate-level bench, DRC, LVS
+  and all 19 planted faults pass. Sign-off gives each partition's whole current to one node a strap and reads 1.81%
+  against 1.5%; `make check-ir-spread` reads 0.69% with the current along the straps.
+- The project's layout checks after signoff-17 pass flop fanout (23 at most), the stage slack spread (79.3 ps), SLVT
+  share and the IR stand-in, and miss flat hold (-17.3 ps over 197 top input-port endpoints) and the starting
+  utilization (57.8%), both under pending rows.
 
 mdet_engine's slew misses sit on thirteen selection nets, twelve of them placement buffers driving 18 inputs over 65
 to 70 um, whose routed slew came out up to 1.7 times the global route's estimate (runs/grt-17.rst). A load split
 after global route stalled the engine's incremental global route (grt-17), a split at the tree stage on placement
 estimates took 917 nets and overflowed global route (grt-18), and the split on the routed database stops the router
 with DRT-1231 on registers it has not touched (eco-6, route-11). The same split runs at the end of the top's global
-route, where it split 142 nets in top-route-5.
+route, where it split 183 nets in top-route-6.
 
 ![The assembled slice, routed](runs/slice-routed.png)
 
-The routed slice, drawn by `make slice-picture` (`scripts/layout_image.py`) from the final databases of top-route-5,
-mdet_engine's route-10 and mdet_output's route-11: the top's cells with each partition's own cells drawn in its outline (red frames). Top: input stage dark blue,
+The routed slice, drawn by `make slice-picture` (`scripts/layout_image.py`) from the final databases of top-route-6,
+mdet_engine's route-10 and mdet_output's route-12: the top's cells with each partition's own cells drawn in its outline (red frames). Top: input stage dark blue,
 feed and distribution units light blue, registers teal, SRAM macros dark. mdet_engine: lanes light green, selection
 green, sequencer dark green. mdet_output: completion chain yellow, chain constants orange, LLR unit purple.
 
@@ -75,7 +73,7 @@ stand-in view are estimates.
 | mutants | 85% of 30 over all modules, 70% of 20 in control | 28 of 30 and 18 of 20; the four survivors are described in the verification plan | mutants in the CI runs of 2d0adc7 and 2fc0d4b, and on the RTL of c023a85 with the same survivors |
 | coverage | 90% of lines and branches | 100% of 1,533 lines and 548 branch points, three exclusions in the LLR unit; passes on the RTL of c023a85 | coverage in the CI runs of 2d0adc7 and 2fc0d4b; `signoff run --only coverage` at c023a85 |
 | planted faults of the sign-off configuration | each fails the check it plants | 19 of 19, four of them on the crossings | signoff-15 (whole run of the top); `signoff run --only faults` at 73aaf2e; 15 of 15 in the CI runs of 2d0adc7 and 2fc0d4b |
-| final-netlist period and latency | as on the RTL | 225 and 274 cycles in the workload, qpsk, qam16 and pass2 runs on the final netlists of top-route-5 with route-10 and route-11 (pass) | `make sim-checks` after top-route-5 |
+| final-netlist period and latency | as on the RTL | 225 and 274 cycles in the workload, qpsk, qam16 and pass2 runs on the final netlists of top-route-6 with route-10 and route-12 (pass) | `make sim-checks` after top-route-6 |
 
 ### Levels
 
@@ -88,30 +86,30 @@ stand-in view are estimates.
 | setup and hold after the tree, placement parasitics | met at the flow's margins | +0.9 ps before hold repair, hold +10.0 ps against the 10 ps margin, 1,475 hold buffers (cts-12) | +0.05 ps, hold +10.0 ps, 870 hold buffers (cts-12) | +1.6 ps after two endpoints repaired, hold +10.0 ps against the 10 ps margin, 1,051 hold buffers; six root buffers, partitions within 12.3 ps of the top's mean, the reset's last stage 163.7 ps before it (top-grt-7 tree) |
 | global route | no overflow | none, 788.8 mm, with the tree built to a fanout limit of 8 and slew repaired at 20% and again after timing repair: setup +14.5 ps, hold +9.8 ps, no data pin over 320 ps, 6 clock pins over 60 ps (grt-16, estimates); none, 764.6 mm; with repair at global route: setup +12.9 ps, hold +9.8 ps, 6 data pins over 320 ps, 392 clock pins over 60 ps (grt-13, estimates); none after 11 extra iterations on M2 to M6, 760 mm, estimated slack -37.4 ps with the narrow pins (grt-9); -81.5 ps with the wide pins (grt-8); 6,364 gcells over with the flat design's layer adjustments (grt-7) | none after 10 extra iterations, setup met at every endpoint after repair from -77.4 ps (route-10); none, 427.3 mm, slew repaired at 20% and again after timing repair: setup +4.1 ps, hold +10.0 ps, no data pin over 320 ps (worst 254.8 ps), one clock pin at 65.1 ps (grt-16, estimates); with repair at 10%: setup +3.5 ps, no data pin over 320 ps (worst 281.7 ps) (grt-13); none, 427 mm, estimated slack -53.4 ps with the narrow pins (grt-9); -106.3 ps with the wide pins (grt-7) | none, 430.4 mm, then the load split of 142 nets: setup +15.4 ps, hold +10.0 ps (top-grt-7, estimates); with the reset's last stage on the balanced tree, reset_core_n into mdet_output -128.3 ps (top-grt-5) |
 | sign-off logic checks before routing | equiv, structure, crossings, rtl and gatesim pass | all pass on the cts-12 netlist, 193 gate copies proved (logic-cts-12) | all pass on the cts-12 netlist after two configuration fixes (logic-cts-12) | not run before routing; after routing equiv, RTL, structure, crossings and gatesim pass (signoff-15) |
-| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:54:46: pin access 4:15, first iteration 15:39 with 44,519 violations, 25,968 MB peak, over the 24 GB (route-10); the same in route-9, 1:53:33 and 25,575 MB; route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:00:35 at fourteen threads: pin access 1:48, first iteration 9:06 with 15,921 violations, 21,814 MB router peak (route-10); no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 33:25 at fourteen threads: pin access 2:05, first iteration 6:26 with 16,407 violations, 18,947 MB peak (top-route-5); 21:35 in top-route-4 |
-| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (route-10, route-11, eco-5); the routed load split of 34 data nets and 3 clock leaves stopped with DRT-1231 in three tries and is off (route-11); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 11 for setup, 1 for hold, none for slew, then the routed load split of 4 clock leaves over 55 ps at TT, 12 nets routed again in 41:26 at fourteen threads, 23.3 GB (route-11); before the split, no data pin over 310 ps (route-10); 6 for setup, 3 for hold, none for slew (eco-5); 19, 1 and none on route-8 (eco-4) | 6 slower flavours for hold, 6 faster for slew, none for setup; the routed load split found two data nets at 312.7 and 303.5 ps, under the top's 320 ps, and no clock pin over 55 ps (top-route-5) |
-| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-11 on route-10, as signoff-6; signoff-5: +14.2 ps) | +4.7 ps / +5.35 ns (signoff-14 on route-11); +5.4 ps (signoff-12 on route-10); +6.0 ps / +5.73 ns (signoff-7) | +15.5 ps / +332.0 ps (signoff-15); +21.2 ps / +424.9 ps before the repair (signoff-10) |
-| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-11, as signoff-6; signoff-5: +3.0 ps) | +7.2 ps, +15.4 ps at SS (signoff-14); +6.2 ps (signoff-12); +7.5 ps (signoff-7) | +6.1 ps, +21.7 ps at SS (signoff-15) |
-| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-11, as signoff-6; signoff-5: 64 slew pins at 389.0 ps, 354 clock pins at 165.5 ps) | met: worst 291.6 ps at SS, capacitance met, clock slew 51.1 ps at TT (signoff-14); signoff-12 on route-10 failed with 355.9 ps on one detoured clock leaf | met: worst 312.7 ps at SS; capacitance met; clock slew 29.8 ps; port registers within 21.7 ps of the mean; every port buffered (signoff-15) |
-| DRC, LVS, router violations | clean | pass (signoff-11) | pass (signoff-14, signoff-12) | pass (signoff-15) |
-| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-11) | 0.36%; 15.09 mW (signoff-14) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-15, as signoff-10); 0.67% with it along the straps (`make check-ir-spread`); 67.73 mW with the partitions (signoff-15) |
-| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-11 on route-10, commit 4d250cc; signoff-6 on route-9 alike) | SIGNOFF PASS (signoff-14 on route-11, commit c6a7169's flow); signoff-12 on route-10 failed on clock slew | not signed off: SIGNOFF OPEN (signoff-15 on top-route-5), open IR (tool) and levels (mdet_engine); every other check passes, the 19 planted faults among them |
+| detailed route in one session, 7 threads, at most 24 GB | first iteration within about 45 minutes | no violations after 1:54:46: pin access 4:15, first iteration 15:39 with 44,519 violations, 25,968 MB peak, over the 24 GB (route-10); the same in route-9, 1:53:33 and 25,575 MB; route-8 on grt-13: no violations after 1:19:14: pin access 3:29, iterations of 13:18, 15:46, 14:50 and 8:44 with 38,798, 12,626, 12,697 and 2,200 violations, then 799 and short iterations to none, 23,383 MB peak (route-8); route-7 on the previous machine took 3:15:23 at 23.8 GB | no violations after 1:00:35 at fourteen threads: pin access 1:48, first iteration 9:06 with 15,921 violations, 21,814 MB router peak (route-10); no violations after 1:41:06: pin access 4:13, first iteration 15:55 with 14,919 violations, 19,923 MB peak (route-9); route-8: no violations after 1:33:58: pin access 3:17, iterations of 16:02, 21:28, 16:39 and 10:43 with 15,271, 2,275, 1,694 and 84 violations, then 12 and one 16:08 iteration of stubborn tiles to none, 19,039 MB peak (route-8); route-7 took 4:53:36 | no violations after 25:47 at fourteen threads: pin access 1:49, first iteration 5:23 with 16,039 violations, 20,776 MB peak (top-route-6) |
+| routed ECO, one scripted stage | setup, hold, slew, capacitance and fanout on the routed wires | threshold-voltage swaps chosen on the routed extraction: 1 for setup, 8 for hold (to 6 ps), 24 for slew (route-10, route-11, eco-5); the routed load split of 34 data nets and 3 clock leaves stopped with DRT-1231 in three tries and is off (route-11); 9, 18 and 46 on route-8 (eco-4); no cell added, no wire changed, since the ECO's buffer routes stopped with DRT-1231 (eco-1) | 11 for setup, 1 for hold, none for slew, then the routed load split of 4 clock leaves over 55 ps at TT, 12 nets routed again in 41:26 at fourteen threads, 23.3 GB (route-11); then the slack recovery of 1,355 cells (route-12); before the split, no data pin over 310 ps (route-10); 6 for setup, 3 for hold, none for slew (eco-5); 19, 1 and none on route-8 (eco-4) | 20 slower flavours for hold, 5 faster for setup and 1 for slew; the routed load split found no net over its limits (top-route-6) |
+| setup at SS, func / scan | met | +11.0 ps / +5.73 ns (signoff-11 on route-10) | +4.7 ps / +5.35 ns (signoff-16 on route-12) | +17.3 ps / +313.9 ps (signoff-17) |
+| hold at FF, func and scan | met | +7.0 ps, +13.2 ps at SS (signoff-11) | +7.2 ps (signoff-16) | +5.7 ps, +24.2 ps at SS (signoff-17) |
+| slew, capacitance, clock slew | 320 ps, Liberty's capacitance, 60 ps on clocks | 75 pins over 320 ps at SS (worst 369.9 ps), 40 at TT, 33 at FF; capacitance met; clock slew 72.6 ps at 4 of 12,088 clock pins at TT (signoff-11) | met: worst 291.6 ps at SS, capacitance met, clock slew 51.1 ps at TT (signoff-16) | met: worst 306.9 ps at SS; capacitance met; clock slew 26.7 ps; port registers within 23.8 ps of the mean; every port buffered (signoff-17) |
+| DRC, LVS, router violations | clean | pass (signoff-11) | pass (signoff-16) | pass (signoff-17) |
+| IR drop, power at TT | IR share 1.5% a level | 0.26% VSS, 0.25% VDD; 24.33 mW (signoff-11) | 0.36%; 15.07 mW (signoff-16) | open under a 'tool:' row: 1.81% VDD, 1.73% VSS with each partition's current on one node a strap (signoff-17); 0.69% with it along the straps (`make check-ir-spread`); 67.71 mW with the partitions (signoff-17) |
+| whole sign-off run | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, slew and clock slew under pending rows (signoff-11 on route-10, commit 4d250cc) | SIGNOFF PASS (signoff-16 on route-12, flow of commit 93ee51b) | not signed off: SIGNOFF OPEN (signoff-17 on top-route-6, flow of commit 93ee51b), open IR (tool) and levels (mdet_engine); every other check passes, the 19 planted faults among them |
 
 ### Project's own checks
 
-The checks of the assembled slice below ran on the repaired RTL: top-route-5 with mdet_engine's route-10 and
-mdet_output's route-11, after signoff-15 (flow of commit 5ed6328).
+The checks of the assembled slice below ran on the repaired RTL: top-route-6 with mdet_engine's route-10 and
+mdet_output's route-12, after signoff-17 (flow of commit 93ee51b), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stage slack spread in the lanes and the chain | within 100 ps | fails: 104.8 ps over 26 stages on the flat timing of the final netlists, from +11.0 ps (lane stage 1) to +115.8 ps (chain position 1, stage 1); top-route-4 with route-9 read 58.7 ps; 92.9 ps at placement (place-11) | `make layout-checks` after signoff-15 |
-| flat timing across the levels | met, every endpoint constrained | fails: setup +4.7 ps at SS and +371.0 ps in scan (pass), hold -12.6 ps at FF over 45 endpoints in both modes, worst rst_core_n into core_reset_sync/stage1, then entry_data registers behind the west ports, where the top's own sign-off passes hold; every endpoint constrained and every net extracted; top-route-4 read -24.0 ps over 262 endpoints | `make layout-checks` after signoff-15 |
-| SLVT share | at most 32% | 18.3% of 166,980 cells over the three levels (pass) | `make layout-checks` after signoff-15 |
-| starting utilization against the locked outline | 54% within 2 points | fails: 57.8% of the locked die's core, which synth-2's smaller netlists filled to 54% | `make layout-checks` after signoff-15 |
-| flop fanout | at most 24 | fails: one of 29,491 flop outputs drives 25 sinks (input_stage/vec_bank/QN at the top) | `make layout-checks` after signoff-15 |
-| IR drop of the top with the partitions' current along their straps, standing in for sign-off's IR | the top's 1.5% | 0.67% on VDD (4.69 mV) and 0.66% on VSS (pass); sign-off, which puts each partition's current on one node a strap, reads 1.81% and 1.73% | `make check-ir-spread` after signoff-15 |
+| stage slack spread in the lanes and the chain | within 100 ps | 79.3 ps over 26 stages on the flat timing of the final netlists, from +11.0 ps (lane stage 1) to +90.2 ps (chain position 1, stage 1) (pass) | `make layout-checks` after signoff-17 |
+| flat timing across the levels | met, every endpoint constrained | fails: setup +4.7 ps at SS and +359.2 ps in scan (pass), hold -17.3 ps at FF over 197 endpoints in both modes, the top's input-port paths into pri_word and entry_data registers, where the top's own sign-off passes hold; every endpoint constrained and every net extracted | `make layout-checks` after signoff-17 |
+| SLVT share | at most 32% | 18.0% of 167,013 cells over the three levels (pass) | `make layout-checks` after signoff-17 |
+| starting utilization against the locked outline | 54% within 2 points | fails: 57.8% of the locked die's core, which synth-2's smaller netlists filled to 54% | `make layout-checks` after signoff-17 |
+| flop fanout | at most 24 | 23 at most, at mdet_engine's select/top_y[27] (pass) | `make layout-checks` after signoff-17 |
+| IR drop of the top with the partitions' current along their straps, standing in for sign-off's IR | the top's 1.5% | 0.69% on VDD (4.85 mV) and 0.67% on VSS (pass); sign-off, which puts each partition's current on one node a strap, reads 1.81% and 1.73% | `make check-ir-spread` after signoff-17 |
 | floorplan and scan rules | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | pass on mdet_engine and mdet_output (place-10, place-11) and on the top of top-route-5; its planted fault, a chain ending on core_reset_sync/stage1, is named since commit 75b021d | `make LEVEL-check-floorplan`, `make check-floorplan-sync-fault` |
-| scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | pass: 16 chains shift 4,116 cycles with the databases' lengths and inversions; no control output unknown after 400 clk_core and 40 pclk edges; workload, qpsk, qam16 and pass2 at a period of 225 and a latency of 274 cycles | `make sim-checks` after top-route-5 |
+| scan shift, four-state run, final-netlist bench | every chain, no unknown control output, period and latency | pass: 16 chains shift 4,116 cycles with the databases' lengths and inversions; no control output unknown after 400 clk_core and 40 pclk edges; workload, qpsk, qam16 and pass2 at a period of 225 and a latency of 274 cycles | `make sim-checks` after top-route-6 |
 | Liberty views against flat timing, per corner | within 5 ps, pin by pin | fails: setup and hold agree to 0.0 ps and the latest clock-to-output to 2.8 ps in both partitions at SS, TT and FF; the earliest clock-to-output is up to 22.5 ps (mdet_engine, route-10) and 29.7 ps (mdet_output, route-11) late at SS; mdet_output's unread dist_data[255] is untimed in both, as the check now requires of an unread input | `make LEVEL-check-view-timing` on route-10 (mdet_engine, commit df173c2) and route-11 (mdet_output, commit c6a7169) |
 | synchronizers resolving a cycle apart, handshake words held | every run passes | 8 runs pass with 1,013 changes taken one edge late; on the RTL before commit c023a85 every pulses seed fails and the snapshot assertion fires | `make check-crossings` at c023a85 |
 
@@ -123,7 +121,12 @@ a report, a review finding or a failing test, stated in its commit.
 
 Closed:
 
-- mdet_output signs off on the repaired RTL: SIGNOFF PASS in a whole run (signoff-14 on route-11). Its clock slew
+- Flop fanout and the stage slack spread meet the specification on the slice (make layout-checks after
+  signoff-17). Every scan link leaves its flop through `scan_link_net`, which hands it to a tap buffer where the
+  flop already drives 24 sinks. Chain position 1, stage 1 of mdet_output had gained 82.7 ps in global route's repair
+  and 45.3 ps more on the routed wires (runs/route-12.rst); the routed ECO's slack recovery gives register paths over
+  80 ps slower flavours and keeps them above 80 ps.
+- mdet_output signs off on the repaired RTL: SIGNOFF PASS in a whole run (signoff-16 on route-12, as signoff-14 on route-11). Its clock slew
   miss was one clock leaf that global route had led 210 um round the LLR region; the routed ECO now ends with a
   routed load split (`flow/eco_split.tcl`), which gave that leaf's far registers a copy of its buffer and routed the
   12 changed nets clean in 41:26.
@@ -136,7 +139,7 @@ Closed:
   mdet_engine-check-view-timing`, route-10), and mdet_output's alike.
 - mdet_output signed off on the RTL before the repair (signoff-7), after global route repaired slew with a 20% margin
   and again after its timing repair (grt-16).
-- The top signs off in everything of its own on the repaired RTL (signoff-15 on top-route-5, SIGNOFF OPEN only on IR
+- The top signs off in everything of its own on the repaired RTL (signoff-17 on top-route-6, SIGNOFF OPEN only on IR
   and the partitions' runs): setup +15.5 ps and hold +6.1 ps, slew, clocks, every port buffered, equivalence, RTL,
   structure, crossings, the final netlist's gate-level bench, power, routing, DRC, LVS and the 19 planted faults. It
   routes without violations in 33:25 at fourteen threads. The core reset synchronizer's last stage hangs on a buffer
@@ -145,9 +148,9 @@ Closed:
   at global route (top-grt-5). The llr ports' buffers stand in a strip of rows east of mdet_output; each scan port
   has a buffer of its own; the top's global route ends with the load split of `flow/grt_slew_split.tcl`.
 - The final netlists of all three levels pass scan shift (16 chains, 4,116 cycles), the four-state run and the
-  workload, qpsk, qam16 and pass2 runs at 225 and 274 cycles (`make sim-checks` after top-route-5).
-- The views are written each corner in a session of its own: the top's from top-route-5, mdet_engine's from route-10
-  and mdet_output's from route-11 (`make LEVEL=mdet check-views`: 23 views present).
+  workload, qpsk, qam16 and pass2 runs at 225 and 274 cycles (`make sim-checks` after top-route-6).
+- The views are written each corner in a session of its own: the top's from top-route-6, mdet_engine's from route-10
+  and mdet_output's from route-12 (`make LEVEL=mdet check-views`: 23 views present).
 - The floorplan check names a chain that ends on a synchronizer's first stage behind the scan port's own buffer, and
   its planted fault (`make check-floorplan-sync-fault`) is laid through both partitions' segments (commit 75b021d).
 
@@ -196,12 +199,11 @@ Open:
   pending row whose reason starts with 'tool:'. The project's `make check-ir-spread` stands in: the same analysis with
   the blocks' supply pins cut into 5.4 um pieces reads 0.67% on VDD and 0.66% on VSS (after signoff-15), and with the
   pins whole it gives the tool's figures.
-- Flat timing across the levels misses hold by up to 12.6 ps at FF over 45 endpoints, the worst rst_core_n into
-  core_reset_sync/stage1, then entry_data registers behind the west ports, where the top's own sign-off passes hold
-  (make layout-checks after signoff-15; a row in `signoff/pending`). The flat session counts the input budgets from
-  the mean arrival over every register, the partitions' too (225.4 ps at FF), which lies earlier than the top's own
-  registers' mean. The scan inputs, which gave most of top-route-4's 262 misses (-24.0 ps), are repaired 60 ps beyond
-  their budget and no longer miss.
+- Flat timing across the levels misses hold by up to 17.3 ps at FF over 197 endpoints, pri_valid into the
+  pri_word registers and the west data ports into entry_data, where the top's own sign-off passes hold at +5.7 ps
+  (make layout-checks after signoff-17; a row in `signoff/pending`). The flat session counts the input budgets from
+  the mean clock arrival over every register, the partitions' too (228.5 ps at FF), 74 ps before these registers'
+  clock.
 - The sign-off comparison holds mdet_engine's scan_in pins at 0 with scan_en (`[[inserted]]`), because the chains
   reach them from the top's tails while the RTL ties them to the scan_in ports. Wiring the partition segments ahead
   of the top's flops instead would keep the RTL's connection but needs 15 wires back west over mdet_engine, which
@@ -226,13 +228,6 @@ Open:
   database, so the ECO walks each worst path back by pin slacks; that walk has not been compared with the tool's paths.
 - The flow's wire check in the swap session has been seen failing only in its first form (eco-1); the copy in
   `flow/eco_apply_swaps.tcl` has not been run on a bad database.
-- One flop output of the top drives 25 sinks against the specification's 24 (input_stage/vec_bank/QN; make
-  layout-checks after signoff-15; a row in `signoff/pending`). Its QN drives 24 logic inputs and the next scan
-  flop's SI: the chains are ordered by clock arrival at the tree stage, and neither that ordering nor the stitching
-  holds flop fanout to a limit. After signoff-10 every flop drove 23 at most.
-- The stage slack spread is 104.8 ps against 100 ps: chain position 1, stage 1 in mdet_output's route-11 reads
-  +115.8 ps, where route-9's stages read +69.7 ps at most (a row in `signoff/pending`); why that stage gained has not
-  been examined.
 - The layout and simulation checks ran on this build after signoff-15 (`make layout-checks`, `make sim-checks`), and
   check-floorplan-sync-fault with them; their other planted faults (`make layout-faults`, `make sim-faults`, `make
   LEVEL=mdet check-views-fault`) last ran after signoff-10, every fault caught. `make signoff` has not been run as one
