@@ -64,6 +64,12 @@ ECO_INPUTS   := $(SDC) flow/routed_eco.tcl flow/eco_extract.tcl flow/eco_apply_s
                 flow/eco_procs.tcl flow/eco_split.tcl flow/eco_split_measure.tcl flow/split_procs.tcl \
                 flow/eco_swap_procs.tcl
 RECOVER_INPUTS := $(SDC) flow/eco_recover.tcl flow/eco_swap_procs.tcl flow/eco_apply_swaps.tcl
+ifeq ($(LEVEL),mdet)
+RECOVER_INPUTS += flow/eco_flat_hold.tcl flow/eco_flat_measure.tcl flow/eco_procs.tcl flow/split_procs.tcl \
+                  scripts/views/top_sdc.tcl scripts/layout/flat_levels.tcl scripts/layout/levels.tcl $(SCAN_SDC) \
+                  $(foreach level,$(PARTITIONS),$(CURDIR)/build/views/$(level)/$(level).v $(CURDIR)/build/views/$(level)/$(level).spef)
+FLAT_HOLD_STEP = $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_flat_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_flat_hold
+endif
 
 STAGES := synth floorplan place cts grt grt-slew route final views check-views check-views-fault check-floorplan \
           check-floorplan-fault early check-view-timing check-view-timing-fault
@@ -188,10 +194,12 @@ $(RESULTS)/5_2_route_split.odb: $(RESULTS)/5_2_route_pre_eco.odb $(STAMPS)/eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=5_2_eco_split
 	cp $(RESULTS)/5_2_route.odb $@
 
-# slack recovery by threshold-voltage swaps on the routed wires, then fill
+# slack recovery by threshold-voltage swaps on the routed wires, at the top the flat hold
+# ECO across the three levels, then fill
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_split.odb $(STAMPS)/recover
 	cp $< $(RESULTS)/5_2_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_recover.tcl RUN_LOG_NAME_STEM=5_2_eco_recover
+	$(FLAT_HOLD_STEP)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

@@ -37,6 +37,13 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# reference of the port budgets
+# Every port budget counts from the register whose clock arrives nearest the mean over
+# the top's own registers, at every corner that the session loads. at_mean_arrival leaves
+# out the registers inside blocks, and the partitions are blocks in every session that
+# reads this file. A flat session of the three levels would count the partitions'
+# registers as well, so the flat timing reads the hand-off constraints instead (make
+# views), which name the register chosen here.
 set core_edge [at_mean_arrival clk_core]
 set apb_edge [at_mean_arrival pclk]
 
@@ -100,7 +107,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold from clk_core into pclk is cut for the same reason.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The core reset reaches the pclk synchronizer of its status bit from its 400 ps port
-# budget. That budget counts from the core clock's mean arrival (604.4 ps at SS in
-# top-grt-5), so the 1 ns bound above would leave the path -84.0 ps; it is bounded from
-# the port alone, with 400 ps outside and the same 1 ns inside.
+# budget. That budget counts from the core clock's mean arrival, which the 1 ns bound above
+# would take out of the path's 1 ns as well, so the path is bounded from the port alone,
+# with 400 ps outside and the same 1 ns inside.
 set_max_delay 1400 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks pclk]

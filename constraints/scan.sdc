@@ -32,6 +32,13 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# reference of the port budgets
+# Every port budget counts from the register whose clock arrives nearest the mean over
+# the top's own registers, at every corner that the session loads. at_mean_arrival leaves
+# out the registers inside blocks, and the partitions are blocks in every session that
+# reads this file. A flat session of the three levels would count the partitions'
+# registers as well, so the flat timing reads the hand-off constraints instead (make
+# views), which name the register chosen here.
 set core_edge [at_mean_arrival clk_core]
 set apb_edge [at_mean_arrival pclk]
 

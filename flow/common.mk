@@ -19,7 +19,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis maps at the slow corner. The first flavour gives the flops and the clock
 # buffers. SLVT is capped at 32% of the cells, and the speed script with these three
 # flavours gave 23%. Every module is kept, so that the cloned constant registers of the
-# lane groups and chain positions are not merged across modules and every register keeps
+# lane groups and chain positions are not merged across modules, and every register keeps
 # its module path.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT

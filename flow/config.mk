@@ -18,6 +18,12 @@ export ADDITIONAL_LIBS += $(VIEWS_DIR)/mdet_engine/mdet_engine_SS.lib $(VIEWS_DI
 export ADDITIONAL_GDS   = $(VIEWS_DIR)/mdet_engine/mdet_engine.gds $(VIEWS_DIR)/mdet_output/mdet_output.gds
 endif
 
+# corners
+# The fast corner times the partitions with their fast views and the slow corner with
+# their slow ones, as sign-off does at each corner. Repair at the fast corner then sees a
+# partition's fast clock-to-output, which hold at the top's scan and LLR ports rests on.
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(ADDITIONAL_LIBS))
+
 # synthesis
 # The partitions are hardened on their own, so the top maps only its own logic.
 export SYNTH_BLACKBOXES = mdet_engine mdet_output
@@ -74,9 +80,6 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_repair.tcl
 # of length, so a piece of 30 um has under a tenth of the wire part of top-grt-2's 103 um
 # wire, which reached mdet_output's clock pin at 230.7 ps of slew.
 export MDET_CLOCK_SPAN = 30
-# The scan inputs are repaired for hold 60 ps beyond their budget (flow/cts_repair.tcl),
-# which covers the 49.9 ps by which the flat timing's reference lay earlier at FF.
-export MDET_SCAN_IN_HOLD_MARGIN = 60
 # The last stage of the core reset's synchronizer is clocked 150 ps before the top's mean
 # (flow/top_cts_repair.tcl), so that reset_core_n reaches mdet_output within the 300 ps
 # after its registers' clock that its SDC allows: clocked with the top's registers, it
@@ -107,3 +110,19 @@ export MDET_SPLIT_CLOCK_SLEW = 50
 # and 303.5 ps that pass. The ECO's extraction gave the same slew as sign-off's on
 # mdet_output (355.9 ps in both, route-11).
 export ECO_SPLIT_SLEW = 320
+
+# recovery
+# The flat hold ECO (flow/eco_flat_hold.tcl) is off. On top-route-7's routed database it
+# put 53 hold cells ahead of mdet_output's s2_metric pins and two scan port buffers (eco-8),
+# or 5 cells with a margin of 1 ps (eco-9), and each incremental route ended with over 150
+# spacing violations after two DRT-1231 retries, so the top is built without it. The
+# settings are those of eco-8. The margin covers the difference between the flow's
+# extraction and sign-off's fast-corner parasitics. The cells are listed with their delay
+# at FF and SS in ps, from the RVT Liberty at 10 ps of input slew and 0.72 fF.
+export ECO_FLAT_HOLD         = 0
+export ECO_FLAT_HOLD_MARGIN  = 5
+export ECO_FLAT_SETUP_MARGIN = 20
+export ECO_FLAT_HOLD_CELLS   = HB1xp67_ASAP7_75t_R 14.8 28.3 HB2xp67_ASAP7_75t_R 21.7 42.2 \
+                               HB3xp67_ASAP7_75t_R 29.4 57.8 HB4xp67_ASAP7_75t_R 37.8 74.8
+export ECO_FLAT_PARTITIONS   = mdet_engine mdet_output
+export ECO_FLAT_VIEWS        = $(VIEWS_DIR)

@@ -69,14 +69,6 @@ source $::env(MDET_SDC)
 # pins. No sign-off mode times them: func holds scan_en at 0 and scan at 1.
 set_false_path -from [get_ports scan_en]
 
-# hold margin at the scan inputs
-# The flat timing of the assembled slice counts the input budgets from the mean arrival
-# over every register, the partitions' too, which at FF lay 49.9 ps before the top's own
-# (top-route-4), and the chain heads behind scan_in then missed hold by 24.0 ps. The
-# top's flow repairs those inputs against an earlier launch by this margin.
-if {[env_var_exists_and_non_empty MDET_SCAN_IN_HOLD_MARGIN]} {
-  set_input_delay {*}$core_edge -min -$::env(MDET_SCAN_IN_HOLD_MARGIN) $core_scan_in
-}
 estimate_parasitics -placement
 
 # The per-region clock-gate copies join the scan enable net in the tree stage's first

@@ -99,16 +99,8 @@ proc split_net {net is_clock buffer_master radius} {
   return "[$new_master getName] [$copy getName] drives $rule"
 }
 
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [eco_net_pins $net]
-  }
-}
-set place_before [dict create]
-foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [$inst getLocation]
-}
+set pins_before [eco_pins_by_net $block]
+set place_before [eco_places $block]
 
 global_route -start_incremental
 # The global router's routes are replaced by the stored guides of every net, as in the
@@ -140,33 +132,10 @@ if {$split == 0} {
 }
 
 # only the new cells move into legal places
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $place_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
-  }
-}
-eco_legalize $locked
-foreach inst $locked {
-  if {[$inst getLocation] ne [dict get $place_before [$inst getName]]} {
-    error "eco split: [$inst getName] moved"
-  }
-}
+eco_place_new $block $place_before "eco split"
 
 # wires of every net whose pins changed
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
+set changed [eco_unwire_changed $block $pins_before]
 puts "eco split: $split nets split, $changed nets to route again"
 global_route -end_incremental
 

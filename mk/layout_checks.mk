@@ -14,8 +14,13 @@ TOP_LEVEL     = $(firstword $(CHECK_LEVELS))
 
 LAYOUT_WORK   ?= build/layoutchecks
 LAYOUT_CONFIG ?= flow/config.mk
-TOP_FUNC_SDC  ?= constraints/func.sdc
-TOP_SCAN_SDC  ?= constraints/scan.sdc
+# The flat sessions read the top's hand-off constraints (make views), which name the
+# register of the top's own netlist that every port budget counts from, as the top's
+# sign-off picks it. Read in a flat session, constraints/func.sdc and scan.sdc would pick
+# it among the registers of all three levels.
+TOP_VIEWS     ?= build/views/mdet
+TOP_FUNC_SDC  ?= $(TOP_VIEWS)/mdet_func.sdc
+TOP_SCAN_SDC  ?= $(TOP_VIEWS)/mdet_scan.sdc
 
 # level lists as the scripts read them, name=path
 # SLVT, fanout and the outline read each level's final database, or that of LAYOUT_STAGE.
