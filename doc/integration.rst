@@ -9,11 +9,11 @@ east. The channel processor abuts the west edge, the LLRs leave on the east edge
 core reset and the scan ports are on the north edge. The function, the ports and the registers are given in the
 specification (Dulcimer-MDET detector slice) and in the interface description (Dulcimer-MDET interface).
 
-The slice is not signed off. All three levels are routed without violations and have whole sign-off runs on the
-repaired RTL (``mdet_engine``: route-10 and signoff-11; ``mdet_output``: route-11 and signoff-14; the top:
-top-route-5 and signoff-15): ``mdet_output`` passes, ``mdet_engine`` has slew and clock-slew misses open, and the top
-passes every check of its own except IR drop, which the sign-off tool models with each partition's current on one
-node a strap (README, Open items).
+The slice is not signed off. The layout delivered is ``mdet_engine``'s route-10 (signoff-11), ``mdet_output``'s
+route-12 (signoff-16) and the top's top-route-7 (signoff-18), all routed without violations on the RTL of commit
+c023a85. ``mdet_output`` signs off, ``mdet_engine`` has slew and clock-slew misses open, and the top passes every check
+of its own except IR drop, which the sign-off tool models with each partition's current on one node a strap (README,
+Open items).
 The sizes, pins and budgets below are those of the flow's settings, the constraints and the sign-off configuration.
 
 Outline and orientation
@@ -118,8 +118,8 @@ mdet_output
 
 .. include:: pins/mdet_output.rst
 
-The tables were written from the placed databases of place-10 (partitions) and top-place-1 (top). Pins do not move
-after the floorplan. The 526 pins of the buses from ``mdet_engine`` to ``mdet_output`` are placed by the floorplan
+The tables were written from the placed databases of place-10 (partitions) and top-place-1 (top); the top's placed
+database of top-route-7 gives the same table. Pins do not move after the floorplan. The 526 pins of the buses from ``mdet_engine`` to ``mdet_output`` are placed by the floorplan
 script in one order on the same M4 tracks of both facing edges, so the top's wires between them run straight across
 the channel. The other west and east pins are placed by the pin placer along the whole edge, among them
 ``mdet_output``'s reset_core_n, which the top's core reset synchronizer drives.
@@ -143,7 +143,7 @@ slice, Crossings), so the chip may run the two clocks from unrelated sources.
 
 The insertion delay from clk_core and pclk to the slice's registers at each corner is given by the slice's timing
 views (``make views``). Inside the partitions, from the partition pin to the registers, the views of mdet_engine's
-route-10 and mdet_output's route-11 give:
+route-10 and mdet_output's route-12 give:
 
 =============== ==================== ==================== ====================
 partition       SS, min / max (ps)   TT, min / max (ps)   FF, min / max (ps)
@@ -153,17 +153,18 @@ partition       SS, min / max (ps)   TT, min / max (ps)   FF, min / max (ps)
 =============== ==================== ==================== ====================
 
 The top's tree drives each partition's pin early by that amount, so that the registers of all three levels lie
-within 12.3 ps of the top's mean arrival of 440.6 ps at SS on placement parasitics (top-route-5's tree stage). On the
-routed top, sign-off gives the mean arrival of clk_core and pclk at the top's port registers (signoff-15):
+within 9.1 ps of the top's mean arrival of 443.8 ps at SS on placement parasitics (top-route-7's tree stage). On the
+routed top, sign-off gives the mean arrival of clk_core and pclk at the top's own registers, the reference of every
+port budget (Boundary timing), in signoff-18:
 
 ======== ============ ============ ============
 clock    SS (ps)      TT (ps)      FF (ps)
 ======== ============ ============ ============
-clk_core 437.5        328.3        267.0
-pclk     64.1         47.1         37.5
+clk_core 446.2        334.9        272.4
+pclk     64.5         47.4         37.8
 ======== ============ ============ ============
 
-The port registers of clk_core lie within 21.7 ps of that mean (signoff-15).
+The port registers of clk_core lie within 20.8 ps of that mean (signoff-18).
 
 rst_core_n and presetn are active low and asynchronous at their pins. Both must be low at power-up and may then be
 released in either order. Each is synchronized by two flip-flops in its own clock domain and acts as a synchronous
@@ -192,8 +193,8 @@ pclk flip-flops and stays in the top. Chains 0 to 14 hold the clk_core flip-flop
 through a segment in each of the three levels on its way from the top's scan_in[k] to its scan_out[k]. scan_en high selects every scan input and opens every clock gate. Capture
 runs in functional mode. The chains invert, because the scan flip-flops have only an inverted output.
 
-In place-10 the engine's segments held 805 to 806 flops and the output stage's 636. With the top's segments (top-place-1)
-chains 0 to 14 hold 1,917 to 1,919 flops and chain 15 holds 76. Each level's flow writes the length and inversion count
+In the layout delivered the engine's segments hold 805 to 806 flops and the output stage's 633 to 639. With the top's
+segments (top-route-7) chains 0 to 14 hold 1,915 to 1,922 flops and chain 15 holds 76. Each level's flow writes the length and inversion count
 of each of its segments to ``scan_chains.txt`` among its results.
 
 In shift the synchronizer flip-flops are links of their chains, so both resets must be held inactive while scan_en is
@@ -229,9 +230,13 @@ ports. The priors have 150 ps more than the other west ports, because they come 
 decoder's feedback buffer. scan_en is held at 0 in func and at 1 in scan, so its change between shift and capture is
 not timed at sign-off.
 
-Every delay counts from the mean arrival of its clock at the slice's registers, not from the clock pin. An input with
-0.40 ns must thus settle no later than 0.40 ns after the slice's registers see the launching edge, and the chip's paths
-to and from the slice are timed with the slice's insertion delay. Every input, the clock pins included, is timed as
+Every delay counts from the mean arrival of its clock at the top's own registers, which the table under Clocks and
+resets gives at each corner, not from the clock pin. The registers inside the partitions are not part of that mean.
+The constraints take the register whose clock arrives nearest it as the reference of every budget; the hand-off
+constraints of both modes (``mdet_func.sdc`` and ``mdet_scan.sdc`` from ``make views``) name that register, and the
+top's sign-off and the flat timing of the three levels count from it. An input with 0.40 ns must thus settle no later
+than 0.40 ns after the top's registers see the launching edge, and the chip's paths to and from the slice are timed
+with the slice's insertion delay. Every input, the clock pins included, is timed as
 driven by BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF. A weaker driver or a larger load at the chip must be
 timed with the views.
 
@@ -254,8 +259,8 @@ The llr_* pins of ``mdet_output`` face the top's east ports across about a micro
 50 ps for its port buffers. ``mdet_output``'s reset_core_n feeds its reset register and, through gates, the reset of
 its LLR unit and the enables of its clock gates, which are clocked about 160 ps before the registers. It therefore
 keeps 670 ps inside and leaves 300 ps to the top's synchronizer and wire. That wire crosses ``mdet_engine``, so the
-top clocks the synchronizer's last stage on a buffer of its own, 150 ps before the mean of its registers (163.7 ps on
-placement parasitics in top-route-5; clocked with the other registers, the pin missed setup by 128.3 ps in top-grt-5). The 40 ps
+top clocks the synchronizer's last stage on a buffer of its own, 150 ps before the mean of its registers (165.4 ps on
+placement parasitics in top-route-7). The 40 ps
 input minimum is the launching level's register and pin buffer at FF (clock to QN 28.7 ps, INVx1 6.5 ps and BUFx2
 15.6 ps, less the 5% early derate). The partitions' sign-off configurations
 (``signoff/mdet_engine.toml``, ``signoff/mdet_output.toml``) judge the inputs with a minimum of 0, not 40 ps.
@@ -281,9 +286,8 @@ count               28 VDD and 28 VSS
 length              y = 1.071 to 150.399 um
 =================== ============================================================
 
-The centres and the length are those of the flat slice's final database (route-4). The top's grid script builds its
-M7 straps with the same width, pitch and offset, so the three-level top is expected to have the same straps, which its
-own database will confirm. The VSS strap of each pair is the western one.
+The centres, the width and the length are those of the top's database in top-route-7, whose grid is built by
+``flow/top_pdn.tcl``. The VSS strap of each pair is the western one.
 
 The IR analysis of the slice assumes the chip grid below. M8 and M9 are the chip's, and only its M8 straps over the
 slice enter the analysis. ``scripts/layout/power_sources.tcl`` writes the crossings from the top's final database into
@@ -315,11 +319,10 @@ limit, static, on each of VDD and VSS       3% of the supply, 1.5% in the top an
                                             1.5% in each partition
 power counted for each SRAM macro           3 mW
 measured on three levels                    partitions: 0.25% / 0.26% (mdet_engine, signoff-11),
-                                            0.36% (mdet_output, signoff-14); top: 0.67% / 0.66%
+                                            0.36% (mdet_output, signoff-16); top: 0.67% / 0.67%
                                             with the partitions' current along their straps
-                                            (check-ir-spread after signoff-15), 1.81% / 1.73% with
-                                            it on one node a strap (sign-off, signoff-15)
-measured on the flat slice                  0.82% on VDD, 0.81% on VSS (signoff-1)
+                                            (check-ir-spread after signoff-18), 1.81% / 1.73% with
+                                            it on one node a strap (sign-off, signoff-18)
 =========================================== =====================================
 
 What the chip provides
@@ -344,18 +347,20 @@ Open items
 item                                            state
 =============================================== ========================================================
 views of each level                             mdet_engine's from route-10, mdet_output's from
-                                                route-11, the top's from top-route-5;
+                                                route-12, the top's from top-route-7;
                                                 check-views: 23 views present
 IR drop at the top                              sign-off reads 1.81%, with each partition's
                                                 current on one node a strap; 0.67% with it
                                                 along the straps (check-ir-spread)
 mdet_engine's slew and clock slew               open (signoff-11)
-flat hold across the levels                     -12.6 ps at FF over 45 endpoints behind
-                                                rst_core_n and the west data ports, where the
-                                                top's own sign-off passes hold
-the pin tables                                  written from each level's placement of route-10
-                                                and top-route-5; mdet_output's east edge lies
-                                                2.916 um inside the core
+flat hold across the levels                     -0.7 ps at FF over 2 endpoints, mdet_engine's
+                                                s2_metric[25] and [24] into mdet_output, where
+                                                the top's own sign-off passes hold; every port
+                                                path meets setup and hold
+the partitions' views                           no on-chip variation in their setup and hold
+                                                arcs, and the latest clock-to-output given for
+                                                the earliest, so the top's sign-off reads hold
+                                                at the partitions' edges optimistic
 =============================================== ========================================================
 
 Every timing figure rests on the SRAMs' typical-only timing view, derated 10%, and is an estimate.

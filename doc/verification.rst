@@ -675,6 +675,17 @@ cell on the data inputs had setup and hold arcs up to 13.4 ps off at SS (table_d
 because the cell's delay into the pin's wire sat inside each arc while the top adds its own driver's. The planted fault
 was caught (+19.7 ps at scan_out[0]).
 
+The views also carry no on-chip variation of their own. ``write_timing_model`` writes them without the derates, and
+the top applies its 5% to a view's delay arcs but not to its setup and hold arcs, which hold the partition's clock
+tree and input paths. Since the comparison above drops the derates on both sides, it cannot show this. In the slice,
+``mdet_engine``'s s2_metric[25] into ``mdet_output`` read +22.5 ps of hold at FF through the views and -1.1 ps on the
+flat timing of top-route-6: 7.2 ps of the difference lie in the earliest clock-to-output, and 16.4 ps in the hold arc
+of ``mdet_output``'s pin, whose clock path of about 200 ps and input path of 53 ps the view times without the 5%
+derates. The top's sign-off therefore reads hold at the partitions' edges optimistic, and the flat timing after
+sign-off (``make layout-checks``) judges those paths. A hold repair on the flat timing of the three levels
+(``flow/eco_flat_hold.tcl``) can end the top's routed steps; it is off, since its incremental routes on top-route-7
+ended with spacing violations (eco-8, eco-9).
+
 Synchronizer resolution
 -----------------------
 

@@ -129,3 +129,8 @@ route-12 mdet_output,slack recovery after route-11's load split: 1355 cells to s
 signoff-16 mdet_output,whole sign-off run on route-12: SIGNOFF PASS; 15.07 mW,0.0047,,0.0072,,0,,
 top-route-6 mdet,placement to final stage with scan links from scan_link_net (no tap buffer needed); global route no overflow 430.2 mm and 183 nets split; detailed route no violations after 25:47 at 14 threads and 20776 MB; routed ECO 5 setup 20 hold 1 slew swaps,0.0058,,0.0057,0,0,,
 signoff-17 mdet,whole sign-off run on top-route-6: SIGNOFF OPEN only on IR (tool row; 1.81%) and levels (mdet_engine),0.0173,,0.0057,,0,,
+eco-7 mdet,flat hold repair trial on top-route-6's routed database (outside the flow's build): 58 HB1 cells ahead of 56 s2_metric pins and 2 scan port buffers; one DRT-1231 retry then no violations,,,,,0,,
+top-route-7 mdet,floorplan to final stage with the partitions' fast views at the fast corner and no scan-input hold margin: 740 hold buffers at the tree; global route no overflow 424.4 mm and 169 nets split; detailed route no violations after 35:48 at 14 threads and 18880 MB; routed ECO 13 setup 14 hold 4 slew swaps; flat hold ECO off,0.0071,,0.0035,0,0,,
+eco-8 mdet,flat hold repair on top-route-7's routed database at a 5 ps margin: 53 HB1 cells; two DRT-1231 retries then 163 spacing violations (not delivered),,,,,163,,
+eco-9 mdet,flat hold repair on top-route-7's routed database at a 1 ps margin: 5 HB1 cells; two DRT-1231 retries then 151 spacing violations; the step stopped on its route report (not delivered),,,,,151,,
+signoff-18 mdet,whole sign-off run on top-route-7: SIGNOFF OPEN only on IR (tool row; 1.81%) and levels (mdet_engine); flat hold -0.7 ps over 2 endpoints in make layout-checks,0.0236,,0.0061,,0,,

@@ -1,20 +1,20 @@
 name,figure,value
 mdet,bench_latency_cycles,274
 mdet,bench_vector_period_cycles,225
-mdet,cell_area_um2,6300.11
+mdet,cell_area_um2,6262.9
 mdet,core_area_um2,44909.5
 mdet,die_area_um2,45886.3
 mdet,excepted_endpoints,196
 mdet,exceptions,14
-mdet,hold_slack_ns,0.005676
+mdet,hold_slack_ns,0.006124
 mdet,latency_spread_cycles,0
 mdet,max_delays_ns,7.4
 mdet,period_ns,1
-mdet,power_mw,67.7046
-mdet,setup_slack_ns,0.017326
+mdet,power_mw,67.702
+mdet,setup_slack_ns,0.023625
 mdet,synth_cells,43791
 mdet,timed_endpoints,32768
-mdet,wire_length_um,351700
+mdet,wire_length_um,345768
 mdet_engine,bench_latency_cycles,274
 mdet_engine,bench_vector_period_cycles,225
 mdet_engine,cell_area_um2,10566.7
