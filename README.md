@@ -129,9 +129,9 @@ Open:
 
 - IR drop at the top, a pending row whose reason starts with 'tool:': sign-off gives each hardened partition's whole
   current to one node of each of its supply-pin straps, on the partition's centre line (shown by write_pg_spice),
-  and reads 1.81% on VDD and 1.73% on VSS at mdet_output's centre against the top's 1.5% (signoff-18, signoff 1.6d). The project's `make check-ir-spread` stands in:
-  the same analysis with each block's supply pins cut into 5.4 um pieces reads 0.67% on each rail (after signoff-18), and with the pins whole
-  it gives the tool's figures.
+  and reads 1.81% on VDD and 1.73% on VSS at mdet_output's centre against the top's 1.5% (signoff-18, signoff
+  1.6d). The project's `make check-ir-spread` stands in: the same analysis with each block's supply pins cut into
+  5.4 um pieces reads 0.67% on each rail (after signoff-18), and with the pins whole it gives the tool's figures.
 - mdet_engine: 75 slew pins at SS (worst 369.9 ps) and 4 clock pins at 72.6 ps (signoff-11), after six repairs that
   `signoff/pending` lists; the routed load split, which would take those nets, stops its router with DRT-1231 in
   this level and is off (`ECO_SPLIT = 0`). Its router took 25.97 GB in route-10, over the 24 GB a level may take.
@@ -145,7 +145,7 @@ Open:
   through the views. The flat hold ECO (`flow/eco_flat_hold.tcl`, off by `ECO_FLAT_HOLD = 0`) puts hold cells on the
   top's wire ahead of mdet_output's pins; on top-route-7 its incremental route ended with 163 (eco-8) and 151 (eco-9)
   spacing violations after two DRT-1231 retries, and the step refuses to write such a database. A trial on
-  top-route-6 routed clean (eco-7). The script runs at commit eb9a29d with `ECO_FLAT_HOLD = 1`.
+  top-route-6 routed clean (eco-7). The script runs at commit eb9a29d once `ECO_FLAT_HOLD` is set to 1.
 - The starting utilization of the whole slice is 57.8% against the outline's 54% within 2 points (`make
   layout-checks` after signoff-18, a pending row). The die was sized at synth-2, whose 24,280 um2 of cells and SRAMs
   gave 54%; the three levels' netlists that meet 1 GHz hold about 26,000 um2 at synthesis. The die is locked.
